@@ -1,0 +1,382 @@
+Vicenza-DOA specification
+=========================
+
+Vicenza-DOA is the Root-MUSIC angle estimator of the imaging-radar SoC. For each
+radar detection it takes one 24-channel complex snapshot, builds a forward-backward
+smoothed covariance over 13 subarrays of 12 elements, makes it real with the
+unitary transform, diagonalises it with a parallel cyclic Jacobi method, forms the
+Root-MUSIC polynomial from the noise subspace and roots it with Durand-Kerner. The
+roots inside and nearest the unit circle give up to four angle sines. The block
+runs on one 850 MHz core clock in ASAP7 (slow corner, 0.63 V, 100 C), with a
+100 MHz register port, and is implemented flat as one level with ten SRAM
+macros.
+
+The ports, records and registers are in the Vicenza-DOA interface document. The
+covariance, spatial smoothing and noise-subspace selection follow "Reconfigurable
+Architecture for Spatial Sensing in Wideband Radio Front-End" (sections
+"Auto-Correlation Function (ACF)", "Sparse Array Pre-Processing (SAP)" and
+"Reconfigurable V_n Extraction"). Its spectral search is replaced by rooting.
+
+Data flow
+---------
+
+A detection moves west to east through four stages, each handing over through a
+memory, so that up to four detections are in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - job
+   * - 1
+     - ingress
+     - checks the framing of each 13-beat record and writes it into the snapshot
+       queue
+   * - 2
+     - front end
+     - takes a record from the queue, forms the 13 subarray vectors with the
+       unitary transform and forward-backward smoothing (sums and differences
+       only), and writes them into the free page of the matrix banks
+   * - 3
+     - matrix engine
+     - rotation lanes build the covariance from those vectors, the angle unit and
+       lanes run six Jacobi sweeps, the eigenvalue sort picks the signal
+       eigenvectors, and the lanes sum the noise projector along its diagonals
+       into the polynomial coefficients, written into a coefficient page
+   * - 4
+     - root finder
+     - 16 Durand-Kerner iterations on the degree-22 polynomial, root selection,
+       angle sines, and the result packer
+
+Each stage takes the next detection as soon as it has finished the last one and
+its output page is free. The slowest stage sets the rate.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - use
+   * - ``u_snapq0``, ``u_snapq1``
+     - ``fakeram_256x64``
+     - snapshot queue, one circular buffer of 512 beats (39 records)
+   * - ``u_mat_bank0`` to ``u_mat_bank3``
+     - ``fakeram7_64x256``
+     - matrix page 0 (banks 0 even, 1 odd) and page 1 (banks 2 even, 3 odd)
+   * - ``u_coef0``, ``u_coef1``
+     - ``fakeram7_128x64``
+     - coefficient pages 0 and 1
+   * - ``u_root0``, ``u_root1``
+     - ``fakeram_32x46``
+     - old and new root estimates, swapped every iteration
+
+Each macro stands behind a wrapper that holds its chip enable off while
+``scan_en`` is high. Reads take one cycle, and read data is registered before
+use. A matrix bank word holds 12 elements of 18 bits (element j in bits
+18j+17:18j, bits 255:216 zero). Detections use the two matrix pages and the two
+coefficient pages alternately, so that the front end fills one matrix page while
+the engine works in the other, and the engine writes one coefficient page while
+the root finder reads the other.
+
+.. list-table:: Matrix bank words, for each page
+   :header-rows: 1
+
+   * - words
+     - even bank
+     - odd bank
+   * - 0 to 5
+     - A row at position k, rounds of even number
+     - A row at position 11-k, rounds of even number
+   * - 8 to 13
+     - A rows, rounds of odd number
+     - A rows, rounds of odd number
+   * - 16 to 21
+     - W rows (eigenvectors), even rounds
+     - W rows, even rounds
+   * - 24 to 29
+     - W rows, odd rounds
+     - W rows, odd rounds
+   * - 32 to 44
+     - subarray vector a of subarray s = word - 32
+     - subarray vector b of subarray s
+
+.. list-table:: Coefficient page words
+   :header-rows: 1
+
+   * - word
+     - bits
+     - content
+   * - n = 0 to 22
+     - 31:0, 63:32
+     - polynomial coefficient b_n, real and imaginary
+   * - 32
+     - 15:0, 18:16, 31:24, 39:32
+     - detection descriptor: tag, count, status, block exponent (the result
+       header's layout)
+
+Arithmetic
+----------
+
+This section defines every rounding. The reference model (``model/doa_model.py``)
+follows it step for step and the RTL is bit-exact with the model. All values are
+two's complement integers. ``x >> n`` is an arithmetic shift right (floor
+division by 2^n). ``rnd(x, n)`` is ``(x + 2^(n-1)) >> n`` for n > 0 and
+``x << -n`` for n <= 0, that is rounding half up. ``sat(x, w)`` clamps x to
+the w-bit signed range [-2^(w-1), 2^(w-1)-1].
+
+Subarray vectors
+~~~~~~~~~~~~~~~~
+
+Channel n of the record is ``x[n] = I + jQ``. Subarray s (0 to 12) is
+``x[s+m]`` for m = 0 to 11. With ``u_i = x[s+i] + x[s+11-i]`` and
+``v_i = x[s+i] - x[s+11-i]`` for i = 0 to 5, the real vectors of the unitary
+transform are
+
+* ``a_s = (Re u_0 .. Re u_5, Im v_0 .. Im v_5)``
+* ``b_s = (Im u_0 .. Im u_5, -Re v_0 .. -Re v_5)``
+
+which are the real and imaginary parts of the subarray's transform with the
+factor 1/sqrt(2) left out. Every element fits 17 bits and is stored as 18.
+
+Covariance and block exponent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``C[i][j] = sum over s = 0..12 of (a_s[i] a_s[j] + b_s[i] b_s[j])``, exactly
+(38 bits). Summing a a^T + b b^T over the subarrays is the unitary transform of
+the forward-backward averaged covariance, so C is real symmetric and positive
+semidefinite. Its trace ``T = sum C[i][i]`` fits 42 bits unsigned.
+
+If T is zero the detection gets status ZERO_COV, exponent 0 and zero angles, and
+nothing more is computed for it. Otherwise, with n the bit length of T
+(``2^(n-1) <= T < 2^n``), the shift is ``sh = n - 17``, and then
+``sh = sh + 1`` if ``T >> sh`` (``T << -sh`` for negative sh) exceeds
+``TRACE_MAX = 126975``. The block exponent is ``E = sh`` and the normalised
+matrix is ``A0[i][j] = sat(rnd(C[i][j], sh), 18)``.
+
+The trace of A0 is then at most TRACE_MAX + 6, against a largest entry of
+131071. Rotations keep the trace, and for a positive semidefinite matrix the
+trace bounds every entry of every rotated or half-rotated matrix. The margin of
+4,090 covers the rounding of 132 rotations an entry (each at most 0.5 from the
+products' rounding and 2^-16 of the entry from the quantised cosine and sine,
+about 3 units together), so no entry can reach the 18-bit limit. A strong single
+source whose trace mantissa would be within this margin of 2^17 is shifted one
+place further. The saturation in ``rot`` below is never reached for a valid
+covariance and stays as a guard.
+
+Jacobi sweeps
+~~~~~~~~~~~~~
+
+The engine runs 66 rounds (6 sweeps of 11). Rows are kept by position. The
+position list of round r is ``P_r``, with ``P_0 = (0, 1, .., 11)``. Round r
+rotates the six pairs ``(p_k, q_k) = (P_r[k], P_r[11-k])`` for k = 0 to 5, so
+that every pair of rows meets once in each sweep. Between rounds
+``P_{r+1}[0] = P_r[0]``, ``P_{r+1}[1] = P_r[11]`` and
+``P_{r+1}[i] = P_r[i-1]`` for i = 2 to 11. After 66 rounds every row is back at
+its own position. The row at position k (0 to 5) is stored in word k of the
+even bank and the row at position 11-k in word k of the odd bank, so one read
+gives both rows of pair k. The elements of a row stay in their column order.
+
+The rotation of a pair is computed from the pivot elements of the matrix A of
+that round: ``A[p][p]``, ``A[q][q]`` and ``A[p][q]``, the last taken from row p.
+Cosine c and sine s are in Q1.16, 18 bits, so 1.0 is 65536.
+
+* If ``A[p][q] = 0`` the pair is an identity: c = 65536, s = 0 exactly. A flag
+  travels with the pair's angle and forces these values at the output of the
+  angle unit.
+* Otherwise ``x0 = A[p][p] - A[q][q]`` and ``y0 = 2 A[p][q]``. If x0 < 0 both
+  are negated. Vectoring CORDIC: ``X = x0 << 2``, ``Y = y0 << 2``, ``Z = 0``,
+  and for i = 0 to 17, if Y >= 0: ``X, Y, Z = X + (Y >> i), Y - (X >> i),
+  Z + ATAN[i]``, else ``X, Y, Z = X - (Y >> i), Y + (X >> i), Z - ATAN[i]``
+  (all three from the old values). ``ATAN[i] = round(atan(2^-i) 2^20)``, so Z
+  is the angle 2 theta in units of 2^-20 rad.
+* ``theta = Z >> 1``. Rotation CORDIC: ``X = KINV``, ``Y = 0``, ``Z = theta``,
+  and for i = 0 to 17, if Z >= 0: ``X, Y, Z = X - (Y >> i), Y + (X >> i),
+  Z - ATAN[i]``, else ``X, Y, Z = X + (Y >> i), Y - (X >> i), Z + ATAN[i]``,
+  with ``KINV = round(2^20 prod over i = 0..17 of 1/sqrt(1 + 2^-2i)) = 636751``.
+* ``c = sat(rnd(X, 4), 18)`` and ``s = sat(rnd(Y, 4), 18)``.
+
+This angle zeroes the pivot: with the rotation
+``R = [[c, -s], [s, c]]`` on rows and columns p and q, ``A' = R^T A R`` has
+``A'[p][q] = cs(A[q][q] - A[p][p]) + (c^2 - s^2) A[p][q] = 0`` when
+``tan 2 theta = 2 A[p][q] / (A[p][p] - A[q][q])``, and ``|theta| <= pi/4``.
+
+An element pair is rotated by
+``rot(x, y, c, s) = (sat(rnd(c x + s y, 16), 18), sat(rnd(c y - s x, 16), 18))``,
+one lane cycle on four 18 x 18 multipliers.
+
+In round r, for each pair k, the two rows p and q of A are first rotated
+together: for every column j, ``(R_p[j], R_q[j]) = rot(A[p][j], A[q][j], c_k,
+s_k)``. Then each of the two new rows is rotated in its columns by all six
+pairs of the round: for every pair m, ``(R[p_m], R[q_m]) = rot(R[p_m], R[q_m],
+c_m, s_m)``. The results are the rows p and q of the next round's A, written to
+their next positions. The eigenvector rows W (initially the identity, 65536 on
+the diagonal) take only the row rotation:
+``(W'[p][j], W'[q][j]) = rot(W[p][j], W[q][j], c_k, s_k)``. Row i of the final
+W is the eigenvector that belongs to the diagonal entry ``A[i][i]``.
+
+Eigenvalue sort and projector
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The diagonal entries ``d_i = A_66[i][i]`` are ordered by value, largest first,
+and equal values by lower i first. The first K rows of that order are the signal
+eigenvectors. For each signal row w (Q1.16), the element-domain vector e of 12
+complex entries is ``e[i] = w[i] + j w[6+i]`` and
+``e[6+i] = w[5-i] - j w[11-i]`` for i = 0 to 5, which is the unitary transform
+applied to w with the factor 1/sqrt(2) left out.
+
+For l = 0 to 11 the lagged sums
+``r(l) = sum over m = 0..11-l of e[m+l] conj(e[m])`` are taken exactly
+(in units of 2^-32) and added over the K signal vectors, giving ``S(l)``. The
+noise projector's diagonal sums are then ``c_l = 12 delta(l) - S(l) / 2`` (the
+halving restores the left-out factor). In 32-bit Q5.26 the real and imaginary
+parts are ``sat(rnd(24 2^32 delta(l) - S(l), 7), 32)`` for each part, which is
+``c_l 2^26``.
+
+The polynomial is ``p(z) = sum over n = 0..22 of b_n z^n`` with
+``b_(11-l) = c_l`` and ``b_(11+l) = conj(c_l)``. On the unit circle
+``p(exp(j w)) exp(-j 11 w) = a(w)^H Pn a(w) >= 0`` with
+``a(w) = (1, exp(j w), .., exp(j 11 w))``, so a source at sin(theta) gives a root
+near ``exp(j pi sin(theta))``.
+
+Root-finder numbers
+~~~~~~~~~~~~~~~~~~~
+
+The root finder computes in a complex block floating-point form: two signed
+24-bit mantissas ``mr``, ``mi`` and a signed 10-bit exponent e, worth
+``(mr + j mi) 2^e``. ``norm(pr, pi, e)`` takes two wide integers: with
+``M = max(|pr|, |pi|)`` and L its bit length, ``sh = L - 22``, the result is
+``(rnd(pr, sh), rnd(pi, sh), e + sh)``, so M ends in [2^21, 2^22]. M = 0 gives the
+zero value (0, 0, -512). An exponent below -512 gives zero, and one above 511 is
+held at 511.
+
+* ``cmul(a, b) = norm(a.mr b.mr - a.mi b.mi, a.mr b.mi + a.mi b.mr, a.e + b.e)``.
+* ``cadd(a, b)``: zero operands give the other one. Otherwise, with a the operand
+  of larger exponent (a if equal) and ``d = a.e - b.e``, b's mantissas become
+  ``rnd(b.m, d)`` each (0 where d > 25), and the result is
+  ``norm(a.mr + b.mr', a.mi + b.mi', a.e)``.
+* A root estimate ``z`` is Q6.16 in 23 bits for each part (range +/-64) and
+  enters as ``norm(zr, zi, -16)``. A coefficient enters as
+  ``norm(br, bi, -26)``.
+
+Durand-Kerner iteration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Let B be b_22 in floating form and ``E_max`` the largest exponent among the
+non-zero coefficients. The floored leading coefficient B' is B with its exponent
+raised to ``E_max - FLOOR_SHIFT`` if it is lower, keeping the mantissas and so the
+phase, or ``(2^21, 0, E_max - FLOOR_SHIFT)`` if B is zero. Status FLOOR is set
+when B' differs from B.
+
+The 22 starting estimates are fixed points on a circle, ``z_i =
+(rnd(START_RADIUS cos(phi_i) 2^16, 0), ..)`` with ``phi_i = 2 pi i / 22 +
+START_PHASE``, given as a table. Each of the 16 iterations computes all 22 new
+estimates from the old ones. For root i with old estimate z_i:
+
+1. Horner: ``h = B`` if ``zr^2 + zi^2 < 4 * 2^32`` (the estimate is within radius
+   2), else ``h = B'``. For n = 21 down to 0, ``h = cadd(cmul(h, z_i), b_n)``.
+2. Product: ``D = B'``, and for j = 0 to 21 with j != i, in that order,
+   ``D = cmul(D, norm(zr_i - zr_j, zi_i - zi_j, -16))``.
+3. Correction: ``N = cmul(h, conj(D))`` and ``Q = norm(D.mr^2 + D.mi^2, 0,
+   2 D.e)``. If Q is zero the estimate is kept. Otherwise
+   ``q = floor(2^44 / Q.mr)``, ``R = ((q + 1) >> 1, 0, -43 - Q.e)`` (that is
+   1/Q, rounded) and ``delta = cmul(N, R)``.
+4. Update: delta is turned to Q6.16 by ``t = delta.e + 16``: each part is
+   ``delta.m << t`` for t >= 0 (held at the 30-bit range) or ``rnd(delta.m, -t)``
+   for t < 0 (0 where -t > 40). The new estimate is ``sat(z_i - delta, 23)`` for
+   each part.
+
+The near-root rule uses the true leading coefficient in Horner, so estimates near
+the circle settle on the roots of the true polynomial. The floored coefficient
+only keeps the far root, which a near-cancelled leading coefficient sends far
+out, inside the root format, and keeps the product away from zero.
+
+Root selection and angle sines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the last iteration, for each root ``m_i = zr^2 + zi^2`` (units of 2^-32).
+A root is inside when ``m_i <= 2^32 + TOL_INSIDE``. The inside roots are taken in
+index order, and one is dropped when an earlier kept root lies within
+``(zr_a - zr_b)^2 + (zi_a - zi_b)^2 <= TOL_MERGE``. Of the kept roots, the K with
+the largest m are chosen, largest first and equal values by lower index. Fewer
+than K sets FEW_ROOTS, and the missing angles are zero.
+
+The angle sine is arg(z)/pi, from a vectoring CORDIC in units of pi 2^-20: with
+``X = zr << 6``, ``Y = zi << 6``, ``Z = 0``; if zr < 0 then X and Y are
+negated and Z starts at +2^20 when zi >= 0 and -2^20 otherwise. For i = 0 to 19
+the vectoring step above is applied with ``ATANPI[i] = round(atan(2^-i) 2^20 /
+pi)``. The sine is ``sat(rnd(Z, 5), 16)``. A root at exactly zero gives 0.
+
+Constants
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - source
+   * - TRACE_MAX
+     - 126975
+     - rounding margin above
+   * - FLOOR_SHIFT
+     - set by the model's accuracy sweep
+     - keeps the far root inside +/-64
+   * - START_RADIUS, START_PHASE
+     - set by the model's accuracy sweep
+     - starting circle
+   * - TOL_INSIDE, TOL_MERGE
+     - set by the model's accuracy sweep
+     - root selection
+
+Unit interfaces
+---------------
+
+The units meet at the top level ``doa`` (``rtl/doa.sv``), which also holds the
+ten memory wrappers. Every unit runs on ``clk_core`` with the synchronous
+active-low reset ``core_rst_n`` from the core reset synchroniser, except the
+register front, which runs on ``clk_reg``. A macro's read data appears on its
+``rdata`` in the cycle after the read and is registered by the unit before any
+use.
+
+Queue reads (front end and ingress)
+  The ingress owns both queue macros. ``queue_records`` counts the complete
+  records in the queue. The front end holds ``rd_req`` high to read the next beat
+  of the oldest record, and a read is made in each cycle where ``rd_grant`` is
+  high. The ingress grants only in a cycle in which it does not write the same
+  macro. The beat arrives on ``rd_data`` with a one-cycle ``rd_valid`` two cycles
+  after its grant. The 13 grants of a record read beats 0 to 12 in order, and
+  ``queue_records`` falls by one, and the record's space is freed, after the
+  13th. The front end raises ``rd_req`` only for a record that is counted.
+
+Page fill (front end to matrix engine)
+  ``fill_ready`` high means that the fill page of the matrix banks is free. The
+  front end then writes words 32 to 44 of both banks of that page with
+  ``fill_we``, ``fill_addr``, ``fill_even`` and ``fill_odd`` (one word a cycle,
+  the same address in both banks), and ends with a one-cycle ``fill_done``
+  carrying the descriptor (tag, count, status). ``fill_ready`` is low from the
+  cycle after ``fill_done`` until the other page is free. A record with a bad
+  source count writes no words, and its descriptor carries BAD_COUNT.
+
+Coefficient page (matrix engine to root finder)
+  The same protocol: with ``coef_ready`` high the engine writes words 0 to 22
+  and the descriptor word 32 of the free coefficient page, and ends with a
+  one-cycle ``coef_done``. A detection with BAD_COUNT or ZERO_COV writes only
+  the descriptor.
+
+Result (root finder to packer)
+  ``out_valid`` and ``out_ready`` follow the valid/ready rule. ``out_header``
+  is the result record's beat 0 and ``out_angles`` its beat 1.
+
+Status
+  ``front_busy``, ``engine_busy`` and ``roots_busy`` are high while the unit
+  holds a detection. ``engine_busy`` rises in the cycle after the engine takes
+  a full page and falls in the cycle after its ``coef_done``, and ``roots_busy``
+  rises in the cycle after the root finder takes a coefficient page and falls in
+  the cycle after its result moves to the packer. The register file times these
+  levels for ENGINE_MAX and ROOTS_MAX. ``drop_pulse`` marks a dropped record, and ``sent_pulse``
+  marks the cycle in which the last beat of a result record moves, with its tag
+  and status.
