@@ -118,6 +118,123 @@ the root finder reads the other.
      - detection descriptor: tag, count, status, block exponent (the result
        header's layout)
 
+Clocks, resets and test
+-----------------------
+
+``clk_core`` (850 MHz) drives everything except the register front, which runs
+on ``clk_reg`` (100 MHz, asynchronous). The crossings are few and all of them
+are levels or held values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - request level ``reg_req``
+     - ``clk_reg``
+     - ``clk_core``
+     - two-flop synchroniser
+   * - ``reg_addr``, ``reg_we``, ``reg_wdata``
+     - ``clk_reg``
+     - ``clk_core``
+     - held by the master, sampled behind the synchronised request
+   * - acknowledge level
+     - ``clk_core``
+     - ``clk_reg``
+     - two-flop synchroniser
+   * - read data
+     - ``clk_core``
+     - ``clk_reg``
+     - held while the acknowledge is high, sampled behind the synchronised
+       acknowledge
+   * - ``rst_core_n``, ``rst_reg_n``
+     - pins
+     - each domain
+     - two-flop reset synchroniser
+
+Their timing bound is one core period (1.176 ns), applied as a maximum delay
+without clock latency.
+
+Both the assertion and the release of each reset pass through the two-flop
+synchroniser, so a domain enters and leaves reset only just after its own clock
+edge. The port gates (``snap_ready`` and ``res_valid`` held low in reset) use the
+same synchronised reset, so a neighbour that keeps running never sees these
+outputs change inside its setup window. Every flip-flop of the core, the
+synchronisers included, resets synchronously and can be a scan flop, which suits
+ASAP7, whose scan flop has no asynchronous reset.
+
+The register handshake is split so that a reset of either side is safe. The
+request synchroniser, the acknowledge level and the held read data on the core
+side are reset only by the register-port reset, and the acknowledge falls only
+when the synchronised request is low. A core reset therefore neither loses an
+acknowledge that has been given nor repeats an access. An access that arrives
+during a core reset waits and is made once the core is out of reset.
+
+Every unit's wide register groups sit behind a clock gate wrapper around the
+kit's ICG cell, whose test enable is ``scan_en``, and synthesis adds gates for
+other wide enables. Full scan uses eight chains that never mix clocks: chains 0
+to 6 hold ``clk_core`` flops and chain 7 the ``clk_reg`` flops. No chain ends on
+a synchroniser's first stage. In the ``shift`` mode both clocks run at 100 MHz
+and the memories are disabled.
+
+Cycle budget
+------------
+
+The slower of the two engines sets the rate, and both must stay under 10,000
+cycles a detection (the root finder under 9,000). At ``LANES = 2`` the plan is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - covariance build: trace pass over the 12 diagonal entries, then every row
+       of A0 (144 entries of 26 multiply-adds on 8 multipliers)
+     - about 520
+   * - 66 rounds of about 108 lane cycles (72 for the A rows, then 36 for the W
+       rows, which cover the pivot read and the angle turnaround of at most 26
+       cycles)
+     - about 7,130
+   * - sort, projector (up to 1,248 multiplies) and coefficient writes
+     - about 350
+   * - matrix engine
+     - about 8,000
+   * - root finder: 16 iterations of 22 roots round robin at 23 or 24 steps,
+       with the correction, selection and drain
+     - about 8,700
+
+At ``LANES = 1`` a round takes 216 cycles and the rate is missed, so the
+parameter moves only between 2 and 3. At ``LANES = 3`` a round is bound by the
+turnaround. The measured figures are the testbench's ``cycles_per_detection``,
+``engine_cycles`` and ``root_cycles``, from its sustained workload.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - input samples
+     - 16-bit I and Q
+   * - subarray vectors
+     - 17 bits, stored as 18
+   * - covariance, matrix entries
+     - 18-bit mantissa with the detection's block exponent
+   * - eigenvectors, cosine and sine
+     - Q1.16 in 18 bits, so 1.0 is exact
+   * - polynomial coefficients
+     - Q5.26 in 32 bits, real and imaginary
+   * - root-finder values
+     - 24-bit complex mantissas with a 10-bit exponent
+   * - root estimates
+     - Q6.16 in 23 bits, real and imaginary (the 46-bit root word)
+   * - angle sines
+     - Q0.15 in 16 bits
+
 Arithmetic
 ----------
 
@@ -271,9 +388,10 @@ raised to ``E_max - FLOOR_SHIFT`` if it is lower, keeping the mantissas and so t
 phase, or ``(2^21, 0, E_max - FLOOR_SHIFT)`` if B is zero. Status FLOOR is set
 when B' differs from B.
 
-The 22 starting estimates are fixed points on a circle, ``z_i =
-(rnd(START_RADIUS cos(phi_i) 2^16, 0), ..)`` with ``phi_i = 2 pi i / 22 +
-START_PHASE``, given as a table. Each of the 16 iterations computes all 22 new
+The 22 starting estimates are fixed points on a circle,
+``z_i = (floor(START_RADIUS cos(phi_i) 2^16 + 1/2), floor(START_RADIUS
+sin(phi_i) 2^16 + 1/2))`` with ``phi_i = 2 pi i / 22 + START_PHASE``, given as a
+table. Each of the 16 iterations computes all 22 new
 estimates from the old ones. For root i with old estimate z_i:
 
 1. Horner: ``h = B`` if ``zr^2 + zi^2 < 4 * 2^32`` (the estimate is within radius
@@ -283,9 +401,10 @@ estimates from the old ones. For root i with old estimate z_i:
 3. Correction: ``N = cmul(h, conj(D))`` and ``Q = norm(D.mr^2 + D.mi^2, 0,
    2 D.e)``. If Q is zero the estimate is kept. Otherwise
    ``q = floor(2^44 / Q.mr)``, ``R = ((q + 1) >> 1, 0, -43 - Q.e)`` (that is
-   1/Q, rounded) and ``delta = cmul(N, R)``.
+   1/Q, rounded) and ``delta = cmul(N, R)``. R is used as it is, without
+   normalising or clamping its exponent, which needs 11 bits.
 4. Update: delta is turned to Q6.16 by ``t = delta.e + 16``: each part is
-   ``delta.m << t`` for t >= 0 (held at the 30-bit range) or ``rnd(delta.m, -t)``
+   ``sat(delta.m << t, 30)`` for t >= 0 or ``rnd(delta.m, -t)``
    for t < 0 (0 where -t > 40). The new estimate is ``sat(z_i - delta, 23)`` for
    each part.
 
@@ -323,14 +442,103 @@ Constants
      - 126975
      - rounding margin above
    * - FLOOR_SHIFT
-     - set by the model's accuracy sweep
-     - keeps the far root inside +/-64
+     - 5
+     - keeps the far root inside +/-64 (6 lets it saturate)
    * - START_RADIUS, START_PHASE
-     - set by the model's accuracy sweep
+     - 1.12, 0.2 rad
      - starting circle
-   * - TOL_INSIDE, TOL_MERGE
-     - set by the model's accuracy sweep
-     - root selection
+   * - TOL_INSIDE
+     - 2^25
+     - inside test, about 0.4% in radius
+   * - TOL_MERGE
+     - 2^24
+     - merge distance, about 0.06
+
+The model's accuracy sweep chose these values (its notes give the figures). At
+FLOOR_SHIFT = 5 the floor is used in most ordinary scenes, because the leading
+coefficient of the noise projector is small, so status FLOOR is informative
+rather than a warning.
+
+Floorplan
+---------
+
+The block is flat. Its core is sized from the first synthesis as (cell area +
+8,487 um^2 of macros) / 0.52 at an aspect ratio of 1.6:1, wider than tall, and
+the outline is frozen at RTL freeze. The macro area is the sum of two
+``fakeram_256x64`` (16.72 x 42.0 um), four ``fakeram7_64x256`` (33.25 x 46.8 um),
+two ``fakeram7_128x64`` (16.72 x 21.6 um) and two ``fakeram_32x46`` (6.08 x 11.2
+um). The planned size of about 50,000 cells at roughly 0.13 um^2 gives a core
+near 215 x 134 um.
+
+::
+
+   north:  register port, clocks, resets
+   +---------------------------------------------------------------------+
+   | snapq0 |          | bank1 |  lane 0          | bank3 | coef0  root   |
+   | (MY)   | ingress  | (MY)  |  angle unit      |       |        finder |
+   |        | front    |       |  sequencer       |       |  root0 root1  |
+   | snapq1 | end      | bank0 |  lane 1          | bank2 | coef1  select |
+   | (MY)   |          | (MY)  |  sort, projector |       |        packer |
+   +---------------------------------------------------------------------+
+   west: snap_*          south: scan                        east: res_*
+
+Every kit macro has its pins on its west edge on M4. The west bank column
+(page 0) is mirrored so that its pins face east, and the east column (page 1)
+is placed as drawn, so both face the lane channel between them. That channel,
+about 60 um wide, holds the lanes, the angle unit and the pivot and issue logic,
+which keeps the angle turnaround short: every register stage that a long wire
+needs there adds a cycle to each of the 66 rounds. The page handover, sort and
+projector control sit above and below the bank columns, so the channel is not
+also the densest logic. The snapshot queue is mirrored to face the ingress.
+Macros sit flush with the core edge or leave at least 14 um of rows, since
+shorter rows get no taps. The channels between macros carry soft blockages so
+that they hold wires rather than cells.
+
+A third of the M7 tracks stays free for the SoC's radar-cube bus overhead. They
+are reserved as evenly spaced vertical routing blockages over the whole die and
+left open in the LEF abstract. Signals route on M1 to M7. The grid uses M1 and M2
+(rails), M5 and M6 (straps), and M8 and M9, with M6 reaching M8 through via
+stacks that avoid the reserved M7 tracks. Power enters at M9 bump sites, one VDD
+and one VSS in every 50 x 50 um cell of the outline, which are the sources of the
+IR analysis. The static drop limit is 3% of each rail, and since the SoC's own
+grid drops too, the block keeps its share of that figure below the limit.
+
+Timing
+------
+
+The period is 1,176 ps at SS, 0.63 V and 100 C, with 35 ps of setup
+uncertainty, 5% on-chip variation and scan flops in every path, so about
+1,000 ps are left for logic. Multipliers of 18 bits take two stages and the root
+finder's 24-bit ones three, the CORDICs do two iterations a stage, and every
+macro output is registered before use. Port budgets are the specification's:
+snapshot signals have 470 ps outside the block, result signals 590 ps, and the
+register port 4.5 ns each way, counted from the mean clock arrival at the port
+registers. Hold uses 8 ps of uncertainty. The memories have typical views only,
+so their timing carries a 10% derate and every figure that rests on them is an
+estimate. Synthesis maps with RVT and LVT cells and allows SLVT only where a
+path needs it, because SLVT must stay at or below 28% of the cells.
+
+The SRAM clock pins are hung on the register tree ahead of the flops that drive
+them, with a lead of at least 40 ps at the fast corner (about 75 ps at SS). That
+covers their 50 ps hold without a hold buffer on each of the 1,056 bank inputs,
+and the lead is charged to the setup budget of the SRAM input paths.
+
+The design is flat, so the sign-off timing of the block is already its flat
+timing.
+
+Revision B
+----------
+
+Revision B skips rotations whose off-diagonal pivot is below 2^-k of the block
+scale, with k a 5-bit field in CTRL bits 12:8. The block scale is the full scale
+of the 18-bit mantissa, so the test is ``-2^(17-k) <= A[p][q] < 2^(17-k)``
+(for k of 18 or more only a zero pivot), a count of leading sign bits against
+k. It applies only when k is not zero, so k = 0 gives revision A's results bit
+for bit. A skipped pair keeps its slot and takes the identity flag, so it still
+rotates with cosine 1.0 and sine 0, takes the other pairs' column rotations and
+moves to its next positions. Revision A already carries the identity flag with
+every angle, so revision B adds only the threshold test, the field and its
+readback.
 
 Unit interfaces
 ---------------

@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+readers who had no part in it and worked concrete cases through it. A second
+reading of the plan and the requirements added cases 10 to 15, and the reference
+model's accuracy sweep found case 16. Each row gives the
+failing case, its severity, the fix now in the specification, and the test or
+run that covers it. Test names are runs of the testbench (``+test=NAME``), the
+model's own commands, or the layout checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - One strong source at broadside, K = 1. With the largest diagonal entry at
+       full scale, the first 45 degree rotation makes 2.0 full scale and the
+       eigenvalue ends near 6 full scales, so every strong detection saturates.
+     - high
+     - The block exponent puts the trace in the top bit. Rotations keep the
+       trace, which bounds every entry.
+     - ``+test=scenes`` (strong single source), the model's largest-entry log
+       and accuracy sweep (``sweep``)
+   * - 2
+     - LANES = 3. A row pair whose rows finished early would start its column
+       rotations with a stale angle of another pair.
+     - high
+     - A round's A updates start only when all six angles are at the lanes.
+       Each angle carries its round number.
+     - RTL assertion on the round number of every angle used, bit-exact runs at
+       LANES = 2 and 3
+   * - 3
+     - Two equal targets whose sines differ by about 0.26 or by exactly 1. The
+       leading coefficient nearly cancels, a monic polynomial overflows and one
+       root sits near 2,900.
+     - high
+     - The polynomial is not made monic. The leading coefficient is floored at a
+       fixed fraction of the largest, keeping its phase, and status FLOOR records
+       it.
+     - ``+test=scenes`` (separations 0.20 to 0.32 and sines of -0.5 and 0.5),
+       the model's sweep against floating point
+   * - 4
+     - Grouping 22 roots by a 3-stage pipeline takes 24 slots a step, so 16
+       iterations take 8,832 cycles before correction and selection, over the
+       9,000 budget.
+     - high
+     - Both multipliers visit all 22 roots round robin, so no slot idles, and the
+       reciprocal latency is hidden the same way.
+     - the model's ``schedule``, ``FIGURE root_cycles`` of ``+test=workload``
+   * - 5
+     - A core reset in the middle of a record while the source keeps sending. A
+       later beat is taken as a header and every later record is misframed.
+     - high
+     - ``snap_last`` marks the last beat and framing resynchronises on it. The
+       ports are gated by the synchronised reset.
+     - ``+test=reset_beats`` (a reset at each of the 13 beat positions),
+       ``+test=core_reset``
+   * - 6
+     - Revision B with k = 0: every rotation is skipped, and a pair dropped from
+       the schedule never becomes final, so the next round stalls.
+     - high
+     - Skip only when k is not zero. A skipped pair keeps its slot with cosine
+       1.0 and sine 0.
+     - revision B runs at k = 0, 8 and 31 (open until the revision B work)
+   * - 7
+     - One noiseless source at sin(theta) = 0.3. Rounding puts the double root
+       on the circle just inside or just outside, so a strict test keeps or drops
+       it by chance and a noise root can be picked.
+     - medium
+     - A root is inside up to a tolerance, and near duplicates are merged. Fewer
+       than K roots inside is reported in the status.
+     - ``+test=scenes`` (single sources at sine steps of 1/64), the model's
+       sweep
+   * - 8
+     - A 45 um lane channel would hold 24,000 of 50,000 cells between two macro
+       columns that put a pin on every M4 track, under a thinned M7.
+     - medium
+     - The channel is about 60 um wide, and page handover, sort and projector
+       control sit above and below the bank columns.
+     - channel density in the floorplan check, global-route overflow per
+       channel (open until routing)
+   * - 9
+     - An SRAM clock lead of 50 ps built at SS is 27 ps at FF, which leaves hold
+       on flop-fed SRAM inputs at +1 to -5 ps and would need hold buffers on
+       1,056 bank inputs.
+     - medium
+     - The lead is specified at the fast corner, at least 40 ps, and charged to
+       the SRAM input setup budget.
+     - clock tree report at both corners and sign-off hold at FF (open until the
+       clock tree)
+   * - 10
+     - One strong source with a trace mantissa just under 2^17. Rounding in a 45
+       degree rotation turns 131,071.58 into 131,072, which wraps to -131,072,
+       and the sort then picks a noise vector with a good status.
+     - high
+     - The trace mantissa is kept at or below 126,975, a margin of about 4,000
+       units that covers the rounding of every rotation, and the covariance is
+       shifted one place further when it would be higher.
+     - ``+test=scenes`` (traces just below and just above the margin), the
+       model's largest-entry log
+   * - 11
+     - A record that ends early was followed by a discard up to the next
+       ``snap_last``, which dropped the next, correct record too. After every
+       reset the first good record was also dropped.
+     - medium
+     - After an early ``snap_last`` or a reset the next beat is beat 0. Only a
+       missing ``snap_last`` on beat 12 discards onward.
+     - ``+test=framing``, ``+test=reset_beats``
+   * - 12
+     - ``rst_core_n`` gated ``snap_ready`` and ``res_valid`` asynchronously, so
+       they could change inside the running neighbours' setup window.
+     - high
+     - Assertion and release are both synchronised to ``clk_core``, and the same
+       registered reset gates the ports.
+     - ``+test=core_reset`` (ports change only after a clock edge), port timing
+       in sign-off
+   * - 13
+     - A core reset during a register acknowledge cleared the acknowledge and
+       data, so the master took cleared data and the handshake fell out of step,
+       ending a later access on a stale acknowledge.
+     - high
+     - The request synchroniser, acknowledge and held read data are reset only
+       by the register-port reset, and the acknowledge falls only when the
+       synchronised request is low.
+     - ``+test=core_reset`` (access across the reset, access in the first cycle
+       after it)
+   * - 14
+     - Flooring the leading coefficient moves the signal roots of two targets
+       near sines of -0.5 and 0.5 by up to 0.36 degrees, and bit-exact tests
+       still pass.
+     - medium
+     - Horner starts from the true leading coefficient for estimates within
+       radius 2. The floored one serves far estimates and the product.
+     - ``+test=scenes``, the model's sweep against floating point
+   * - 15
+     - Revision B needs a skip flag through the angle pipeline, about 130 cells
+       before hold buffers, which leaves no room in the ECO's 150 cells.
+     - medium
+     - Revision A already carries an identity flag with each angle (a zero
+       pivot) and forces exact cosine and sine from it. Revision B only adds its
+       threshold test to that flag.
+     - ``+test=scenes`` (a record with zero pivots), the revision B cell count
+       (open until the revision B work)
+   * - 16
+     - Sixteen Durand-Kerner iterations from a fixed circle leave near-double
+       roots unconverged. In the model's sweep 63 of 983 sources end more than
+       0.01 in sine from the floating-point reference, the worst by 1.05 (record
+       20 of the burst case, one source at 0.2466 reported at -0.3246). Every
+       source converges at 40 iterations, which would take about 21,000 cycles.
+     - high
+     - None within the specification, which fixes 16 iterations on two complex
+       multipliers under 9,000 cycles. The starting circle, floor and tolerances
+       are tuned to the fewest misses. Open: a faster-converging iteration or a
+       better start needs a change of the requirement.
+     - the model's ``sweep``; bit-exact runs still pass, because the RTL equals
+       the model

@@ -1,0 +1,146 @@
+"""Test vector files in tests/cases, written by 'doa_model.py cases'."""
+
+import math
+import os
+import random
+
+import doa_model as model
+import doa_scenes as scenes
+
+SCENE_LIMIT = 40
+
+
+def finish(records, thresh_k=0):
+    return [(beats, list(model.process(beats, thresh_k))) for beats in records]
+
+
+# sustained workload
+
+def workload_records():
+    rng = random.Random(2024)
+    records = []
+    for n in range(24):
+        count = 1 + n % 4
+        sines, amplitudes, snr = scenes.random_scene(count, rng)
+        channels = scenes.snapshot(sines, amplitudes, snr, rng)
+        records.append(scenes.record(0x1000 + n, count, channels))
+    return records
+
+
+# every source count
+
+def counts_records():
+    rng = random.Random(7)
+    records = []
+    for count in range(8):
+        sources = count if 1 <= count <= 4 else 2
+        sines, amplitudes, snr = scenes.random_scene(sources, rng)
+        channels = scenes.snapshot(sines, amplitudes, snr, rng)
+        records.append(scenes.record(0x2000 + count, count, channels))
+    return records
+
+
+# trace mantissa against TRACE_MAX
+
+def trace_mantissa(channels):
+    a, b = model.subarray_vectors(channels)
+    T = model.trace_of(model.covariance(a, b))
+    sh = T.bit_length() - 17
+    return T >> sh if sh >= 0 else T << -sh, T.bit_length()
+
+
+def trace_edge_scenes():
+    """Two single-source snapshots whose trace mantissa sits either side of TRACE_MAX.
+
+    Found by bisection on the amplitude of one fixed scene, so the two differ
+    by the smallest amplitude step that moves the mantissa across the limit.
+    """
+    sine = 0.1
+    amplitude = 20000.0
+
+    def channels_at(value):
+        return scenes.snapshot([sine], [value], 30.0, random.Random(11))
+
+    mantissa, length = trace_mantissa(channels_at(amplitude))
+    target = (model.TRACE_MAX + 0.5) / mantissa
+    low = amplitude * math.sqrt(target) * 0.99
+    high = amplitude * math.sqrt(target) * 1.01
+    assert trace_mantissa(channels_at(low))[0] <= model.TRACE_MAX
+    assert trace_mantissa(channels_at(high))[0] > model.TRACE_MAX
+    for _ in range(60):
+        middle = (low + high) / 2
+        if trace_mantissa(channels_at(middle))[0] > model.TRACE_MAX:
+            high = middle
+        else:
+            low = middle
+    return channels_at(low), channels_at(high)
+
+
+# review scenes
+
+def scene_records():
+    rng = random.Random(31)
+    records = []
+    tag = 0x3000
+
+    def add(count, channels):
+        nonlocal tag
+        records.append(scenes.record(tag, count, channels))
+        tag += 1
+
+    # strong single source at broadside
+    add(1, scenes.snapshot([0.0], [32000.0], 40.0, rng))
+
+    # trace mantissa just below and just above TRACE_MAX
+    below, above = trace_edge_scenes()
+    add(1, below)
+    add(1, above)
+
+    # two equal targets, near-cancelled leading coefficient
+    pairs = [(0.0, 0.20 + 0.03 * n) for n in range(5)] + [(-0.5, 0.5)]
+    for sines in pairs:
+        for snr in (None, 20.0, 40.0):
+            add(2, scenes.snapshot(list(sines), [8000.0, 8000.0], snr, rng))
+
+    # noiseless single sources
+    add(1, scenes.snapshot([0.3], [16000.0], None, rng))
+    for k in (-58, -45, -31, -17, -6, 9, 22, 37, 50, 57):
+        add(1, scenes.snapshot([k / 64], [16000.0], None, rng))
+
+    # all-zero snapshot
+    add(1, [(0, 0)] * 24)
+
+    assert len(records) <= SCENE_LIMIT
+    return records
+
+
+# queue bursts
+
+def burst_records():
+    rng = random.Random(99)
+    records = []
+    for n in range(40):
+        count = 1 + (n * 3) % 4
+        sines, amplitudes, snr = scenes.random_scene(count, rng)
+        channels = scenes.snapshot(sines, amplitudes, snr, rng)
+        records.append(scenes.record(0x4000 + n, count, channels))
+    return records
+
+
+def write(name, records):
+    path = os.path.normpath(os.path.join(model.CASES, name))
+    model.write_case(path, records)
+    print(f"{path} {len(records)} records")
+
+
+def main(argv):
+    os.makedirs(model.CASES, exist_ok=True)
+    if "--revb" in argv:
+        for k in (8, 31):
+            write(f"revb_k{k}.hex", finish(workload_records(), k))
+        return 0
+    write("workload.hex", finish(workload_records()))
+    write("counts.hex", finish(counts_records()))
+    write("scenes.hex", finish(scene_records()))
+    write("burst.hex", finish(burst_records()))
+    return 0
