@@ -402,7 +402,7 @@ estimates from the old ones. For root i with old estimate z_i:
    2 D.e)``. If Q is zero the estimate is kept. Otherwise
    ``q = floor(2^44 / Q.mr)``, ``R = ((q + 1) >> 1, 0, -43 - Q.e)`` (that is
    1/Q, rounded) and ``delta = cmul(N, R)``. R is used as it is, without
-   normalising or clamping its exponent, which needs 11 bits.
+   normalising or clamping its exponent, which needs 12 bits.
 4. Update: delta is turned to Q6.16 by ``t = delta.e + 16``: each part is
    ``sat(delta.m << t, 30)`` for t >= 0 or ``rnd(delta.m, -t)``
    for t < 0 (0 where -t > 40). The new estimate is ``sat(z_i - delta, 23)`` for
