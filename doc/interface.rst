@@ -196,7 +196,7 @@ Completed records wait in a queue of 512 beats, which holds 39 whole records.
 ``snap_ready`` is high while the core is out of reset and the queue holds fewer
 than 510 beats, counting the beats of the record in progress. A source that
 bursts 39 records back to back is therefore never stalled, and the 40th record
-stalls on its third beat until the block has taken a record out of the queue.
+stalls on its fourth beat (beat 3) until the block has taken a record out of the queue.
 Records are processed strictly in arrival order, one result record for each
 queued record.
 
@@ -271,7 +271,7 @@ The register port is a four-phase handshake on ``clk_reg``. The master drives
 all four until ``reg_ack`` is high. It then lowers ``reg_req``, and ``reg_ack``
 falls after it. A new request may be raised once ``reg_ack`` is low. For a read,
 ``reg_rdata`` is valid from the edge where ``reg_ack`` rises until ``reg_req``
-falls. Each access is acknowledged exactly once.
+falls. A write leaves ``reg_rdata`` at the data of the last read. Each access is acknowledged exactly once.
 
 An access takes about six ``clk_reg`` cycles, because the request level is
 synchronised into the core clock, the access is made there, and the acknowledge
@@ -364,7 +364,7 @@ its synchronised reset. Each clock must run while its reset is low for at least
 four cycles.
 
 ``rst_core_n`` resets the core: the queue, all records and results in progress,
-DROPPED, RESULTS, LAST and CTRL. While the synchronised core reset is low,
+DROPPED, RESULTS, LAST, ENGINE_MAX, ROOTS_MAX and CTRL. While the synchronised core reset is low,
 ``snap_ready`` and ``res_valid`` are low, from the first edge at which it is
 seen, so no transfer happens in reset and the ports change only just after an
 edge of ``clk_core``. A result record cut by the reset is not completed; the

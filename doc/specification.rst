@@ -552,11 +552,11 @@ use.
 
 Queue reads (front end and ingress)
   The ingress owns both queue macros. ``queue_records`` counts the complete
-  records in the queue. The front end holds ``rd_req`` high to read the next beat
-  of the oldest record, and a read is made in each cycle where ``rd_grant`` is
+  records in the queue. The front end raises ``rd_req`` to read the next beat of
+  the oldest record, and a read is made in each cycle where ``rd_grant`` is
   high. The ingress grants only in a cycle in which it does not write the same
   macro. The beat arrives on ``rd_data`` with a one-cycle ``rd_valid`` two cycles
-  after its grant. The 13 grants of a record read beats 0 to 12 in order, and
+  after its grant, and ``rd_data`` holds until the next read arrives. The 13 grants of a record read beats 0 to 12 in order, and
   ``queue_records`` falls by one, and the record's space is freed, after the
   13th. The front end raises ``rd_req`` only for a record that is counted.
 
