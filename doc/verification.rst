@@ -1,0 +1,170 @@
+Vicenza-DOA verification checks
+===============================
+
+The function of the block is verified by its self-checking testbench and the
+rest by the sign-off command. Three short checks of our own cover what neither
+of them looks at: unknown control outputs after reset, the SLVT share of the
+cells and a shift through every scan chain. Each runs from make and keeps its
+files under ``build/checks``. A check that cannot run fails with a message and a
+non-zero exit, whether a tool, an input file or a section of a file is missing,
+a line cannot be read or the simulation times out (900 s). Each check was made
+to fail once on a doctored copy of its input, kept outside the repository, and
+what it printed then is quoted below.
+
+Reset X check
+-------------
+
+The testbench ``tb/doa_reset_check_tb.sv`` starts the block with every register
+unknown and both clocks running (``clk_core`` at 1.176 ns, ``clk_reg`` at 10 ns,
+edges never in the same time step). Both resets are held low for four ``clk_reg``
+cycles, the minimum that the interface document gives in its section "Resets",
+which also covers the two-flop synchronisers of both domains. Both are then
+released together and the run goes on for 300 ``clk_reg`` cycles. ``scan_en`` is
+low, ``res_ready`` is high and every other input is held at 0.
+
+The control outputs are sampled at every falling edge of ``clk_core``, from the
+third rising edge of their own clock on, so the end of the reset period is
+checked too. A sample that is X or Z is an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - clock
+     - checked from
+   * - ``snap_ready``, ``res_valid``, ``res_last``
+     - ``clk_core``
+     - third rising edge of ``clk_core``
+   * - ``reg_ack``
+     - ``clk_reg``
+     - third rising edge of ``clk_reg``
+
+The same testbench runs in the simulator's four-state mode on the RTL and on the
+synthesis netlist. The netlist runs with the PDK's cell models, without their
+timing blocks, and with the behavioural models of the macros from
+``rtl/macros``. The PDK models only its RVT cells. LVT and SLVT cells behave the
+same, so copies of the models under their names are made in ``build/checks/cells``
+at run time.
+
+.. code-block:: sh
+
+   make check-reset-rtl
+   make check-reset-netlist                 # synthesis netlist
+   make check-reset-netlist RESET_NETLIST=build/flow/results/asap7/doa/base/3_6_place_repair_timing.v
+
+A run passes only when the simulator exits with 0 and its log holds the line
+``RESET CHECK PASS``. On the RTL and on a netlist synthesised from it, every
+output was known in every sample (2,577 for each core output and 2,560 for
+``reg_ack``).
+
+To see it fail, we removed the reset of the packer's ``full`` flop, which drives
+``res_valid``, once in a copy of ``doa_packer.sv`` and once in a copy of the
+synthesis netlist (the reset input of the gate in front of that flop tied to 0).
+The simulator exited with status 1 on the RTL after printing::
+
+   ERROR: tb/doa_reset_check_tb.sv:97: res_valid is x at 36.456 ns
+   res_valid unknown in 2549 of 2577 samples
+   ERROR: tb/doa_reset_check_tb.sv:146: RESET CHECK FAIL: 2549 unknown samples
+
+The netlist run failed the same way, and found ``res_last`` unknown in all 2,577
+samples as well, because synthesis also takes that gate's output as the clock
+gate enable of ``res_last``.
+
+SLVT share
+----------
+
+The specification (section "Timing") allows SLVT cells for at most 28% of the
+cells. ``scripts/vt_share.py`` reads a gate netlist and counts its standard
+cell instances by the library suffix of their names (``_R``, ``_L`` and ``_SL``
+for RVT, LVT and SLVT). Macros (``fakeram*``) and the physical cells
+``TAPCELL*``, ``FILLER*`` and ``DECAP*`` are left out of the count and listed
+beside it. Tie cells and clock gates are counted. A cell that is neither a kit
+cell nor a macro, or a statement that the reader cannot parse, fails the check.
+
+.. code-block:: sh
+
+   make check-vt        # synthesis and placed netlists
+   python3 scripts/vt_share.py --max-slvt 28 NETLIST
+
+Synthesis runs the same script on its own netlist. A netlist of 80,174 cells
+synthesised from the RTL gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Vt
+     - cells
+     - share
+   * - RVT
+     - 66,914
+     - 83.5%
+   * - LVT
+     - 12,572
+     - 15.7%
+   * - SLVT
+     - 688
+     - 0.9%
+
+To see it fail, we renamed every LVT cell of a copy of the synthesis netlist to
+its SLVT twin. The script printed the table with SLVT at 31.2% and exited with
+status 1::
+
+   vt_share: FAIL, SLVT is 31.2% of cells, over 28%
+
+A copy with one ``AND2x2`` renamed to an unknown Vt, and a copy cut off in the
+middle of a statement, both ended with status 2 (``unknown cell`` and ``netlist
+ends inside a statement``).
+
+Scan shift
+----------
+
+The layout flow swaps every flop for the scan flop ``SDFH`` after the
+floorplan, and stitches eight chains by location after global placement, chains
+0 to 6 on ``clk_core`` and chain 7 on ``clk_reg``. The stitch step writes the length and the last flop
+of each chain into the placement log. ASAP7's scan flop has only a ``QN``
+output, which is wired to the next flop's ``SI``, so every stage inverts. A
+chain with an odd count of flops and inverters therefore delivers the
+complement of what was shifted in.
+
+``scripts/scan_chains.py prepare`` traces each chain in the stitched netlist
+from ``scan_in[i]`` through buffers and inverters, from ``SI`` to ``QN``, to
+``scan_out[i]``. It compares the length and the last flop with the stitch
+record, counts the inversions and writes a random pattern, different for each
+chain, of twice the longest chain plus 16 cycles. The testbench
+``tb/doa_scan_shift_tb.sv`` runs the netlist from X in shift mode (``scan_en``
+high, both clocks at 10 ns, resets inactive, other inputs low). It drives the
+pattern into ``scan_in`` and records ``scan_out`` at every falling edge.
+``scripts/scan_chains.py judge`` then expects the bit driven before rising edge
+n at ``scan_out[i]`` after edge n + L - 1, where L is the recorded length,
+complemented when the chain inverts. It also reports the delay and polarity
+that were actually seen. The check fails on any wrong or unknown bit, a trace
+that breaks, ends on another port or disagrees with the record, and on a scan
+flop that belongs to no chain.
+
+.. code-block:: sh
+
+   make check-scan
+   make check-scan SCAN_NETLIST=NETLIST SCAN_RECORD=LOG
+
+By default it reads the netlist of the last placement step and the global
+placement log. It was built on an early placement run, made before the RTL of
+the matrix engine and the root finder was complete (8,680 scan flops, 2,486
+shift cycles), where it printed::
+
+   chain  flops traced  polarity        observed  result
+       0   1234   1234      true       1234 true  pass
+       1   1235   1235  inverted   1235 inverted  pass
+       ...
+       7     38     38      true         38 true  pass
+   scan_chains: pass, 8 chains shift 2486 cycles
+
+To see it fail, we opened the ``SI`` pin of the 600th flop of chain 3 in a copy
+of that netlist. The judge step exited with status 1 after printing::
+
+       3   1235    599  inverted        no match  FAIL: breaks after 599 flops: net _008113_ reaches nothing; 1252 of 1252 bits wrong, first after edge 1234
+   636 of 8680 scan flops are in no chain
+   scan_chains: FAIL, 2 faults
+
+In a second copy we swapped the port buffers of ``scan_out[1]`` and
+``scan_out[2]``. Both chains failed with ``ends on scan_out[2]`` (and
+``scan_out[1]``), no match at any delay, and about half of their bits wrong.
