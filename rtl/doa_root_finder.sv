@@ -563,7 +563,14 @@ module doa_root_finder (
             sine_wait <= sine_wait + 3'd1;
           end
           if (sine_done) begin
-            out_angles[16*angle_index +: 16] <= sine;
+            // Keep the lane offset constant. Yosys turns a part-select write at
+            // a variable offset into a read at a negative offset, which Verilator
+            // evaluates wrongly in the netlist that Yosys writes back.
+            for (int a = 0; a < 4; a++) begin
+              if (2'(a) == angle_index) begin
+                out_angles[16*a +: 16] <= sine;
+              end
+            end
             if (3'(angle_index) + 3'd1 == chosen) begin
               state <= OUTPUT;
               out_valid <= 1'b1;
