@@ -75,8 +75,8 @@ model's own commands, or the layout checks.
      - medium
      - A root is inside up to a tolerance, and near duplicates are merged. Fewer
        than K roots inside is reported in the status.
-     - ``+test=scenes`` (single sources at sine steps of 1/64), the model's
-       sweep
+     - ``+test=scenes`` (single sources at sine steps of 1/64, and two weak
+       sources at K = 4 that end with FEW_ROOTS), the model's sweep
    * - 8
      - A 45 um lane channel would hold 24,000 of 50,000 cells between two macro
        columns that put a pin on every M4 track, under a thinned M7.
@@ -145,8 +145,9 @@ model's own commands, or the layout checks.
      - Revision A already carries an identity flag with each angle (a zero
        pivot) and forces exact cosine and sine from it. Revision B only adds its
        threshold test to that flag.
-     - ``+test=scenes`` (a record with zero pivots), the revision B cell count
-       (open until the revision B work)
+     - ``+test=scenes`` (a record with one non-zero channel, in which every
+       pivot is zero), the revision B cell count (open until the revision B
+       work)
    * - 16
      - Sixteen Durand-Kerner iterations from a fixed circle leave near-double
        roots unconverged. In the model's sweep 63 of 983 sources end more than

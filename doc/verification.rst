@@ -168,3 +168,68 @@ of that netlist. The judge step exited with status 1 after printing::
 In a second copy we swapped the port buffers of ``scan_out[1]`` and
 ``scan_out[2]``. Both chains failed with ``ends on scan_out[2]`` (and
 ``scan_out[1]``), no match at any delay, and about half of their bits wrong.
+
+Mutants
+-------
+
+Six mutants of the sign-off command's draw survive the testbench. The command
+could not prove them harmless within its time limit, so we looked at each by
+hand. Five change no output for any input, for the reasons in the table. The
+sixth (108) changes an output only in a state that we could neither reach nor
+rule out. All six remain survivors in the command's report. Each of them also
+passed the ``scenes`` run with the mutant on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 70
+
+   * - mutant
+     - place
+     - why no output changes
+   * - 13
+     - ``rtl/doa_cfloat_mul.sv:104``, Horner multiplier, bit 9 of ``exp_sum``
+       stuck at 1 in the underflow test
+     - The test differs only for ``exp_sum`` from -1024 to -513. A non-zero
+       coefficient has an exponent of at least -47, so h.e is at least -68
+       after adding one. Each product with an estimate (at least 2^-16) lowers
+       h.e by at most 17, over at most 11 zero coefficients, because b_0 to
+       b_10 all zero would make b_12 to b_22 zero too and b_11 (about 24 - 2K)
+       is never zero. With h.e >= -238, N can only underflow when D.e < -294,
+       and then Q underflows too, R is zero and delta is zero whatever N is.
+   * - 90
+     - ``rtl/doa_lane.sv:401``, lane 0, ``rounded1_fits`` loads in every cycle
+     - It is read only by the buffer 1 write in the cycle after
+       ``round_start``, and both versions load the same value on that edge. The
+       lane clock runs from the start of a detection to its end, so no edge is
+       gated off in between.
+   * - 97
+     - ``rtl/doa_lane.sv:150``, lane 0, ``operand_a2`` loads in every cycle
+     - Its multiplier samples it on the next edge, and that product is summed
+       only two cycles after ``op_valid``, so the extra loads are never used.
+   * - 99
+     - ``rtl/doa_lane_control.sv:165``, lane 1, ``jacobi_mode`` stays 1 when
+       projection starts
+     - ``jacobi_mode`` is read only in ``jacobi_mode || project_mode``.
+       ``project_mode`` is set on the same edge and both are cleared together
+       by ``detection_start`` and reset.
+   * - 100
+     - ``rtl/doa_lane_control.sv:398``, lane 1, ``op_column`` cleared in every
+       cycle without a stream beat
+     - The lane copies ``op_column`` into its tag on the edge after the stream
+       beat, before the clear takes effect. The column is used only by row
+       writes, and these come from stream beats.
+   * - 108
+     - ``rtl/doa_reciprocal.sv:45``, ``empty[10]`` stuck at 0, so a zero Q gives
+       R with mantissa -2^23 and exponent 469 instead of zero
+     - Not shown. When D is zero, N and delta are zero with either R. The
+       mutant shows only when Q underflows while D is non-zero (D.e below
+       -266), which needs about 15 of the 22 estimates within a few LSB of each
+       other but not equal. The lowest D exponent in the 108 records of the
+       case files and in 520 searched scenes was -34.
+
+While looking for inputs for 13 and 108 we added three records to
+``scenes.hex``. They are a snapshot with one non-zero channel, in which every
+pivot of every round is zero, two weak sources at K = 4 that end with
+FEW_ROOTS, and a sparse snapshot in which two estimates meet at (-64, -64), so
+their D and Q are zero and they keep their estimates. None of them catches a
+mutant, which agrees with the reasoning above.

@@ -78,6 +78,11 @@ def trace_edge_scenes():
 
 # review scenes
 
+def status_of(beats):
+    beat0, _ = model.process(beats)
+    return (beat0 >> 24) & 0xFF
+
+
 def scene_records():
     rng = random.Random(31)
     records = []
@@ -109,6 +114,20 @@ def scene_records():
 
     # all-zero snapshot
     add(1, [(0, 0)] * 24)
+
+    # one channel only, so every pivot of every round is zero
+    add(1, [(0, 0)] * 12 + [(20000, -7000)] + [(0, 0)] * 11)
+
+    # The seeds of the next two scenes were picked by running the model over
+    # many seeds, because few scenes end with these results.
+
+    # two weak sources in strong noise, K = 4, three roots inside
+    add(4, scenes.snapshot([-0.4, 0.0], [500.0, 500.0], None, random.Random(254),
+                           noise_amplitude=1000.0))
+    assert status_of(records[-1]) & model.FEW_ROOTS
+
+    # five channels, two estimates meet at the corner (-64, -64) and their Q is zero
+    add(4, scenes.sparse_snapshot(random.Random(5197)))
 
     assert len(records) <= SCENE_LIMIT
     return records

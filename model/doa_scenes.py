@@ -65,3 +65,11 @@ def random_scene(count, rng, snr_low=10.0, snr_high=40.0, total=None):
     scale = total / (sum(weights) + 3 * 10 ** (-snr / 20))
     amplitudes = [w * scale for w in weights]
     return sines, amplitudes, snr
+
+
+def sparse_snapshot(rng, most=6):
+    """Up to most channels at random full-range values, the others zero."""
+    channels = [(0, 0)] * 24
+    for _ in range(rng.randint(1, most)):
+        channels[rng.randrange(24)] = (rng.randint(-30000, 30000), rng.randint(-30000, 30000))
+    return channels
