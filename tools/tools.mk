@@ -1,0 +1,23 @@
+# Tool commands for the Makefile: synthesis, layout, equivalence and simulation
+
+LAYOUT_THREADS := 4
+
+# synthesis: gatesyn, eight threads, set in the script
+SYNTH_CMD = gatesyn tools/synth.tcl
+
+# layout: OpenROAD-flow-scripts, one step at a time, with laypnr in place of
+# openroad and the synthesis netlist in place of its own synthesis
+LAYOUT_TOOL := /usr/local/bin/laypnr
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk DOA_ROOT=$(CURDIR) \
+  WORK_HOME=$(CURDIR)/build/flow FLOW_VARIANT=base \
+  OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(LAYOUT_THREADS) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/build/synth/doa_synth.v
+LAYOUT_SCRIPT = $(LAYOUT_TOOL) -exit -no_splash
+
+# equivalence: eqcheck, job in tools/eqcheck.yaml
+EQUIV_CMD = eqcheck --config
+EQUIV_REF = gatesyn ref
+
+# simulation: Poppy, four-state
+SIM_CMD = poppy sim
