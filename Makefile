@@ -1,0 +1,130 @@
+# Vicenza-DOA build. Tool commands come from tools/tools.mk.
+#
+# A stage reruns when the content of its inputs changes: each stage depends on
+# a stamp file holding the SHA-256 sums of its inputs, and that file is only
+# rewritten when a sum differs.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place eqcheck early check-floorplan bumps ci-flow sim sim-poppy clean FORCE
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+PYTHON := python3
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDES := $(wildcard rtl/*.svh)
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+MACRO_MODELS := $(wildcard rtl/macros/*.sv)
+SIM_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+STAMPS := build/stamps
+SYNTH := build/synth
+RESULTS := build/flow/results/asap7/doa/base
+FLOOR_DB := $(RESULTS)/2_floorplan.odb
+PLACE_DB := $(RESULTS)/3_6_place_repair_timing.odb
+PLACE_DEF := $(RESULTS)/3_6_place_repair_timing.def
+
+all: ci-flow
+
+# content stamps
+# $(call stamp,NAME,FILES) defines build/stamps/NAME.sha
+define stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+
+$(eval $(call stamp,synth,$(RTL_FILES) $(RTL_INCLUDES) tools/synth.tcl constraints/doa_func.sdc))
+$(eval $(call stamp,floorplan,$(SYNTH)/doa_synth.v flow/config.mk flow/floorplan.tcl flow/pins.tcl \
+  flow/tapcell.tcl flow/pdn.tcl flow/pdn_stacks.tcl flow/scan_swap.tcl flow/check_grid.tcl flow/dont_use.tcl constraints/doa_func.sdc))
+$(eval $(call stamp,place,$(STAMPS)/floorplan.sha flow/scan_stitch.tcl))
+
+# stamps of built inputs wait for them, so that make -j orders the stages
+$(STAMPS)/floorplan.sha: $(SYNTH)/doa_synth.v
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.sha
+
+# synthesis
+synth: $(SYNTH)/doa_synth.v
+
+$(SYNTH)/doa_synth.v: $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH)
+	printf '%s\n' $(RTL_FILES) > $(SYNTH)/files.txt
+	$(SYNTH_CMD) $(SYNTH) $(SYNTH)/files.txt > $(SYNTH)/synth.log 2>&1 || (tail -20 $(SYNTH)/synth.log; exit 1)
+	grep -E 'FLOW-040|SEQ-011' $(SYNTH)/synth.log
+	$(PYTHON) scripts/vt_share.py --max-slvt 28 $(SYNTH)/doa_synth.v
+
+# floorplan, taps, power grid and scan flops
+floorplan: $(FLOOR_DB)
+
+$(FLOOR_DB): $(STAMPS)/floorplan.sha
+	$(ORFS) clean_synth clean_floorplan > /dev/null
+	$(ORFS) do-yosys do-1_synth do-floorplan
+	for stage in 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn; do \
+	  DB=$(RESULTS)/$$stage.odb DEF=$(RESULTS)/$$stage.def $(LAYOUT_SCRIPT) flow/write_def.tcl; \
+	done
+
+# placement, scan stitching and timing repair
+place: $(PLACE_DB)
+
+$(PLACE_DB): $(STAMPS)/place.sha $(FLOOR_DB)
+	$(ORFS) clean_place > /dev/null
+	$(ORFS) do-place do-3_6_place_repair_timing
+	for stage in 3_3_place_gp 3_5_place_dp 3_6_place_repair_timing; do \
+	  DB=$(RESULTS)/$$stage.odb DEF=$(RESULTS)/$$stage.def $(LAYOUT_SCRIPT) flow/write_def.tcl; \
+	done
+	DB=$(PLACE_DB) VERILOG=$(RESULTS)/3_6_place_repair_timing.v $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+# own checks and early sign-off
+check-floorplan: $(PLACE_DB)
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(RESULTS)/2_4_floorplan_pdn.def \
+	  --placed $(PLACE_DEF) --netlist $(SYNTH)/doa_synth.v --config flow/config.mk --bumps signoff/doa_bumps.toml
+
+# bump sites for the sign-off's IR analysis, from the floorplan's M9 straps
+bumps: $(FLOOR_DB)
+	$(PYTHON) scripts/bump_sites.py $(RESULTS)/2_4_floorplan_pdn.def -o signoff/doa_bumps.toml
+
+early: $(PLACE_DB)
+	signoff run signoff/doa.toml --early $(PLACE_DEF)
+
+eqcheck: $(PLACE_DB)
+	$(MAKE) -f tools/eqcheck.mk NETLIST=$(RESULTS)/3_6_place_repair_timing.v RTL_FILES="$(RTL_FILES)"
+
+ci-flow: synth floorplan place check-floorplan early eqcheck
+
+# the test command of every landing
+ci:
+	signoff run signoff/doa.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+	$(MAKE) -j3 ci-flow
+
+# simulation of the bench, file list from design.json
+sim:
+	@mkdir -p build/sim
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) -Irtl \
+	  --Mdir build/sim/verilator -v $(SIM_CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES)
+	for run in $$($(PYTHON) -c 'import json; print(" ".join(a.replace(" ", "%") for a in json.load(open("design.json"))["bench"]["plusargs"]))'); do \
+	  build/sim/verilator/V$(BENCH_TOP) $${run//%/ } +period_ns=1.176 > build/sim/$${run//[^a-z_=]/}.log; \
+	  grep -E '^(BENCH|FIGURE)' build/sim/$${run//[^a-z_=]/}.log | tail -3; \
+	  grep -q '^BENCH PASS' build/sim/$${run//[^a-z_=]/}.log; \
+	done
+
+sim-poppy:
+	@mkdir -p build/sim
+	printf '%s\n' +incdir+rtl -v $(SIM_CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) > build/sim/files.f
+	for run in $$($(PYTHON) -c 'import json; print(" ".join(a.replace(" ", "%") for a in json.load(open("design.json"))["bench"]["plusargs"]))'); do \
+	  $(SIM_CMD) -f build/sim/files.f --top $(BENCH_TOP) --seed 1 $${run//%/ } +period_ns=1.176 \
+	    > build/sim/poppy_$${run//[^a-z_=]/}.log; \
+	  grep -E '^(BENCH|FIGURE)' build/sim/poppy_$${run//[^a-z_=]/}.log | tail -3; \
+	  grep -q '^BENCH PASS' build/sim/poppy_$${run//[^a-z_=]/}.log; \
+	done
+
+clean:
+	rm -rf build/stamps build/synth build/flow/results build/flow/logs build/flow/reports build/flow/objects
+
+# own checks of the verification side
+include scripts/checks.mk
+include tools/checks.mk
