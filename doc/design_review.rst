@@ -161,3 +161,42 @@ model's own commands, or the layout checks.
        better start needs a change of the requirement.
      - the model's ``sweep``; bit-exact runs still pass, because the RTL equals
        the model
+
+Changes since the review
+------------------------
+
+These changes to the plan were made during design. Each was worked through
+against the budgets below, but none has yet had a review by readers outside the
+design work, which stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - case worked through
+     - covered by
+   * - The lanes build a detection's covariance at the start of its own pass,
+       reading the subarray vectors that the front end wrote into the free
+       page, instead of in slots between the previous detection's rotations.
+     - At ``LANES = 2`` the pass is 534 cycles of build, 7,138 of rotations and
+       up to 214 of sort and projector, 7,886 in all, against 10,000. The front
+       end fills the other page while the rotations run, so the pages still
+       overlap the stages.
+     - ``FIGURE cycles_per_detection`` of ``+test=workload`` (8,555, bound by
+       the root finder)
+   * - Both resets are synchronised on assertion as well as release (case 12).
+     - A reset pulse shorter than two clock edges may be missed. The interface
+       document asks for four cycles of each clock.
+     - ``+test=core_reset``, ``+test=reset_beats``, the reset X check
+   * - Two read-only maxima, ENGINE_MAX and ROOTS_MAX, time the engines, so the
+       testbench measures the root finder through the ports.
+     - 32 flops and two comparators in the register file. A clear during a
+       detection still records that detection.
+     - ``+test=registers``, ``FIGURE root_cycles``
+   * - The root finder computes in a complex block floating point with 24-bit
+       mantissas, and the start, floor and tolerances are constants of the
+       model's sweep.
+     - Far roots up to |z| = 9.6 and coefficient exponents from -47 to -16 in
+       the sweep, inside the 10-bit exponent and the +/-64 root range.
+     - the model's ``sweep``, bit-exact bench runs
