@@ -66,9 +66,10 @@ set_output_delay {*}$core_clock -max 590 $res_outputs
 set_output_delay {*}$core_clock -min 0 $res_outputs
 
 # register port on clk_reg
+set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay {*}$reg_clock -max 4500 [get_ports reg_req]
-set_input_delay {*}$reg_clock -min 0 [get_ports reg_req]
+set_input_delay {*}$reg_clock -max 4500 $reg_inputs
+set_input_delay {*}$reg_clock -min 0 $reg_inputs
 set_output_delay {*}$reg_clock -max 4500 $reg_outputs
 set_output_delay {*}$reg_clock -min 0 $reg_outputs
 
@@ -85,11 +86,8 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # The master holds address, data and write enable from before reg_req rises until
-# reg_ack, and clk_core samples them only behind the synchronised request.
-set held_inputs [get_ports {reg_we reg_addr[*] reg_wdata[*]}]
-set_max_delay 1176 -ignore_clock_latency -from $held_inputs
-# held register port inputs have no hold check
-set_false_path -hold -from $held_inputs
+# reg_ack, and clk_core samples them only behind the synchronised request, so they
+# cross under the clk_reg to clk_core bound above.
 
 # Both reset pins are asynchronous and go to their own reset synchronisers only.
 set reset_inputs [get_ports {rst_core_n rst_reg_n}]

@@ -42,12 +42,12 @@ reason = "the flops are swapped for scan flops and stitched into eight chains af
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["req_level", "ack_level"]
+from = ["u_reg_front.req_level", "u_reg_file.ack_level"]
 reason = "request and acknowledge levels of the four-phase handshake, each through a two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"
-from = ["reg_we", "reg_addr", "reg_wdata", "core_rdata"]
+from = ["reg_we", "reg_addr", "reg_wdata", "u_reg_file.core_rdata"]
 reason = "address, data and write enable are held by the master until the acknowledge, and read data is held until the request falls; each is sampled only behind the synchronised level"
 
 # resets
@@ -57,11 +57,11 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "both reset pins are asynchronous and reach only their two-flop reset synchronisers"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in shift the synchronisers' scan muxes take the chain and not the reset pin, and the resets stay inactive"
+# register port bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "address bits 1:0 select a byte within a word and are ignored; write data bits 31:1 belong to no register field, since the only writable field is ENABLE and the counters clear on any write"
 
 [power]
 mode = "func"
