@@ -467,8 +467,11 @@ The block is flat. Its core is sized from the first synthesis as (cell area +
 the outline is frozen at RTL freeze. The macro area is the sum of two
 ``fakeram_256x64`` (16.72 x 42.0 um), four ``fakeram7_64x256`` (33.25 x 46.8 um),
 two ``fakeram7_128x64`` (16.72 x 21.6 um) and two ``fakeram_32x46`` (6.08 x 11.2
-um). The planned size of about 50,000 cells at roughly 0.13 um^2 gives a core
-near 215 x 134 um.
+um), 8,487 um^2 together. The planned size of about 50,000 cells at roughly
+0.13 um^2 would give a core near 215 x 134 um. The first synthesis gave 80,184
+cells of 11,819 um^2 (run r01), so the core is (11,819 + 8,487) / 0.52 =
+39,050 um^2, which at 1.6:1 and rounded to whole sites and pairs of rows is
+250.24 x 156.06 um, with a die of 252.40 x 158.22 um after a 1.08 um margin.
 
 ::
 
