@@ -139,7 +139,8 @@ are levels or held values:
    * - ``reg_addr``, ``reg_we``, ``reg_wdata``
      - ``clk_reg``
      - ``clk_core``
-     - held by the master, sampled behind the synchronised request
+     - taken into ``clk_reg`` flops as the request rises, held there, and
+       sampled behind the synchronised request
    * - acknowledge level
      - ``clk_core``
      - ``clk_reg``

@@ -58,6 +58,9 @@ module doa #(
 
   // register port, clk_reg half
   logic        req_level;
+  logic        held_we;
+  logic [9:0]  held_word;
+  logic        held_data;
   logic        ack_level;
   logic [31:0] core_rdata;
 
@@ -65,9 +68,15 @@ module doa #(
     .clk        (clk_reg),
     .rst_n      (reg_rst_n),
     .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
     .req_level  (req_level),
+    .held_we    (held_we),
+    .held_word  (held_word),
+    .held_data  (held_data),
     .ack_level  (ack_level),
     .core_rdata (core_rdata)
   );
@@ -91,9 +100,9 @@ module doa #(
     .scan_en        (scan_en),
     .req_level      (req_level),
     .ack_level      (ack_level),
-    .reg_we         (reg_we),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
+    .held_we        (held_we),
+    .held_word      (held_word),
+    .held_data      (held_data),
     .core_rdata     (core_rdata),
     .ctrl_enable    (ctrl_enable),
     .queue_records  (queue_records),

@@ -1,7 +1,7 @@
 // Register file, clk_core half of the register port
 //
 // The request level is synchronised into the core clock, the address and data
-// are captured behind it, and the access is made one cycle later, only while
+// held by the register front are captured behind it, and the access is made one cycle later, only while
 // the core is out of reset. The acknowledge level, the request synchroniser and
 // the held read data are reset by the register-port reset alone, so a core reset
 // neither loses an access nor repeats one that was already acknowledged.
@@ -13,12 +13,9 @@ module doa_reg_file (
 
   input  logic        req_level,
   output logic        ack_level,
-  input  logic        reg_we,
-  // address bits 1:0 and write data bits 31:1 have no register behind them
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [11:0] reg_addr,
-  input  logic [31:0] reg_wdata,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        held_we,
+  input  logic [9:0]  held_word,
+  input  logic        held_data,
   output logic [31:0] core_rdata,
 
   output logic        ctrl_enable,
@@ -81,8 +78,8 @@ module doa_reg_file (
     end
   end
 
-  // Address and data are held by the master from before the request, so they
-  // are captured only behind the synchronised request.
+  // The register front holds address and data from the rise of the request,
+  // so they are captured here only behind the synchronised request.
   logic        capture_clk;
   logic        write_q;
   logic        decoded_q;
@@ -97,10 +94,10 @@ module doa_reg_file (
   );
 
   always_ff @(posedge capture_clk) begin
-    write_q <= reg_we;
-    decoded_q <= reg_addr[11:5] == 7'd0;
-    index_q <= reg_addr[4:2];
-    enable_q <= reg_wdata[0];
+    write_q <= held_we;
+    decoded_q <= held_word[9:3] == 7'd0;
+    index_q <= held_word[2:0];
+    enable_q <= held_data;
   end
 
   // write strobes

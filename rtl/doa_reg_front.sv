@@ -3,9 +3,18 @@ module doa_reg_front (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        reg_req,
+  input  logic        reg_we,
+  // address bits 1:0 and write data bits 31:1 have no register behind them
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        reg_ack,
   output logic [31:0] reg_rdata,
   output logic        req_level,
+  output logic        held_we,
+  output logic [9:0]  held_word,
+  output logic        held_data,
   input  logic        ack_level,
   input  logic [31:0] core_rdata
 );
@@ -20,6 +29,17 @@ module doa_reg_front (
       req_level <= 1'b0;
     end else begin
       req_level <= reg_req;
+    end
+  end
+
+  // The master holds address, data and write enable until the acknowledge, so
+  // they are taken here as the request rises and cross to the core as held
+  // clk_reg values behind the synchronised request.
+  always_ff @(posedge clk) begin
+    if (reg_req & ~req_level) begin
+      held_we <= reg_we;
+      held_word <= reg_addr[11:2];
+      held_data <= reg_wdata[0];
     end
   end
 
