@@ -109,7 +109,15 @@ set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$reg_clock -max 4500 [get_ports {scan_out[7]}]
 set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[7]}]
 
-# scan chain ports are idle while scan_en is held low
-set_false_path -from [get_ports {scan_in[*]}]
-# scan chain ports are idle while scan_en is held low
-set_false_path -to [get_ports {scan_out[*]}]
+if {[info exists ::env(DOA_SCAN_FREE)]} {
+  # Layout keeps only the hold side of the scan ports, so that repair pads the
+  # shift paths from scan_in; their setup belongs to the shift mode's 10 ns clocks.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  # scan_out setup belongs to the shift mode, as above
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+} else {
+  # scan chain ports are idle while scan_en is held low
+  set_false_path -from [get_ports {scan_in[*]}]
+  # scan chain ports are idle while scan_en is held low
+  set_false_path -to [get_ports {scan_out[*]}]
+}

@@ -126,6 +126,9 @@ proc port_buffer {port input_net output_net} {
   set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  # Repair sees the scan ports as idle in the functional mode and would take
+  # the buffer out again, but every switching port must keep one.
+  $buffer setDoNotTouch 1
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $output_net
 }
