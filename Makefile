@@ -42,7 +42,7 @@ endef
 $(eval $(call stamp,synth,$(RTL_FILES) $(RTL_INCLUDES) tools/synth.tcl constraints/doa_func.sdc))
 $(eval $(call stamp,floorplan,$(SYNTH)/doa_synth.v flow/config.mk flow/floorplan.tcl flow/pins.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/pdn_stacks.tcl flow/scan_swap.tcl flow/check_grid.tcl flow/dont_use.tcl constraints/doa_func.sdc))
-$(eval $(call stamp,place,$(STAMPS)/floorplan.sha flow/scan_stitch.tcl))
+$(eval $(call stamp,place,$(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/channel_density.tcl flow/channel_density_drop.tcl))
 
 # stamps of built inputs wait for them, so that make -j orders the stages
 $(STAMPS)/floorplan.sha: $(SYNTH)/doa_synth.v
@@ -128,3 +128,6 @@ clean:
 # own checks of the verification side
 include scripts/checks.mk
 include tools/checks.mk
+
+# clock tree, routing, ECO, finishing and hand-off views
+include flow/backend_rules.mk

@@ -81,5 +81,52 @@ Views
 -----
 
 The hand-off views are the GDS, the LEF abstract, Liberty for the slow and fast
-corners, the netlist, the SPEF and the SDC, all written by ``make views``. They
-have not been produced yet, because the block has not been routed.
+corners, the netlist, the SPEF and the SDC. ``make views`` writes them into
+``build/views/`` from the final routed database, after the timing ECO, fill
+cells and the final extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - how it is made
+   * - GDS
+     - ``doa.gds``
+     - KLayout merges the final DEF with the kit's cell layouts. The SRAMs stay
+       empty cells of their LEF size, because the kit ships no layout for them.
+   * - LEF abstract
+     - ``doa.lef``
+     - The layout tool writes the abstract with every layer in use blocked over
+       the whole block, after the M7 routing blockages are taken out of the
+       database. ``scripts/lef_reserve.py`` then cuts the 132 reserved stripes
+       (10 of every 30 M7 tracks) out of the M7 obstruction, so they are open
+       to the top. Supply pins are the M9 straps.
+   * - Liberty
+     - ``doa_slow.lib``, ``doa_fast.lib``
+     - One timing model per corner, each written in a session that loads only
+       that corner's Liberty, reads the final SPEF and the functional SDC
+       without its ``set_driving_cell`` lines, and sets the source latency to
+       zero. Loading both corners at once would give the fast model the slow
+       clock-to-output.
+   * - netlist
+     - ``doa.v``
+     - The final netlist, without fill, tap and other physical-only cells.
+   * - SPEF
+     - ``doa.spef``
+     - One extraction of the routed block with the platform's rules. Both
+       corners share it.
+   * - SDC
+     - ``doa.sdc``
+     - The functional constraints (``constraints/doa_func.sdc``) as committed.
+
+For example, the rise delay from ``clk_core`` to ``res_valid`` at the smallest
+load is 471 ps in the slow model and 266 ps in the fast one. The SRAMs have
+typical views only, so every arc that runs through an SRAM is an estimate.
+
+The following were checked on the views of the routed layout of run r06:
+the fast and slow models differ as above, the LEF abstract's M7 obstruction
+leaves the reserved stripes open, and no M7 wire of the block lies in them.
+These were not done: timing the views at the top against flat timing, DRC and
+LVS of the GDS by the sign-off, and views of the ``shift`` mode or of the
+typical corner, which are not produced.

@@ -54,6 +54,11 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.62
+# The lane channel holds 57% of its area in cells without a cap and overflows
+# at global route, so global placement keeps it at 68% (flow/channel_density.tcl).
+export DOA_CHANNEL_DENSITY = 68
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DOA_ROOT)/flow/channel_density.tcl
+export PRE_DETAIL_PLACE_TCL = $(DOA_ROOT)/flow/channel_density_drop.tcl
 export POST_GLOBAL_PLACE_TCL = $(DOA_ROOT)/flow/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DOA_ROOT)/flow/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(DOA_ROOT)/flow/report_place.tcl
@@ -65,3 +70,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DOA_ROOT)/flow/post_cts.tcl
 
 export SKIP_REPORT_METRICS = 1
+
+# clock tree, routing, finishing and views
+include $(DOA_ROOT)/flow/backend.mk

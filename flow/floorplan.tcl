@@ -102,9 +102,13 @@ set column_y [expr {round(($core_height - 2 * $bank_height) / 2 / $row_height) *
 put_macro u_snapq0.u_macro 0 [expr {$core_height - $queue_height}] MY
 put_macro u_snapq1.u_macro 0 0 MY
 
-put_macro u_mat_bank1.u_macro $west_x [expr {$column_y + $bank_height}] MY
+# The bank's first pin lies 48 nm above its lower edge, under M4 spacing from
+# the obstruction of a bank abutting below, so the upper banks sit ten M4
+# tracks higher.
+set bank_gap 0.48
+put_macro u_mat_bank1.u_macro $west_x [expr {$column_y + $bank_height + $bank_gap}] MY
 put_macro u_mat_bank0.u_macro $west_x $column_y MY
-put_macro u_mat_bank3.u_macro $east_x [expr {$column_y + $bank_height}] R0
+put_macro u_mat_bank3.u_macro $east_x [expr {$column_y + $bank_height + $bank_gap}] R0
 put_macro u_mat_bank2.u_macro $east_x $column_y R0
 
 # The coefficient pages abut the east bank column's back and face the root finder.

@@ -126,9 +126,6 @@ proc port_buffer {port input_net output_net} {
   set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  # Repair sees the scan ports as idle in the functional mode and would take
-  # the buffer out again, but every switching port must keep one.
-  $buffer setDoNotTouch 1
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $output_net
 }
@@ -160,3 +157,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
 
 # supplies of the port buffers
 global_connect
+
+# Repair sees the scan ports as idle in the functional mode and would take the
+# buffers out again, but every switching port must keep one.
+foreach buffer [$block getInsts] {
+  if {[string match scan_port_buffer_* [$buffer getName]]} {
+    $buffer setDoNotTouch 1
+  }
+}

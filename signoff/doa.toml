@@ -5,8 +5,8 @@ patience = 2
 
 [files]
 synth = "build/synth/doa_synth.v"
-def = "build/flow/results/asap7/doa/base/6_final.def"
-gds = "build/flow/results/asap7/doa/base/6_final.gds"
+def = "build/route/results/asap7/doa/base/6_final.def"
+gds = "build/route/results/asap7/doa/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,137 @@
+# Vicenza-DOA back-end stages: clock tree, routing, timing ECO, finishing and views
+# Included by the Makefile after tools/tools.mk. The stages run in their own
+# work folder, from a copy of the placed database.
+
+.PHONY: cts clock-report grt route eco finish gds picture views
+
+ROUTE_HOME := build/route
+ROUTE_RESULTS := $(ROUTE_HOME)/results/asap7/doa/base
+ROUTE_REPORTS := $(ROUTE_HOME)/reports/asap7/doa/base
+ROUTE_LOGS := $(ROUTE_HOME)/logs/asap7/doa/base
+
+# The flow's configuration and the functional constraints can be given on
+# make's command line, to run these stages against other versions of them.
+ROUTE_CONFIG ?= $(CURDIR)/flow/config.mk
+FLOW_SDC ?= constraints/doa_func.sdc
+ORFS_ROUTE = $(ORFS) DESIGN_CONFIG=$(ROUTE_CONFIG) WORK_HOME=$(CURDIR)/$(ROUTE_HOME)
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+MACRO_NAMES := fakeram_256x64 fakeram7_64x256 fakeram7_128x64 fakeram_32x46
+MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Liberty of one corner (SS or FF), every Vt that the flow reads, then the macros
+corner_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,\
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+  $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+SLOW_LIBS = $(call corner_libs,SS)
+FAST_LIBS = $(call corner_libs,FF)
+
+$(eval $(call stamp,cts,$(STAMPS)/place.sha flow/config.mk flow/backend.mk tools/backend.mk \
+  flow/cts_pre.tcl flow/sram_clock.tcl flow/post_cts.tcl))
+$(eval $(call stamp,route,$(STAMPS)/cts.sha flow/route_pre.tcl scripts/route_checks.py))
+$(eval $(call stamp,eco,$(STAMPS)/route.sha flow/eco.tcl $(FLOW_SDC) constraints/doa_shift.sdc))
+$(eval $(call stamp,finish,$(STAMPS)/eco.sha flow/final_pre.tcl scripts/clock_report.tcl))
+$(eval $(call stamp,views,$(STAMPS)/finish.sha flow/views.tcl scripts/lef_reserve.py $(FLOW_SDC)))
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.sha
+$(STAMPS)/route.sha: $(STAMPS)/cts.sha
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha
+$(STAMPS)/finish.sha: $(STAMPS)/eco.sha
+$(STAMPS)/views.sha: $(STAMPS)/finish.sha
+
+# clock tree
+cts: $(ROUTE_RESULTS)/4_cts.odb
+
+$(ROUTE_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(PLACE_DB)
+	rm -rf $(ROUTE_HOME)/results $(ROUTE_HOME)/logs $(ROUTE_HOME)/reports $(ROUTE_HOME)/objects
+	mkdir -p $(ROUTE_RESULTS)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(RESULTS)/3_place.sdc $(ROUTE_RESULTS)/
+	cp $(PLACE_DB) $(ROUTE_RESULTS)/3_place.odb
+	$(ORFS_ROUTE) do-4_1_cts do-4_cts
+	DB=$@ DEF=$(ROUTE_RESULTS)/4_cts.def $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+# skew, insertion delay and SRAM lead, one corner a session
+clock-report: $(ROUTE_REPORTS)/clock_fast.txt
+
+$(ROUTE_REPORTS)/clock_fast.txt: $(ROUTE_RESULTS)/4_cts.odb scripts/clock_report.tcl
+	DB=$< SDC=$(FLOW_SDC) CORNER=slow LIBS="$(SLOW_LIBS)" RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+	  SRAM_LEAD=40 REPORT=$(ROUTE_REPORTS)/clock_slow.txt $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(ROUTE_LOGS)/clock_slow.log
+	DB=$< SDC=$(FLOW_SDC) CORNER=fast LIBS="$(FAST_LIBS)" RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+	  SRAM_LEAD=40 REPORT=$@ $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(ROUTE_LOGS)/clock_fast.log
+
+# global routing, judged by the overflow in the macro channels
+grt: $(ROUTE_RESULTS)/5_1_grt.odb
+
+$(ROUTE_RESULTS)/5_1_grt.odb: $(STAMPS)/route.sha $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_REPORTS)/clock_fast.txt
+	rm -f $(ROUTE_REPORTS)/congestion*.rpt
+	$(ORFS_ROUTE) do-5_1_grt
+	DB=$@ DEF=$(ROUTE_RESULTS)/5_1_grt.def $(LAYOUT_SCRIPT) flow/write_def.tcl
+	$(PYTHON) scripts/route_checks.py channels --def $(ROUTE_RESULTS)/5_1_grt.def --lef $(MACRO_LEFS) \
+	  --congestion $(ROUTE_REPORTS)/congestion.rpt $(ROUTE_REPORTS)/congestion_post_recover_power.rpt \
+	  | tee $(ROUTE_REPORTS)/channels.txt
+
+# detailed routing, with antenna repair and its check
+route: $(ROUTE_RESULTS)/5_2_detail.odb
+
+$(ROUTE_RESULTS)/5_2_detail.odb: $(ROUTE_RESULTS)/5_1_grt.odb
+	$(ORFS_ROUTE) do-5_2_route
+	cp $(ROUTE_RESULTS)/5_2_route.odb $@
+	DB=$@ DEF=$(ROUTE_RESULTS)/5_2_detail.def $(LAYOUT_SCRIPT) flow/write_def.tcl
+	$(PYTHON) scripts/route_checks.py m7 --def $(ROUTE_RESULTS)/5_2_detail.def --lef $(TECH_LEF) \
+	  | tee $(ROUTE_REPORTS)/m7_reserve.txt
+
+# timing and hold repair on the routed database, at both corners, one mode a pass
+eco: $(ROUTE_RESULTS)/5_2_route.def
+
+$(ROUTE_RESULTS)/5_2_route.def: $(STAMPS)/eco.sha $(ROUTE_RESULTS)/5_2_detail.odb
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_func \
+	  DOA_ECO_FROM=5_2_detail.odb DOA_ECO_SDC=$(abspath $(FLOW_SDC))
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_shift \
+	  DOA_ECO_FROM=5_2_route.odb DOA_ECO_SDC=$(CURDIR)/constraints/doa_shift.sdc
+	DB=$(ROUTE_RESULTS)/5_2_route.odb DEF=$@ $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+# fill cells, final report with extraction, GDS
+finish: $(ROUTE_RESULTS)/6_final.gds
+
+$(ROUTE_RESULTS)/6_final.gds: $(STAMPS)/finish.sha $(ROUTE_RESULTS)/5_2_route.def
+	$(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_ROUTE) do-gds
+	$(PYTHON) scripts/route_checks.py m7 --def $(ROUTE_RESULTS)/6_final.def --lef $(TECH_LEF) \
+	  --blockages $(ROUTE_RESULTS)/5_2_detail.def | tee $(ROUTE_REPORTS)/m7_reserve_final.txt
+	DB=$(ROUTE_RESULTS)/6_final.odb SPEF=$(ROUTE_RESULTS)/6_final.spef SDC=$(FLOW_SDC) CORNER=slow LIBS="$(SLOW_LIBS)" \
+	  RC_TCL=$(PLATFORM_DIR)/setRC.tcl SRAM_LEAD=40 REPORT=$(ROUTE_REPORTS)/clock_final_slow.txt \
+	  $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(ROUTE_LOGS)/clock_final_slow.log
+	DB=$(ROUTE_RESULTS)/6_final.odb SPEF=$(ROUTE_RESULTS)/6_final.spef SDC=$(FLOW_SDC) CORNER=fast LIBS="$(FAST_LIBS)" \
+	  RC_TCL=$(PLATFORM_DIR)/setRC.tcl SRAM_LEAD=40 REPORT=$(ROUTE_REPORTS)/clock_final_fast.txt \
+	  $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(ROUTE_LOGS)/clock_final_fast.log
+
+gds: $(ROUTE_RESULTS)/6_final.gds
+
+# layout picture for the README, drawn by OpenROAD from the final DEF
+picture: build/views/layout.png
+
+build/views/layout.png: $(ROUTE_RESULTS)/6_final.gds scripts/layout_image.tcl
+	@mkdir -p build/views
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF="$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)" \
+	  DEF=$(ROUTE_RESULTS)/6_final.def IMAGE=$@ openroad -exit -no_splash scripts/layout_image.tcl
+
+# hand-off views: GDS, LEF abstract, Liberty a corner, netlist, SPEF and SDC
+VIEWS := build/views
+views: $(VIEWS)/doa.lef
+
+$(VIEWS)/doa.lef: $(STAMPS)/views.sha $(ROUTE_RESULTS)/6_final.gds
+	rm -rf $(VIEWS)/doa* && mkdir -p $(VIEWS)
+	cp $(ROUTE_RESULTS)/6_final.gds $(VIEWS)/doa.gds
+	cp $(ROUTE_RESULTS)/6_final.v $(VIEWS)/doa.v
+	cp $(ROUTE_RESULTS)/6_final.spef $(VIEWS)/doa.spef
+	cp $(FLOW_SDC) $(VIEWS)/doa.sdc
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS)/doa_model.sdc
+	DB=$(ROUTE_RESULTS)/6_final.odb SDC=$(VIEWS)/doa_model.sdc SPEF=$(VIEWS)/doa.spef CORNER=slow \
+	  LIBS="$(SLOW_LIBS)" OUT=$(VIEWS) $(LAYOUT_SCRIPT) flow/views.tcl > $(VIEWS)/views_slow.log
+	DB=$(ROUTE_RESULTS)/6_final.odb SDC=$(VIEWS)/doa_model.sdc SPEF=$(VIEWS)/doa.spef CORNER=fast \
+	  LIBS="$(FAST_LIBS)" OUT=$(VIEWS) $(LAYOUT_SCRIPT) flow/views.tcl > $(VIEWS)/views_fast.log
+	DB=$(ROUTE_RESULTS)/6_final.odb OUT=$(VIEWS) $(LAYOUT_SCRIPT) flow/views.tcl > $(VIEWS)/views_lef.log
+	$(PYTHON) scripts/lef_reserve.py $(VIEWS)/doa_full.lef --stripes $(VIEWS)/m7_reserve.txt -o $@
