@@ -30,3 +30,73 @@ area without macros.
      - not routed
      - 13,066
      - ``r01-first-placement.rst``
+   * - r02
+     - 4ebe24d, back-end files not committed
+     - clock tree, SRAM clocks hung with buffers
+     - +19.7
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - not recorded
+     - ``r02-clock-tree.rst``
+   * - r03a
+     - as r02
+     - global route, stock adjustment
+     - +19.8
+     - 0
+     - +10.5
+     - 305 tracks, lane channel
+     - not routed
+     - not recorded
+     - ``r03-lane-channel.rst``
+   * - r03b
+     - as r02, lane channel capped at 68%
+     - global route, adjustment 0.10
+     - +14.6
+     - 0
+     - +10.9
+     - 0
+     - not routed
+     - 13,553 placed
+     - ``r03-lane-channel.rst``
+   * - r04a
+     - as r03b
+     - detailed route
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 2
+     - 14,022
+     - ``r04-bank-abutment.rst``
+   * - r04b
+     - as r03b, stacked banks 0.48 um apart
+     - detailed route
+     - not extracted
+     - not extracted
+     - not extracted
+     - 1 track, outside the channels
+     - 0
+     - 13,960
+     - ``r04-bank-abutment.rst``
+   * - r05
+     - as r04b, ECO on extracted wires, one pass a mode
+     - GDS and views, sign-off slack, electrical and clocks
+     - +29.3 (sign-off)
+     - 0
+     - -0.4 (sign-off, shift mode, FF)
+     - 1 track, outside the channels
+     - 0
+     - 13,968
+     - ``r05-routed.rst``
+   * - r06
+     - as r05, clock root at the pin, ECO hold margin 10 ps
+     - GDS and views, sign-off slack, electrical and clocks
+     - +37.2 (sign-off)
+     - 0
+     - +2.7 (sign-off, shift mode, FF)
+     - 1 track, outside the channels
+     - 0
+     - 14,066
+     - ``r06-clock-root.rst``
