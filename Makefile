@@ -96,6 +96,11 @@ eqcheck: $(PLACE_DB)
 
 ci-flow: synth floorplan place check-floorplan early eqcheck
 
+# The whole sign-off, from synthesis to GDS and views, with the project's own
+# checks first. It runs outside CI and takes about an hour.
+signoff: views check-floorplan check-vt check-reset check-scan
+	signoff run signoff/doa.toml -j 4
+
 # the test command of every landing
 ci:
 	signoff run signoff/doa.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci

@@ -328,6 +328,7 @@ module doa_tb;
 
   // core clock edge: sample, check, then drive the next beats
   bit          monitors_on = 1'b0;
+  bit          core_reset_acted = 1'b0;
   int          core_low_edges = 0;
   int          core_high_edges = 1000;
   longint      watchdog_cycles = 2000000;
@@ -366,8 +367,13 @@ module doa_tb;
     end
     reset_excuse = !rst_core_n || core_high_edges <= SYNC_EDGES;
 
-    snap_moved = snap_valid && (snap_ready === 1'b1);
-    res_moved = (res_valid === 1'b1) && res_ready;
+    // Outputs mean nothing from power-up until the first reset has passed the
+    // synchroniser, so no transfer is counted before that.
+    if (!rst_core_n && core_low_edges > SYNC_EDGES) begin
+      core_reset_acted = 1'b1;
+    end
+    snap_moved = core_reset_acted && snap_valid && (snap_ready === 1'b1);
+    res_moved = core_reset_acted && (res_valid === 1'b1) && res_ready;
 
     if (monitors_on) begin
       if ($isunknown(snap_ready) || $isunknown(res_valid)) begin
