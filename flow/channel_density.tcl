@@ -1,7 +1,10 @@
-# Lane channel density cap for global placement
+# Lane channel density caps for global placement
 #
 # The channel between the bank columns is the densest logic on the die and
 # overflows at global route, so global placement sees a cap on its density.
+# Where two banks of a column meet, both pin walls reach the same rows, and the
+# channel still ran one vertical track short there, so those corners are kept
+# nearly empty.
 
 set block [ord::get_db_block]
 set west_x 0
@@ -27,3 +30,20 @@ foreach inst [$block getInsts] {
 set blockage [odb::dbBlockage_create $block $west_x $low_y $east_x $high_y]
 $blockage setMaxDensity $::env(DOA_CHANNEL_DENSITY)
 utl::info FLW 930 "lane channel capped at $::env(DOA_CHANNEL_DENSITY)% for global placement"
+
+foreach {lower upper side} {u_mat_bank0 u_mat_bank1 east u_mat_bank2 u_mat_bank3 west} {
+  set lower_box [[$block findInst $lower.u_macro] getBBox]
+  set upper_box [[$block findInst $upper.u_macro] getBBox]
+  set reach [ord::microns_to_dbu 6.0]
+  set margin [ord::microns_to_dbu 3.0]
+  if {$side eq "east"} {
+    set x0 [$lower_box xMax]
+    set x1 [expr {$x0 + $reach}]
+  } else {
+    set x1 [$lower_box xMin]
+    set x0 [expr {$x1 - $reach}]
+  }
+  set corner [odb::dbBlockage_create $block $x0 [expr {[$lower_box yMax] - $margin}] \
+    $x1 [expr {[$upper_box yMin] + $margin}]]
+  $corner setMaxDensity 10
+}
