@@ -180,7 +180,17 @@ def core_box(layout, cells):
     return (layout.die[0] + margin, layout.die[1] + margin, layout.die[2] - margin, layout.die[3] - margin)
 
 
-def check_macros(layout, cells):
+def read_settings(config):
+    settings = {}
+    with open(config) as handle:
+        for line in handle:
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def check_macros(layout, cells, halo):
     core = core_box(layout, cells)
     boxes = {}
     for name, orient in ORIENTATIONS.items():
@@ -205,8 +215,9 @@ def check_macros(layout, cells):
             x_gap = max(b[0] - a[2], a[0] - b[2])
             y_gap = max(b[1] - a[3], a[1] - b[3])
             overlap = x_gap < -FLUSH and y_gap < -FLUSH
-            facing_x = y_gap < 0 and x_gap > FLUSH and x_gap < LEAST_GAP
-            facing_y = x_gap < 0 and y_gap > FLUSH and y_gap < LEAST_GAP
+            # a gap under twice the rows' halo holds no row, so it needs no tap
+            facing_x = y_gap < 0 and 2 * halo <= x_gap < LEAST_GAP
+            facing_y = x_gap < 0 and 2 * halo <= y_gap < LEAST_GAP
             if overlap or facing_x or facing_y:
                 report(False, f"macros {first} and {second} overlap or stand {max(x_gap, y_gap):.2f} um apart")
 
@@ -464,7 +475,12 @@ def main():
     placed = Def(args.placed)
 
     check_utilisation(floorplan, cells, args.netlist)
-    boxes = check_macros(placed, cells)
+    settings = read_settings(args.config)
+    if "MACRO_ROWS_HALO_X" not in settings or "MACRO_ROWS_HALO_Y" not in settings:
+        print("FAIL  the flow settings give no MACRO_ROWS_HALO_X and _Y")
+        return 1
+    halo = min(float(settings["MACRO_ROWS_HALO_X"]), float(settings["MACRO_ROWS_HALO_Y"]))
+    boxes = check_macros(placed, cells, halo)
     check_pins(placed)
     check_layers(args.config)
     check_m7(placed)
