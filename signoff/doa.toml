@@ -47,8 +47,8 @@ reason = "request and acknowledge levels of the four-phase handshake, each throu
 
 [[crossing]]
 scheme = "qualified"
-from = ["reg_we", "reg_addr", "reg_wdata", "u_reg_file.core_rdata"]
-reason = "address, data and write enable are held by the master until the acknowledge, and read data is held until the request falls; each is sampled only behind the synchronised level"
+from = ["u_reg_front.held_we", "u_reg_front.held_word", "u_reg_front.held_data", "u_reg_file.core_rdata"]
+reason = "address, data and write enable are taken into clk_reg flops as the request rises and held there, and read data is held until the request falls; each is sampled only behind the synchronised level"
 
 # resets
 [[crossing]]
