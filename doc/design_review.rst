@@ -84,7 +84,7 @@ model's own commands, or the layout checks.
      - The channel is about 60 um wide, and page handover, sort and projector
        control sit above and below the bank columns.
      - channel density in the floorplan check, global-route overflow per
-       channel (open until routing)
+       channel (none in any of the nine channels, run r08)
    * - 9
      - An SRAM clock lead of 50 ps built at SS is 27 ps at FF, which leaves hold
        on flop-fed SRAM inputs at +1 to -5 ps and would need hold buffers on
@@ -92,8 +92,8 @@ model's own commands, or the layout checks.
      - medium
      - The lead is specified at the fast corner, at least 40 ps, and charged to
        the SRAM input setup budget.
-     - clock tree report at both corners and sign-off hold at FF (open until the
-       clock tree)
+     - clock report at both corners (least lead 54.9 ps at FF, run r08) and
+       sign-off hold at FF (+9.5 ps, run r08)
    * - 10
      - One strong source with a trace mantissa just under 2^17. Rounding in a 45
        degree rotation turns 131,071.58 into 131,072, which wraps to -131,072,

@@ -100,3 +100,23 @@ area without macros.
      - 0
      - 14,066
      - ``r06-clock-root.rst``
+   * - r07
+     - r05 layout, commit 4ebe24d netlist
+     - whole sign-off, stopped in the mutant check
+     - -3608 (sign-off, register-port crossing)
+     - 21.0 (6 endpoints)
+     - -59.7 (sign-off, shift mode, SS)
+     - as r05
+     - 0
+     - as r05
+     - ``r07-first-signoff.rst``
+   * - r08
+     - commit 0c015a6, register front holds address and data
+     - GDS and views; sign-off subsets
+     - +31.9 (sign-off)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 1 track, outside the channels
+     - 0
+     - 13,938
+     - ``r08-rebuild.rst``

@@ -9,33 +9,34 @@ Durand-Kerner iterations. Up to four angle sines go to the tracker. The block is
 flat, runs at 850 MHz in ASAP7 with ten SRAM macros, and has a 100 MHz register
 port.
 
-![Routed block: the snapshot queue at the west edge, the two bank columns around the lane channel, the coefficient and root memories to the east (run r06)](runs/r06-layout.png)
+![Routed block: the snapshot queue at the west edge, the two bank columns around the lane channel, the coefficient and root memories to the east (run r08)](runs/r08-layout.png)
 
 ## Targets and results
 
 The design is **not signed off**. It has been synthesised, placed, routed and
-taken through one whole sign-off run (r07) and a sign-off of timing, electrical
-rules and clocks on the next layout (r06); the misses that are left are listed
-in `signoff/pending`. Each figure names the run that gave it (see `runs/`).
+taken through one whole sign-off run (r07). The layout rebuilt after its fixes
+(r08, commit 0c015a6 and later) has passed the sign-off's slack, electrical,
+routing, placement, structure, crossings and equivalence checks, but has not
+had a whole run yet; the misses that are left are listed in `signoff/pending`. Each figure names the run that gave it (see `runs/`).
 
 | target | specification | measured | from |
 |---|---|---|---|
 | angles bit-exact with the model | every result | 10 of 10 bench runs pass, every result compared | sign-off bench check, r07 |
 | matrix-engine rate | at most 10,000 cycles a detection | 8,555 cycles a detection | bench, sustained workload |
 | root finder | under 9,000 cycles | 8,637 cycles at most | bench, sustained workload |
-| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | setup WNS +37.2 ps | sign-off timing, r06 |
-| hold, 8 ps uncertainty | no violation, both modes | +2.7 ps (shift mode, FF) | sign-off timing, r06 |
-| port budgets | 470 ps in, 590 ps out, 4.5 ns register port | met in both modes | sign-off timing, r06 |
-| SLVT share | at most 28% of cells | 0.9% after synthesis, 0.3% after placement | r01 |
-| outline and utilisation | 1.6:1, 52% at the start | core 250.24 x 156.06 um, 52.0% | r01 |
-| pin sides | snapshots west, results east, register port north | as required | floorplan check, r01 |
-| signal layers, M7 reservation | M1 to M7, a third of M7 free | 1,320 of 3,944 M7 tracks reserved, no block wire on them | floorplan and M7 checks, r01 and r06 |
-| static IR drop | 3% per rail | 2.70% VDD, 2.20% VSS | sign-off ir check, r07 |
-| macro-channel overflow | zero at global route | zero in r06; one track at a bank junction in the rebuild after the register-port change | channel check, r06 and r08 |
-| DRC and LVS | no class beyond a stock block's | pass | sign-off, r07 |
+| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | setup WNS +31.9 ps | sign-off slack check, r08 |
+| hold, 8 ps uncertainty | no violation, both modes | +9.5 ps (FF) | sign-off slack check, r08 |
+| port budgets | 470 ps in, 590 ps out, 4.5 ns register port | met in both modes | sign-off slack check, r08 |
+| SLVT share | at most 28% of cells | 0.7% after synthesis, 0.1% after placement | own check, r08 |
+| outline and utilisation | 1.6:1, 52% at the start | core 250.07 x 156.06 um, 52.0% | floorplan check, r08 |
+| pin sides | snapshots west, results east, register port north | as required | floorplan check, r08 |
+| signal layers, M7 reservation | M1 to M7, a third of M7 free | 1,320 of 3,941 M7 tracks reserved, none of 6,215 M7 wires on them | floorplan and M7 checks, r08 |
+| static IR drop | 3% per rail | 2.70% VDD, 2.20% VSS | sign-off ir check, r07 (previous layout) |
+| macro-channel overflow | zero at global route | zero in all nine channels, one track outside them | channel check, r08 |
+| DRC and LVS | no class beyond a stock block's | pass | sign-off, r07 (previous layout) |
 | coverage | 90% lines and branches | 99.1% lines, 98.1% branches | sign-off coverage check |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 15 of 20 | sign-off mutant check |
-| cell count (estimate) | about 50,000 | 80,184 after synthesis | r01 |
+| cell count (estimate) | about 50,000 | 80,046 after synthesis | r08 |
 
 The open items are in `signoff/pending` and in the review table
 (doc/design_review.rst). The most important one is accuracy: sixteen
