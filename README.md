@@ -39,7 +39,7 @@ had a whole run yet; the misses that are left are listed in `signoff/pending`. E
 | cell count (estimate) | about 50,000 | 80,046 after synthesis | r08 |
 
 The open items are in `signoff/pending` and in the review table
-(doc/design_review.rst). The most important one is accuracy: sixteen
+(the design review in doc/, case 16). The most important one is accuracy: sixteen
 Durand-Kerner iterations leave some near-double roots unconverged, so 63 of 983
 sources in the model's sweep end more than 0.01 in sine from a floating-point
 Root-MUSIC, while the RTL stays bit-exact with the model. The IR drop of 2.7%
@@ -66,7 +66,7 @@ what is missing and calls it.
 and runs the own checks and the whole sign-off. Other targets: `make sim` and `make sim-poppy` run the bench in Verilator and in
 the four-state simulator, `make synth`, `make floorplan`, `make place`,
 `make check-floorplan`, `make check-vt`, `make check-reset` and `make check-scan`
-run single stages and the project's own checks (doc/verification.rst), and
+run single stages and the project's own checks (see the verification notes in doc/), and
 `python3 model/doa_model.py cases` regenerates the test vectors.
 
 ## Where things are
