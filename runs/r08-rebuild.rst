@@ -60,8 +60,9 @@ any channel::
      - 13,938
 
 Sign-off subsets on this layout (``--only`` runs of the committed
-configuration): placement, structure, equiv, routing, electrical (13 of 13) and
-slack (36 of 36) pass; crossings failed first on the new held flops, which the
+configuration): placement, structure, equiv, routing, electrical (13 of 13),
+slack (36 of 36), clocks (16 of 16), exceptions, sdc and constrained pass;
+crossings failed first on the new held flops, which the
 qualified entry still named by their ports, and passed (5 of 5) once it named
 the flops. The own checks pass: SLVT 0.7% after synthesis and 0.1% after
 placement, no control output unknown after reset on the RTL and the synthesised
