@@ -70,5 +70,22 @@ netlist, all eight scan chains shift (2,142 to 2,144 flops on ``clk_core``, 50 o
 ``clk_reg``), and the floorplan check, after it was taught that a gap under
 twice the rows' halo holds no row.
 
+The gate-level runs pass on the synthesised and the final netlist from three
+random starts and from all ones (gatesim, 20 of 20), so the testbench fix of
+r07 holds. The RTL comparison still fails::
+
+   FAIL  rtl          4 of 6 items passed
+         fail registers: 265 of 15106 registers' next states differ from the RTL:
+         u_root_finder.u_iteration.active[10], ...
+         fail macros: 14 of 1466 macro inputs differ from the RTL:
+         u_root1.u_macro/addr_in[0], ...
+
+It is not the age of the layout this time. Every difference lies behind the
+root iteration's control array ``active``, whose element 0 is a continuous
+assignment and whose other elements are flops in a generate loop. The netlist
+and both simulators agree with each other, so the check's own reading of that
+mixed array is the suspect; splitting element 0 into a signal of its own is the
+next RTL change, and the comparison stays open until then.
+
 Not run on this layout: a whole sign-off, so DRC, LVS, power, IR drop, the
 mutants, goals and the record of figures rest on r07 (the previous layout).

@@ -16,8 +16,9 @@ port.
 The design is **not signed off**. It has been synthesised, placed, routed and
 taken through one whole sign-off run (r07). The layout rebuilt after its fixes
 (r08, commit 0c015a6 and later) has passed the sign-off's slack, electrical,
-clocks, constraint, routing, placement, structure, crossings and equivalence
-checks, but has not had a whole run yet; the misses that are left are listed in `signoff/pending`. Each figure names the run that gave it (see `runs/`).
+clocks, constraint, routing, placement, structure, crossings, equivalence and
+gate-level checks, fails the RTL comparison in the root finder's control array,
+and has not had a whole run yet; the misses that are left are listed in `signoff/pending`. Each figure names the run that gave it (see `runs/`).
 
 | target | specification | measured | from |
 |---|---|---|---|
