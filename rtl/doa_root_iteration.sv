@@ -50,26 +50,32 @@ module doa_root_iteration #(
 
   assign near_padded = {10'd0, near_flags};
 
-  // control tuple of the root at each stage
-  logic       active [DEPTH];
-  logic       preload [DEPTH];
-  logic       parity [DEPTH];
-  logic [4:0] round [DEPTH];
-  logic [4:0] slot [DEPTH];
+  // Control tuple of the root at stages 1 to 12; stage 0 is the issue tuple
+  // itself. The active bits form one packed shift register, so that no array
+  // is driven partly by an assignment and partly by flops.
+  logic [DEPTH-1:1] active;
+  logic             preload [1:DEPTH-1];
+  logic             parity [1:DEPTH-1];
+  logic [4:0]       round [1:DEPTH-1];
+  logic [4:0]       slot [1:DEPTH-1];
 
-  assign active[0] = issue_active;
-  assign preload[0] = issue_preload;
-  assign parity[0] = issue_parity;
-  assign round[0] = issue_round;
-  assign slot[0] = issue_slot;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= '0;
+    end else begin
+      active <= {active[DEPTH-2:1], issue_active};
+    end
+  end
 
-  for (genvar k = 1; k < DEPTH; k++) begin : g_control
+  always_ff @(posedge clk) begin
+    preload[1] <= issue_preload;
+    parity[1] <= issue_parity;
+    round[1] <= issue_round;
+    slot[1] <= issue_slot;
+  end
+
+  for (genvar k = 2; k < DEPTH; k++) begin : g_control
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        active[k] <= 1'b0;
-      end else begin
-        active[k] <= active[k-1];
-      end
       preload[k] <= preload[k-1];
       parity[k] <= parity[k-1];
       round[k] <= round[k-1];
@@ -86,17 +92,17 @@ module doa_root_iteration #(
   logic update_read;
   logic update_write;
 
-  assign stream_read = active[0] && !preload[0] && (round[0] <= 5'd21);
+  assign stream_read = issue_active && !issue_preload && (issue_round <= 5'd21);
   assign update_read = active[9] && !preload[9] && (round[9] == 5'd22);
   assign update_write = active[12] && (round[12] == 5'd22);
 
   always_comb begin
     mem_ce = 2'b00;
     mem_we = 2'b00;
-    mem_addr[0] = slot[0];
-    mem_addr[1] = slot[0];
+    mem_addr[0] = issue_slot;
+    mem_addr[1] = issue_slot;
     if (stream_read) begin
-      mem_ce[parity[0]] = 1'b1;
+      mem_ce[issue_parity] = 1'b1;
     end
     if (update_read) begin
       mem_ce[parity[9]] = 1'b1;
@@ -115,7 +121,7 @@ module doa_root_iteration #(
   logic signed [22:0] old_im;
 
   always_ff @(posedge clk) begin
-    read_parity <= update_read ? parity[9] : parity[0];
+    read_parity <= update_read ? parity[9] : issue_parity;
     old_re <= mem_rdata[read_parity][45:23];
     old_im <= mem_rdata[read_parity][22:0];
   end
