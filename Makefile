@@ -99,7 +99,7 @@ ci-flow: synth floorplan place check-floorplan early eqcheck
 # The whole sign-off, from synthesis to GDS and views, with the project's own
 # checks first. It runs outside CI and takes about an hour.
 signoff: views check-floorplan check-vt check-reset check-scan
-	signoff run signoff/doa.toml -j 4
+	signoff run signoff/doa.toml -j 4 --record
 
 # the test command of every landing
 ci:

@@ -19,13 +19,13 @@ module doa_reciprocal #(
   logic [22:0] divisor [STAGES+1];
   logic [23:0] quotient [STAGES+1];
   logic [11:0] exponent [STAGES+1];
-  logic        empty [STAGES+1];
+  // empty[k] marks a zero Q at stage k, one packed shift register
+  logic [STAGES:1] empty;
 
   assign remainder[0] = 22'h100000;
   assign divisor[0] = q_re[22:0];
   assign quotient[0] = 24'd0;
   assign exponent[0] = -12'sd43 - 12'(q_exp);
-  assign empty[0] = (q_re == 24'sd0);
 
   for (genvar k = 0; k < STAGES; k++) begin : g_stage
     logic [22:0] trial_1;
@@ -47,8 +47,11 @@ module doa_reciprocal #(
       divisor[k+1] <= divisor[k];
       quotient[k+1] <= {quotient[k][21:0], bit_1, bit_2};
       exponent[k+1] <= exponent[k];
-      empty[k+1] <= empty[k];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    empty <= {empty[STAGES-1:1], q_re == 24'sd0};
   end
 
   // rounding to a half and the output delay
