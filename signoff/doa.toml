@@ -1,5 +1,5 @@
 # Vicenza-DOA sign-off, flat block with ten SRAM macros
-include = ["signoff/doa.limits.toml"]
+include = ["signoff/doa.limits.toml", "signoff/doa_bumps.toml"]
 design = "design.json"
 patience = 2
 

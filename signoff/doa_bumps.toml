@@ -1,5 +1,5 @@
 # M9 bump sites, one VDD and one VSS in every cell of at most 50 x 50 um of the outline.
-# Written by scripts/bump_sites.py for a die of 252.40 x 158.22 um.
+# Written by scripts/bump_sites.py for a die of 252.34 x 158.22 um.
 
 [power]
 sources.VDD = [["M9", 19.030, 19.777], ["M9", 44.030, 19.777], ["M9", 94.030, 19.777], ["M9", 144.030, 19.777], ["M9", 169.030, 19.777], ["M9", 219.030, 19.777], ["M9", 19.030, 59.332], ["M9", 44.030, 59.332], ["M9", 94.030, 59.332], ["M9", 144.030, 59.332], ["M9", 169.030, 59.332], ["M9", 219.030, 59.332], ["M9", 19.030, 98.887], ["M9", 44.030, 98.887], ["M9", 94.030, 98.887], ["M9", 144.030, 98.887], ["M9", 169.030, 98.887], ["M9", 219.030, 98.887], ["M9", 19.030, 138.442], ["M9", 44.030, 138.442], ["M9", 94.030, 138.442], ["M9", 144.030, 138.442], ["M9", 169.030, 138.442], ["M9", 219.030, 138.442]]
