@@ -103,7 +103,7 @@ signoff: views check-floorplan check-vt check-reset check-scan
 
 # the test command of every landing
 ci:
-	signoff run signoff/doa.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+	signoff run signoff/doa.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 	$(MAKE) -j3 ci-flow
 
 # simulation of the bench, file list from design.json

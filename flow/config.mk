@@ -38,6 +38,9 @@ export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 1.08
 export DOA_UTILIZATION = 0.52
 export DOA_ASPECT = 1.6
+# Core outline frozen at RTL freeze: the freeze netlist's 11,816.4 um2 of cells
+# and 8,487.4 um2 of macros at 52% and 1.6:1, rounded to sites and row pairs.
+export DOA_CORE_SIZE = 250.18 156.06
 export PRE_FLOORPLAN_TCL = $(DOA_ROOT)/flow/dont_use.tcl
 export FOOTPRINT_TCL = $(DOA_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(DOA_ROOT)/flow/scan_swap.tcl

@@ -14,7 +14,9 @@ proc microns {dbu} {
 # outline
 # The core holds the netlist's cells and the macros at the target utilisation,
 # 1.6 times wider than tall. It is rounded to whole sites and to pairs of rows,
-# so that the M1 and M2 rails come out even.
+# so that the M1 and M2 rails come out even. Since RTL freeze the core size is
+# given by DOA_CORE_SIZE (flow/config.mk) and no longer follows the netlist;
+# the utilisation it gives is reported.
 set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 
@@ -30,15 +32,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area [expr {($cell_area + $macro_area) / $::env(DOA_UTILIZATION)}]
-set core_height [expr {sqrt($core_area / $::env(DOA_ASPECT))}]
-set core_height [expr {round($core_height / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {$core_area / $core_height}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
+if {[info exists ::env(DOA_CORE_SIZE)] && $::env(DOA_CORE_SIZE) ne ""} {
+  lassign $::env(DOA_CORE_SIZE) core_width core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $::env(DOA_UTILIZATION)}]
+  set core_height [expr {sqrt($core_area / $::env(DOA_ASPECT))}]
+  set core_height [expr {round($core_height / (2 * $row_height)) * 2 * $row_height}]
+  set core_width [expr {$core_area / $core_height}]
+  set core_width [expr {round($core_width / $site_width) * $site_width}]
+}
 set margin $::env(CORE_MARGIN)
 
-utl::info FLW 900 [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+utl::info FLW 900 [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilisation %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

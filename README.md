@@ -58,7 +58,7 @@ The test command is
 
     make ci
 
-which runs the sign-off's lock, design, bench and mutant checks, then
+which runs the sign-off's lock, design, bench, mutant and coverage checks, then
 synthesis, floorplan, placement with scan stitched, the floorplan check, the
 early sign-off and the equivalence proof of the placed netlist. `.ci/run` installs
 what is missing and calls it.
