@@ -2,7 +2,7 @@ Vicenza-DOA verification checks
 ===============================
 
 The function of the block is verified by its self-checking testbench and the
-rest by the sign-off command. Three short checks of our own cover what neither
+rest by the sign-off command. Three short checks of the project's own cover what neither
 of them looks at: unknown control outputs after reset, the SLVT share of the
 cells and a shift through every scan chain. Each runs from make and keeps its
 files under ``build/checks``. A check that cannot run fails with a message and a
@@ -57,7 +57,7 @@ A run passes only when the simulator exits with 0 and its log holds the line
 output was known in every sample (2,577 for each core output and 2,560 for
 ``reg_ack``).
 
-To see it fail, we removed the reset of the packer's ``full`` flop, which drives
+To see it fail, the reset of the packer's ``full`` flop was removed, which drives
 ``res_valid``, once in a copy of ``doa_packer.sv`` and once in a copy of the
 synthesis netlist (the reset input of the gate in front of that flop tied to 0).
 The simulator exited with status 1 on the RTL after printing::
@@ -105,8 +105,8 @@ synthesised from the RTL gave:
      - 688
      - 0.9%
 
-To see it fail, we renamed every LVT cell of a copy of the synthesis netlist to
-its SLVT twin. The script printed the table with SLVT at 31.2% and exited with
+To see it fail, every LVT cell of a copy of the synthesis netlist was renamed
+to its SLVT twin. The script printed the table with SLVT at 31.2% and exited with
 status 1::
 
    vt_share: FAIL, SLVT is 31.2% of cells, over 28%
@@ -158,25 +158,25 @@ shift cycles), where it printed::
        7     38     38      true         38 true  pass
    scan_chains: pass, 8 chains shift 2486 cycles
 
-To see it fail, we opened the ``SI`` pin of the 600th flop of chain 3 in a copy
-of that netlist. The judge step exited with status 1 after printing::
+To see it fail, the ``SI`` pin of the 600th flop of chain 3 was opened in a
+copy of that netlist. The judge step exited with status 1 after printing::
 
        3   1235    599  inverted        no match  FAIL: breaks after 599 flops: net _008113_ reaches nothing; 1252 of 1252 bits wrong, first after edge 1234
    636 of 8680 scan flops are in no chain
    scan_chains: FAIL, 2 faults
 
-In a second copy we swapped the port buffers of ``scan_out[1]`` and
-``scan_out[2]``. Both chains failed with ``ends on scan_out[2]`` (and
+In a second copy the port buffers of ``scan_out[1]`` and
+``scan_out[2]`` were swapped. Both chains failed with ``ends on scan_out[2]`` (and
 ``scan_out[1]``), no match at any delay, and about half of their bits wrong.
 
 Mutants
 -------
 
 Six mutants of the sign-off command's draw survive the testbench. The command
-could not prove them harmless within its time limit, so we looked at each by
-hand. Five change no output for any input, for the reasons in the table. The
-sixth (108) changes an output only in a state that we could neither reach nor
-rule out. All six remain survivors in the command's report. Each of them also
+could not prove them harmless within its time limit, so each was traced
+through the RTL. Five change no output for any input, for the reasons in the table. The
+sixth (108) changes an output only in a state that no search reached and no argument
+rules out. All six remain survivors in the command's report. Each of them also
 passed the ``scenes`` run with the mutant on.
 
 .. list-table::
@@ -227,7 +227,7 @@ passed the ``scenes`` run with the mutant on.
        other but not equal. The lowest D exponent in the 108 records of the
        case files and in 520 searched scenes was -34.
 
-While looking for inputs for 13 and 108 we added three records to
+In a search for inputs for 13 and 108, three records were added to
 ``scenes.hex``. They are a snapshot with one non-zero channel, in which every
 pivot of every round is zero, two weak sources at K = 4 that end with
 FEW_ROOTS, and a sparse snapshot in which two estimates meet at (-64, -64), so

@@ -10,8 +10,8 @@ planned 50,000. The units, synthesised alone, were about 48,900 cells for the
 matrix engine (two lanes 13,600 and 13,100, angle unit 11,600), 33,500 for the
 root finder (two complex multipliers 5,600 each, the reciprocal 4,500, the
 22-deep root loops 8,000) and 5,600 for the rest. ``LANES = 3`` gave 65,300 for
-the engine alone, so ``LANES = 2`` stays nearest the plan. We did not cut
-function or pad the design. The largest items against the plan are the fully
+the engine alone, so ``LANES = 2`` stays nearest the plan. Function was not cut
+and the design was not padded. The largest items against the plan are the fully
 pipelined angle unit, which the 26-cycle turnaround needs, the lanes' element
 selectors, and the root finder's 24-bit multipliers and loop state.
 

@@ -56,7 +56,7 @@ alone, 0.15 on M2 to M7 left 34 tracks and 0.05 left three, and in the flow
 with its repairs 0.10 left one track in the channel. The router's estimate of what detailed routing can fill stayed over 100% on 3.6% of
 the die.
 
-We then capped the placement density over the channel with a partial placement
+The next runs capped the placement density over the channel with a partial placement
 blockage during global placement, taken off again before legalisation (the
 legaliser refuses fixed end cells under it). These runs went through placement
 again from the floorplan, in a separate work folder, with hooks that the

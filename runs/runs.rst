@@ -120,3 +120,13 @@ area without macros.
      - 0
      - 13,938
      - ``r08-rebuild.rst``
+   * - r09
+     - commit 381a784, packed ``active`` register
+     - GDS and views; whole sign-off with ``--record``
+     - +23.4 (sign-off)
+     - 0
+     - +10.4 (sign-off, FF)
+     - 3 congested gcells, none in the channels
+     - 0
+     - 14,147 (sign-off, with taps)
+     - ``r09-whole-signoff.rst``
