@@ -84,7 +84,7 @@ model's own commands, or the layout checks.
      - The channel is about 60 um wide, and page handover, sort and projector
        control sit above and below the bank columns.
      - channel density in the floorplan check, global-route overflow per
-       channel (none in any of the nine channels, run r08)
+       channel (none in any of the nine channels, run r10)
    * - 9
      - An SRAM clock lead of 50 ps built at SS is 27 ps at FF, which leaves hold
        on flop-fed SRAM inputs at +1 to -5 ps and would need hold buffers on
@@ -92,8 +92,8 @@ model's own commands, or the layout checks.
      - medium
      - The lead is specified at the fast corner, at least 40 ps, and charged to
        the SRAM input setup budget.
-     - clock report at both corners (least lead 54.9 ps at FF, run r08) and
-       sign-off hold at FF (+9.5 ps, run r08)
+     - clock report at both corners (least lead 51.4 ps at FF, run r10) and
+       sign-off hold at FF (+10.9 ps, run r10)
    * - 10
      - One strong source with a trace mantissa just under 2^17. Rounding in a 45
        degree rotation turns 131,071.58 into 131,072, which wraps to -131,072,
@@ -200,3 +200,11 @@ design work, which stays open.
      - Far roots up to |z| = 9.6 and coefficient exponents from -47 to -16 in
        the sweep, inside the 10-bit exponent and the +/-64 root range.
      - the model's ``sweep``, bit-exact bench runs
+   * - The grid above M6 is denser than planned: M8 straps on every M6 pair,
+       2.0 um M9 straps, a VDD and a VSS via stack in every free group of M7
+       tracks, and M5 straps every 2.16 um over the macros.
+     - Fed at the bump sites, the planned grid dropped 4.9% on VDD, worst at
+       the root memories, whose current took one core M5 strap a rail. The
+       stacks stay out of the reserved M7 tracks, and M8 and M9 carry no
+       signal.
+     - the sign-off's IR check on the bump sites, run r10

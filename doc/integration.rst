@@ -62,11 +62,25 @@ Power
 -----
 
 The block's supplies are VDD and VSS. Its grid uses M1 and M2 rails, M5 and M6
-straps and M8 and M9 straps. The top feeds it from M9 bump sites, one VDD and
-one VSS in every 50 x 50 um cell of the block's outline, and the block's static
-IR analysis uses those sites as its sources. The static drop limit of 3% per
-rail is the specification's figure for the whole path, so the block's own drop
-and the SoC's drop to the bump sites add and must stay within it together.
+straps every 5.4 um, M8 straps on every M6 pair and 2.0 um M9 straps in VDD and
+VSS pairs every 25 um; M6 reaches M8 through one VDD and one VSS via stack in
+each free group of M7 tracks, outside the reserved ones. The SRAMs' M4 supply
+pins meet M5 straps every 2.16 um over each macro. The supply pins of the
+abstract are the M9 straps.
+
+The top is assumed to feed the block from M9 bump sites, one VDD and one VSS in
+every 50 x 50 um cell of the outline, 24 of each, on the M9 strap centres that
+``signoff/doa_bumps.toml`` lists (``make bumps`` writes it from the floorplan).
+The block's static IR analysis feeds each rail at those sites only, each site
+taken as a square of the strap's width, with ideal supplies behind them. The
+power is that of the ``workload`` bench run on the final netlist, 69.8 mW in
+run r10, of which the ten macros take 39.1 mW by their Liberty views; the
+specification's figures for them add up to 14.8 mW, so the drop is an
+overestimate at the macros. The static drop limit of 3% per rail is the
+specification's figure for the whole path, so the block's own drop and the
+SoC's drop to the bump sites add and must stay within it together. The block's
+own drop in run r10 is 2.24% (15.7 mV) on VDD and 1.96% (13.7 mV) on VSS, worst
+at the root memories on the east side, which leaves the SoC 0.76% of VDD.
 
 Routing reservation
 -------------------
@@ -121,12 +135,14 @@ cells and the final extraction.
      - The functional constraints (``constraints/doa_func.sdc``) as committed.
 
 For example, the rise delay from ``clk_core`` to ``res_valid`` at the smallest
-load is 471 ps in the slow model and 266 ps in the fast one. The SRAMs have
-typical views only, so every arc that runs through an SRAM is an estimate.
+load and clock slew is 496 ps in the slow model and 272 ps in the fast one (run
+r10). The SRAMs have typical views only, so every arc that runs through an SRAM
+is an estimate.
 
-The following were checked on the views of the routed layout of run r06:
+The following were checked on the views of the routed layout of run r10:
 the fast and slow models differ as above, the LEF abstract's M7 obstruction
-leaves the reserved stripes open, and no M7 wire of the block lies in them.
+leaves the 132 reserved stripes open, and none of the block's 6,798 M7 wire
+segments lies in them. The abstract is 252.34 x 158.22 um.
 These were not done: timing the views at the top against flat timing, DRC and
 LVS of the GDS by the sign-off, and views of the ``shift`` mode or of the
 typical corner, which are not produced.

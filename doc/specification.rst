@@ -469,10 +469,12 @@ the outline is frozen at RTL freeze. The macro area is the sum of two
 ``fakeram_256x64`` (16.72 x 42.0 um), four ``fakeram7_64x256`` (33.25 x 46.8 um),
 two ``fakeram7_128x64`` (16.72 x 21.6 um) and two ``fakeram_32x46`` (6.08 x 11.2
 um), 8,487 um^2 together. The planned size of about 50,000 cells at roughly
-0.13 um^2 would give a core near 215 x 134 um. The first synthesis gave 80,184
-cells of 11,819 um^2 (run r01), so the core is (11,819 + 8,487) / 0.52 =
-39,050 um^2, which at 1.6:1 and rounded to whole sites and pairs of rows is
-250.24 x 156.06 um, with a die of 252.40 x 158.22 um after a 1.08 um margin.
+0.13 um^2 would give a core near 215 x 134 um. At RTL freeze (commit 0e5f2c1)
+synthesis gives 80,200 standard cells of 11,816 um^2, so the core is (11,816 +
+8,487) / 0.52 = 39,045 um^2, which at 1.6:1 and rounded to whole sites and
+pairs of rows is 250.18 x 156.06 um, with a die of 252.34 x 158.22 um after a
+1.08 um margin. That outline is frozen; the flow no longer sizes it from the
+netlist.
 
 ::
 
@@ -501,8 +503,11 @@ that they hold wires rather than cells.
 A third of the M7 tracks stays free for the SoC's radar-cube bus overhead. They
 are reserved as evenly spaced vertical routing blockages over the whole die and
 left open in the LEF abstract. Signals route on M1 to M7. The grid uses M1 and M2
-(rails), M5 and M6 (straps), and M8 and M9, with M6 reaching M8 through via
-stacks that avoid the reserved M7 tracks. Power enters at M9 bump sites, one VDD
+(rails), M5 and M6 (straps every 5.4 um), and M8 and M9, with M6 reaching M8
+through via stacks that avoid the reserved M7 tracks. M8 straps lie on every M6
+pair, each free group of M7 tracks holds one VDD and one VSS stack, and the M9
+straps are 2.0 um wide in pairs every 25 um. The SRAMs' M4 supply pins meet M5
+straps of their own every 2.16 um, tied to the M6 straps above. Power enters at M9 bump sites, one VDD
 and one VSS in every 50 x 50 um cell of the outline, which are the sources of the
 IR analysis. The static drop limit is 3% of each rail, and since the SoC's own
 grid drops too, the block keeps its share of that figure below the limit.

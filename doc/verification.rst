@@ -172,12 +172,16 @@ In a second copy the port buffers of ``scan_out[1]`` and
 Mutants
 -------
 
-Six mutants of the sign-off command's draw survive the testbench. The command
-could not prove them harmless within its time limit, so each was traced
-through the RTL. Five change no output for any input, for the reasons in the table. The
-sixth (108) changes an output only in a state that no search reached and no argument
-rules out. All six remain survivors in the command's report. Each of them also
-passed the ``scenes`` run with the mutant on.
+In the whole sign-off run r10, five mutants of the sign-off command's draw
+survive the testbench (13, 90, 97, 99 and 100; 29 of 30 caught over all
+modules and 16 of 20 in control logic). The command could not prove them
+harmless within its time limit, so each was traced through the RTL. All five
+change no output for any input, for the reasons in the table, and remain
+survivors in the command's report. Mutant 108 survived in the draws of runs r08
+and r09; after the reciprocal's zero flags became one packed register (commit
+0e5f2c1) the r10 draw no longer holds it, and its analysis below is kept, since
+no test was found that catches it. Each of the six also passed the ``scenes``
+run with the mutant on.
 
 .. list-table::
    :header-rows: 1
