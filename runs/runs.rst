@@ -7,6 +7,16 @@ all from the flow's own reports unless the record says sign-off. Overflow is
 global-route overflow, DRC the router's violation count, area the standard-cell
 area without macros.
 
+RTL freeze: commit 0e5f2c1. Its synthesis has 80,200 standard cells of
+11,816 um2 and ten macros of 8,487 um2 (LEF outlines), which at 52% and 1.6:1
+give the core of 250.18 x 156.06 um and the die of 252.34 x 158.22 um that the
+flow has fixed since commit 2a62759. Run r10 is the first layout of the frozen
+RTL and outline.
+
+``signoff.csv`` holds the figures of the last whole sign-off. It is generated:
+``make signoff`` writes it (``signoff run --record``), and the committed copy is
+run r10's.
+
 .. list-table::
    :header-rows: 1
 
@@ -130,3 +140,13 @@ area without macros.
      - 0
      - 14,147 (sign-off, with taps)
      - ``r09-whole-signoff.rst``
+   * - r10
+     - frozen RTL 0e5f2c1 and outline, grid of 7be6b45, run at dbc28cc
+     - GDS and views; whole sign-off, ``SIGNOFF PASS``
+     - +48.7 (sign-off)
+     - 0
+     - +10.9 (sign-off, FF)
+     - 0
+     - 0
+     - 14,094 (sign-off, with taps)
+     - ``r10-signoff-pass.rst``

@@ -9,42 +9,56 @@ Durand-Kerner iterations. Up to four angle sines go to the tracker. The block is
 flat, runs at 850 MHz in ASAP7 with ten SRAM macros, and has a 100 MHz register
 port.
 
-![Routed block: the snapshot queue at the west edge, the two bank columns around the lane channel, the coefficient and root memories to the east (run r08)](runs/r08-layout.png)
+![Routed block: the snapshot queue at the west edge, the two bank columns around the lane channel, the coefficient and root memories to the east (run r10)](runs/r10-layout.png)
 
 ## Targets and results
 
-The design is **not signed off**. It has been synthesised, placed, routed and
-taken through one whole sign-off run (r07). The layout rebuilt after its fixes
-(r08, commit 0c015a6 and later) has passed the sign-off's slack, electrical,
-clocks, constraint, routing, placement, structure, crossings, equivalence and
-gate-level checks, fails the RTL comparison in the root finder's control array,
-and has not had a whole run yet; the misses that are left are listed in `signoff/pending`. Each figure names the run that gave it (see `runs/`).
+The design is **signed off** by run r10: `make signoff` rebuilt it from the
+committed files of commit dbc28cc, the project's own checks passed, and the
+whole sign-off in both modes ended with `SIGNOFF PASS doa: 28 passed` (see
+`runs/`). RTL is frozen at commit 0e5f2c1. What the sign-off does not judge and
+is still open stands in `signoff/pending` and below. Each figure names the run
+that gave it.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| angles bit-exact with the model | every result | 10 of 10 bench runs pass, every result compared | sign-off bench check, r07 |
-| matrix-engine rate | at most 10,000 cycles a detection | 8,555 cycles a detection | bench, sustained workload |
-| root finder | under 9,000 cycles | 8,637 cycles at most | bench, sustained workload |
-| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | setup WNS +31.9 ps | sign-off slack check, r08 |
-| hold, 8 ps uncertainty | no violation, both modes | +9.5 ps (FF) | sign-off slack check, r08 |
-| port budgets | 470 ps in, 590 ps out, 4.5 ns register port | met in both modes | sign-off slack check, r08 |
-| SLVT share | at most 28% of cells | 0.7% after synthesis, 0.1% after placement | own check, r08 |
-| outline and utilisation | 1.6:1, 52% at the start | core 250.07 x 156.06 um, 52.0% | floorplan check, r08 |
-| pin sides | snapshots west, results east, register port north | as required | floorplan check, r08 |
-| signal layers, M7 reservation | M1 to M7, a third of M7 free | 1,320 of 3,941 M7 tracks reserved, none of 6,215 M7 wires on them | floorplan and M7 checks, r08 |
-| static IR drop | 3% per rail | 2.70% VDD, 2.20% VSS | sign-off ir check, r07 (previous layout) |
-| macro-channel overflow | zero at global route | zero in all nine channels, one track outside them | channel check, r08 |
-| DRC and LVS | no class beyond a stock block's | pass | sign-off, r07 (previous layout) |
-| coverage | 90% lines and branches | 99.1% lines, 98.1% branches | sign-off coverage check |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 15 of 20 | sign-off mutant check |
-| cell count (estimate) | about 50,000 | 80,046 after synthesis | r08 |
+| angles bit-exact with the model | every result | 10 of 10 bench runs pass on the RTL; 20 of 20 gate-level runs | sign-off bench and gatesim checks, r10 |
+| matrix-engine rate | at most 10,000 cycles a detection | 8,555 cycles a detection | bench, sustained workload, r10 |
+| root finder | under 9,000 cycles | 8,637 cycles at most | bench, sustained workload, r10 |
+| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | setup WNS +48.7 ps | sign-off slack check, r10 |
+| hold, 8 ps uncertainty | no violation, both modes | +10.9 ps (FF) | sign-off slack check, r10 |
+| port budgets | 470 ps in, 590 ps out, 4.5 ns register port | met in both modes | sign-off slack check, r10 |
+| SLVT share | at most 28% of cells | 0.9% after synthesis, 0.2% after placement | own check, r10 |
+| outline and utilisation | 1.6:1, 52% at the start | core 250.18 x 156.06 um (1.603:1), 52.0% | floorplan check, r10 |
+| pin sides | snapshots west, results east, register port north | as required | floorplan check, r10 |
+| signal layers, M7 reservation | M1 to M7, a third of M7 free | 1,320 of 3,943 M7 tracks reserved, none of 6,798 M7 wire segments on them | floorplan and M7 checks, r10 |
+| static IR drop | 3% per rail, fed at the M9 bump sites | 2.24% VDD, 1.96% VSS | sign-off ir check, r10 |
+| macro-channel overflow | zero at global route | zero in all nine channels and everywhere else | channel check, r10 |
+| DRC and LVS | no class beyond a stock block's | pass | sign-off drc and lvs checks, r10 |
+| coverage | 90% lines and branches | 99.1% lines, 98.1% branches | sign-off coverage check, r10 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | sign-off mutant check, r10 |
+| cell count (estimate) | about 50,000 | 80,200 after synthesis | r10 |
 
-The open items are in `signoff/pending` and in the review table
-(the design review in doc/, case 16). The most important one is accuracy: sixteen
+The open items are in `signoff/pending` and in the review table (the design
+review in doc/, case 16). The most important one is accuracy: sixteen
 Durand-Kerner iterations leave some near-double roots unconverged, so 63 of 983
 sources in the model's sweep end more than 0.01 in sine from a floating-point
-Root-MUSIC, while the RTL stays bit-exact with the model. The IR drop of 2.7%
-on VDD leaves the SoC little of the 3% for its own grid.
+Root-MUSIC, while the RTL stays bit-exact with the model. The block's IR drop
+of 2.24% on VDD leaves the SoC 0.76% of the 3% for its own grid, and the
+macros' power in that analysis is their Liberty views' (39.1 mW), not the
+specification's 14.8 mW. The RTL comparison proves 45,657 of its 46,892 points
+and checks the other 1,235 (the multiplier registers of the root finder's two
+complex multipliers and of the lanes, the lanes' sums, and the root finder's
+sum of squares) by 20,000 random cycles only.
+
+## RTL freeze
+
+RTL is frozen at commit 0e5f2c1: later changes to the design go through the ECO
+route, as patches on a copy. At freeze, synthesis gives 80,200 standard cells
+and ten macros, 11,816 um2 of standard cells and 8,487 um2 of macros (their
+LEF outlines). At 52% utilisation and 1.6:1 that is a core of 250.18 x 156.06
+um and a die of 252.34 x 158.22 um; the flow configuration fixes that outline
+from this commit on.
 
 ## Building and testing
 
@@ -63,8 +77,11 @@ synthesis, floorplan, placement with scan stitched, the floorplan check, the
 early sign-off and the equivalence proof of the placed netlist. `.ci/run` installs
 what is missing and calls it.
 
-`make signoff` rebuilds everything to GDS and the hand-off views (`make views`)
-and runs the own checks and the whole sign-off. Other targets: `make sim` and `make sim-poppy` run the bench in Verilator and in
+`make signoff` rebuilds everything to GDS and the hand-off views (`make views`),
+runs the own checks and the whole sign-off, and writes the run's figures to
+`runs/signoff.csv`; it takes about two and a half hours on 15 cores, most of it
+in the sign-off's gate-level simulation and mutants. `make bumps` rewrites the
+IR analysis's bump sites from the floorplan. Other targets: `make sim` and `make sim-poppy` run the bench in Verilator and in
 the four-state simulator, `make synth`, `make floorplan`, `make place`,
 `make check-floorplan`, `make check-vt`, `make check-reset` and `make check-scan`
 run single stages and the project's own checks (see the verification notes in doc/), and
