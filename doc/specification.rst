@@ -531,6 +531,11 @@ The SRAM clock pins are hung on the register tree ahead of the flops that drive
 them, with a lead of at least 40 ps at the fast corner (about 75 ps at SS). That
 covers their 50 ps hold without a hold buffer on each of the 1,056 bank inputs,
 and the lead is charged to the setup budget of the SRAM input paths.
+The tree keeps the skew between the flops of each clock within 5% of the period
+(58.8 ps) at both corners, the bound that the port registers have too, and the
+latest flop's insertion delay within 400 ps at SS, so that 5% OCV on the clock
+path costs at most 20 ps. The layout flow's clock report judges both, with the
+SRAM lead, after the tree and on the final database.
 
 The design is flat, so the sign-off timing of the block is already its flat
 timing.

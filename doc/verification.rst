@@ -2,10 +2,11 @@ Vicenza-DOA verification checks
 ===============================
 
 The function of the block is verified by its self-checking testbench and the
-rest by the sign-off command. Three short checks of the project's own cover what neither
+rest by the sign-off command. Short checks of the project's own cover what neither
 of them looks at: unknown control outputs after reset, the SLVT share of the
-cells and a shift through every scan chain. Each runs from make and keeps its
-files under ``build/checks``. A check that cannot run fails with a message and a
+cells and a shift through every scan chain, each of which runs from make and
+keeps its files under ``build/checks``, and the floorplan, routing and clock
+checks of the layout flow (last section but one). A check that cannot run fails with a message and a
 non-zero exit, whether a tool, an input file or a section of a file is missing,
 a line cannot be read or the simulation times out (900 s). Each check was made
 to fail once on a doctored copy of its input, kept outside the repository, and
@@ -168,6 +169,50 @@ copy of that netlist. The judge step exited with status 1 after printing::
 In a second copy the port buffers of ``scan_out[1]`` and
 ``scan_out[2]`` were swapped. Both chains failed with ``ends on scan_out[2]`` (and
 ``scan_out[1]``), no match at any delay, and about half of their bits wrong.
+
+Floorplan, routing and clock checks
+-----------------------------------
+
+These run inside the layout flow, so ``make views`` and ``make signoff`` stop
+when one fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - check
+     - what it judges
+     - seen to fail
+   * - ``scripts/check_floorplan.py`` (``make check-floorplan``)
+     - utilisation at the floorplan within 1% of 52%, aspect 1.6:1, macro
+       places, orientations and edges, the lane channel, pin sides, signal
+       layers, the M7 reservation (a third of the tracks, evenly spaced),
+       scan stitching, SLVT share, and the bump sites against the M9 straps
+     - On a copy of the placed DEF with ``snap_data[0]`` moved to the east
+       edge: ``FAIL  pin sides (east 68, north 83, south 17, west 66):
+       snap_data[0] on the east side, not west``, exit 1. On the layout of
+       run r10, before the bump sites were rewritten: ``FAIL  bump sites in
+       signoff/doa_bumps.toml match this floorplan's M9 straps``. The
+       utilisation and aspect items were not run on a bad input.
+   * - ``scripts/route_checks.py channels``
+     - global-route overflow in each of the nine macro channels is zero
+     - On the first rebuild of run r08: one track of overflow in the lane
+       channel, ``1 of 9 macro channels overflow``, exit 1.
+   * - ``scripts/route_checks.py m7``
+     - no M7 wire of the block lies in a reserved M7 stripe, after detailed
+       route and on the final DEF
+     - On a copy of the final DEF of run r10 with one M7 segment of net
+       ``_000105_`` moved onto a track inside the second stripe: ``132 M7
+       blockages, 6798 M7 wire segments, 1 inside the reservation``, exit 1.
+   * - ``scripts/clock_report.tcl``
+     - after the tree and on the final database, at each corner: flop skew of
+       each clock at most 58.8 ps (5% of the period), the latest flop's
+       insertion delay at most 400 ps at the slow corner, and an SRAM clock
+       lead of at least 40 ps at the fast corner
+     - On the placed database of run r10, which has no clock tree: ``ERROR:
+       clk_core skew 27893.2 ps over 58.8 ps; clk_core insertion delay 30116.7
+       ps over 400 ps at the slow corner``, exit 1. The SRAM lead item has not
+       been seen to fail.
 
 Mutants
 -------

@@ -57,9 +57,9 @@ clock-report: $(ROUTE_REPORTS)/clock_fast.txt
 
 $(ROUTE_REPORTS)/clock_fast.txt: $(ROUTE_RESULTS)/4_cts.odb scripts/clock_report.tcl
 	DB=$< SDC=$(FLOW_SDC) CORNER=slow LIBS="$(SLOW_LIBS)" RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
-	  SRAM_LEAD=40 REPORT=$(ROUTE_REPORTS)/clock_slow.txt $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(ROUTE_LOGS)/clock_slow.log
+	  SRAM_LEAD=40 SKEW_LIMIT=58.8 INSERTION_LIMIT=400 REPORT=$(ROUTE_REPORTS)/clock_slow.txt $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(ROUTE_LOGS)/clock_slow.log
 	DB=$< SDC=$(FLOW_SDC) CORNER=fast LIBS="$(FAST_LIBS)" RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
-	  SRAM_LEAD=40 REPORT=$@ $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(ROUTE_LOGS)/clock_fast.log
+	  SRAM_LEAD=40 SKEW_LIMIT=58.8 INSERTION_LIMIT=400 REPORT=$@ $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(ROUTE_LOGS)/clock_fast.log
 
 # global routing, judged by the overflow in the macro channels
 grt: $(ROUTE_RESULTS)/5_1_grt.odb
@@ -101,10 +101,10 @@ $(ROUTE_RESULTS)/6_final.gds: $(STAMPS)/finish.sha $(ROUTE_RESULTS)/5_2_route.de
 	$(PYTHON) scripts/route_checks.py m7 --def $(ROUTE_RESULTS)/6_final.def --lef $(TECH_LEF) \
 	  --blockages $(ROUTE_RESULTS)/5_2_detail.def | tee $(ROUTE_REPORTS)/m7_reserve_final.txt
 	DB=$(ROUTE_RESULTS)/6_final.odb SPEF=$(ROUTE_RESULTS)/6_final.spef SDC=$(FLOW_SDC) CORNER=slow LIBS="$(SLOW_LIBS)" \
-	  RC_TCL=$(PLATFORM_DIR)/setRC.tcl SRAM_LEAD=40 REPORT=$(ROUTE_REPORTS)/clock_final_slow.txt \
+	  RC_TCL=$(PLATFORM_DIR)/setRC.tcl SRAM_LEAD=40 SKEW_LIMIT=58.8 INSERTION_LIMIT=400 REPORT=$(ROUTE_REPORTS)/clock_final_slow.txt \
 	  $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(ROUTE_LOGS)/clock_final_slow.log
 	DB=$(ROUTE_RESULTS)/6_final.odb SPEF=$(ROUTE_RESULTS)/6_final.spef SDC=$(FLOW_SDC) CORNER=fast LIBS="$(FAST_LIBS)" \
-	  RC_TCL=$(PLATFORM_DIR)/setRC.tcl SRAM_LEAD=40 REPORT=$(ROUTE_REPORTS)/clock_final_fast.txt \
+	  RC_TCL=$(PLATFORM_DIR)/setRC.tcl SRAM_LEAD=40 SKEW_LIMIT=58.8 INSERTION_LIMIT=400 REPORT=$(ROUTE_REPORTS)/clock_final_fast.txt \
 	  $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(ROUTE_LOGS)/clock_final_fast.log
 
 gds: $(ROUTE_RESULTS)/6_final.gds

@@ -1,6 +1,7 @@
 # Vicenza-DOA clock tree report at one corner: skew, insertion delay, SRAM lead
 # Environment: DB, SDC, LIBS, CORNER, RC_TCL, REPORT; SPEF for a routed layout;
-# SRAM_LEAD (ps) is checked at the fast corner.
+# SKEW_LIMIT (ps) is checked for each clock at either corner, INSERTION_LIMIT
+# (ps, latest flop) at the slow corner and SRAM_LEAD (ps) at the fast one.
 
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(DB)
@@ -31,6 +32,7 @@ puts $report "corner $::env(CORNER)"
 
 # skew and insertion delay
 # Flops only: clock gates and SRAMs sit ahead of the leaves on purpose.
+set misses {}
 foreach clock {clk_core clk_reg} {
   set arrivals {}
   foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
@@ -45,6 +47,17 @@ foreach clock {clk_core clk_reg} {
   puts $report [format "%s: %d flops, insertion delay %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
     $clock [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean \
     [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  if {[llength $arrivals] == 0} {
+    lappend misses "$clock reaches no flop"
+    continue
+  }
+  set skew [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+  if {$skew > $::env(SKEW_LIMIT)} {
+    lappend misses [format "%s skew %.1f ps over %s ps" $clock $skew $::env(SKEW_LIMIT)]
+  }
+  if {$::env(CORNER) eq "slow" && [lindex $arrivals end] > $::env(INSERTION_LIMIT)} {
+    lappend misses [format "%s insertion delay %.1f ps over %s ps" $clock [lindex $arrivals end] $::env(INSERTION_LIMIT)]
+  }
 }
 with_output_to_variable text {report_clock_skew -clock clk_core -digits 1}
 puts $report $text
@@ -67,9 +80,14 @@ foreach name $macros {
   puts $report [format "%-22s %10.1f %12.1f %8.1f" [get_full_name $macro] $arrival $earliest $lead]
   if {$::env(CORNER) eq "fast" && $lead < $::env(SRAM_LEAD)} { incr short }
 }
+if {$short} {
+  lappend misses "$short SRAM clock leads under $::env(SRAM_LEAD) ps"
+}
+foreach miss $misses { puts $report "FAIL: $miss" }
 close $report
 
-if {$short} {
-  puts "ERROR: $short SRAM clock leads under $::env(SRAM_LEAD) ps at the fast corner, see $::env(REPORT)"
+if {[llength $misses]} {
+  puts "ERROR: [join $misses {; }] at the $::env(CORNER) corner, see $::env(REPORT)"
   exit 1
 }
+puts "clock report: pass at the $::env(CORNER) corner, see $::env(REPORT)"
