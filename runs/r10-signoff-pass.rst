@@ -81,3 +81,11 @@ split by rule. The deck ran on 84 of the 416 windows that the sign-off draws.
 
 Not done in this run: the views were not timed at a top level against flat
 timing, and the typical-corner and ``shift``-mode views are not written.
+
+After the clock report gained its skew and insertion-delay limits (commit
+19b02c2), ``make views`` ran the finishing stage and the views again on this
+layout. The clock report passed at both corners, the final DEF is
+byte-identical to the one the sign-off read, and the GDS has the same size
+(131,144,762 bytes) but other bytes; whether the merge's time stamps are the
+only difference was not checked. A clean clone at commit 19b02c2 passed
+``.ci/run`` with an empty HOME in 18 minutes.
