@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; the ceiling is twice that
+# planned size: about 50,000 cells first, 80,200 at the first synthesis with
+# LANES = 2; the ceiling stays at twice the first estimate
 cells = 100000
 
 [limits]
@@ -100,3 +101,9 @@ max = 10000
 [[goal]]
 figure = "bench_root_cycles"
 max = 8999
+
+# die outline fixed at RTL freeze: the cells and macros at 52% starting
+# utilization and 1.6:1 give a die of 252.34 x 158.22 um
+[[goal]]
+figure = "die_area_um2"
+max = 39926
