@@ -121,12 +121,13 @@ def scene_records():
     # The seeds of the next two scenes were picked by running the model over
     # many seeds, because few scenes end with these results.
 
-    # two weak sources in strong noise, K = 4, three roots inside
-    add(4, scenes.snapshot([-0.4, 0.0], [500.0, 500.0], None, random.Random(254),
+    # two weak sources in strong noise, K = 4, fewer than four roots near the circle
+    add(4, scenes.snapshot([-0.4, 0.0], [500.0, 500.0], None, random.Random(11),
                            noise_amplitude=1000.0))
     assert status_of(records[-1]) & model.FEW_ROOTS
 
-    # five channels, two estimates meet at the corner (-64, -64) and their Q is zero
+    # five channels only; with the fixed floor two estimates met at the corner
+    # (-64, -64) here and their Q was zero, which the lowered floor no longer gives
     add(4, scenes.sparse_snapshot(random.Random(5197)))
 
     assert len(records) <= SCENE_LIMIT

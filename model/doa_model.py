@@ -7,10 +7,11 @@ import signal
 import sys
 
 TRACE_MAX = 126975
-FLOOR_SHIFT = 5
+FLOOR_SHIFT = 3
+FLOOR_STEP = 2
 START_RADIUS = 1.12
 START_PHASE = 0.2
-TOL_INSIDE = 2**25
+TOL_CIRCLE = 2**30
 TOL_MERGE = 2**24
 
 SIZE = 12
@@ -308,10 +309,10 @@ def cf_conj(a):
 
 # Durand-Kerner root finder
 
-def leading(bf):
+def leading(bf, iteration=0):
     B = bf[DEGREE]
     E_max = max(c[2] for c in bf if not cf_is_zero(c))
-    floor_exp = E_max - FLOOR_SHIFT
+    floor_exp = E_max - FLOOR_SHIFT - iteration // FLOOR_STEP
     if cf_is_zero(B):
         floored = (1 << 21, 0, floor_exp)
     elif B[2] < floor_exp:
@@ -365,13 +366,15 @@ def dk_step(i, z, bf, B, floored):
 
 def roots(b, trace=None):
     bf = [cf_norm(re, im, -26) for re, im in b]
-    B, floored, _, floor_flag = leading(bf)
     z = list(START)
     for iteration in range(ITERATIONS):
+        # the floor damps the early steps and is lowered every FLOOR_STEP iterations
+        B, floored, _, floor_flag = leading(bf, iteration)
         steps = [dk_step(i, z, bf, B, floored) for i in range(DEGREE)]
         z = [new for new, _ in steps]
         if trace is not None:
-            trace(iteration, {"z": z, "details": [detail for _, detail in steps]})
+            trace(iteration, {"z": z, "floor": floored,
+                              "details": [detail for _, detail in steps]})
     return z, floor_flag
 
 
@@ -381,16 +384,20 @@ def magnitude(root):
     return root[0] * root[0] + root[1] * root[1]
 
 
+def circle_distance(root):
+    return abs(magnitude(root) - 2**32)
+
+
 def select(z, K):
     kept = []
     for index, root in enumerate(z):
-        if magnitude(root) > 2**32 + TOL_INSIDE:
+        if circle_distance(root) > TOL_CIRCLE:
             continue
         if any((root[0] - z[k][0]) ** 2 + (root[1] - z[k][1]) ** 2 <= TOL_MERGE
                for k in kept):
             continue
         kept.append(index)
-    kept.sort(key=lambda k: (-magnitude(z[k]), k))
+    kept.sort(key=lambda k: (circle_distance(z[k]), k))
     chosen = [z[k] for k in kept[:K]]
     return chosen, len(chosen) < K
 
@@ -484,16 +491,16 @@ def detect(beats, thresh_k=0, log=None):
 
     if log is not None:
         bf = [cf_norm(re, im, -26) for re, im in coefs]
-        _, floored, E_max, _ = leading(bf)
+        E_max = leading(bf)[2]
         for n, value in enumerate(bf):
             emit_float(emit, f"coef[{n}].float", value)
         emit("Emax", E_max, 10)
-        emit_float(emit, "Bfloor", floored)
         for i, (zr, zi) in enumerate(START):
             emit(f"start[{i}].re", zr, 23)
             emit(f"start[{i}].im", zi, 23)
 
     def roots_trace(iteration, state):
+        emit_float(emit, f"it{iteration:02d}.Bfloor", state["floor"])
         for i, detail in enumerate(state["details"]):
             for name in ("h", "D", "N", "Q", "R", "delta"):
                 if name in detail:
@@ -594,7 +601,8 @@ def constants_text():
         f"localparam logic [16:0] TRACE_MAX = 17'd{TRACE_MAX};",
         f"localparam logic [19:0] KINV = 20'd{KINV};",
         f"localparam int FLOOR_SHIFT = {FLOOR_SHIFT};",
-        f"localparam logic [31:0] TOL_INSIDE = 32'd{TOL_INSIDE};",
+        f"localparam int FLOOR_STEP = {FLOOR_STEP};",
+        f"localparam logic [31:0] TOL_CIRCLE = 32'd{TOL_CIRCLE};",
         f"localparam logic [31:0] TOL_MERGE = 32'd{TOL_MERGE};",
         "",
         "// Tables are flat vectors because Yosys reads no parameter arrays.",

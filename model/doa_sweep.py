@@ -15,7 +15,11 @@ import doa_scenes as scenes
 WORKERS = 4
 
 
-# floating-point reference
+# floating-point reference, which keeps the textbook rule: the K roots inside
+# the unit circle that lie closest to it
+REFERENCE_INSIDE = 2**25
+REFERENCE_MERGE = 2**24
+
 
 def float_coefficients(C, K):
     values, vectors = np.linalg.eigh(np.array(C, dtype=float))
@@ -50,9 +54,7 @@ def float_select(z, K, tol_inside, tol_merge):
     return [z[k] for k in kept[:K]]
 
 
-def float_sines(C, K, tol_inside=None, tol_merge=None):
-    tol_inside = model.TOL_INSIDE if tol_inside is None else tol_inside
-    tol_merge = model.TOL_MERGE if tol_merge is None else tol_merge
+def float_sines(C, K, tol_inside=REFERENCE_INSIDE, tol_merge=REFERENCE_MERGE):
     b = float_coefficients(C, K)
     z = np.roots(b[::-1])
     chosen = float_select(list(z), K, tol_inside, tol_merge)
@@ -135,10 +137,10 @@ def prepare(item):
 def set_constants(constants):
     if constants is None:
         return
-    floor_shift, radius, phase, tol_inside, tol_merge = constants
+    floor_shift, radius, phase, tol_circle, tol_merge = constants
     model.FLOOR_SHIFT = floor_shift
     model.START = model.start_table(radius, phase)
-    model.TOL_INSIDE = tol_inside
+    model.TOL_CIRCLE = tol_circle
     model.TOL_MERGE = tol_merge
 
 
@@ -159,10 +161,7 @@ def run_roots(job):
         target = (math.cos(angle_true) * 65536, math.sin(angle_true) * 65536)
         ranked = sorted(z, key=lambda r: (r[0] - target[0]) ** 2 + (r[1] - target[1]) ** 2)
         nearest = 0 if chosen[0] == ranked[0] else 1 if chosen[0] == ranked[1] else 2
-    if constants is not None:
-        float_result = float_sines(scene["C"], K, constants[3], constants[4])
-    else:
-        float_result = scene["float"]
+    float_result = scene["float"]
     return {"sines": sines, "floor": floor_flag, "few": few, "far": largest_root,
             "saturated": saturated, "nearest": nearest, "float": float_result}
 
@@ -438,7 +437,7 @@ def main(argv):
     if constants is not None:
         set_constants(constants)
     print(f"FLOOR_SHIFT {model.FLOOR_SHIFT}, START {model.START[0]} to {model.START[-1]}, "
-          f"TOL_INSIDE {model.TOL_INSIDE}, TOL_MERGE {model.TOL_MERGE}, "
+          f"FLOOR_STEP {model.FLOOR_STEP}, TOL_CIRCLE {model.TOL_CIRCLE}, TOL_MERGE {model.TOL_MERGE}, "
           f"{iterations} iterations, {count} random scenes")
     prepared, results = sweep(constants, count, iterations)
     report(prepared, results)

@@ -3,8 +3,9 @@
 
 localparam logic [16:0] TRACE_MAX = 17'd126975;
 localparam logic [19:0] KINV = 20'd636751;
-localparam int FLOOR_SHIFT = 5;
-localparam logic [31:0] TOL_INSIDE = 32'd33554432;
+localparam int FLOOR_SHIFT = 3;
+localparam int FLOOR_STEP = 2;
+localparam logic [31:0] TOL_CIRCLE = 32'd1073741824;
 localparam logic [31:0] TOL_MERGE = 32'd16777216;
 
 // Tables are flat vectors because Yosys reads no parameter arrays.

@@ -240,9 +240,19 @@ module doa_root_finder (
   logic               floored;
   logic signed [11:0] floor_limit;
   logic               lead_zero;
+  logic [3:0]         floor_drop;
+  logic [3:0]         floor_level;
+  logic               floor_update;
 
-  assign floor_limit = 12'(max_exp) - 12'(FLOOR_SHIFT);
+  // The floor damps the first steps from the starting circle, and is lowered
+  // by one octave every FLOOR_STEP passes so that the last passes take the
+  // full Durand-Kerner step.
+  assign floor_level = (state == LOAD) ? 4'd0 : floor_drop + 4'd1;
+  assign floor_limit = 12'(max_exp) - 12'(FLOOR_SHIFT) - 12'(floor_level);
   assign lead_zero = (lead_re == 24'sd0) && (lead_im == 24'sd0);
+  assign floor_update = (state == LOAD) ? (load_step == 6'd27) :
+                        (state == RUN && pass_end && pass != 4'(PASSES - 1) &&
+                         4'((pass + 4'd1) % 4'(FLOOR_STEP)) == 4'd0);
 
   always_ff @(posedge iteration_clk) begin
     if (state == LOAD) begin
@@ -260,30 +270,31 @@ module doa_root_finder (
         lead_im <= coef_im;
         lead_exp <= coef_exp;
       end
-      if (load_step == 6'd27) begin
-        if (lead_zero) begin
-          floor_re <= 24'sd2097152;
-          floor_im <= 24'sd0;
-          floor_exp <= floor_limit[9:0];
-          floored <= 1'b1;
-        end else if (12'(lead_exp) < floor_limit) begin
-          floor_re <= lead_re;
-          floor_im <= lead_im;
-          floor_exp <= floor_limit[9:0];
-          floored <= 1'b1;
-        end else begin
-          floor_re <= lead_re;
-          floor_im <= lead_im;
-          floor_exp <= lead_exp;
-          floored <= 1'b0;
-        end
+    end
+    if (floor_update) begin
+      floor_drop <= floor_level;
+      if (lead_zero) begin
+        floor_re <= 24'sd2097152;
+        floor_im <= 24'sd0;
+        floor_exp <= floor_limit[9:0];
+        floored <= 1'b1;
+      end else if (12'(lead_exp) < floor_limit) begin
+        floor_re <= lead_re;
+        floor_im <= lead_im;
+        floor_exp <= floor_limit[9:0];
+        floored <= 1'b1;
+      end else begin
+        floor_re <= lead_re;
+        floor_im <= lead_im;
+        floor_exp <= lead_exp;
+        floored <= 1'b0;
       end
     end
   end
 
   // iteration datapath
   logic [21:0]        near_flags;
-  logic [21:0]        inside_flags;
+  logic [21:0]        circle_flags;
   logic [1:0]         iteration_ce;
   logic [1:0]         iteration_we;
   logic [4:0]         iteration_addr [2];
@@ -359,7 +370,8 @@ module doa_root_finder (
     flag_slot[2] <= flag_slot[1];
     if (flag_valid[2]) begin
       near_flags[flag_slot[2]] <= !square_beyond && (square_sum < 35'h4_0000_0000);
-      inside_flags[flag_slot[2]] <= !square_beyond && (square_sum <= 35'h1_0000_0000 + 35'(TOL_INSIDE));
+      circle_flags[flag_slot[2]] <= !square_beyond && (square_sum >= 35'h1_0000_0000 - 35'(TOL_CIRCLE)) &&
+                                    (square_sum <= 35'h1_0000_0000 + 35'(TOL_CIRCLE));
     end
   end
 
@@ -406,7 +418,7 @@ module doa_root_finder (
     .rst_n         (rst_n),
     .start         (select_start),
     .count         (count),
-    .inside_flags  (inside_flags),
+    .circle_flags  (circle_flags),
     .read_en       (select_read),
     .read_addr     (select_addr),
     .read_re       (final_re),

@@ -1,8 +1,9 @@
-// Root selection after the last iteration. The inside roots are visited in
-// index order. Each one is read with every root kept so far, and the shared
-// sum-of-squares unit returns its magnitude and its distances to them. A root
-// with no kept root within the merge tolerance is kept and placed in a list of
-// the four largest magnitudes, where a later root goes after an equal one.
+// Root selection after the last iteration. The roots near the unit circle are
+// visited in index order. Each one is read with every root kept so far, and
+// the shared sum-of-squares unit returns its magnitude and its distances to
+// them. A root with no kept root within the merge tolerance is kept and placed
+// in a list of the four closest to the circle, where a later root goes after
+// an equal one.
 module doa_root_select #(
   parameter logic [31:0] TOL_MERGE = 32'd0
 ) (
@@ -10,7 +11,7 @@ module doa_root_select #(
   input  logic               rst_n,
   input  logic               start,
   input  logic [2:0]         count,
-  input  logic [21:0]        inside_flags,
+  input  logic [21:0]        circle_flags,
 
   output logic               read_en,
   output logic [4:0]         read_addr,
@@ -42,7 +43,7 @@ module doa_root_select #(
   state_t      state;
   logic        read_root;
   logic        merge_hit;
-  logic [33:0] magnitude;
+  logic [33:0] offset;
   logic [21:0] pending;
   logic [21:0] kept;
   logic [21:0] compare_left;
@@ -81,14 +82,14 @@ module doa_root_select #(
       case (state)
         IDLE: begin
           if (start) begin
-            pending <= inside_flags;
+            pending <= circle_flags;
             kept <= 22'd0;
             listed <= 3'd0;
-            if (inside_flags == 22'd0) begin
+            if (circle_flags == 22'd0) begin
               done <= 1'b1;
             end else begin
               state <= ISSUE;
-              root <= lowest(inside_flags);
+              root <= lowest(circle_flags);
               issued <= 6'd0;
               cycle <= 6'd0;
             end
@@ -195,15 +196,16 @@ module doa_root_select #(
 
   always_ff @(posedge clk) begin
     if (returning) begin
-      magnitude <= square_sum[33:0];
+      offset <= (square_sum[33:0] >= 34'h1_0000_0000) ? square_sum[33:0] - 34'h1_0000_0000 :
+                                                          34'h1_0000_0000 - square_sum[33:0];
       merge_hit <= 1'b0;
     end else if (!square_beyond && square_sum <= 35'(TOL_MERGE)) begin
       merge_hit <= 1'b1;
     end
   end
 
-  // list of the four largest, decided with the merge
-  logic [33:0] list_magnitude [4];
+  // list of the four closest to the circle, decided with the merge
+  logic [33:0] list_offset [4];
   logic        decide;
   logic [2:0]  place;
 
@@ -212,7 +214,7 @@ module doa_root_select #(
   always_comb begin
     place = 3'd0;
     for (int g = 0; g < 4; g++) begin
-      if (3'(g) < listed && list_magnitude[g] >= magnitude) begin
+      if (3'(g) < listed && list_offset[g] <= offset) begin
         place = 3'(g + 1);
       end
     end
@@ -222,10 +224,10 @@ module doa_root_select #(
     if (decide) begin
       for (int g = 0; g < 4; g++) begin
         if (3'(g) == place) begin
-          list_magnitude[g] <= magnitude;
+          list_offset[g] <= offset;
           chosen_index[g] <= root;
         end else if (3'(g) > place && g > 0) begin
-          list_magnitude[g] <= list_magnitude[g-1];
+          list_offset[g] <= list_offset[g-1];
           chosen_index[g] <= chosen_index[g-1];
         end
       end
