@@ -130,6 +130,20 @@ def scene_records():
     # (-64, -64) here and their Q was zero, which the lowered floor no longer gives
     add(4, scenes.sparse_snapshot(random.Random(5197)))
 
+    # Sweep scenes that missed the floating-point reference by more than 0.01
+    # with the fixed floor, one for each cause of miss that the lowered floor
+    # and the circle rule removed (doa_misses.py sorts them): signal estimates
+    # converged just outside the circle, a near-double root not separated, an
+    # estimate that never reached its root, and one outranked by a stray one.
+    import doa_sweep
+    sweep_scenes = doa_sweep.scene_set(300)
+    for index in (40, 41, 69, 161):
+        scene = doa_sweep.prepare(sweep_scenes[index])
+        add(len(scene["truth"]), sweep_scenes[index][2])
+        _, beat1 = model.process(records[-1])
+        sines = [model.signed(beat1 >> (16 * g), 16) / 32768 for g in range(len(scene["truth"]))]
+        assert all(error <= 0.01 for error in doa_sweep.matched_errors(sines, scene["float"]))
+
     assert len(records) <= SCENE_LIMIT
     return records
 
