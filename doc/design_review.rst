@@ -149,18 +149,25 @@ model's own commands, or the layout checks.
        pivot is zero), the revision B cell count (open until the revision B
        work)
    * - 16
-     - Sixteen Durand-Kerner iterations from a fixed circle leave near-double
-       roots unconverged. In the model's sweep 63 of 983 sources end more than
-       0.01 in sine from the floating-point reference, the worst by 1.05 (record
-       20 of the burst case, one source at 0.2466 reported at -0.3246). Every
-       source converges at 40 iterations, which would take about 21,000 cycles.
+     - Sixteen Durand-Kerner iterations from a fixed circle with a fixed floor
+       miss ordinary scenes. In the model's sweep 63 of 983 sources ended more
+       than 0.01 in sine from the floating-point reference, the worst by 1.05,
+       and a strong single source at 30 to 40 dB was missed by up to 0.99. The
+       floor scaled every step by 1/4 to 1/8, so the iteration converged only
+       linearly, and the inside test dropped signal estimates that had settled
+       just outside the circle.
      - high
-     - None within the specification, which fixes 16 iterations on two complex
-       multipliers under 9,000 cycles. The starting circle, floor and tolerances
-       are tuned to the fewest misses. Open: a faster-converging iteration or a
-       better start needs a change of the requirement.
-     - the model's ``sweep``; bit-exact runs still pass, because the RTL equals
-       the model
+     - The specification fixes sixteen iterations on two complex multipliers
+       under 9,000 cycles, and nothing else. The floor now starts three octaves
+       below the largest coefficient and drops one octave every two
+       iterations, so the last iterations take the full step, and selection
+       ranks the roots within a band around the circle by their distance to
+       it. The sweep misses 13 of 983 sources (most with K = 3 or 4, or close
+       pairs at 20 dB), and every K = 1 and K = 2 group is within 0.01 at the
+       95th percentile. The rest is open.
+     - the model's ``sweep`` and ``doa_misses.py``, four sweep scenes that
+       missed before in ``+test=scenes``; bit-exact runs, because the RTL
+       equals the model
 
 Changes since the review
 ------------------------
@@ -197,9 +204,18 @@ design work, which stays open.
    * - The root finder computes in a complex block floating point with 24-bit
        mantissas, and the start, floor and tolerances are constants of the
        model's sweep.
-     - Far roots up to |z| = 9.6 and coefficient exponents from -47 to -16 in
-       the sweep, inside the 10-bit exponent and the +/-64 root range.
+     - Far roots up to |z| = 33.4 in the sweep (59.0 with 1,000 random
+       scenes) and coefficient exponents from -47 to -16, inside the 10-bit
+       exponent and the +/-64 root range.
      - the model's ``sweep``, bit-exact bench runs
+   * - The floor on the leading coefficient drops one octave every two
+       Durand-Kerner iterations, and selection takes the roots nearest the
+       circle from either side (case 16).
+     - The floor is recomputed from registered values at the end of every
+       second pass, inside the gap round, so no root of a pass sees two floors.
+       Status FLOOR now means a floor still applied in the last iteration.
+     - ``+test=scenes``, the model's ``sweep``; RTL freeze is broken for this
+       change, which the sweep's misses called for
    * - The grid above M6 is denser than planned: M8 straps on every M6 pair,
        2.0 um M9 straps, a VDD and a VSS via stack in every free group of M7
        tracks, and M5 straps every 2.16 um over the macros.

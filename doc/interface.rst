@@ -234,8 +234,8 @@ Each queued record gives one result record of two beats, in arrival order.
      - 16g+15:16g
      - angle g (g = 0 to 3) as sin(theta), 16-bit signed fraction (Q0.15)
 
-Angles are given in the order in which they were selected, the root with the
-largest magnitude first. Slots from K onwards are zero, as are slots for which
+Angles are given in the order in which they were selected, the root nearest the
+unit circle first. Slots from K onwards are zero, as are slots for which
 no root was found.
 
 .. list-table::
@@ -252,10 +252,13 @@ no root was found.
      - the covariance was all zero; angles are zero, E is 0
    * - 2
      - FLOOR
-     - the polynomial's leading coefficient was floored
+     - the polynomial's leading coefficient was still floored in the last
+       Durand-Kerner iteration (it lies more than ten octaves below the largest
+       coefficient)
    * - 3
      - FEW_ROOTS
-     - fewer than K roots were found inside the unit circle; the missing angles are zero
+     - fewer than K distinct roots were found near the unit circle; the missing
+       angles are zero
    * - 7:4
      - reserved
      - zero

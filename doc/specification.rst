@@ -6,7 +6,7 @@ radar detection it takes one 24-channel complex snapshot, builds a forward-backw
 smoothed covariance over 13 subarrays of 12 elements, makes it real with the
 unitary transform, diagonalises it with a parallel cyclic Jacobi method, forms the
 Root-MUSIC polynomial from the noise subspace and roots it with Durand-Kerner. The
-roots inside and nearest the unit circle give up to four angle sines. The block
+roots nearest the unit circle give up to four angle sines. The block
 runs on one 850 MHz core clock in ASAP7 (slow corner, 0.63 V, 100 C), with a
 100 MHz register port, and is implemented flat as one level with ten SRAM
 macros.
@@ -384,10 +384,11 @@ Durand-Kerner iteration
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Let B be b_22 in floating form and ``E_max`` the largest exponent among the
-non-zero coefficients. The floored leading coefficient B' is B with its exponent
-raised to ``E_max - FLOOR_SHIFT`` if it is lower, keeping the mantissas and so the
-phase, or ``(2^21, 0, E_max - FLOOR_SHIFT)`` if B is zero. Status FLOOR is set
-when B' differs from B.
+non-zero coefficients. In iteration k (0 to 15) the floor exponent is
+``F_k = E_max - FLOOR_SHIFT - floor(k / FLOOR_STEP)``, and the floored leading
+coefficient B'_k is B with its exponent raised to F_k if it is lower, keeping the
+mantissas and so the phase, or ``(2^21, 0, F_k)`` if B is zero. Status FLOOR is
+set when B'_15, the floor of the last iteration, differs from B.
 
 The 22 starting estimates are fixed points on a circle,
 ``z_i = (floor(START_RADIUS cos(phi_i) 2^16 + 1/2), floor(START_RADIUS
@@ -396,8 +397,8 @@ table. Each of the 16 iterations computes all 22 new
 estimates from the old ones. For root i with old estimate z_i:
 
 1. Horner: ``h = B`` if ``zr^2 + zi^2 < 4 * 2^32`` (the estimate is within radius
-   2), else ``h = B'``. For n = 21 down to 0, ``h = cadd(cmul(h, z_i), b_n)``.
-2. Product: ``D = B'``, and for j = 0 to 21 with j != i, in that order,
+   2), else ``h = B'_k``. For n = 21 down to 0, ``h = cadd(cmul(h, z_i), b_n)``.
+2. Product: ``D = B'_k``, and for j = 0 to 21 with j != i, in that order,
    ``D = cmul(D, norm(zr_i - zr_j, zi_i - zi_j, -16))``.
 3. Correction: ``N = cmul(h, conj(D))`` and ``Q = norm(D.mr^2 + D.mi^2, 0,
    2 D.e)``. If Q is zero the estimate is kept. Otherwise
@@ -410,19 +411,34 @@ estimates from the old ones. For root i with old estimate z_i:
    each part.
 
 The near-root rule uses the true leading coefficient in Horner, so estimates near
-the circle settle on the roots of the true polynomial. The floored coefficient
-only keeps the far root, which a near-cancelled leading coefficient sends far
-out, inside the root format, and keeps the product away from zero.
+the circle settle on the roots of the true polynomial. Because the product starts
+from B'_k, every step is the Durand-Kerner step scaled by B / B'_k. The leading
+coefficient of the noise projector is small (about 2^-7 of the largest one in an
+ordinary scene), so from the starting circle the full step would overshoot by
+about 2 and throw estimates far out. We damp the first passes with a floor three
+octaves below the largest coefficient and lower it by one octave every two
+passes. By the last passes the floor is below B in ordinary scenes and the
+estimates take the full step, which converges quadratically. A floor that stayed
+fixed would scale the last steps too, so convergence would stay linear, which is
+what left near-double roots unsettled before. For a near-cancelled B the floor
+still keeps the far root inside the root format and the product away from zero.
 
 Root selection and angle sines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After the last iteration, for each root ``m_i = zr^2 + zi^2`` (units of 2^-32).
-A root is inside when ``m_i <= 2^32 + TOL_INSIDE``. The inside roots are taken in
-index order, and one is dropped when an earlier kept root lies within
+After the last iteration, for each root ``m_i = zr^2 + zi^2`` (units of 2^-32)
+and its distance from the circle ``c_i = |m_i - 2^32|``. A root is a candidate
+when ``c_i <= TOL_CIRCLE``. The candidates are taken in index order, and one is
+dropped when an earlier kept root lies within
 ``(zr_a - zr_b)^2 + (zi_a - zi_b)^2 <= TOL_MERGE``. Of the kept roots, the K with
-the largest m are chosen, largest first and equal values by lower index. Fewer
+the smallest c are chosen, smallest first and equal values by lower index. Fewer
 than K sets FEW_ROOTS, and the missing angles are zero.
+
+A source gives a near-double root, a root z and its mirror 1/z* at the same
+angle. After 16 passes one estimate of such a pair often still lies just outside
+the circle while the other lies just inside, and both give the right angle.
+Ranking by distance from either side takes whichever is closer, where an inside
+test would have dropped the outer one and could pick a noise root instead.
 
 The angle sine is arg(z)/pi, from a vectoring CORDIC in units of pi 2^-20: with
 ``X = zr << 6``, ``Y = zi << 6``, ``Z = 0``; if zr < 0 then X and Y are
@@ -443,22 +459,25 @@ Constants
      - 126975
      - rounding margin above
    * - FLOOR_SHIFT
-     - 5
-     - keeps the far root inside +/-64 (6 lets it saturate)
+     - 3
+     - floor of the first two passes, octaves below the largest coefficient
+   * - FLOOR_STEP
+     - 2
+     - passes for each octave that the floor drops
    * - START_RADIUS, START_PHASE
      - 1.12, 0.2 rad
      - starting circle
-   * - TOL_INSIDE
-     - 2^25
-     - inside test, about 0.4% in radius
+   * - TOL_CIRCLE
+     - 2^30
+     - candidate band, radius about 0.87 to 1.12
    * - TOL_MERGE
      - 2^24
      - merge distance, about 0.06
 
-The model's accuracy sweep chose these values (its notes give the figures). At
-FLOOR_SHIFT = 5 the floor is used in most ordinary scenes, because the leading
-coefficient of the noise projector is small, so status FLOOR is informative
-rather than a warning.
+The model's accuracy sweep chose these values (its notes give the figures). By
+the last pass the floor lies ten octaves below the largest coefficient, so status
+FLOOR marks a scene whose leading coefficient is nearly cancelled, and whose far
+estimates may not have converged.
 
 Floorplan
 ---------

@@ -56,7 +56,9 @@ def float_roots(b):
         h = np.array([np.polyval(c[::-1] if abs(x) < 2 else far[::-1], x) for x in z])
         gaps = z[:, None] - z[None, :]
         np.fill_diagonal(gaps, 1)
-        z = z - h / (floor * np.prod(gaps, axis=1))
+        # a zero product keeps the estimate, as Q = 0 does in fixed point
+        product = floor * np.prod(gaps, axis=1)
+        z = z - np.divide(h, product, out=np.zeros_like(z), where=product != 0)
         z = np.clip(z.real, -64, 64) + 1j * np.clip(z.imag, -64, 64)
     return [(round(x.real * 65536), round(x.imag * 65536)) for x in z]
 

@@ -53,12 +53,21 @@ sum of squares) by 20,000 random cycles only.
 
 ## RTL freeze
 
-RTL is frozen at commit 0e5f2c1: later changes to the design go through the ECO
-route, as patches on a copy. At freeze, synthesis gives 80,200 standard cells
+RTL was frozen at commit 0e5f2c1: later changes to the design go through the ECO
+route, as patches on a copy. At freeze, synthesis gave 80,200 standard cells
 and ten macros, 11,816 um2 of standard cells and 8,487 um2 of macros (their
 LEF outlines). At 52% utilisation and 1.6:1 that is a core of 250.18 x 156.06
 um and a die of 252.34 x 158.22 um; the flow configuration fixes that outline
 from this commit on.
+
+The freeze was broken once, at commit 2b002c9, for the root finder's accuracy.
+The model's sweep showed 63 of 983 sources more than 0.01 in sine from a
+floating-point Root-MUSIC, strong single sources among them. The floor on the
+leading coefficient now drops as the iterations go on, and selection takes the
+roots nearest the unit circle from either side (the root finder in the
+specification, and `runs/r11-accuracy.rst`). Synthesis of the changed RTL gives
+80,121 cells, inside the frozen outline, and the whole layout was rebuilt from
+an empty build folder.
 
 ## Building and testing
 
