@@ -37,6 +37,18 @@ def counts_records():
         sines, amplitudes, snr = scenes.random_scene(sources, rng)
         channels = scenes.snapshot(sines, amplitudes, snr, rng)
         records.append(scenes.record(0x2000 + count, count, channels))
+
+    # K = 4 at low SNR with more than four roots near the circle, so that the
+    # fourth place of the selection list decides which root is dropped. In the
+    # second scene a root is inserted ahead of a full list and a later one
+    # lands between the old and the shifted fourth distance, which the list
+    # left by the first scene exposes. The seeds were found by running a copy
+    # of the selection with the fourth distance left unshifted.
+    for seed in (36, 33):
+        rng = random.Random(seed)
+        sines, amplitudes, snr = scenes.random_scene(4, rng, snr_low=10.0, snr_high=20.0)
+        channels = scenes.snapshot(sines, amplitudes, snr, rng)
+        records.append(scenes.record(0x2000 + len(records), 4, channels))
     return records
 
 
