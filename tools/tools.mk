@@ -5,6 +5,9 @@ LAYOUT_THREADS := 4
 # synthesis: gatesyn, eight threads, set in the script
 SYNTH_CMD = gatesyn tools/synth.tcl
 
+# cell count, timing estimate and clock gates, from the log
+SYNTH_SUMMARY = grep -E 'FLOW-040|SEQ-011'
+
 # layout: OpenROAD-flow-scripts, one step at a time, with laypnr in place of
 # openroad and the synthesis netlist in place of its own synthesis
 LAYOUT_TOOL := /usr/local/bin/laypnr
@@ -18,6 +21,10 @@ LAYOUT_SCRIPT = $(LAYOUT_TOOL) -exit -no_splash
 # equivalence: eqcheck, job in tools/eqcheck.yaml
 EQUIV_CMD = eqcheck --config
 EQUIV_REF = gatesyn ref
+EQUIVALENCE = $(MAKE) -f tools/eqcheck.mk
 
 # simulation: Poppy, four-state
 SIM_CMD = poppy sim
+
+# $(call sim_bench,FILE_LIST,TOP) compiles and runs one bench
+sim_bench = $(SIM_CMD) -f $(1) --top $(2) --seed 1
