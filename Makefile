@@ -7,7 +7,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place eqcheck early check-floorplan bumps ci-flow sim sim-poppy clean FORCE
+.PHONY: all synth floorplan place equivalence early check-floorplan bumps ci-flow sim sim-four-state clean FORCE
 
 include tools/tools.mk
 
@@ -55,7 +55,7 @@ $(SYNTH)/doa_synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH)
 	printf '%s\n' $(RTL_FILES) > $(SYNTH)/files.txt
 	$(SYNTH_CMD) $(SYNTH) $(SYNTH)/files.txt > $(SYNTH)/synth.log 2>&1 || (tail -20 $(SYNTH)/synth.log; exit 1)
-	grep -E 'FLOW-040|SEQ-011' $(SYNTH)/synth.log
+	$(SYNTH_SUMMARY) $(SYNTH)/synth.log
 	$(PYTHON) scripts/vt_share.py --max-slvt 28 $(SYNTH)/doa_synth.v
 
 # floorplan, taps, power grid and scan flops
@@ -91,13 +91,14 @@ bumps: $(FLOOR_DB)
 early: $(PLACE_DB)
 	signoff run signoff/doa.toml --early $(PLACE_DEF)
 
-eqcheck: $(PLACE_DB)
-	$(MAKE) -f tools/eqcheck.mk NETLIST=$(RESULTS)/3_6_place_repair_timing.v RTL_FILES="$(RTL_FILES)"
+equivalence: $(PLACE_DB)
+	$(EQUIVALENCE) NETLIST=$(RESULTS)/3_6_place_repair_timing.v RTL_FILES="$(RTL_FILES)"
 
-ci-flow: synth floorplan place check-floorplan early eqcheck
+ci-flow: synth floorplan place check-floorplan early equivalence
 
 # The whole sign-off, from synthesis to GDS and views, with the project's own
-# checks first. It runs outside CI and takes about an hour.
+# checks first. It runs outside CI and takes about two and a quarter hours on
+# 15 cores, most of it in the sign-off's mutants, DRC and gate-level simulation.
 signoff: views check-floorplan check-vt check-reset check-scan
 	signoff run signoff/doa.toml -j 4 --record
 
@@ -117,14 +118,15 @@ sim:
 	  grep -q '^BENCH PASS' build/sim/$${run//[^a-z_=]/}.log; \
 	done
 
-sim-poppy:
+# the same runs in the four-state simulator
+sim-four-state:
 	@mkdir -p build/sim
 	printf '%s\n' +incdir+rtl -v $(SIM_CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) > build/sim/files.f
 	for run in $$($(PYTHON) -c 'import json; print(" ".join(a.replace(" ", "%") for a in json.load(open("design.json"))["bench"]["plusargs"]))'); do \
-	  $(SIM_CMD) -f build/sim/files.f --top $(BENCH_TOP) --seed 1 $${run//%/ } +period_ns=1.176 \
-	    > build/sim/poppy_$${run//[^a-z_=]/}.log; \
-	  grep -E '^(BENCH|FIGURE)' build/sim/poppy_$${run//[^a-z_=]/}.log | tail -3; \
-	  grep -q '^BENCH PASS' build/sim/poppy_$${run//[^a-z_=]/}.log; \
+	  $(call sim_bench,build/sim/files.f,$(BENCH_TOP)) $${run//%/ } +period_ns=1.176 \
+	    > build/sim/four_state_$${run//[^a-z_=]/}.log; \
+	  grep -E '^(BENCH|FIGURE)' build/sim/four_state_$${run//[^a-z_=]/}.log | tail -3; \
+	  grep -q '^BENCH PASS' build/sim/four_state_$${run//[^a-z_=]/}.log; \
 	done
 
 clean:

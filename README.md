@@ -79,10 +79,13 @@ what is missing and calls it.
 
 `make signoff` rebuilds everything to GDS and the hand-off views (`make views`),
 runs the own checks and the whole sign-off, and writes the run's figures to
-`runs/signoff.csv`; it takes about two and a half hours on 15 cores, most of it
-in the sign-off's gate-level simulation and mutants. `make bumps` rewrites the
-IR analysis's bump sites from the floorplan. Other targets: `make sim` and `make sim-poppy` run the bench in Verilator and in
-the four-state simulator, `make synth`, `make floorplan`, `make place`,
+`runs/signoff.csv`. It takes about two and a quarter hours on 15 cores. In run
+r10 the rebuild took about 20 minutes and the sign-off command 1 h 54 min, most
+of it in its mutants, DRC and gate-level simulation, which run side by side for
+1.7 to 1.9 h each. `make bumps` rewrites the IR analysis's bump sites from the
+floorplan. Other targets: `make sim` and `make sim-four-state` run the bench in
+Verilator and in the four-state simulator, `make equivalence` proves the placed
+netlist equal to the RTL, `make synth`, `make floorplan`, `make place`,
 `make check-floorplan`, `make check-vt`, `make check-reset` and `make check-scan`
 run single stages and the project's own checks (see the verification notes in doc/), and
 `python3 model/doa_model.py cases` regenerates the test vectors.
