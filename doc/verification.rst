@@ -192,8 +192,15 @@ when one fails.
        edge: ``FAIL  pin sides (east 68, north 83, south 17, west 66):
        snap_data[0] on the east side, not west``, exit 1. On the layout of
        run r10, before the bump sites were rewritten: ``FAIL  bump sites in
-       signoff/doa_bumps.toml match this floorplan's M9 straps``. The
-       utilisation and aspect items were not run on a bad input.
+       signoff/doa_bumps.toml match this floorplan's M9 straps``. On two
+       copies of the floorplan DEF of run r10 with the die's upper right
+       corner moved, exit 1 each: at 264.96 x 166.13 um (the same shape, 5%
+       larger) ``FAIL  utilisation at the floorplan 47.1% (synthesised cells
+       and macros 20304 um2, core 262.80 x 163.97 um, target 52%)``, and at
+       258.46 x 154.49 um (the same area, wider) ``FAIL  core aspect 1.683:1,
+       wider than tall (target 1.6:1)`` with utilisation still at 52.0%. The
+       bump site item failed on both as well, because the sites are spread
+       over the die.
    * - ``scripts/route_checks.py channels``
      - global-route overflow in each of the nine macro channels is zero
      - On the first rebuild of run r08: one track of overflow in the lane
@@ -211,8 +218,11 @@ when one fails.
        lead of at least 40 ps at the fast corner
      - On the placed database of run r10, which has no clock tree: ``ERROR:
        clk_core skew 27893.2 ps over 58.8 ps; clk_core insertion delay 30116.7
-       ps over 400 ps at the slow corner``, exit 1. The SRAM lead item has not
-       been seen to fail.
+       ps over 400 ps at the slow corner``, exit 1. On the final database of
+       run r10 at the fast corner, given ``SRAM_LEAD=65`` in place of 40:
+       ``ERROR: 4 SRAM clock leads under 65 ps at the fast corner``, exit 1,
+       with ``u_snapq1`` (51.4 ps), ``u_root0``, ``u_mat_bank0`` and
+       ``u_coef0`` (61.8 to 62.1 ps) under the limit in its table.
 
 Mutants
 -------
