@@ -97,10 +97,11 @@ equivalence: $(PLACE_DB)
 ci-flow: synth floorplan place check-floorplan early equivalence
 
 # The whole sign-off, from synthesis to GDS and views, with the project's own
-# checks first. It runs outside CI and takes about two and a quarter hours on
-# 15 cores, most of it in the sign-off's mutants, DRC and gate-level simulation.
+# checks first. It runs outside CI. With four jobs the sign-off alone took about
+# two hours in run r10, most of it in mutants, DRC and gate-level simulation.
+SIGNOFF_JOBS ?= 10
 signoff: views check-floorplan check-vt check-reset check-scan
-	signoff run signoff/doa.toml -j 4 --record
+	signoff run signoff/doa.toml -j $(SIGNOFF_JOBS) --record
 
 # the test command of every landing
 ci:

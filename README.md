@@ -88,10 +88,10 @@ what is missing and calls it.
 
 `make signoff` rebuilds everything to GDS and the hand-off views (`make views`),
 runs the own checks and the whole sign-off, and writes the run's figures to
-`runs/signoff.csv`. It takes about two and a quarter hours on 15 cores. In run
-r10 the rebuild took about 20 minutes and the sign-off command 1 h 54 min, most
-of it in its mutants, DRC and gate-level simulation, which run side by side for
-1.7 to 1.9 h each. `make bumps` rewrites the IR analysis's bump sites from the
+`runs/signoff.csv`. The sign-off runs ten jobs side by side (`SIGNOFF_JOBS`).
+In run r10, with four jobs, the rebuild took about 20 minutes and the sign-off
+command 1 h 54 min, most of it in its mutants, DRC and gate-level simulation,
+which ran side by side for 1.7 to 1.9 h each. `make bumps` rewrites the IR analysis's bump sites from the
 floorplan. Other targets: `make sim` and `make sim-four-state` run the bench in
 Verilator and in the four-state simulator, `make equivalence` proves the placed
 netlist equal to the RTL, `make synth`, `make floorplan`, `make place`,
