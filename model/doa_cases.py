@@ -49,6 +49,16 @@ def counts_records():
         sines, amplitudes, snr = scenes.random_scene(4, rng, snr_low=10.0, snr_high=20.0)
         channels = scenes.snapshot(sines, amplitudes, snr, rng)
         records.append(scenes.record(0x2000 + len(records), 4, channels))
+
+    # K = 2, one source's root pair at radius 0.93 and 1.07, 0.14 apart, and a
+    # second source inside at 0.88. A band on both sides of the circle with a
+    # merge distance of 0.0625 kept both roots of the first pair and reported
+    # it twice.
+    real = [112, -465, 411, 742, 2283, 113, -930, 1197, 212, -995, 313, 84,
+            1296, 483, -273, -1978, 957, 522, -204, -306, 969, 378, -305, -63]
+    imaginary = [-1374, -1759, 275, 559, -2411, -1332, -124, -1634, -1724, -1217, -1031, 952,
+                 1190, -1484, -449, 1281, -2164, -58, -150, 785, 1540, -360, -2853, -695]
+    records.append(scenes.record(0x2000 + len(records), 2, list(zip(real, imaginary))))
     return records
 
 

@@ -12,7 +12,8 @@ FLOOR_STEP = 2
 START_RADIUS = 1.12
 START_PHASE = 0.2
 TOL_CIRCLE = 2**30
-TOL_MERGE = 2**24
+TOL_INSIDE = 2**28
+TOL_MERGE = 2**26
 
 SIZE = 12
 SUBARRAYS = 13
@@ -388,10 +389,14 @@ def circle_distance(root):
     return abs(magnitude(root) - 2**32)
 
 
+def candidate(root):
+    return 2**32 - TOL_CIRCLE <= magnitude(root) <= 2**32 + TOL_INSIDE
+
+
 def select(z, K):
     kept = []
     for index, root in enumerate(z):
-        if circle_distance(root) > TOL_CIRCLE:
+        if not candidate(root):
             continue
         if any((root[0] - z[k][0]) ** 2 + (root[1] - z[k][1]) ** 2 <= TOL_MERGE
                for k in kept):
@@ -603,6 +608,7 @@ def constants_text():
         f"localparam int FLOOR_SHIFT = {FLOOR_SHIFT};",
         f"localparam int FLOOR_STEP = {FLOOR_STEP};",
         f"localparam logic [31:0] TOL_CIRCLE = 32'd{TOL_CIRCLE};",
+        f"localparam logic [31:0] TOL_INSIDE = 32'd{TOL_INSIDE};",
         f"localparam logic [31:0] TOL_MERGE = 32'd{TOL_MERGE};",
         "",
         "// Tables are flat vectors because Yosys reads no parameter arrays.",

@@ -6,7 +6,8 @@ localparam logic [19:0] KINV = 20'd636751;
 localparam int FLOOR_SHIFT = 3;
 localparam int FLOOR_STEP = 2;
 localparam logic [31:0] TOL_CIRCLE = 32'd1073741824;
-localparam logic [31:0] TOL_MERGE = 32'd16777216;
+localparam logic [31:0] TOL_INSIDE = 32'd268435456;
+localparam logic [31:0] TOL_MERGE = 32'd67108864;
 
 // Tables are flat vectors because Yosys reads no parameter arrays.
 // Entry i of NAME is NAME[NAME_W*i +: NAME_W].

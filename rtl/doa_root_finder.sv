@@ -371,7 +371,7 @@ module doa_root_finder (
     if (flag_valid[2]) begin
       near_flags[flag_slot[2]] <= !square_beyond && (square_sum < 35'h4_0000_0000);
       circle_flags[flag_slot[2]] <= !square_beyond && (square_sum >= 35'h1_0000_0000 - 35'(TOL_CIRCLE)) &&
-                                    (square_sum <= 35'h1_0000_0000 + 35'(TOL_CIRCLE));
+                                    (square_sum <= 35'h1_0000_0000 + 35'(TOL_INSIDE));
     end
   end
 
