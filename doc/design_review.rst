@@ -161,10 +161,10 @@ model's own commands, or the layout checks.
        under 9,000 cycles, and nothing else. The floor now starts three octaves
        below the largest coefficient and drops one octave every two
        iterations, so the last iterations take the full step, and selection
-       ranks the roots within a band around the circle by their distance to
-       it. The sweep misses 13 of 983 sources (most with K = 3 or 4, or close
-       pairs at 20 dB), and every K = 1 and K = 2 group is within 0.01 at the
-       95th percentile. The rest is open.
+       ranks the roots inside the circle, or at most 3% outside it, by their
+       distance to it. The sweep misses 15 of 983 sources (most with K = 3 or
+       4, or close pairs at 20 dB), and every K = 1 and K = 2 group is within
+       0.01 at the 95th percentile. The rest is open.
      - the model's ``sweep`` and ``doa_misses.py``, four sweep scenes that
        missed before in ``+test=scenes``; bit-exact runs, because the RTL
        equals the model
@@ -172,9 +172,10 @@ model's own commands, or the layout checks.
 Changes since the review
 ------------------------
 
-These changes to the plan were made during design. Each was worked through
-against the budgets below, but none has yet had a review by readers outside the
-design work, which stays open.
+These changes to the plan were made during design and worked through against
+the budgets below. Afterwards one reader who had no part in the design and got
+only the requirements, this specification and the interface document hunted
+faults in the changed parts; the next section gives what that review found.
 
 .. list-table::
    :header-rows: 1
@@ -209,8 +210,8 @@ design work, which stays open.
        exponent and the +/-64 root range.
      - the model's ``sweep``, bit-exact bench runs
    * - The floor on the leading coefficient drops one octave every two
-       Durand-Kerner iterations, and selection takes the roots nearest the
-       circle from either side (case 16).
+       Durand-Kerner iterations, and selection ranks the roots inside or just
+       outside the circle by their distance to it (case 16).
      - The floor is recomputed from registered values at the end of every
        second pass, inside the gap round, so no root of a pass sees two floors.
        Status FLOOR now means a floor still applied in the last iteration.
@@ -224,3 +225,125 @@ design work, which stays open.
        stacks stay out of the reserved M7 tracks, and M8 and M9 carry no
        signal.
      - the sign-off's IR check on the bump sites, run r10
+
+Review of the changes
+---------------------
+
+The reader worked cases through the seven changed parts with a floating-point
+model of the specification's root finder and the bit-exact CORDIC of the
+specification, not with the project's model. Each finding below gives its
+failing case and what became of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 10 40
+
+   * - part
+     - finding and failing case
+     - result
+     - fix, or the test or run that covers it
+   * - grid above M6
+     - The specification does not give the reserved M7 stripes' width, pitch
+       and offset, and a stack in every free group could leave no long
+       vertical M7 signal wire.
+     - held in layout, open in text
+     - Run r10 routed 6,798 M7 signal segments with zero overflow and none in
+       the 132 stripes (M7 check); the stripes are in the LEF abstract and the
+       integration notes. The specification still does not give them.
+   * - grid above M6
+     - Spacing between a stack's landing and the SoC's wires in a reserved
+       stripe is not covered.
+     - open
+     - Not checked; the top-level DRC of the SoC has to cover it.
+   * - IR at the bumps
+     - The block's share of the 3% is not a number, and the bump sites are
+       the block's own M9 straps, not the SoC's bump map; a shifted bump map
+       can land between straps.
+     - open
+     - The integration notes state 2.24% for the block and 0.76% left to the
+       SoC, and that the bump sites are an assumption the SoC must confirm.
+   * - identity flag
+     - A zero pivot gives exactly c = 65536 and s = 0, and the rotation leaves
+       x and y unchanged.
+     - held
+     - ``+test=scenes`` (one channel, every pivot zero); bit-exact runs
+   * - identity flag
+     - The bound ``|theta| <= pi/4`` fails for pivots of a few units (1000,
+       1000, 1 gives 0.872 rad).
+     - fixed in text
+     - The specification now states the CORDIC's coarse angle for small
+       pivots; the pivot left is below one unit.
+   * - identity flag
+     - The revision B threshold ``-2^(17-k) <= A[p][q] < 2^(17-k)`` skips
+       -4096 but rotates +4096 at k = 5, while the requirement says below
+       2^-k in magnitude.
+     - open for revision B
+     - Taken to the revision B work.
+   * - reset synchronisation
+     - With the assertion synchronised, the outputs are unknown for up to
+       three clock edges after power-up with the reset low.
+     - documented
+     - The interface document states it; the reset X check covers the state
+       after the synchronised reset has acted.
+   * - reset synchronisation
+     - The interface said ``reg_ack`` is low while ``rst_reg_n`` is low,
+       where it follows two or three ``clk_reg`` edges later.
+     - fixed in text
+     - ``+test=reg_reset``
+   * - reset synchronisation
+     - The core-side flops of the register handshake are reset by the
+       register-port reset, synchronised to ``clk_reg`` only, so their release
+       is asynchronous to ``clk_core``.
+     - open
+     - The sign-off does not judge reset-domain crossings, and no test
+       releases ``rst_reg_n`` at every phase of ``clk_core``.
+   * - reset synchronisation
+     - An access raised on the first ``clk_reg`` edge after ``rst_reg_n``
+       rises might use an address captured a cycle late.
+     - open
+     - Not tested at that edge.
+   * - reset synchronisation
+     - Gated register groups might not reset.
+     - held
+     - The reset X check finds no control output unknown after reset, on the
+       RTL and the netlist.
+   * - framing
+     - A record without ``snap_last`` on beat 12 takes the next good record
+       with it, counted once, while the interface said that dropping never
+       affects the next record.
+     - fixed in text
+     - The interface document now states it, with its example;
+       ``+test=framing``. The framing has no start marker, so the loss is
+       inherent.
+   * - framing
+     - Early ``snap_last``, 14-beat records, cuts by reset and the queue's
+       40th record stalling on beat 3.
+     - held
+     - ``+test=framing``, ``+test=reset_beats``, ``+test=burst``
+   * - Horner rule
+     - Both Horner choices agree in ordinary scenes; the far root stayed
+       inside the root format in 80,000 random scenes with a near-cancelled
+       leading coefficient (largest 59.3 of 64).
+     - held, thin margin
+     - The model's ``sweep`` (largest 59.0 with 1,000 random scenes); the
+       margin to 64 is a weakness.
+   * - accuracy fix
+     - Selection from both sides with a merge distance of 0.0625 kept both
+       roots of a source's pair at radius 0.93 and 1.07 and reported that
+       source twice (K = 2, a snapshot given by the reader), and FEW_ROOTS
+       stayed clear.
+     - fixed
+     - Candidates are inside or at most 3% outside, and the merge distance is
+       0.125, so a pair can only be twice a candidate when its roots lie
+       within 0.061 of each other. The snapshot is in ``+test=counts``.
+   * - accuracy fix
+     - The merge keeps the root of lower index, not the one nearer the circle.
+     - documented
+     - The specification says so; the sine is that root's angle.
+   * - accuracy fix
+     - FLOOR said "more than ten octaves below", which the exponent of the
+       larger mantissa only approximates, and the order of angles was given
+       two ways.
+     - fixed in text
+     - The interface and specification now state the exponent rule and the
+       order by squared magnitude.

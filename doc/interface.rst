@@ -183,8 +183,13 @@ checked as it arrives:
 Each dropped record adds one to the DROPPED register. A record that was cut by
 a core reset arrives afterwards as its remaining beats, fewer than 13, so its
 ``snap_last`` comes early and it is dropped and counted. A record that starts
-after the reset ends is not affected. Dropping never affects the records before
-or after the dropped one.
+after the reset ends is not affected. A record dropped for an early
+``snap_last`` never affects the records before or after it. A record without
+``snap_last`` on beat 12 is different: the framing has no start marker, so the
+beats of the next record are discarded up to its ``snap_last`` as well, and that
+record is lost without a count of its own. For example, a 13-beat record whose
+``snap_last`` never rises followed by a good record gives DROPPED 1 and no
+result for either.
 
 A record whose source count is 0, 5, 6 or 7 is queued like any other, and gives
 a result record with status bit BAD_COUNT and zero angles.
@@ -234,8 +239,8 @@ Each queued record gives one result record of two beats, in arrival order.
      - 16g+15:16g
      - angle g (g = 0 to 3) as sin(theta), 16-bit signed fraction (Q0.15)
 
-Angles are given in the order in which they were selected, the root nearest the
-unit circle first. Slots from K onwards are zero, as are slots for which
+Angles are given in the order in which they were selected, the root whose
+squared magnitude is nearest 1 first. Slots from K onwards are zero, as are slots for which
 no root was found.
 
 .. list-table::
@@ -253,12 +258,12 @@ no root was found.
    * - 2
      - FLOOR
      - the polynomial's leading coefficient was still floored in the last
-       Durand-Kerner iteration (it lies more than ten octaves below the largest
-       coefficient)
+       Durand-Kerner iteration (its exponent lies more than ten below the
+       largest coefficient's)
    * - 3
      - FEW_ROOTS
-     - fewer than K distinct roots were found near the unit circle; the missing
-       angles are zero
+     - fewer than K distinct roots were found inside or just outside the unit
+       circle; the missing angles are zero
    * - 7:4
      - reserved
      - zero
@@ -377,10 +382,17 @@ held and acknowledged after the reset ends, and an acknowledge already given is
 kept until ``reg_req`` falls, so no access is lost or repeated. Register reads
 after the reset give the reset values.
 
-``rst_reg_n`` resets the register port. While it is low ``reg_ack`` and
-``reg_rdata`` are low. An access in flight in the core is completed there (a
+``rst_reg_n`` resets the register port. From the second or third ``clk_reg``
+edge after it falls until it has risen again and been synchronised,
+``reg_ack`` and ``reg_rdata`` are low. An access in flight in the core is completed there (a
 write takes effect) but not acknowledged, and the master must start again after
 the reset. The core keeps processing detections.
+
+Because the assertion is synchronised too, the outputs are unknown at power-up
+until the synchronised reset has acted, that is for up to three edges of each
+clock after it starts with the reset low. The SoC must not act on
+``snap_ready``, ``res_valid`` or ``reg_ack`` in that time, which its own reset
+normally covers.
 
 The first access after either reset ends may be raised on the first
 ``clk_reg`` edge after ``rst_reg_n`` rises, or at any time after ``rst_core_n``

@@ -6,7 +6,7 @@ radar detection it takes one 24-channel complex snapshot, builds a forward-backw
 smoothed covariance over 13 subarrays of 12 elements, makes it real with the
 unitary transform, diagonalises it with a parallel cyclic Jacobi method, forms the
 Root-MUSIC polynomial from the noise subspace and roots it with Durand-Kerner. The
-roots nearest the unit circle give up to four angle sines. The block
+roots inside and nearest the unit circle give up to four angle sines. The block
 runs on one 850 MHz core clock in ASAP7 (slow corner, 0.63 V, 100 C), with a
 100 MHz register port, and is implemented flat as one level with ten SRAM
 macros.
@@ -320,7 +320,11 @@ Cosine c and sine s are in Q1.16, 18 bits, so 1.0 is 65536.
 This angle zeroes the pivot: with the rotation
 ``R = [[c, -s], [s, c]]`` on rows and columns p and q, ``A' = R^T A R`` has
 ``A'[p][q] = cs(A[q][q] - A[p][p]) + (c^2 - s^2) A[p][q] = 0`` when
-``tan 2 theta = 2 A[p][q] / (A[p][p] - A[q][q])``, and ``|theta| <= pi/4``.
+``tan 2 theta = 2 A[p][q] / (A[p][p] - A[q][q])``, and ``|theta| <= pi/4`` up to
+the CORDIC's error. The vectoring CORDIC does not normalise its inputs, so for a
+pivot of a few units the angle is coarse (for ``A[p][p] = A[q][q] = 1000`` and
+``A[p][q] = 1`` it gives 0.872 rad, where pi/4 is 0.785). The pivot left behind is
+then still below one unit, so nothing is lost, but a check of ``|s| <= c`` fails.
 
 An element pair is rotated by
 ``rot(x, y, c, s) = (sat(rnd(c x + s y, 16), 18), sat(rnd(c y - s x, 16), 18))``,
@@ -412,7 +416,8 @@ estimates from the old ones. For root i with old estimate z_i:
 
 The near-root rule uses the true leading coefficient in Horner, so estimates near
 the circle settle on the roots of the true polynomial. Because the product starts
-from B'_k, every step is the Durand-Kerner step scaled by B / B'_k. The leading
+from B'_k, every step of an estimate within radius 2 is the Durand-Kerner step
+scaled by B / B'_k (beyond it, the full step of the floored polynomial). The leading
 coefficient of the noise projector is small (about 2^-7 of the largest one in an
 ordinary scene), so from the starting circle the full step would overshoot by
 about 2 and throw estimates far out. We damp the first passes with a floor three
@@ -428,17 +433,23 @@ Root selection and angle sines
 
 After the last iteration, for each root ``m_i = zr^2 + zi^2`` (units of 2^-32)
 and its distance from the circle ``c_i = |m_i - 2^32|``. A root is a candidate
-when ``c_i <= TOL_CIRCLE``. The candidates are taken in index order, and one is
-dropped when an earlier kept root lies within
+when ``2^32 - TOL_CIRCLE <= m_i <= 2^32 + TOL_INSIDE``, that is inside the
+circle or at most about 3% outside it. The candidates are taken in index order,
+and one is dropped when an earlier kept root lies within
 ``(zr_a - zr_b)^2 + (zi_a - zi_b)^2 <= TOL_MERGE``. Of the kept roots, the K with
 the smallest c are chosen, smallest first and equal values by lower index. Fewer
 than K sets FEW_ROOTS, and the missing angles are zero.
 
 A source gives a near-double root, a root z and its mirror 1/z* at the same
-angle. After 16 passes one estimate of such a pair often still lies just outside
-the circle while the other lies just inside, and both give the right angle.
-Ranking by distance from either side takes whichever is closer, where an inside
-test would have dropped the outer one and could pick a noise root instead.
+angle. After 16 passes both estimates of such a pair often still lie just
+outside the circle, where the old rule of the largest magnitude inside dropped
+them and could pick a noise root. The small tolerance outside keeps them, and
+ranking by distance takes whichever is closer. Both roots of one pair can only
+be candidates when the inner one lies at radius 0.970 or more (its mirror is
+then within 1.031), and they are then at most 0.061 apart, within the merge
+distance, so one source never takes two places. Note that the merge keeps the
+root of lower index, which is not always the one nearer the circle, and that
+the sine comes from that root's angle.
 
 The angle sine is arg(z)/pi, from a vectoring CORDIC in units of pi 2^-20: with
 ``X = zr << 6``, ``Y = zi << 6``, ``Z = 0``; if zr < 0 then X and Y are
@@ -469,15 +480,21 @@ Constants
      - starting circle
    * - TOL_CIRCLE
      - 2^30
-     - candidate band, radius about 0.87 to 1.12
+     - candidates inside, down to radius 0.866
+   * - TOL_INSIDE
+     - 2^28
+     - candidates outside, up to radius 1.031
    * - TOL_MERGE
-     - 2^24
-     - merge distance, about 0.06
+     - 2^26
+     - merge distance, 0.125
 
-The model's accuracy sweep chose these values (its notes give the figures). By
-the last pass the floor lies ten octaves below the largest coefficient, so status
-FLOOR marks a scene whose leading coefficient is nearly cancelled, and whose far
-estimates may not have converged.
+The model's accuracy sweep chose these values (its notes give the figures). In
+the last pass the floor exponent is ``E_max - 10``, so status FLOOR is set when
+the exponent of B is below that. Because the exponent follows the larger of the
+two mantissas, that is roughly ten octaves below the largest coefficient, with
+up to one octave of spread from the phase of B. FLOOR marks a scene whose
+leading coefficient is nearly cancelled, and whose far estimates may not have
+converged.
 
 Floorplan
 ---------

@@ -51,15 +51,28 @@ Fix
   estimates take the full, quadratically converging step. The RTL recomputes the
   floor from its registered inputs at the end of every second pass, in the gap
   round.
-* Selection ranks the roots within a band around the circle
-  (``|m - 2^32| <= 2^30``, radius 0.87 to 1.12) by their distance to it, from
-  either side, with the same merge rule and index order as before. Status FLOOR
-  now means that the floor still applied in the last iteration.
+* Selection takes the roots inside the circle (down to radius 0.866) or at most
+  3% outside it (``m <= 2^32 + 2^28``), merges roots closer than 0.125, and
+  ranks the rest by their distance to the circle, in the same index order as
+  before. Both roots of one source's pair can then only be candidates when they
+  lie within 0.061 of each other, so they merge. Status FLOOR now means that
+  the floor still applied in the last iteration.
+
+The first version of the selection took a band from radius 0.87 to 1.12 on
+both sides with the old merge distance of 0.0625. A review of the changed parts
+by a reader who got only the requirements, the specification and the interface
+document showed that it kept both roots of a source whose pair sat at 0.93 and
+1.07, reported that source twice and dropped the other one (K = 2, the
+reader's snapshot, now in the counts run). The bit-exact model at commit
+2876b77 gave -0.4624 twice for it; with the band of the fix it gives -0.4624
+and +0.6601, as the reference does. That version also missed the requirement's
+"inside". The sweep had shown it in one scene, which the table of misses did
+not reveal, because a doubled source still matches the reference once.
 
 Two other attempts were measured on the whole sweep, in trial copies of the
 model that are not kept: a start on two rings at the radii of the coefficients'
 Newton polygon (180 to 280 sources off) and 26-bit mantissas with the new floor
-(13 misses down to 9). Both were dropped. The fix keeps sixteen iterations, the
+and the two-sided band (13 misses down to 9). Both were dropped. The fix keeps sixteen iterations, the
 two complex multipliers and the cycle count: the bench's sustained workload
 still takes 8,508 cycles in the root finder.
 
@@ -71,13 +84,13 @@ Result
 
    * - sweep figure
      - before (11d0d72)
-     - after (8ac250f)
-   * - sources more than 0.01 off, 983
+     - after (d1b5d3b)
+   * - sources more than 0.01 off or missing, 983
      - 63
-     - 13
-   * - sources more than 0.01 off, 2,733 (``--count=1000``)
+     - 15
+   * - sources more than 0.01 off or missing, 2,733 (``--count=1000``)
      - 199
-     - 39
+     - 45
    * - K = 1 30-40 dB, 95th percentile and largest
      - 0.4168, 0.9860
      - 0.0009, 0.0009
@@ -96,20 +109,20 @@ Result
 
 ::
 
-   after: 13 of 983 sources more than 0.01 from the reference
+   after: 15 of 983 sources more than 0.01 from the reference
      cause                                          sources
-     converged, outranked by another estimate             1
-     estimate never reached its root                     4
-     fixed-point arithmetic                               7
-     near-double root, estimates not separated           1
+     converged, outranked by another estimate             2
+     estimate never reached its root                      6
+     fixed-point arithmetic                               6
+     near-double root, estimates not separated            1
 
 Every K = 1 and K = 2 group is within 0.01 at the 95th percentile at every SNR,
 which meets the aim for those groups. The aim of every source within 0.01 is not
-met: 13 of 983 remain (39 of 2,733 with 1,000 random scenes, of which the
-double-precision iteration alone misses 18), most with K = 3 or 4 or in the
-close pairs at 20 dB, the worst 0.68 (1.14). They stay open as
-``dk_convergence`` in ``signoff/pending``. Sixteen iterations limit them, and
-with the same floor the double-precision iteration misses 6 of the 983.
+met: 15 of 983 remain (45 of 2,733 with 1,000 random scenes), five of them
+missing (FEW_ROOTS), most with K = 3 or 4 or in the close pairs at 20 dB, the
+worst 0.68 (0.74). They stay open as ``dk_convergence`` in
+``signoff/pending``. Sixteen iterations limit them: with the same floor and
+rules the double-precision iteration misses 9 of the 983.
 
 Bench: the vectors were regenerated, and four sweep scenes that missed before
 by 0.21 to 0.99 are now in ``scenes.hex``, one for each removed cause (sweep

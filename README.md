@@ -63,9 +63,9 @@ from this commit on.
 The freeze was broken once, at commit 2b002c9, for the root finder's accuracy.
 The model's sweep showed 63 of 983 sources more than 0.01 in sine from a
 floating-point Root-MUSIC, strong single sources among them. The floor on the
-leading coefficient now drops as the iterations go on, and selection takes the
-roots nearest the unit circle from either side (the root finder in the
-specification, and `runs/r11-accuracy.rst`). Synthesis of the changed RTL gives
+leading coefficient now drops as the iterations go on, and selection ranks the
+roots inside the unit circle or just outside it by their distance to it (the
+root finder in the specification, and `runs/r11-accuracy.rst`). Synthesis of the changed RTL gives
 80,121 cells, inside the frozen outline, and the whole layout was rebuilt from
 an empty build folder.
 
