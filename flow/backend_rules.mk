@@ -2,7 +2,7 @@
 # Included by the Makefile after tools/tools.mk. The stages run in their own
 # work folder, from a copy of the placed database.
 
-.PHONY: cts clock-report grt route eco finish gds picture views
+.PHONY: cts clock-report grt route eco finish gds picture views views-revb
 
 ROUTE_HOME := build/route
 ROUTE_RESULTS := $(ROUTE_HOME)/results/asap7/doa/base
@@ -33,7 +33,7 @@ $(eval $(call stamp,cts,$(STAMPS)/place.sha flow/config.mk flow/backend.mk tools
 $(eval $(call stamp,route,$(STAMPS)/cts.sha flow/route_pre.tcl scripts/route_checks.py))
 $(eval $(call stamp,eco,$(STAMPS)/route.sha flow/eco.tcl $(FLOW_SDC) constraints/doa_shift.sdc))
 $(eval $(call stamp,finish,$(STAMPS)/eco.sha flow/final_pre.tcl scripts/clock_report.tcl))
-$(eval $(call stamp,views,$(STAMPS)/finish.sha flow/views.tcl scripts/lef_reserve.py $(FLOW_SDC)))
+$(eval $(call stamp,views,$(STAMPS)/finish.sha flow/views.tcl scripts/lef_reserve.py $(FLOW_SDC) constraints/doa_shift.sdc))
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha
@@ -118,20 +118,52 @@ build/views/layout.png: $(ROUTE_RESULTS)/6_final.gds scripts/layout_image.tcl
 	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)" \
 	  DEF=$(ROUTE_RESULTS)/6_final.def IMAGE=$@ openroad -exit -no_splash scripts/layout_image.tcl
 
-# hand-off views: GDS, LEF abstract, Liberty a corner, netlist, SPEF and SDC
+# Hand-off views of one revision, each from its own routed database, GDS and
+# netlist, by one recipe: revision A from the final stage above, revision B from
+# its ECO on A's database.
 VIEWS := build/views
-views: $(VIEWS)/doa.lef
+VIEWS_A := $(VIEWS)/a
+VIEWS_B := $(VIEWS)/b
+REVB_ECO := build/revb/eco
+SHIFT_SDC := constraints/doa_shift.sdc
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+TYPICAL_LIBS = $(call corner_libs,TT)
 
-$(VIEWS)/doa.lef: $(STAMPS)/views.sha $(ROUTE_RESULTS)/6_final.gds
-	rm -rf $(VIEWS)/doa* && mkdir -p $(VIEWS)
-	cp $(ROUTE_RESULTS)/6_final.gds $(VIEWS)/doa.gds
-	cp $(ROUTE_RESULTS)/6_final.v $(VIEWS)/doa.v
-	cp $(ROUTE_RESULTS)/6_final.spef $(VIEWS)/doa.spef
-	cp $(FLOW_SDC) $(VIEWS)/doa.sdc
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(VIEWS)/doa_model.sdc
-	DB=$(ROUTE_RESULTS)/6_final.odb SDC=$(VIEWS)/doa_model.sdc SPEF=$(VIEWS)/doa.spef CORNER=slow \
-	  LIBS="$(SLOW_LIBS)" OUT=$(VIEWS) $(LAYOUT_SCRIPT) flow/views.tcl > $(VIEWS)/views_slow.log
-	DB=$(ROUTE_RESULTS)/6_final.odb SDC=$(VIEWS)/doa_model.sdc SPEF=$(VIEWS)/doa.spef CORNER=fast \
-	  LIBS="$(FAST_LIBS)" OUT=$(VIEWS) $(LAYOUT_SCRIPT) flow/views.tcl > $(VIEWS)/views_fast.log
-	DB=$(ROUTE_RESULTS)/6_final.odb OUT=$(VIEWS) $(LAYOUT_SCRIPT) flow/views.tcl > $(VIEWS)/views_lef.log
-	$(PYTHON) scripts/lef_reserve.py $(VIEWS)/doa_full.lef --stripes $(VIEWS)/m7_reserve.txt -o $@
+views: $(VIEWS_A)/doa.lef
+views-revb: $(VIEWS_B)/doa.lef
+
+$(VIEWS_A)/doa.lef: VIEW_DB = $(ROUTE_RESULTS)/6_final.odb
+$(VIEWS_A)/doa.lef: VIEW_GDS = $(ROUTE_RESULTS)/6_final.gds
+$(VIEWS_A)/doa.lef: VIEW_NETLIST = $(ROUTE_RESULTS)/6_final.v
+$(VIEWS_A)/doa.lef: $(STAMPS)/views.sha $(ROUTE_RESULTS)/6_final.gds
+
+$(VIEWS_B)/doa.lef: VIEW_DB = $(REVB_ECO)/doa_revb.odb
+$(VIEWS_B)/doa.lef: VIEW_GDS = $(REVB_ECO)/doa_revb.gds
+$(VIEWS_B)/doa.lef: VIEW_NETLIST = $(REVB_ECO)/doa_revb.v
+$(VIEWS_B)/doa.lef: $(STAMPS)/views.sha $(REVB_ECO)/doa_revb.odb $(REVB_ECO)/doa_revb.gds $(REVB_ECO)/doa_revb.v
+
+# $(call timing_model,MODE,CORNER,LIBS) writes doa_MODE_CORNER.lib into the target's folder
+timing_model = VIEW=model DB=$(VIEW_DB) SDC=$(@D)/doa_$(1)_model.sdc SPEF=$(@D)/doa_$(2).spef LIBS="$(3)" \
+  LIBRARY=doa_$(1)_$(2) MODEL=$(@D)/doa_$(1)_$(2).lib $(LAYOUT_SCRIPT) flow/views.tcl > $(@D)/model_$(1)_$(2).log
+
+$(VIEWS_A)/doa.lef $(VIEWS_B)/doa.lef:
+	rm -rf $(@D) && mkdir -p $(@D)
+	sha256sum $(VIEW_DB) $(VIEW_GDS) $(VIEW_NETLIST) > $(@D)/sources.sha256
+	cp $(VIEW_GDS) $(@D)/doa.gds
+	cp $(VIEW_NETLIST) $(@D)/doa.v
+	cp $(FLOW_SDC) $(@D)/doa_func.sdc
+	cp $(SHIFT_SDC) $(@D)/doa_shift.sdc
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(@D)/doa_func_model.sdc
+	grep -v '^set_driving_cell' $(SHIFT_SDC) > $(@D)/doa_shift_model.sdc
+	VIEW=parasitics DB=$(VIEW_DB) RC_TCL=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(RCX_RULES) SPEF=$(@D)/doa_slow.spef \
+	  $(LAYOUT_SCRIPT) flow/views.tcl > $(@D)/parasitics.log
+	ln -f $(@D)/doa_slow.spef $(@D)/doa_typical.spef
+	ln -f $(@D)/doa_slow.spef $(@D)/doa_fast.spef
+	$(call timing_model,func,slow,$(SLOW_LIBS))
+	$(call timing_model,func,typical,$(TYPICAL_LIBS))
+	$(call timing_model,func,fast,$(FAST_LIBS))
+	$(call timing_model,shift,slow,$(SLOW_LIBS))
+	$(call timing_model,shift,fast,$(FAST_LIBS))
+	VIEW=abstract DB=$(VIEW_DB) OUT=$(@D) $(LAYOUT_SCRIPT) flow/views.tcl > $(@D)/abstract.log
+	$(PYTHON) scripts/lef_reserve.py $(@D)/doa_full.lef --stripes $(@D)/m7_reserve.txt -o $@
+

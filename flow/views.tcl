@@ -1,8 +1,20 @@
-# Vicenza-DOA hand-off views: one corner's timing model, or the LEF abstract
-# Each corner is written in a session of its own, because with both loaded the
-# fast model takes the slow clock-to-output.
+# Vicenza-DOA hand-off views of one routed database: parasitics, one timing model, or the LEF abstract
 
-if {[info exists ::env(CORNER)]} {
+if {$::env(VIEW) eq "parasitics"} {
+  read_db $::env(DB)
+
+  # ASAP7's extraction rules hold a single process corner, so this one
+  # extraction is every corner's SPEF. setRC gives the vias their resistance.
+  source $::env(RC_TCL)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(SPEF)
+  exit
+}
+
+# Each model is written in a session of its own, because with two corners
+# loaded the fast model takes the slow clock-to-output.
+if {$::env(VIEW) eq "model"} {
   foreach lib $::env(LIBS) { read_liberty $lib }
   read_db $::env(DB)
   set ::clock_tree_built 1
@@ -12,7 +24,7 @@ if {[info exists ::env(CORNER)]} {
 
   # the model states the clock tree's own delay, not a source latency
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name doa_$::env(CORNER) $::env(OUT)/doa_$::env(CORNER).lib
+  write_timing_model -library_name $::env(LIBRARY) $::env(MODEL)
   exit
 }
 
