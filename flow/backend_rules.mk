@@ -2,7 +2,7 @@
 # Included by the Makefile after tools/tools.mk. The stages run in their own
 # work folder, from a copy of the placed database.
 
-.PHONY: cts clock-report grt route eco finish gds picture views views-revb
+.PHONY: cts clock-report grt route eco finish gds picture views views-revb port-budgets port-budgets-revb
 
 ROUTE_HOME := build/route
 ROUTE_RESULTS := $(ROUTE_HOME)/results/asap7/doa/base
@@ -167,3 +167,30 @@ $(VIEWS_A)/doa.lef $(VIEWS_B)/doa.lef:
 	VIEW=abstract DB=$(VIEW_DB) OUT=$(@D) $(LAYOUT_SCRIPT) flow/views.tcl > $(@D)/abstract.log
 	$(PYTHON) scripts/lef_reserve.py $(@D)/doa_full.lef --stripes $(@D)/m7_reserve.txt -o $@
 
+# Port budgets timed on each revision's slow and fast models, in both modes,
+# against the same ports in the block's own sign-off timing (a slack-only run).
+SLACK_RUN := build/signoff/views-slack
+SLACK_RUN_REVB := build/signoff/revb-slack
+REVB_SIGNOFF ?= signoff/doa_revb.toml
+BUDGET_TOLERANCE_PS := 10
+driver_lib = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+
+# $(call port_budgets,VIEWS,SLACK_RUN) writes VIEWS/budgets_MODE.txt and fails if either mode does
+port_budgets = status=0; for mode in func shift; do \
+    $(PYTHON) scripts/port_budgets.py --mode $$mode --views $(1) --signoff $(2) --limits signoff/doa.limits.toml \
+      --corner slow=SS=$(call driver_lib,SS) --corner fast=FF=$(call driver_lib,FF) \
+      --tolerance-ps $(BUDGET_TOLERANCE_PS) --work $(1)/budgets > $(1)/budgets_$$mode.txt || status=1; \
+    tail -1 $(1)/budgets_$$mode.txt; \
+  done; exit $$status
+
+$(SLACK_RUN)/report.json: $(ROUTE_RESULTS)/6_final.gds
+	signoff run signoff/doa.toml --only slack -j 2 --out $(SLACK_RUN)
+
+$(SLACK_RUN_REVB)/report.json: $(REVB_ECO)/doa_revb.def
+	signoff run $(REVB_SIGNOFF) --only slack -j 2 --out $(SLACK_RUN_REVB)
+
+port-budgets: $(VIEWS_A)/doa.lef $(SLACK_RUN)/report.json scripts/port_budgets.py
+	$(call port_budgets,$(VIEWS_A),$(SLACK_RUN))
+
+port-budgets-revb: $(VIEWS_B)/doa.lef $(SLACK_RUN_REVB)/report.json scripts/port_budgets.py
+	$(call port_budgets,$(VIEWS_B),$(SLACK_RUN_REVB))
