@@ -33,12 +33,14 @@ Revisions
      - ECO on A's routed database, to come from the revision B run
      - ``make views-revb``, in ``build/views/b``
 
-Revision B adds the 5-bit field k in CTRL bits 12:8 (address 0x004, read and
-write). Its reset value is 0, and with k = 0 no rotation is skipped, so the
-angles are bit for bit those of revision A. In revision A the same bits read as
-zero and ignore writes, so software can tell the revisions apart by writing a
-non-zero k and reading it back. The test and its bounds are given in the
-specification (section "Revision B").
+Revision B adds the 5-bit threshold k, the field THRESH in CTRL bits 12:8
+(address 0x004, read and write). Its reset value is 0, and with k = 0 no
+rotation is skipped, so the angles are bit for bit those of revision A. In
+revision A the same bits read as zero and ignore writes, so software can tell
+the revisions apart by writing a non-zero k and reading it back. The test and
+its bounds are given in the specification (section "Revision B"), and the
+detection from which a newly written k applies in the interface document
+(section "Requests that meet").
 
 The ECO keeps the macros, pins, power grid and clock tree of revision A. It adds
 at most 150 cells and moves at most 400, and its new flops join existing clock
