@@ -47,3 +47,11 @@ foreach {lower upper side} {u_mat_bank0 u_mat_bank1 east u_mat_bank2 u_mat_bank3
     $x1 [expr {[$upper_box yMin] + $margin}]]
   $corner setMaxDensity 10
 }
+
+# West pin wall
+# The west column's pins face the channel, and in the rebuilds after the root
+# finder change the router ran one track short at gcells within 16 um of them.
+set wall [odb::dbBlockage_create $block $west_x $low_y \
+  [expr {$west_x + [ord::microns_to_dbu $::env(DOA_WALL_WIDTH)]}] $high_y]
+$wall setMaxDensity $::env(DOA_WALL_DENSITY)
+utl::info FLW 931 "west pin wall capped at $::env(DOA_WALL_DENSITY)% over $::env(DOA_WALL_WIDTH) um"

@@ -58,10 +58,13 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.62
 # The lane channel holds 57% of its area in cells without a cap and overflows
-# at global route, so global placement caps it (flow/channel_density.tcl). At
-# 64% the rebuild of the changed root finder still ran one horizontal track
-# short at two gcells near the channel's south end, so the cap is 61%.
-export DOA_CHANNEL_DENSITY = 61
+# at global route, so global placement keeps it at 64% (flow/channel_density.tcl).
+export DOA_CHANNEL_DENSITY = 64
+# After the root finder change the channel ran one track short at one to four
+# gcells, most within 16 um of the west column's pin wall, with the cap at 64%,
+# 61% or 58%, so a strip along that wall is kept at 45% as well.
+export DOA_WALL_WIDTH = 16
+export DOA_WALL_DENSITY = 45
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DOA_ROOT)/flow/channel_density.tcl
 export PRE_DETAIL_PLACE_TCL = $(DOA_ROOT)/flow/channel_density_drop.tcl
 export POST_GLOBAL_PLACE_TCL = $(DOA_ROOT)/flow/scan_stitch.tcl
