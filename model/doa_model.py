@@ -144,7 +144,7 @@ def skipped(apq, thresh_k):
         return False
     if thresh_k <= 17:
         limit = 1 << (17 - thresh_k)
-        return -limit < apq < limit
+        return -limit <= apq < limit
     return apq == 0
 
 

@@ -394,8 +394,8 @@ def selftest(scenes_to_check=None, tolerance=0.02):
               f"worst {worst:.4f} {'ok' if good else 'FAIL'}")
 
     # skip rule of revision B
-    for k, apq, skip in ((8, 511, True), (8, 512, False), (8, -511, True), (8, -512, False),
-                         (17, 0, True), (17, -1, False), (17, 1, False), (18, -1, False),
+    for k, apq, skip in ((8, 511, True), (8, 512, False), (8, -512, True), (8, -513, False),
+                         (17, 0, True), (17, -1, True), (17, 1, False), (18, -1, False),
                          (31, 0, True)):
         if model.angle(1000, 10, apq, k)[2] != skip:
             failures += 1
