@@ -277,8 +277,11 @@ failing case and what became of it.
      - The revision B threshold ``-2^(17-k) <= A[p][q] < 2^(17-k)`` skips
        -4096 but rotates +4096 at k = 5, while the requirement says below
        2^-k in magnitude.
-     - open for revision B
-     - Taken to the revision B work.
+     - documented
+     - The test stays the plan's count of leading sign bits, which skips one
+       code more than a magnitude test (-2^(17-k)); a magnitude test would
+       cost about 25 cells in each angle unit, beyond the ECO's budget of 150
+       added cells. The specification's revision B section gives the test.
    * - reset synchronisation
      - With the assertion synchronised, the outputs are unknown for up to
        three clock edges after power-up with the reset low.
