@@ -104,9 +104,15 @@ signoff: views check-floorplan check-vt check-reset check-scan
 	signoff run signoff/doa.toml -j $(SIGNOFF_JOBS) --record
 
 # the test command of every landing
+# The sign-off's function checks and the flow run side by side; the checks'
+# report is printed when both have ended.
 ci:
-	signoff run signoff/doa.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
-	$(MAKE) -j3 ci-flow
+	@mkdir -p build/signoff
+	signoff run signoff/doa.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci \
+	  > build/signoff/ci.log 2>&1 & checks=$$!; \
+	$(MAKE) -j3 ci-flow || { wait $$checks; cat build/signoff/ci.log; exit 1; }; \
+	wait $$checks || { cat build/signoff/ci.log; exit 1; }; \
+	cat build/signoff/ci.log
 
 # simulation of the bench, file list from design.json
 sim:
