@@ -28,3 +28,7 @@ SIM_CMD = poppy sim
 
 # $(call sim_bench,FILE_LIST,TOP) compiles and runs one bench
 sim_bench = $(SIM_CMD) -f $(1) --top $(2) --seed 1
+
+# bench simulation: Verilator, two-state, as the sign-off's bench step builds
+# the testbench; followed by --top-module, --Mdir and the sources
+BENCH_SIM_BUILD = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
