@@ -139,3 +139,6 @@ include tools/checks.mk
 
 # clock tree, routing, ECO, finishing and hand-off views
 include flow/backend_rules.mk
+
+# revision B, a patch on the sources for an ECO of the routed layout
+include eco/revb.mk
