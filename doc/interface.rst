@@ -302,8 +302,10 @@ is synchronised back.
      - CTRL
      - RW
      - 0x00000001
-     - bit 0 ENABLE: take records out of the queue. Bits 12:8 are reserved for
-       the rotation threshold and read as zero. Other bits read as zero.
+     - bit 0 ENABLE: take records out of the queue. Bits 12:8 THRESH: the
+       rotation threshold k of revision B, reset 0, read back as written
+       (specification, section "Revision B"); in revision A they are reserved
+       and read as zero. Other bits read as zero.
    * - 0x008
      - STATUS
      - RO
@@ -353,6 +355,17 @@ Requests that meet
   front end takes a record from the queue. A write acknowledged before that
   cycle applies to that record, a later one to the next. The order between a
   write and a record arriving at the same time is free.
+* A write to CTRL and a detection's rotations (revision B): THRESH is sampled
+  when the matrix engine takes a detection from its matrix page, the cycle
+  before ENGINE_MAX starts to time it, and that k holds for all 66 rounds of
+  the detection. A write acknowledged before that cycle applies to that
+  detection, one raised after it to the next; for a write in flight at that
+  cycle either may happen. A detection already in the matrix engine keeps its
+  k. One that the front end has taken from the queue, or written into a matrix
+  page, but that the engine has not yet taken, takes the new k, so THRESH,
+  unlike ENABLE, is not sampled as a record leaves the queue. With ENABLE low
+  and STATUS bit 8 read low, no record is between the queue and its rotations,
+  so a k written then applies to every record still in the queue.
 * A write to DROPPED in the same core cycle as a drop: the counter ends at 1.
   A write to ENGINE_MAX or ROOTS_MAX while a detection is timed clears the
   maximum, and that detection's time is still taken when it ends.

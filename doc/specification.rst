@@ -580,15 +580,62 @@ Revision B
 ----------
 
 Revision B skips rotations whose off-diagonal pivot is below 2^-k of the block
-scale, with k a 5-bit field in CTRL bits 12:8. The block scale is the full scale
-of the 18-bit mantissa, so the test is ``-2^(17-k) <= A[p][q] < 2^(17-k)``
-(for k of 18 or more only a zero pivot), a count of leading sign bits against
-k. It applies only when k is not zero, so k = 0 gives revision A's results bit
-for bit. A skipped pair keeps its slot and takes the identity flag, so it still
-rotates with cosine 1.0 and sine 0, takes the other pairs' column rotations and
-moves to its next positions. Revision A already carries the identity flag with
-every angle, so revision B adds only the threshold test, the field and its
-readback.
+scale, with k a 5-bit field THRESH in CTRL bits 12:8 (interface, section
+"Register port"). The block scale is the full scale of the 18-bit mantissa,
+2^17. The test is made on the pivot ``A[p][q]`` of each pair, the value taken
+from row p for the angle, and is the model's ``skipped(A[p][q], k)``:
+
+* k = 0: no pivot is skipped.
+* k from 1 to 17: the pivot is skipped when ``-2^(17-k) <= A[p][q] <
+  2^(17-k)``, that is when its bits 17 down to 17-k, the top k+1 bits, are all
+  equal: the pivot has at least k+1 sign bits. The range holds 2^(18-k)
+  values and is not symmetric: ``-2^(17-k)`` is skipped and ``+2^(17-k)`` is
+  not.
+* k from 18 to 31: only a zero pivot is skipped, and a zero pivot is already
+  an identity in revision A.
+
+.. list-table:: Skipped pivots
+   :header-rows: 1
+
+   * - k
+     - skipped ``A[p][q]``
+     - rotated nearest them
+   * - 0
+     - none (0 is an identity, as in revision A)
+     - -1 and 1
+   * - 1
+     - -65,536 to 65,535
+     - -65,537 and 65,536
+   * - 8
+     - -512 to 511
+     - -513 and 512
+   * - 16
+     - -2 to 1
+     - -3 and 2
+   * - 17
+     - -1 and 0
+     - -2 and 1
+   * - 18 to 31
+     - 0
+     - -1 and 1
+
+So k = 0 and k of 18 or more give revision A's results bit for bit, and the
+model's case files for k = 31 and for the plain workload are equal. A skipped
+pair is an identity like a zero pivot: its angle takes c = 65536 and s = 0
+exactly, without the CORDICs' results, and the pair keeps its slot, rotates its
+two rows with that identity, takes the other pairs' column rotations and moves
+to its next positions. The rounds therefore keep their schedule for every k,
+and a skip never lengthens the sweeps.
+
+k is constant over a detection's rotations: the matrix engine takes it from
+CTRL when it takes the detection, and keeps it until the next one (interface,
+section "Requests that meet"). The angle unit makes the test as a pivot
+enters, beside the zero test, and the result joins the identity flag that
+revision A already carries with every angle. Revision B adds the test (a
+thermometer mask of k against the pivot's sign bits), the field with its
+readback, the five bits held by the register front for the crossing and
+captured behind the synchronised request like ENABLE, and the engine's copy
+of k.
 
 Unit interfaces
 ---------------
