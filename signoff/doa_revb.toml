@@ -1,0 +1,96 @@
+# Vicenza-DOA revision B (threshold Jacobi), an ECO on revision A's routed layout
+#
+# The RTL and bench are revision A's with eco/revb.patch applied by
+# 'make revb-src', which writes build/revb/design.json; the netlist comes from
+# 'make revb-synth' and the layout from the ECO of revision A's final database.
+# Modes, macros, inserted scan, crossings and power are revision A's
+# (signoff/doa.toml); what differs is marked.
+include = ["signoff/doa.limits.toml", "signoff/doa_bumps.toml"]
+name = "doa_revb"
+design = "build/revb/design.json"
+patience = 2
+
+[files]
+synth = "build/revb/synth/doa_synth.v"
+def = "build/revb/eco/doa_revb.def"
+gds = "build/revb/eco/doa_revb.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/doa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/doa_shift.sdc"]
+
+# kit macros, with the project's behavioural models
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["rtl/macros/fakeram_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched into eight chains after placement"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_front.req_level", "u_reg_file.ack_level"]
+reason = "request and acknowledge levels of the four-phase handshake, each through a two-flop synchroniser"
+
+# revision B: held_thresh, CTRL bits 12:8, is held and captured like held_data
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.held_we", "u_reg_front.held_word", "u_reg_front.held_data", "u_reg_front.held_thresh", "u_reg_file.core_rdata"]
+reason = "address, data and write enable are taken into clk_reg flops as the request rises and held there, and read data is held until the request falls; each is sampled only behind the synchronised level"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and reach only their two-flop reset synchronisers"
+
+# register port bits that no register uses; revision B reads bits 12:8
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "address bits 1:0 select a byte within a word and are ignored; write data bits 31:13 and 7:1 belong to no register field, since the writable fields are ENABLE (bit 0) and THRESH (bits 12:8) and the counters clear on any write"
+
+# The bench's runs named *workload* are test=workload (k = 0, revision A's
+# run, first) and test=workload +thresh_k=8; the first gives the activity, as
+# for revision A.
+[power]
+mode = "func"
+
+# The ECO starts from revision A's final routed layout and keeps its ports,
+# pins, outline and clock tree.
+# To settle with the layout ECO: each new flop (5 CTRL bits, 5 held and 5
+# captured register bits, 5 bits of the engine's per-detection k) joins an
+# existing clock leaf, which adds a sink to the tree; if clock_tree counts that
+# as a change, those sinks go in 'except' here, with that reason.
+[frozen]
+start = "build/route/results/asap7/doa/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 400
