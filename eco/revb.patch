@@ -45,7 +45,7 @@ index 41d9b82..5c2b02e 100644
      .fill_we     (fill_we),
      .fill_addr   (fill_addr),
 diff --git a/rtl/doa_angle_unit.sv b/rtl/doa_angle_unit.sv
-index 22ecee4..c2b7a18 100644
+index 22ecee4..f47df7e 100644
 --- a/rtl/doa_angle_unit.sv
 +++ b/rtl/doa_angle_unit.sv
 @@ -3,12 +3,15 @@
@@ -65,16 +65,19 @@ index 22ecee4..c2b7a18 100644
  
    input  logic               in_valid,
    input  logic signed [17:0] in_app,
-@@ -41,6 +44,29 @@ module doa_angle_unit (
+@@ -41,6 +44,32 @@ module doa_angle_unit (
      return signed'(23'(ATAN[ATAN_W*i +: ATAN_W]));
    endfunction
  
-+  // The threshold k of the detection, constant over all its rotations. For k
-+  // from 1 to 17 a pivot is below it when its top k+1 bits are all sign bits,
-+  // -2^(17-k) <= Apq < 2^(17-k); k = 0 skips nothing, k of 18 or more only the
-+  // zero pivot that is an identity anyway.
++  // The threshold k of the detection, constant over all its rotations. A
++  // pivot is below it when its top k+1 bits are all sign bits, that is
++  // -2^(17-k) <= Apq < 2^(17-k) for k from 1 to 17. Bit i of signs is pivot
++  // bit i-1 unlike the sign, over a 1 at i = 0, and the mask takes the bits
++  // with i + k >= 18. For k of 18 or more the mask takes that 1, so only a
++  // zero pivot is an identity, as in revision A; k = 0 skips nothing.
 +  logic [4:0]  thresh;
-+  logic [16:0] thresh_mask;
++  logic [17:0] signs;
++  logic [17:0] thresh_mask;
 +  logic        below;
 +
 +  always_ff @(posedge clk) begin
@@ -84,18 +87,18 @@ index 22ecee4..c2b7a18 100644
 +  end
 +
 +  always_comb begin
-+    for (int j = 0; j < 17; j++) begin
-+      thresh_mask[j] = 6'(thresh) + 6'(j) >= 6'd17;
++    for (int i = 0; i < 18; i++) begin
++      thresh_mask[i] = 6'(thresh) + 6'(i) >= 6'd18;
 +    end
 +  end
 +
-+  assign below = thresh != 5'd0 && thresh <= 5'd17
-+              && ((in_apq[16:0] ^ {17{in_apq[17]}}) & thresh_mask) == 17'd0;
++  assign signs = {in_apq[16:0] ^ {17{in_apq[17]}}, 1'b1};
++  assign below = thresh != 5'd0 && (signs & thresh_mask) == 18'd0;
 +
    // control along the pipeline
    logic [2*STAGES+1:0]       valid;
    logic [2*STAGES+1:0][2:0]  pair;
-@@ -58,7 +84,7 @@ module doa_angle_unit (
+@@ -58,7 +87,7 @@ module doa_angle_unit (
    always_ff @(posedge clk) begin
      pair  <= {pair[2*STAGES:0], in_pair};
      round <= {round[2*STAGES:0], in_round};
