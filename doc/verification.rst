@@ -292,3 +292,48 @@ pivot of every round is zero, two weak sources at K = 4 that end with
 FEW_ROOTS, and a sparse snapshot in which two estimates meet at (-64, -64), so
 their D and Q are zero and they keep their estimates. None of them catches a
 mutant, which agrees with the reasoning above.
+
+Revision B
+----------
+
+Revision B (threshold Jacobi, specification section "Revision B") is verified
+on a patched copy of the sources. ``make revb-src`` applies ``eco/revb.patch``
+to copies of ``rtl/`` and ``tb/`` in ``build/revb/src`` and writes
+``build/revb/design.json``, which names the patched files and adds two runs to
+revision A's ten, the sign-off's limit of twelve:
+
+* ``+test=workload +thresh_k=8`` writes k = 8 into CTRL before the first
+  record and expects every result of ``revb_k8.hex``; it prints the workload's
+  FIGURE lines.
+* ``+test=threshold`` writes k = 31 with the block idle, then changes k twice
+  in mid-traffic (31 to 8, then 8 to 0). Each time two records are sent back
+  to back and k is written 2,000 core cycles after the second one's last beat:
+  the first detection is then in the matrix engine and keeps the old k, the
+  second waits in its matrix page and takes the new k, and a third record,
+  sent after the write, takes it too. A STATUS read after the write shows the
+  root finder idle and no result out, so the first detection had not left the
+  engine. Last, k = 8 is written and the core reset: CTRL reads 0x1 and the
+  next detection runs at k = 0. The run uses records 1 to 7 of the workload,
+  whose results differ between k = 8 and k = 0, and takes each record's
+  results from the case file of its k.
+
+In the registers run, CTRL bits 12:8 read back as written (0x1F, 0x15, 0x0A)
+where revision A expects zero; revision A's other runs are unchanged and pass
+at k = 0. ``make revb-sim`` builds the bench on the patched RTL, runs the twelve
+and also the workload at k = 31, whose results equal k = 0's, and fails if a
+workload run with a threshold takes more cycles per detection than the one
+without. The figures (cycles per detection, root, engine) were 8,443, 8,508
+and 8,542 at k = 0 and k = 31, and 8,442, 8,509 and 8,542 at k = 8.
+
+A copy whose angle unit read k from CTRL for every pivot, instead of keeping
+the copy taken with the detection, failed the threshold run at its first
+switch (record 1, the detection in the engine).
+
+``signoff run signoff/doa_revb.toml --only lock,design,bench,mutants,coverage
+-j 4 --out build/signoff/revb-function``, after ``make revb-src``, passed:
+lines 99.3% (1,914 of 1,927), branches 98.3% (828 of 842), mutants 28 of 30
+over all modules and 16 of 20 in control logic. No mutant fell in revision B's
+lines, and none of its lines is uncovered. The survivors are revision A's: 13,
+90, 97, 99 and 100, argued above, and 32, in the root selection of the root
+finder (``rtl/doa_root_select.sv:226``, ``3'(g) == place`` stuck at 1 in the
+logic of ``list_offset``).
