@@ -586,14 +586,13 @@ scale, with k a 5-bit field THRESH in CTRL bits 12:8 (interface, section
 from row p for the angle, and is the model's ``skipped(A[p][q], k)``:
 
 * k = 0: no pivot is skipped.
-* k from 1 to 17: the pivot is skipped when ``-2^(17-k) < A[p][q] <
-  2^(17-k)``, that is when its magnitude is below 2^(17-k). The range is
-  symmetric and holds 2^(18-k) - 1 values: both ``-2^(17-k)`` and
-  ``+2^(17-k)`` are rotated. At k = 17 it holds only 0.
-* k from 18 to 31: only a zero pivot is skipped.
-
-A zero pivot is already an identity in revision A, so only k from 1 to 16
-skips more.
+* k from 1 to 17: the pivot is skipped when ``-2^(17-k) <= A[p][q] <
+  2^(17-k)``, that is when its bits 17 down to 17-k, the top k+1 bits, are all
+  equal: the pivot has at least k+1 sign bits. The range holds 2^(18-k)
+  values and is not symmetric: ``-2^(17-k)`` is skipped and ``+2^(17-k)`` is
+  not.
+* k from 18 to 31: only a zero pivot is skipped, and a zero pivot is already
+  an identity in revision A.
 
 .. list-table:: Skipped pivots
    :header-rows: 1
@@ -605,19 +604,22 @@ skips more.
      - none (0 is an identity, as in revision A)
      - -1 and 1
    * - 1
-     - -65,535 to 65,535
-     - -65,536 and 65,536
+     - -65,536 to 65,535
+     - -65,537 and 65,536
    * - 8
-     - -511 to 511
-     - -512 and 512
+     - -512 to 511
+     - -513 and 512
    * - 16
-     - -1 to 1
-     - -2 and 2
-   * - 17 to 31
+     - -2 to 1
+     - -3 and 2
+   * - 17
+     - -1 and 0
+     - -2 and 1
+   * - 18 to 31
      - 0
      - -1 and 1
 
-So k = 0 and k of 17 or more give revision A's results bit for bit, and the
+So k = 0 and k of 18 or more give revision A's results bit for bit, and the
 model's case files for k = 31 and for the plain workload are equal. A skipped
 pair is an identity like a zero pivot: its angle takes c = 65536 and s = 0
 exactly, without the CORDICs' results, and the pair keeps its slot, rotates its
@@ -630,8 +632,7 @@ CTRL when it takes the detection, and keeps it until the next one (interface,
 section "Requests that meet"). The angle unit makes the test as a pivot
 enters, beside the zero test, and the result joins the identity flag that
 revision A already carries with every angle. Revision B adds the test (a
-thermometer mask of k against the pivot's sign bits, which leaves out the one
-negative pivot -2^(17-k) whose lower bits are all zero), the field with its
+thermometer mask of k against the pivot's sign bits), the field with its
 readback, the five bits held by the register front for the crossing and
 captured behind the synchronised request like ENABLE, and the engine's copy
 of k.

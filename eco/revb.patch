@@ -45,7 +45,7 @@ index 41d9b82..5c2b02e 100644
      .fill_we     (fill_we),
      .fill_addr   (fill_addr),
 diff --git a/rtl/doa_angle_unit.sv b/rtl/doa_angle_unit.sv
-index 22ecee4..6f8f1d9 100644
+index 22ecee4..f47df7e 100644
 --- a/rtl/doa_angle_unit.sv
 +++ b/rtl/doa_angle_unit.sv
 @@ -3,12 +3,15 @@
@@ -65,22 +65,19 @@ index 22ecee4..6f8f1d9 100644
  
    input  logic               in_valid,
    input  logic signed [17:0] in_app,
-@@ -41,6 +44,36 @@ module doa_angle_unit (
+@@ -41,6 +44,32 @@ module doa_angle_unit (
      return signed'(23'(ATAN[ATAN_W*i +: ATAN_W]));
    endfunction
  
 +  // The threshold k of the detection, constant over all its rotations. A
-+  // pivot is below it when -2^(17-k) < Apq < 2^(17-k), k from 1 to 16. Its
-+  // top k+1 bits are then all sign bits, and a negative pivot is not
-+  // -2^(17-k), whose bits below those are all zero. Bit i of signs is pivot
++  // pivot is below it when its top k+1 bits are all sign bits, that is
++  // -2^(17-k) <= Apq < 2^(17-k) for k from 1 to 17. Bit i of signs is pivot
 +  // bit i-1 unlike the sign, over a 1 at i = 0, and the mask takes the bits
-+  // with i + k >= 18. For k of 18 or more the mask takes that 1, and at k = 17
-+  // the only negative candidate, -1, is -2^0, so from k = 17 on only a zero
-+  // pivot is an identity, as in revision A; k = 0 skips nothing.
++  // with i + k >= 18. For k of 18 or more the mask takes that 1, so only a
++  // zero pivot is an identity, as in revision A; k = 0 skips nothing.
 +  logic [4:0]  thresh;
 +  logic [17:0] signs;
 +  logic [17:0] thresh_mask;
-+  logic        at_limit;
 +  logic        below;
 +
 +  always_ff @(posedge clk) begin
@@ -96,13 +93,12 @@ index 22ecee4..6f8f1d9 100644
 +  end
 +
 +  assign signs = {in_apq[16:0] ^ {17{in_apq[17]}}, 1'b1};
-+  assign at_limit = in_apq[17] && (in_apq[16:0] & ~thresh_mask[17:1]) == 17'd0;
-+  assign below = thresh != 5'd0 && (signs & thresh_mask) == 18'd0 && !at_limit;
++  assign below = thresh != 5'd0 && (signs & thresh_mask) == 18'd0;
 +
    // control along the pipeline
    logic [2*STAGES+1:0]       valid;
    logic [2*STAGES+1:0][2:0]  pair;
-@@ -58,7 +91,7 @@ module doa_angle_unit (
+@@ -58,7 +87,7 @@ module doa_angle_unit (
    always_ff @(posedge clk) begin
      pair  <= {pair[2*STAGES:0], in_pair};
      round <= {round[2*STAGES:0], in_round};
@@ -214,7 +210,7 @@ index 13beda3..7bb6251 100644
    end
  
 diff --git a/tb/doa_tb.sv b/tb/doa_tb.sv
-index 5356a1c..71e4616 100644
+index 5356a1c..e8decf5 100644
 --- a/tb/doa_tb.sv
 +++ b/tb/doa_tb.sv
 @@ -127,7 +127,18 @@ module doa_tb;
@@ -242,7 +238,7 @@ index 5356a1c..71e4616 100644
    function automatic logic [63:0] expected_beat(input int record, input int beat);
 +    if (record_k[record] == 8) begin
 +      return vectors_k8[1 + record * RECORD_WORDS + RECORD_BEATS + beat];
-+    end else if (record_k[record] >= 17) begin
++    end else if (record_k[record] == 31) begin
 +      return vectors_k31[1 + record * RECORD_WORDS + RECORD_BEATS + beat];
 +    end
      return vectors[1 + record * RECORD_WORDS + RECORD_BEATS + beat];
@@ -268,7 +264,7 @@ index 5356a1c..71e4616 100644
  
      // ENABLE low: records still fill the queue, drops are counted
      send_record(0);
-@@ -1277,6 +1298,71 @@ module doa_tb;
+@@ -1277,6 +1298,69 @@ module doa_tb;
      end
    endtask
  
@@ -309,8 +305,6 @@ index 5356a1c..71e4616 100644
 +    expect_register(ADDR_CTRL, {19'd0, 5'(k_new), 7'd0, 1'b1});
 +  endtask
 +
-+  // From k = 17 on only a zero pivot is skipped, so k = 17 takes the results of
-+  // revb_k31.hex: a pivot of -1, which is -2^(17-k) there, is rotated.
 +  task automatic run_threshold();
 +    load_cases("workload");
 +    $readmemh({cases_dir, "/revb_k8.hex"}, vectors_k8);
@@ -320,11 +314,11 @@ index 5356a1c..71e4616 100644
 +    end
 +    watchdog_cycles = 400000;
 +
-+    // k = 17 from the idle state, then to 8 and to 31 in mid-traffic
-+    reg_write(ADDR_CTRL, 32'h0000_1101);
-+    expect_register(ADDR_CTRL, 32'h0000_1101);
-+    switch_threshold(1, 17, 8);
-+    switch_threshold(4, 8, 31);
++    // k = 31 from the idle state, then to 8 and back to 0 in mid-traffic
++    reg_write(ADDR_CTRL, 32'h0000_1F01);
++    expect_register(ADDR_CTRL, 32'h0000_1F01);
++    switch_threshold(1, 31, 8);
++    switch_threshold(4, 8, 0);
 +
 +    // A core reset returns k to 0, and the next detection takes it.
 +    reg_write(ADDR_CTRL, 32'h0000_0801);
@@ -340,7 +334,7 @@ index 5356a1c..71e4616 100644
    // review scenes
    task automatic run_scenes();
      load_cases("scenes");
-@@ -1295,6 +1381,7 @@ module doa_tb;
+@@ -1295,6 +1379,7 @@ module doa_tb;
      test_name = "workload";
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("cases=%s", cases_dir));
@@ -348,7 +342,7 @@ index 5356a1c..71e4616 100644
  
      // Both resets are held for more than four cycles of the slower clock.
      rst_core_n = 1'b0;
-@@ -1305,6 +1392,10 @@ module doa_tb;
+@@ -1305,6 +1390,10 @@ module doa_tb;
      rst_reg_n = 1'b1;
      wait_reg(4);
      monitors_on = 1'b1;
@@ -359,7 +353,7 @@ index 5356a1c..71e4616 100644
  
      if (test_name == "workload") begin
        run_workload();
-@@ -1326,6 +1417,8 @@ module doa_tb;
+@@ -1326,6 +1415,8 @@ module doa_tb;
        run_reset_beats();
      end else if (test_name == "scenes") begin
        run_scenes();
