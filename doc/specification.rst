@@ -594,6 +594,12 @@ from row p for the angle, and is the model's ``skipped(A[p][q], k)``:
 * k from 18 to 31: only a zero pivot is skipped, and a zero pivot is already
   an identity in revision A.
 
+The test is a count of leading sign bits, as planned, and skips one code more
+than a test of the magnitude would, -2^(17-k). A magnitude test needs a zero
+test of the pivot's low bits under a mask that follows k, about 22 cells more
+in the angle unit, which the ECO's budget of 150 added cells does not carry
+(design review).
+
 .. list-table:: Skipped pivots
    :header-rows: 1
 

@@ -305,8 +305,8 @@ revision A's ten, the sign-off's limit of twelve:
 * ``+test=workload +thresh_k=8`` writes k = 8 into CTRL before the first
   record and expects every result of ``revb_k8.hex``; it prints the workload's
   FIGURE lines.
-* ``+test=threshold`` writes k = 17 with the block idle, then changes k twice
-  in mid-traffic (17 to 8, then 8 to 31). Each time two records are sent back
+* ``+test=threshold`` writes k = 31 with the block idle, then changes k twice
+  in mid-traffic (31 to 8, then 8 to 0). Each time two records are sent back
   to back and k is written 2,000 core cycles after the second one's last beat:
   the first detection is then in the matrix engine and keeps the old k, the
   second waits in its matrix page and takes the new k, and a third record,
@@ -315,9 +315,8 @@ revision A's ten, the sign-off's limit of twelve:
   engine. Last, k = 8 is written and the core reset: CTRL reads 0x1 and the
   next detection runs at k = 0. The run uses records 1 to 7 of the workload,
   whose results differ between k = 8 and k = 0, and takes each record's
-  results from the case file of its k. From k = 17 on only a zero pivot is
-  skipped, so k = 17 and k = 31 take ``revb_k31.hex``, which equals
-  ``workload.hex``; record 1 has 47 pivots of -1, which k = 17 rotates.
+  results from the case file of its k. Record 1 has 47 pivots of -1, which
+  k = 31 rotates and k = 17 would skip.
 
 In the registers run, CTRL bits 12:8 read back as written (0x1F, 0x15, 0x0A)
 where revision A expects zero; revision A's other runs are unchanged and pass
@@ -327,10 +326,11 @@ takes more cycles per detection than the one without. The figures (cycles per
 detection, root, engine) were 8,442, 8,508 and 8,542 at k = 0 and k = 31, and
 8,441, 8,508 and 8,542 at k = 8.
 
-Two copies of the RTL were made to fail the threshold run, each at record 1:
-one whose angle unit read k from CTRL for every pivot instead of the copy
-taken with the detection, and one with the earlier, asymmetric test that also
-skipped -2^(17-k), which at k = 17 skips the pivots of -1.
+A copy whose angle unit read k from CTRL for every pivot, instead of the copy
+taken with the detection, failed the threshold run at record 1, the detection
+in the engine at the first switch. No case file has a pivot at -2^(17-k) for
+its k (k = 8 or 31), so the bench does not tell the count of sign bits from a
+magnitude test; a case file at k = 17, where pivots of -1 are common, would.
 
 ``signoff run signoff/doa_revb.toml --only lock,design,bench,mutants,coverage
 -j 4 --out build/signoff/revb-function``, after ``make revb-src``, passed:
