@@ -142,3 +142,4 @@ include flow/backend_rules.mk
 
 # revision B, a patch on the sources for an ECO of the routed layout
 include eco/revb.mk
+include flow/revb_rules.mk

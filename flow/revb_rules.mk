@@ -1,0 +1,74 @@
+# Vicenza-DOA revision B: the functional ECO on revision A's routed database, and its checks
+# Included by the Makefile after flow/backend_rules.mk and eco/revb.mk, whose
+# rules give the patched RTL (REVB_SRC) and its synthesis netlist.
+
+.PHONY: revb-eco revb-checks revb-check-frozen revb-check-leaves revb-check-scan revb-check-equiv revb-picture
+
+REVB_NETLIST := $(REVB_SYNTH)/doa_synth.v
+REVB_ECO := $(REVB)/eco
+REVB_RESULTS := $(ROUTE_HOME)/results/asap7/doa/revb
+REVB_LOGS := $(ROUTE_HOME)/logs/asap7/doa/revb
+ORFS_REVB = $(ORFS_ROUTE) FLOW_VARIANT=revb
+
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_LIBERTY := $(filter $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_%,$(call corner_libs,SS))
+
+# Disturbance allowed to the ECO on revision A's layout
+REVB_MAX_ADDED := 150
+REVB_MAX_MOVED := 400
+
+$(eval $(call stamp,revb-eco,$(STAMPS)/finish.sha $(REVB_NETLIST) flow/eco_revb.tcl scripts/eco_cones.py \
+  scripts/gate_netlist.py flow/config.mk $(FLOW_SDC) constraints/doa_shift.sdc))
+$(STAMPS)/revb-eco.sha: $(STAMPS)/finish.sha $(REVB_NETLIST)
+
+# The cones are found by function, the netlist is changed and repaired in the
+# functional mode, hold is repaired again in the shift mode, and that session
+# fills the rows and writes the layout. GDS comes from the flow's own step.
+revb-eco: $(REVB_ECO)/doa_revb.gds
+
+$(REVB_ECO)/doa_revb.gds: $(STAMPS)/revb-eco.sha $(ROUTE_RESULTS)/6_final.gds
+	rm -rf $(REVB_RESULTS) $(REVB_LOGS) $(REVB_ECO)
+	mkdir -p $(REVB_RESULTS) $(REVB_LOGS) $(REVB_ECO)
+	$(PYTHON) scripts/eco_cones.py --new $(REVB_NETLIST) --routed $(ROUTE_RESULTS)/6_final.v \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(CELL_LIBERTY) --prefix eco_revb \
+	  -o $(REVB_ECO)/cones.txt | tee $(REVB_ECO)/cones.log
+	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=revb_func DOA_REVB_MODE=func \
+	  DOA_REVB_FROM=$(CURDIR)/$(ROUTE_RESULTS)/6_final.odb DOA_REVB_SDC=$(abspath $(FLOW_SDC)) \
+	  DOA_REVB_PATCH=$(CURDIR)/$(REVB_ECO)/cones.txt DOA_REVB_TO=$(CURDIR)/$(REVB_RESULTS)/revb_func.odb
+	$(ORFS_REVB) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=revb_shift DOA_REVB_MODE=shift \
+	  DOA_REVB_FROM=$(CURDIR)/$(REVB_RESULTS)/revb_func.odb DOA_REVB_SDC=$(CURDIR)/constraints/doa_shift.sdc \
+	  DOA_REVB_FINISH=1 DOA_REVB_TO=$(CURDIR)/$(REVB_RESULTS)/6_final.odb
+	$(ORFS_REVB) do-gds
+	for view in odb def v gds; do cp $(REVB_RESULTS)/6_final.$$view $(REVB_ECO)/doa_revb.$$view; done
+
+$(REVB_ECO)/doa_revb.def $(REVB_ECO)/doa_revb.v $(REVB_ECO)/doa_revb.odb: $(REVB_ECO)/doa_revb.gds
+
+# own checks
+revb-checks: revb-check-frozen revb-check-leaves revb-check-scan revb-check-equiv
+
+revb-check-frozen: $(REVB_ECO)/doa_revb.def
+	$(PYTHON) scripts/eco_layout_checks.py frozen --before $(ROUTE_RESULTS)/6_final.def --after $< \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --max-added $(REVB_MAX_ADDED) --max-moved $(REVB_MAX_MOVED) \
+	  | tee $(REVB_ECO)/frozen.txt
+
+revb-check-leaves: $(REVB_ECO)/doa_revb.def
+	$(PYTHON) scripts/eco_layout_checks.py leaves --before $(ROUTE_RESULTS)/6_final.def --after $< \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --expect $$(grep -c '^register' $(REVB_ECO)/cones.txt) \
+	  | tee $(REVB_ECO)/leaves.txt
+
+# scan shift through every chain of revision B, with the chain record of the ECO's log
+revb-check-scan: $(REVB_ECO)/doa_revb.v
+	$(MAKE) --no-print-directory check-scan CHECKS=$(REVB)/checks SCAN_NETLIST=$(REVB_ECO)/doa_revb.v \
+	  SCAN_RECORD=$(REVB_LOGS)/revb_func.log
+
+# equivalence of revision B's routed netlist with the patched RTL
+revb-check-equiv: $(REVB_ECO)/doa_revb.v $(REVB)/design.json
+	$(MAKE) --no-print-directory -f tools/eqcheck_revb.mk NETLIST=$(REVB_ECO)/doa_revb.v \
+	  RTL_FILES="$(call revb_list,d["files"])" RTL_INCLUDE=$(REVB_SRC)/rtl HINTS=$(REVB_SYNTH)/hints
+
+# layout picture of revision B
+revb-picture: $(REVB_ECO)/layout.png
+
+$(REVB_ECO)/layout.png: $(REVB_ECO)/doa_revb.def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF="$(CELL_LEFS) $(MACRO_LEFS)" \
+	  DEF=$< IMAGE=$@ openroad -exit -no_splash scripts/layout_image.tcl
