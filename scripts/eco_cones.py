@@ -351,6 +351,21 @@ class Netlist:
         self.clock_keys[net] = key
         return key
 
+    def clock_enables(self, net):
+        """Enable nets of the clock gates between a clock net and its port."""
+        enables = []
+        for _ in range(64):
+            entry = self.driver.get(net)
+            if entry is None:
+                return enables
+            instance, _ = entry
+            if CLOCK_GATE.match(instance.master):
+                enables.append(self.input_net(instance, "ENA"))
+                net = self.input_net(instance, "CLK")
+            else:
+                net = self.input_net(instance, "A")
+        fail(f"{self.path}: the clock net {net} is deeper than 64 cells")
+
     def endpoints(self):
         """Register data and clock pins, macro inputs and output ports."""
         points = {}
@@ -498,6 +513,7 @@ class Patch:
         self.registers = []
         self.rewires = []
         self.pending = []
+        self.enables = {}
         self.count = 0
         self.reused = 0
         self.refused = 0
@@ -583,12 +599,23 @@ class Patch:
             pins = {pin: self.built[bits[0]] for pin, bits in instance.pins.items()
                     if pin in self.new.outputs[instance.master]}
             pins["D"] = self.build(self.new.input_net(instance, "D"))
-            key = self.new.clock_key(self.new.input_net(instance, "CLK"))
-            leaves = sorted(set(self.leaves.get(key, [])))
+            clock = self.new.input_net(instance, "CLK")
+            key = self.new.clock_key(clock)
+            leaves = [leaf for leaf in sorted(set(self.leaves.get(key, []))) if self.same_enables(clock, leaf)]
             if not leaves:
                 fail(f"the clock of {instance.name} reaches no leaf net of {self.routed.path}: "
                      "it would need a clock gate or tree of its own")
             self.registers.append((instance.name, instance.master, pins, leaves))
+
+    def same_enables(self, clock, leaf):
+        """Whether the clock gates above a leaf net have the enables of the new register's, proved."""
+        pairs = list(zip(self.new.clock_enables(clock), self.routed.clock_enables(leaf)))
+        unknown = [pair for pair in pairs if pair not in self.enables]
+        if unknown:
+            proved = self.prover.prove([(new, routed, False) for new, routed in unknown])
+            for index, pair in enumerate(unknown):
+                self.enables[pair] = index in proved
+        return all(self.enables[pair] for pair in pairs)
 
     def write(self, path, summary):
         def reference(entry):
