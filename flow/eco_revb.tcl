@@ -454,9 +454,13 @@ if {[dict size $new_registers]} {
     }
     set next [expr {$index < [llength $flops] ? [[lindex $flops $index] findITerm SI] : [lindex $ends $chain]}]
     set net [$next getNet]
+    # the scan_out port buffers are kept from repair, and refuse edits too
+    set kept [[$next getInst] isDoNotTouch]
+    [$next getInst] setDoNotTouch 0
     $next disconnect
     [$inst findITerm SI] connect $net
     $next connect [[$inst findITerm QN] getNet]
+    [$next getInst] setDoNotTouch $kept
     touch $net
     touch [[$inst findITerm QN] getNet]
     lset chains $chain [linsert $flops $index $inst]
