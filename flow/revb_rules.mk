@@ -62,13 +62,17 @@ revb-check-scan: $(REVB_ECO)/doa_revb.v
 	  SCAN_RECORD=$(REVB_LOGS)/revb_func.log
 
 # equivalence of revision B's routed netlist with the patched RTL
-revb-check-equiv: $(REVB_ECO)/doa_revb.v $(REVB)/design.json
-	$(MAKE) --no-print-directory -f tools/eqcheck_revb.mk NETLIST=$(REVB_ECO)/doa_revb.v \
+revb-check-equiv: $(REVB_ECO)/doa_revb.v $(REVB_NETLIST) $(REVB)/design.json
+	$(MAKE) --no-print-directory -f tools/eqcheck_revb.mk NETLIST=$(REVB_ECO)/doa_revb.v SYNTH_NETLIST=$(REVB_NETLIST) \
 	  RTL_FILES="$(call revb_list,d["files"])" RTL_INCLUDE=$(REVB_SRC)/rtl HINTS=$(REVB_SYNTH)/hints
 
-# layout picture of revision B
-revb-picture: $(REVB_ECO)/layout.png
+# layout picture of revision B, and one beside revision A's
+revb-picture: $(REVB_ECO)/layout_ab.png
 
 $(REVB_ECO)/layout.png: $(REVB_ECO)/doa_revb.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF="$(CELL_LEFS) $(MACRO_LEFS)" \
 	  DEF=$< IMAGE=$@ openroad -exit -no_splash scripts/layout_image.tcl
+
+$(REVB_ECO)/layout_ab.png: build/views/layout.png $(REVB_ECO)/layout.png
+	montage -font DejaVu-Sans -pointsize 14 -fill white -background black -tile 2x1 -geometry +4+4 \
+	  -label "revision A" build/views/layout.png -label "revision B" $(REVB_ECO)/layout.png $@
