@@ -55,7 +55,7 @@ proc report_slacks {label} {
   report_tns -min
 }
 
-# Cells that carry a clock: the tree's buffers, clock gates and the nets below
+# cells that drive a clock net
 proc clock_cells {} {
   set cells [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -68,9 +68,7 @@ proc clock_cells {} {
 }
 
 # place, master and orientation of every cell but fill, before any change
-set fill_masters [find_physical_only_masters]
 proc snapshot {} {
-  upvar #0 fill_masters fill_masters
   set state [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -104,7 +102,6 @@ set new_registers [dict create]
 if {[info exists ::env(DOA_REVB_PATCH)]} {
   global_route -start_incremental
   set freed {}
-  set scan_enable [$block findNet scan_en]
 
   proc patch_net {reference} {
     lassign $reference kind name
@@ -143,7 +140,7 @@ if {[info exists ::env(DOA_REVB_PATCH)]} {
         set old [$iterm getNet]
         $iterm disconnect
         $iterm connect [patch_net $reference]
-        lappend freed $old
+        if {$old ne "NULL"} { lappend freed [$old getName] }
         touch $old
       }
       default { utl::error FLW 944 "revb: cannot read '$line' in $::env(DOA_REVB_PATCH)" }
@@ -153,13 +150,14 @@ if {[info exists ::env(DOA_REVB_PATCH)]} {
   utl::info FLW 945 "revb: [llength $new_insts] cells added from the patch, [dict size $new_registers] of them registers"
 
   # Dead logic: gates whose outputs lost every load go, and then their drivers
-  # in turn. Clock cells, macros and cells kept on purpose stay.
+  # in turn. Clock cells, macros and cells kept on purpose stay. Nets are
+  # listed by name, since one can be listed twice and be gone the second time.
   set keep [clock_cells]
   set removed 0
   while {[llength $freed]} {
-    set net [lindex $freed end]
+    set net [$block findNet [lindex $freed end]]
     set freed [lrange $freed 0 end-1]
-    if {[llength [$net getBTerms]]} continue
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
     set driver ""
     set loaded 0
     foreach iterm [$net getITerms] {
@@ -189,7 +187,7 @@ if {[info exists ::env(DOA_REVB_PATCH)]} {
     odb::dbNet_destroy $net
     incr removed
     foreach input $inputs {
-      lappend freed $input
+      lappend freed [$input getName]
       touch $input
     }
   }
@@ -220,8 +218,9 @@ if {[info exists ::env(DOA_REVB_PATCH)]} {
 
 # Placement of the new cells
 # Each new cell starts at the mean of the cells it connects to, new ones
-# included, so that a cone settles between its inputs and its register. Only
-# new cells are legalised; the others are locked meanwhile.
+# included, so that a cone settles between its inputs and its register. A net
+# of many pins pulls by its driver alone. Only new cells are legalised; the
+# others are locked meanwhile.
 if {[llength $new_insts]} {
   set fanout_limit 16
   set anchors [dict create]
