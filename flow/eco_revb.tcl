@@ -45,8 +45,12 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Timing on extracted wires, through a SPEF that each corner reads
 proc report_slacks {label} {
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/revb_eco.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} { read_spef -corner $corner $spef }
   foreach corner {slow fast} {
     puts [format "revb %s: %s corner, setup WNS %.1f ps, hold WNS %.1f ps" $label $corner \
       [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
