@@ -22,6 +22,7 @@ LAYOUT_SCRIPT = $(LAYOUT_TOOL) -exit -no_splash
 EQUIV_CMD = eqcheck --config
 EQUIV_REF = gatesyn ref
 EQUIVALENCE = $(MAKE) -f tools/eqcheck.mk
+EQUIVALENCE_REVB = $(MAKE) -f tools/eqcheck_revb.mk
 
 # simulation: Poppy, four-state
 SIM_CMD = poppy sim
