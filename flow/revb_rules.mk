@@ -1,11 +1,11 @@
 # Vicenza-DOA revision B: the functional ECO on revision A's routed database, and its checks
-# Included by the Makefile after flow/backend_rules.mk and eco/revb.mk, whose
-# rules give the patched RTL (REVB_SRC) and its synthesis netlist.
+# Included by the Makefile after flow/backend_rules.mk (REVB_ECO, the folder of
+# revision B's layout) and eco/revb.mk, whose rules give the patched RTL
+# (REVB_SRC) and its synthesis netlist.
 
 .PHONY: revb-eco revb-checks revb-check-frozen revb-check-leaves revb-check-scan revb-check-equiv revb-picture
 
 REVB_NETLIST := $(REVB_SYNTH)/doa_synth.v
-REVB_ECO := $(REVB)/eco
 REVB_RESULTS := $(ROUTE_HOME)/results/asap7/doa/revb
 REVB_LOGS := $(ROUTE_HOME)/logs/asap7/doa/revb
 ORFS_REVB = $(ORFS_ROUTE) FLOW_VARIANT=revb
@@ -63,7 +63,7 @@ revb-check-scan: $(REVB_ECO)/doa_revb.v
 
 # equivalence of revision B's routed netlist with the patched RTL
 revb-check-equiv: $(REVB_ECO)/doa_revb.v $(REVB_NETLIST) $(REVB)/design.json
-	$(MAKE) --no-print-directory -f tools/eqcheck_revb.mk NETLIST=$(REVB_ECO)/doa_revb.v SYNTH_NETLIST=$(REVB_NETLIST) \
+	$(EQUIVALENCE_REVB) --no-print-directory NETLIST=$(REVB_ECO)/doa_revb.v SYNTH_NETLIST=$(REVB_NETLIST) \
 	  RTL_FILES="$(call revb_list,d["files"])" RTL_INCLUDE=$(REVB_SRC)/rtl HINTS=$(REVB_SYNTH)/hints
 
 # layout picture of revision B, and one beside revision A's
