@@ -78,14 +78,14 @@ reason = "address bits 1:0 select a byte within a word and are ignored; write da
 mode = "func"
 
 # The ECO starts from revision A's final routed layout and keeps its ports,
-# pins, outline and clock tree.
-# To settle with the layout ECO: each new flop (5 CTRL bits, 5 held and 5
-# captured register bits, 5 bits of the engine's per-detection k) joins an
-# existing clock leaf, which adds a sink to the tree; if clock_tree counts that
-# as a change, those sinks go in 'except' here, with that reason.
+# pins, outline and clock tree. The 20 new flops of the threshold field join
+# existing clock leaves, which adds sinks to the tree and nothing else.
 [frozen]
 start = "build/route/results/asap7/doa/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_matrix_engine.u_angle_unit.thresh*", "u_reg_file.ctrl_thresh*",
+          "u_reg_file.thresh_q*", "u_reg_front.held_thresh*"]
+reason = "the flops of the threshold field, k in CTRL bits 12:8, each on an existing clock leaf of its domain with no new tree cell"
 
 [[goal]]
 figure = "cells_added"
