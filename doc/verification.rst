@@ -338,3 +338,50 @@ lines 99.3% (1,914 of 1,927), branches 98.3% (828 of 842), mutants 29 of 30
 over all modules and 16 of 20 in control logic. No mutant fell in revision B's
 lines, and none of its lines is uncovered. The survivors are revision A's, 13,
 90, 97, 99 and 100, argued above.
+
+Revision B layout checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO of revision B (``make revb-eco``) is judged by four checks of the
+project's own (``make revb-checks``) besides the sign-off of
+``signoff/doa_revb.toml``, whose frozen check compares the layout with revision
+A's. Each was made to fail once on a bad input, in the run on run r10's
+database (the run record ``revb-eco-r10.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - check
+     - what it judges
+     - seen to fail
+   * - ``scripts/eco_layout_checks.py frozen``
+     - macros (places and orientations), pins, the power grid's special
+       wiring and the clock-tree cells equal in A and B; at most 150 cells
+       added and 400 moved
+     - A copy of B's DEF with one macro moved by a site and one clock buffer
+       resized failed, and so did B's real DEF checked against a limit of 100
+       added cells.
+   * - ``scripts/eco_layout_checks.py leaves``
+     - every new flop sits on a clock net that already had flops in A, with
+       no new tree cell
+     - One new flop moved onto a new clock net in a DEF copy failed.
+   * - ``make revb-check-scan``
+     - the scan shift simulation of ``check-scan`` through every chain of B's
+       routed netlist
+     - With one new flop's scan input tied to its own output, chain 2 broke
+       and 165 flops were outside every chain.
+   * - ``make revb-check-equiv``
+     - the equivalence tool proves B's routed netlist equal to the patched RTL
+       (exit 0 only)
+     - Run r10's routed netlist against B's RTL ended with no answer (exit 2)
+       after 21 minutes, which fails the check, though not with a concrete
+       difference.
+
+Which registers the ECO changes is decided from random-pattern signatures, not
+a proof; only the reused nets and clock enables are proved before use, and the
+equivalence check covers the rest. The ECO stops with an error if a patch
+removes a register, since taking a flop out of a scan chain is not handled. Its
+scan tracer follows buffers and inverters, the clock-type inverters that timing
+repair uses as well (``CKINVDC``), which the first run on run r11's database
+met in chain 5 and stopped at.

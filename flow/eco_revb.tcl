@@ -366,7 +366,7 @@ proc scan_successors {net} {
       lappend found $iterm
     } elseif {[string match scan_port_buffer_scan_out* [$inst getName]]} {
       lappend found $iterm
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} { lappend found {*}[scan_successors $out] }
     }
