@@ -96,12 +96,20 @@ equivalence: $(PLACE_DB)
 
 ci-flow: synth floorplan place check-floorplan early equivalence
 
-# The whole sign-off, from synthesis to GDS and views, with the project's own
-# checks first. It runs outside CI. With four jobs the sign-off alone took about
-# two hours in run r10, most of it in mutants, DRC and gate-level simulation.
+# The whole sign-off of both revisions: revision A from synthesis to GDS and
+# views with the project's own checks, then revision B as an ECO on A's routed
+# database with its own checks and views. It runs outside CI. Each sign-off took
+# about an hour with ten jobs in runs r11 and r12, most of it in mutants, DRC
+# and gate-level simulation.
 SIGNOFF_JOBS ?= 10
-signoff: views check-floorplan check-vt check-reset check-scan
+.PHONY: signoff signoff-a signoff-b
+signoff: signoff-b
+
+signoff-a: views check-floorplan check-vt check-reset check-scan
 	signoff run signoff/doa.toml -j $(SIGNOFF_JOBS) --record
+
+signoff-b: signoff-a revb-sim revb-checks views-revb
+	signoff run signoff/doa_revb.toml -j $(SIGNOFF_JOBS) --record
 
 # the test command of every landing
 # The sign-off's function checks and the flow run side by side; the checks'

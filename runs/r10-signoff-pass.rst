@@ -75,7 +75,7 @@ Sign-off, last lines of the report::
 
 The DRC markers are all in classes that stock blocks break too. The largest
 are V6.M7.AUX.2 and V7.M8.AUX.2 (12,147 each), the via markers at the M6 to M8
-stacks, whose number the denser grid made four times larger; M8.S.6 and M8.S.8
+stacks, whose number the denser grid made 7.6 times larger (990 to 7,540 stacks, counted in the record of the DRC seeds); M8.S.6 and M8.S.8
 have 29 markers each. The breakdown of r09 was not kept, so the growth is not
 split by rule. The deck ran on 84 of the 416 windows that the sign-off draws.
 

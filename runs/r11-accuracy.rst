@@ -132,3 +132,137 @@ The scene in which two estimates met at the corner (-64, -64) with a zero Q no
 longer reaches that corner with the lowered floor, and no seed of 8,000 tried
 gives a zero Q, so the bench no longer exercises that branch of the root
 iteration.
+
+Rebuild
+-------
+
+The layout was rebuilt from synthesis in empty build folders. Synthesis of the
+final RTL gives 80,134 cells (15,055 registers), inside the frozen outline.
+Global routing of the changed netlist left the lane channel one track short in
+every attempt with the channel cap alone, at gcells that moved from run to run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - RTL
+     - placement settings
+     - result
+   * - r11a
+     - 2b002c9 (two-sided band)
+     - channel cap 64%
+     - 2 congested gcells in the lane channel at (120, 35 to 40) um
+   * - r11b
+     - 2b002c9
+     - channel cap 61%
+     - 3 congested gcells in the lane channel at (100 to 105, 66) um
+   * - r11c
+     - d1b5d3b (final selection)
+     - channel cap 61%
+     - 4 congested gcells in the lane channel, three of them within 16 um of
+       the west column's pins
+   * - r11d
+     - d1b5d3b
+     - channel cap 58%
+     - 1 congested gcell in the lane channel at (100.9, 77.0) um
+   * - r11e
+     - d1b5d3b
+     - cap 61%, west pin-wall strip of 16 um at 45%
+     - no channel overflow; one SRAM clock lead under 40 ps at the fast corner,
+       so the clock report stopped the run
+   * - r11
+     - d1b5d3b
+     - cap 64%, west pin-wall strip of 16 um at 45%
+     - no channel overflow, 4 congested gcells elsewhere; on to GDS and views
+
+The west column's SRAM pins face the lane channel, and most of the congested
+gcells lay within 16 um of that wall, where wires from the pins turn into the
+channel. A strip of 16 um along it, capped at 45% for global placement, cleared
+the channel, and the cap could go back to 64%. Attempts r11d and r11e ran in a
+second empty build folder side by side with r11c; r11 reran in that folder from
+the floorplan with the committed settings (commit d6e050d).
+
+Flow figures of r11: no macro channel overflows at global route (4 congested
+gcells elsewhere, against none in r10); 0 router violations; a timing ECO of
+336 hold buffers in three rounds in ``func`` and none in ``shift``, setup WNS
++80.2 ps by the ECO's own timing; ``clk_core`` has 15,005 flops, insertion
+delay 283.6 to 337.8 ps and skew 54.2 ps at SS (165.6 to 198.0 ps, 32.4 ps at
+FF); the least SRAM lead is 48.7 ps at FF (``u_mat_bank0``); M7 holds 8,580 wire
+segments of the block's, none in the 132 reserved stripes.
+
+.. image:: r11-layout.png
+
+Own checks: floorplan (all items, 52.0% at 1.603:1), SLVT 0.9% after synthesis
+and 0.1% after placement, no control output unknown after reset on the RTL and
+the synthesised netlist (2,577 core cycles), eight scan chains shift (4,306
+cycles), channel overflow 0 in 9 channels, M7 wires 0 in the reservation, and
+the clock report at both corners.
+
+Sign-off
+--------
+
+``make signoff`` then ran the whole sign-off with ten jobs and ``--record``, in
+both modes at the slow, typical and fast corners, at the committed content of
+commit d6e050d (commit 7b2dbf7 differs only in the model's revision B skip rule
+and in documents). It took 63 minutes. Its last lines::
+
+   PASS  mutants      2 of 2 items passed, 3619 s
+   PASS  ir           2 of 2 items passed, 3796 s
+           note: static, with ideal supplies: VDD at the 24 points of power.sources; VSS at the 24 points of power.sources
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS doa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r10
+     - r11
+   * - setup WNS, func, SS (ps)
+     - +48.7
+     - +46.4
+   * - hold WNS, FF (ps)
+     - +10.9
+     - +10.1
+   * - IR drop VDD / VSS at the bump sites
+     - 2.24% / 1.96%
+     - 2.26% / 1.98% (15.8 mV at ``u_root0``)
+   * - power (mW), of which macros
+     - 69.8, 39.1
+     - 69.9, 39.1
+   * - cells after synthesis
+     - 80,200
+     - 80,134 (80,124 as the sign-off counts)
+   * - die area (um2), goal at most 39,926
+     - 39,925
+     - 39,925
+   * - clock skew (sign-off, ps)
+     - not noted
+     - 51.9
+   * - coverage, lines / branches
+     - 99.1% / 98.1%
+     - 99.3% / 98.3%
+   * - mutants, all / control
+     - 29 of 30 / 16 of 20
+     - 29 of 30 / 16 of 20
+   * - gate-level runs
+     - 20 of 20
+     - 20 of 20
+   * - DRC stock markers (84 of 416 windows)
+     - 60,750 in 15 rules
+     - 63,837 in 16 rules
+   * - RTL comparison, points on random cycles
+     - 1,235 of 46,892
+     - 1,234 of 46,904
+   * - root finder, cycles a detection (bench)
+     - 8,637
+     - 8,508
+
+The survivors of the mutant draw are 13, 90, 97, 99 and 100, as in r10, argued
+in the verification notes; mutant 32 of the first draw on the changed RTL is
+caught by the counts run. ``runs/signoff.csv`` holds this run's figures.
+
+Not checked here: the DRC deck on the other 332 windows (the seeds of the r10
+record covered 246 windows of r10's layout), and the M8 spacing markers that
+the grid itself makes (see ``r10-drc-seeds.rst``), which this run leaves as
+they were.

@@ -11,11 +11,13 @@ RTL freeze: commit 0e5f2c1. Its synthesis has 80,200 standard cells of
 11,816 um2 and ten macros of 8,487 um2 (LEF outlines), which at 52% and 1.6:1
 give the core of 250.18 x 156.06 um and the die of 252.34 x 158.22 um that the
 flow has fixed since commit 2a62759. Run r10 is the first layout of the frozen
-RTL and outline.
+RTL and outline. The root finder was changed after freeze, at commit 2b002c9
+and finally d1b5d3b, for its accuracy; run r11 is the layout of that RTL in
+the same outline.
 
-``signoff.csv`` holds the figures of the last whole sign-off. It is generated:
+``signoff.csv`` holds the figures of the last whole sign-offs. It is generated:
 ``make signoff`` writes it (``signoff run --record``), and the committed copy is
-run r10's.
+that of runs r11 (revision A, ``doa``) and r12 (revision B, ``doa_revb``).
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +152,26 @@ run r10's.
      - 0
      - 14,094 (sign-off, with taps)
      - ``r10-signoff-pass.rst``
+   * - r11a to r11e
+     - RTL 2b002c9 and d1b5d3b (root finder after freeze), channel caps 64%,
+       61% and 58%, a west pin-wall strip
+     - global route, stopped
+     - not reached
+     - not reached
+     - not reached
+     - 1 to 4 gcells in the lane channel, or an SRAM clock lead under 40 ps
+     - not routed
+     - not recorded
+     - ``r11-accuracy.rst``
+   * - r11
+     - RTL d1b5d3b, cap 64% and a 16 um strip at 45% (d6e050d), from an empty
+       build folder
+     - GDS and views; whole sign-off, ``SIGNOFF PASS``
+     - +46.4 (sign-off)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0 in the channels, 4 gcells elsewhere
+     - 0
+     - 14,103 (sign-off, with taps)
+     - ``r11-accuracy.rst``
+
