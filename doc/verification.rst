@@ -204,7 +204,9 @@ when one fails.
    * - ``scripts/route_checks.py channels``
      - global-route overflow in each of the nine macro channels is zero
      - On the first rebuild of run r08: one track of overflow in the lane
-       channel, ``1 of 9 macro channels overflow``, exit 1.
+       channel, ``1 of 9 macro channels overflow``, exit 1. Again on four
+       attempts of run r11 (r11a to r11d), with one to four congested gcells
+       in the lane channel.
    * - ``scripts/route_checks.py m7``
      - no M7 wire of the block lies in a reserved M7 stripe, after detailed
        route and on the final DEF
@@ -222,14 +224,20 @@ when one fails.
        run r10 at the fast corner, given ``SRAM_LEAD=65`` in place of 40:
        ``ERROR: 4 SRAM clock leads under 65 ps at the fast corner``, exit 1,
        with ``u_snapq1`` (51.4 ps), ``u_root0``, ``u_mat_bank0`` and
-       ``u_coef0`` (61.8 to 62.1 ps) under the limit in its table.
+       ``u_coef0`` (61.8 to 62.1 ps) under the limit in its table. On attempt
+       r11e after the clock tree: ``ERROR: 1 SRAM clock leads under 40 ps at
+       the fast corner``, exit 1, which stopped that run.
 
 Mutants
 -------
 
-In the whole sign-off run r10, five mutants of the sign-off command's draw
-survive the testbench (13, 90, 97, 99 and 100; 29 of 30 caught over all
-modules and 16 of 20 in control logic). The command could not prove them
+In the whole sign-off runs r10 and r11, five mutants of the sign-off command's
+draw survive the testbench (13, 90, 97, 99 and 100; 29 of 30 caught over all
+modules and 16 of 20 in control logic). The root finder change before r11
+drew one more, mutant 32 (the fourth place of the selection list keeping its
+old distance when a root is inserted ahead of it), which survived every run
+until two K = 4 scenes at low SNR were added to the counts run; the second of
+them fails with the mutant on (record 9), and r11's draw catches it. The command could not prove them
 harmless within its time limit, so each was traced through the RTL. All five
 change no output for any input, for the reasons in the table, and remain
 survivors in the command's report. Mutant 108 survived in the draws of runs r08
@@ -289,9 +297,12 @@ run with the mutant on.
 In a search for inputs for 13 and 108, three records were added to
 ``scenes.hex``. They are a snapshot with one non-zero channel, in which every
 pivot of every round is zero, two weak sources at K = 4 that end with
-FEW_ROOTS, and a sparse snapshot in which two estimates meet at (-64, -64), so
-their D and Q are zero and they keep their estimates. None of them catches a
-mutant, which agrees with the reasoning above.
+FEW_ROOTS, and a sparse snapshot in which two estimates met at (-64, -64), so
+their D and Q were zero and they kept their estimates. None of them catches a
+mutant, which agrees with the reasoning above. With the floor lowered during
+the iterations (r11), the sparse snapshot no longer drives estimates to the
+corner, and no seed of 8,000 tried gives a zero Q, so the bench no longer
+reaches the branch that keeps an estimate when Q is zero.
 
 Revision B
 ----------
