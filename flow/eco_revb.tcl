@@ -223,8 +223,48 @@ if {[info exists ::env(DOA_REVB_PATCH)]} {
 # Placement of the new cells
 # Each new cell starts at the mean of the cells it connects to, new ones
 # included, so that a cone settles between its inputs and its register. A net
-# of many pins pulls by its driver alone. Only new cells are legalised; the
-# others are locked meanwhile.
+# of many pins pulls by its driver alone. A new register is held at the sinks
+# of the clock leaf that will take it instead: on r11's database the angle
+# unit's five flops sat near their data, about 100 um from the sequencer's
+# gated leaf, whose buffer then drove them with a 67 ps slew at TT. Only new
+# cells are legalised; the others are locked meanwhile.
+proc leaf_centre {name} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[find_net $name] getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    lassign [centre [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {!$count} { return {} }
+  list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+proc nearest_leaf_centre {points names} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set count [llength $points]
+  set best {}
+  set best_distance inf
+  foreach name $names {
+    set leaf [leaf_centre $name]
+    if {![llength $leaf]} continue
+    set distance [expr {$count ? abs($x / $count - [lindex $leaf 0]) + abs($y / $count - [lindex $leaf 1]) : 0}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 if {[llength $new_insts]} {
   set fanout_limit 16
   set anchors [dict create]
@@ -248,6 +288,13 @@ if {[llength $new_insts]} {
       foreach bterm [$net getBTerms] {
         set box [$bterm getBBox]
         lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {[dict exists $new_registers $inst]} {
+      set leaf [nearest_leaf_centre $points [dict get $new_registers $inst]]
+      if {[llength $leaf]} {
+        set points [list $leaf]
+        set neighbours {}
       }
     }
     dict set anchors $inst $points
@@ -504,15 +551,23 @@ if {[info exists ::env(DOA_REVB_PATCH)]} {
 # every pin that misses hold by the margin, and routes the changed nets again.
 # Cells that this round does not change are locked while the new ones are
 # legalised.
+# The first round also runs repair_design: on r11's database a new cell far
+# from its driver and a new flop at the end of chain 7 left three inputs over
+# the 320 ps slew limit.
 set hold_margin $::env(DOA_ECO_HOLD_MARGIN)
+set slew_repaired 0
 for {set round 1} {1} {incr round} {
   set setup [worst_slack -max]
   set misses [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]
   puts [format "revb %s mode, round %d: setup WNS %.1f ps, %d ends under %s ps of hold slack" $mode $round $setup [llength $misses] $hold_margin]
-  if {($setup >= 0 && ![llength $misses]) || $round > $::env(DOA_ECO_ROUNDS)} break
+  if {($setup >= 0 && ![llength $misses] && $slew_repaired) || $round > $::env(DOA_ECO_ROUNDS)} break
 
   set before [snapshot]
   global_route -start_incremental
+  if {!$slew_repaired} {
+    repair_design
+    set slew_repaired 1
+  }
   if {$setup < 0} {
     repair_timing -setup -sequence {size buffer} -skip_pin_swap -skip_gate_cloning -skip_vt_swap
   }
