@@ -25,13 +25,14 @@ Revisions
      - views
    * - A
      - six full cyclic Jacobi sweeps for every detection
-     - run r10, signed off
-     - ``make views``, in ``build/views/a``
+     - run r11, signed off (``SIGNOFF PASS``)
+     - ``make views`` in run r11, in ``build/views/a``
    * - B
      - threshold Jacobi: a rotation whose off-diagonal pivot is below 2^-k of
        the block scale is skipped
-     - ECO on A's routed database, to come from the revision B run
-     - ``make views-revb``, in ``build/views/b``
+     - ECO on run r11's routed database, sign-off run r12 (``SIGNOFF PASS``)
+     - ``make views-revb`` on the ECO database of run r12, in
+       ``build/views/b``
 
 Revision B adds the 5-bit threshold k, the field THRESH in CTRL bits 12:8
 (address 0x004, read and write). Its reset value is 0, and with k = 0 no
@@ -42,12 +43,16 @@ its bounds are given in the specification (section "Revision B"), and the
 detection from which a newly written k applies in the interface document
 (section "Requests that meet").
 
-The ECO keeps the macros, pins, power grid and clock tree of revision A. It adds
-at most 150 cells and moves at most 400, and its new flops join existing clock
-leaves and scan chains. The top therefore sees the same LEF abstract, bump
-sites and clock ports in both revisions. What can change is timing at the
-ports, the scan chain lengths and polarities, and power. Every revision B
-figure below is to come from the revision B run and is not yet measured.
+The ECO keeps the macros, pins, power grid and clock tree of revision A. It
+adds at most 150 cells and moves at most 400, and its new flops join existing
+clock leaves and scan chains. On run r11's database it adds 125 cells, removes
+20, resizes one and moves none, and its 20 new flops sit on existing clock leaf
+nets, as the ECO's layout checks of run r12 count them. The top therefore sees
+the same LEF abstract, bump sites and clock ports in both revisions. What
+changes is timing at the ports, the scan chain lengths and polarities, and
+power. Revision A's figures below come from run r11 and revision B's from run
+r12, each from that run's whole sign-off and the project's own checks in the
+same build.
 
 Ports and budgets
 -----------------
@@ -91,11 +96,11 @@ period or 30 ps of that mean.
      - BUFx4 driver, 3 fF load
 
 The mean clock arrival is the block's own insertion delay, and the top needs it
-to turn a budget into a delay at the block's pin. The figures below are those
-of revision A's sign-off timing (run r10 layout, slack-only sign-off run
-``build/signoff/views-slack``). For example, at the slow corner a snapshot bit
-may arrive at the ``snap_data`` pin up to 349.7 + 470 = 819.7 ps after the
-``clk_core`` edge at the block's clock pin.
+to turn a budget into a delay at the block's pin. The figures below are the
+sign-off's own, in the whole sign-off runs r11 (revision A) and r12 (revision
+B). For example, at the slow corner a snapshot bit of revision A may arrive at
+the ``snap_data`` pin up to 303.1 + 470 = 773.1 ps after the ``clk_core`` edge
+at the block's clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -104,18 +109,82 @@ may arrive at the ``snap_data`` pin up to 349.7 + 470 = 819.7 ps after the
      - slow (SS)
      - typical (TT)
      - fast (FF)
-   * - ``clk_core``, revision A
-     - 349.7 ps
-     - 255.9 ps
-     - 203.1 ps
-   * - ``clk_reg``, revision A
-     - 89.6 ps
-     - 60.8 ps
-     - 45.1 ps
-   * - both clocks, revision B
-     - from the revision B run
-     - from the revision B run
-     - from the revision B run
+   * - ``clk_core``, revision A (r11)
+     - 303.1 ps
+     - 223.4 ps
+     - 178.9 ps
+   * - ``clk_reg``, revision A (r11)
+     - 88.3 ps
+     - 60.0 ps
+     - 44.5 ps
+   * - ``clk_core``, revision B (r12)
+     - 303.3 ps
+     - 223.5 ps
+     - 179.0 ps
+   * - ``clk_reg``, revision B (r12)
+     - 88.6 ps
+     - 60.1 ps
+     - 44.6 ps
+
+With the budgets counted from these arrivals, the sign-off leaves the slack
+below at the ports, worst port of each group, setup at the slow corner and hold
+at the fast one (the corners that bind). No path from or to a port runs
+through an SRAM, so none of these figures rests on the SRAMs' typical-only
+timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports, mode
+     - setup, A (r11)
+     - hold, A (r11)
+     - setup, B (r12)
+     - hold, B (r12)
+   * - ``snap_*`` inputs, ``func``
+     - 251.3 ps
+     - 22.5 ps
+     - 252.7 ps
+     - 21.6 ps
+   * - ``res_ready``, ``func``
+     - 223.6 ps
+     - 29.8 ps
+     - 223.8 ps
+     - 29.9 ps
+   * - ``res_*`` outputs, ``func``
+     - 169.5 ps
+     - 54.2 ps
+     - 138.1 ps
+     - 54.1 ps
+   * - ``snap_ready``, ``func``
+     - 289.1 ps
+     - 74.4 ps
+     - 288.9 ps
+     - 75.2 ps
+   * - ``reg_*`` inputs, ``func``
+     - 4,986.6 ps
+     - 11.0 ps
+     - 4,987.8 ps
+     - 10.5 ps
+   * - ``reg_*`` outputs, ``func``
+     - 4,792.9 ps
+     - 53.5 ps
+     - 4,790.7 ps
+     - 53.4 ps
+   * - ``scan_in``, ``shift``
+     - 4,911.1 ps
+     - 18.9 ps
+     - 4,911.8 ps
+     - 18.9 ps
+   * - ``scan_out``, ``shift``
+     - 4,919.0 ps
+     - 123.8 ps
+     - 4,916.4 ps
+     - 124.1 ps
+
+The register port and the scan ports have their 4.5 ns budgets almost untouched
+on setup, so the small hold slack of ``reg_addr`` and ``scan_in`` is the figure
+to watch there. The ECO takes 31.4 ps from the setup slack of ``res_valid`` at
+the slow corner (138.1 against 169.5 ps). We have not looked into why.
 
 Clocks and resets
 -----------------
@@ -133,57 +202,78 @@ Every flop is a scan flop, in eight chains that never mix clocks. In the
 ``shift`` mode ``scan_en`` is high, both clocks run at 100 MHz and the memories
 are disabled. ASAP7's scan flop has only an inverting output, so a chain
 delivers the complement of what was shifted in when its count of flops and
-inverters is odd. The lengths and polarities below are revision A's, from the
-stitch record and the scan shift check of run r10. Revision B's new flops join
-these chains, so its figures are to come from the revision B run.
+inverters is odd. The lengths and polarities below are those that the scan
+shift check traced and then saw at ``scan_out``, on the placed netlist of run
+r11 for revision A and on the ECO netlist in run r12 for revision B. Revision
+B's 20 new flops join chains 0, 1, 2 and 7, five each, which turns the
+polarity of all four, so the SoC's test patterns differ between the revisions.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - clock
-     - flops (A)
-     - ``scan_out`` (A)
+     - flops, A (r11)
+     - ``scan_out``, A (r11)
+     - flops, B (r12)
+     - ``scan_out``, B (r12)
    * - 0
      - ``clk_core``
-     - 2,142
+     - 2,143
+     - inverted
+     - 2,148
      - as shifted in
    * - 1
      - ``clk_core``
      - 2,143
      - inverted
+     - 2,148
+     - as shifted in
    * - 2
      - ``clk_core``
-     - 2,144
+     - 2,145
+     - inverted
+     - 2,150
      - as shifted in
    * - 3
      - ``clk_core``
      - 2,144
      - as shifted in
+     - 2,144
+     - as shifted in
    * - 4
      - ``clk_core``
-     - 2,142
-     - as shifted in
+     - 2,143
+     - inverted
+     - 2,143
+     - inverted
    * - 5
      - ``clk_core``
      - 2,143
      - inverted
-   * - 6
-     - ``clk_core``
      - 2,143
      - inverted
+   * - 6
+     - ``clk_core``
+     - 2,144
+     - as shifted in
+     - 2,144
+     - as shifted in
    * - 7
      - ``clk_reg``
      - 50
      - as shifted in
+     - 55
+     - inverted
 
-A full load takes 2,144 shift cycles, 21.4 us at 100 MHz. For the SoC's test
-timing we hand over the ``shift`` mode's own SDC and timing models at the slow
-and fast corners, in which ``scan_in`` and ``scan_out`` carry the 4.5 ns budget
-against the clock of their chain. ``scan_en`` is held by case analysis in both
-signed-off modes, so its switching between shift and capture is not timed. The
-test controller must change it only while both clocks are stopped. Capture runs
-in the functional mode's timing, since ``scan_en`` low is that mode.
+A full load takes 2,145 shift cycles in revision A (21.45 us at 100 MHz) and
+2,150 in revision B (21.50 us). For the SoC's test timing we hand over the
+``shift`` mode's own SDC and timing models at the slow and fast corners, in
+which ``scan_in`` and ``scan_out`` carry the 4.5 ns budget against the clock of
+their chain. ``scan_en`` is held by case analysis in both signed-off modes, so
+its switching between shift and capture is not timed. The test controller must
+change it only while both clocks are stopped. Capture runs in the functional
+mode's timing, since ``scan_en`` low is that mode.
 
 Power
 -----
@@ -209,37 +299,51 @@ and must stay within it together.
    :header-rows: 1
 
    * - figure
-     - revision A (run r10)
-     - revision B
+     - revision A (run r11)
+     - revision B (run r12)
    * - power of the ``workload`` run, typical corner
-     - 69.8 mW (estimate)
-     - from the revision B run
+     - 69.9 mW (estimate)
+     - 69.9 mW (estimate)
    * - of which in the ten macros, as the IR analysis takes it
      - 39.1 mW (estimate)
-     - from the revision B run
+     - 39.1 mW (estimate)
+   * - of which in the clock network
+     - 7.2 mW
+     - 7.2 mW
+   * - of which in flops
+     - 12.2 mW
+     - 12.2 mW
+   * - of which in other logic
+     - 11.4 mW
+     - 11.4 mW
+   * - leakage, within the above
+     - 1.3 mW (estimate), 1.29 mW of it in the macros
+     - 1.3 mW (estimate), 1.29 mW of it in the macros
    * - static drop on VDD
-     - 2.24% (15.7 mV) at ``u_root0``, an estimate
-     - from the revision B run
+     - 2.26% (15.8 mV) at ``u_root0``, an estimate
+     - 2.26% (15.8 mV) at ``u_root0``, an estimate
    * - static drop on VSS
-     - 1.96% (13.7 mV) at ``u_root0``, an estimate
-     - from the revision B run
+     - 1.98% (13.8 mV) at ``u_root0``, an estimate
+     - 1.98% (13.8 mV) at ``u_root0``, an estimate
    * - share of the 3% left to the SoC
-     - 0.76% of VDD
-     - from the revision B run
+     - 0.74% of VDD
+     - 0.74% of VDD
 
-Every power and drop figure is an estimate, because the SRAMs have typical-only
-Liberty views and no other power data. Note how the sign-off's power and IR
-checks take macro power: the specification's figures (2.0 mW for each 256x64
-and 64x256 memory, 1.0 mW for each 128x64 and 0.4 mW for each 32x46, 14.8 mW
-together) are added to the power that the macros' own Liberty views give, not
-put in its place. In run r10 the Liberty views give the ten macros 24.3 mW
-(2.42 to 2.46 mW each, almost all internal power), so the analysis carries
-24.3 + 14.8 = 39.1 mW of macro power. Without the views' own share the block
-would draw about 45.5 mW. The worst point of both rails lies at the root
-memory ``u_root0``, which the analysis loads with 2.83 mW against the
-specification's 0.4 mW. The 2.24% is therefore conservative, but by how much
-was not computed, since that needs an IR run with the views' macro power taken
-out. Until such a run exists, the SoC should plan with 2.24% and 0.76%.
+The power, macro, leakage and drop figures are estimates, because the SRAMs
+have typical-only Liberty views and no other power data. Note how the
+sign-off's power and IR checks take macro power: the specification's figures
+(2.0 mW for each 256x64 and 64x256 memory, 1.0 mW for each 128x64 and 0.4 mW
+for each 32x46, 14.8 mW together) are added to the power that the macros' own
+Liberty views give, not put in its place. In run r11 the Liberty views give the
+ten macros 24.3 mW (2.42 to 2.45 mW each, almost all internal power), so the
+analysis carries 24.3 + 14.8 = 39.1 mW of macro power. Without the views' own
+share the block would draw about 45.6 mW. Run r12 gives the same 24.3 mW and
+45.6 mW for revision B. The worst point of both rails lies at the root memory
+``u_root0`` in both revisions, which the analysis loads with 2.83 mW against
+the specification's 0.4 mW. The drops are therefore conservative, but by how
+much was not computed, since that needs an IR run with the views' macro power
+taken out. Until such a run exists, the SoC should plan with 2.26% and 0.74%
+for either revision.
 
 Routing reservation
 -------------------
@@ -296,9 +400,10 @@ Revision B takes ``build/revb/eco/doa_revb.odb``, ``doa_revb.gds`` and
    * - SPEF
      - ``doa_slow.spef``, ``doa_typical.spef``, ``doa_fast.spef``
      - One extraction of the routed database by the layout tool with the
-       platform's extraction rules and via resistances. ASAP7's rules hold a
-       single process corner, so every corner's RC is the same and the three
-       files are links to that one extraction.
+       platform's extraction rules, after the platform's ``setRC.tcl``, which
+       is meant to give the vias their resistance (but see below). ASAP7's
+       rules hold a single process corner, so every corner's RC is the same
+       and the three files are links to that one extraction.
    * - SDC
      - ``doa_func.sdc``, ``doa_shift.sdc``
      - The committed constraints of each mode. The model's own copies without
@@ -312,18 +417,57 @@ exceptions that name ``-through`` or ``-to``, which are the two clock-domain
 bounds and the idle scan outputs of the functional mode. These paths lie inside
 the block or at idle ports, so the model is tighter than the block there.
 
-For example, the rise delay from ``clk_core`` to ``res_valid`` at the smallest
-load and clock slew is 489 ps in the slow model, 345 ps in the typical one and
-263 ps in the fast one. The SRAMs have typical views only, so every arc that
-runs through an SRAM is an estimate.
+Each output of a model has two arcs from its clock, one for the shortest path
+and one for the longest. For example, the rise delays from ``clk_core`` to
+``res_valid`` at zero clock slew and the smallest load of the tables (2.39 fF)
+are these:
 
-Revision A's views were written on this recipe from the routed database of run
-r10, without a new layout run. The LEF abstract is byte for byte the one that
-run r10's own views step wrote. The SPEF carries 137.1 pF of wire capacitance,
-against 126.7 pF in the sign-off's own extraction of the same layout, so the
-models are somewhat slower than the sign-off's timing on wire-heavy arcs.
-Revision B's views have not been written yet, since its ECO database does not
-exist.
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - shortest, A (r11)
+     - longest, A (r11)
+     - shortest, B (r12)
+     - longest, B (r12)
+   * - slow
+     - 423.9 ps
+     - 630.9 ps
+     - 503.3 ps
+     - 665.2 ps
+   * - typical
+     - 303.4 ps
+     - 454.3 ps
+     - 355.8 ps
+     - 476.5 ps
+   * - fast
+     - 235.4 ps
+     - 352.6 ps
+     - 272.1 ps
+     - 367.5 ps
+
+In revision A the longest path to ``res_valid`` starts at the core reset
+synchroniser (``u_core_reset.stage2``), as a flat timing session on run r11's
+netlist shows. The SRAMs have typical views only, so every arc that runs
+through an SRAM is an estimate. None of the port arcs does.
+
+Revision A's views were written on this recipe by ``make views`` in run r11,
+from that run's routed database. The sums in ``sources.sha256`` give the same
+GDS as the one that the r11 sign-off read. Revision B's views were written by
+``make views-revb`` from the ECO database, and the r12 sign-off read that same
+database (the GDS sums agree). The LEF abstracts of the two revisions are byte
+for byte the same, as the frozen outline, pins and grid require.
+
+The views' SPEF is not the sign-off's extraction. For revision A it carries
+145.1 pF of wire capacitance, against 134.2 pF in run r11's own extraction of
+the same layout, but only half of its resistance (17.0 against 34.5 MOhm,
+summed over every resistor of the two files). The views' extraction probably
+lacks the via resistances that the sign-off sets, but this was not traced. At
+the slow corner the clock therefore reaches the port registers about 22 ps
+earlier with the views' SPEF than with the sign-off's, and the models are
+somewhat faster than the sign-off's timing. For revision B the SPEF carries
+145.7 pF against 134.8 pF in run r12's extraction, and 17.1 against 34.6 MOhm
+of resistance.
 
 Timing the models against the sign-off
 --------------------------------------
@@ -334,91 +478,172 @@ block's own sign-off timing. ``scripts/port_budgets.py`` writes a wrapper that
 holds one instance of the model and nothing else, and times it in OpenSTA, a
 session a corner. It applies the locked budgets of each mode as the sign-off
 applied them, with the clocks and uncertainties that the sign-off recorded and
-the drivers and loads of the locked limits, and moves each budget by the mean clock arrival of its clock
-at that corner, since the model's arcs start at the clock pin. It then
-compares each port's worst setup and hold slack with the sign-off's slack of
-the same port, from a slack-only sign-off run (``signoff run --only slack``,
-kept in ``build/signoff/views-slack`` and ``build/signoff/revb-slack``). A port
-fails where the two differ by more than 10 ps, where only one side has a path,
-or where the model lacks the port. The check also fails when the sign-off run
-holds no slack check for a corner, or applied other budgets than the locked
+the drivers and loads of the locked limits, and moves each budget by the mean
+clock arrival of its clock at that corner, since the model's arcs start at the
+clock pin. It then compares each port's worst setup and hold slack with the
+sign-off's slack of the same port, as the tables of a sign-off run give it. A
+port fails where the two differ by more than 10 ps, where only one side has a
+path, or where the model lacks the port. The check also fails when the sign-off
+run holds no slack check for a corner, or applied other budgets than the locked
 ones. Ports without any path on either side (the unused register address and
 data bits) are listed and pass.
 
-On revision A the check fails: 287 of the 720 comparisons of the functional
-mode and 12 of the 64 of the ``shift`` mode lie within 10 ps. The models agree
-with the sign-off on the register port at the fast corner, on its outputs at
-the slow corner and on the setup of the ``clk_core`` inputs at the fast corner,
-and not on the rest.
+The make targets make a slack-only sign-off run for the comparison (``signoff
+run --only slack`` at two jobs, into ``build/signoff/views-slack`` and
+``build/signoff/revb-slack``). The script reads nothing of that run but the
+slack check in its ``report.json`` and the timing tables under ``timing/``,
+and a whole sign-off run writes both in the same form. For runs r11 and r12 it
+was therefore run by its own command line on the whole runs' folders, and no
+slack-only run was made. For revision A and the functional mode (the ``shift``
+mode and revision B alike)::
+
+   KIT=/opt/orfs/flow/platforms/asap7/lib/NLDM
+   python3 scripts/port_budgets.py --mode func --views build/views/a \
+     --signoff build/signoff/doa --limits signoff/doa.limits.toml \
+     --corner slow=SS=$KIT/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+     --corner fast=FF=$KIT/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+     --tolerance-ps 10 --work build/views/a/budgets \
+     > build/views/a/budgets_func.txt
+
+The check fails on both revisions, as it did on run r10. The largest
+difference is at the hold of the ``clk_core`` inputs at the slow corner in
+every case. Revision B has 20 comparisons more in the functional mode, because
+the field THRESH gives five more ``reg_wdata`` bits a path.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports, mode ``func``
-     - model minus sign-off, slow
-     - model minus sign-off, fast
-   * - ``clk_core`` inputs, setup
-     - -27.0 to +18.8 ps
-     - +2.8 to +4.8 ps
-   * - ``clk_core`` inputs, hold
-     - +38.7 to +42.2 ps
-     - +26.0 to +28.9 ps
-   * - ``clk_core`` outputs, setup
-     - +6.2 to +22.0 ps
-     - +9.3 to +21.8 ps
-   * - ``clk_core`` outputs, hold
-     - -15.5 to -7.3 ps
-     - -13.4 to -9.1 ps
-   * - ``clk_reg`` inputs, setup and hold
-     - +13.0 to +13.9 ps
-     - +5.8 to +6.2 ps
-   * - ``clk_reg`` outputs, setup and hold
-     - -0.5 to +8.4 ps
-     - -0.1 to +5.7 ps
+   * - figure
+     - revision A (r11)
+     - revision B (r12)
+   * - comparisons within 10 ps, mode ``func``
+     - 348 of 720
+     - 364 of 740
+   * - comparisons within 10 ps, mode ``shift``
+     - 16 of 64
+     - 16 of 64
+   * - largest difference, mode ``func``
+     - +39.4 ps, ``snap_valid`` hold, slow (133.2 against 93.7 ps)
+     - +39.2 ps, ``snap_valid`` hold, slow (132.6 against 93.3 ps)
+   * - largest difference, mode ``shift``
+     - +43.3 ps, ``scan_in[6]`` hold, slow (108.5 against 65.1 ps)
+     - +42.4 ps, ``scan_in[6]`` hold, slow (108.4 against 66.0 ps)
 
-In the ``shift`` mode the scan ports show the same pattern, from +36.4 to
-+45.5 ps on ``scan_in`` hold at the slow corner. We found three causes and
-sized two of them:
+The differences, model minus sign-off, fall into these ranges in the
+functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - A (r11), slow
+     - A (r11), fast
+     - B (r12), slow
+     - B (r12), fast
+   * - ``clk_core`` inputs, setup
+     - -10.5 to +17.8 ps
+     - +1.1 to +5.8 ps
+     - -11.4 to +16.7 ps
+     - +0.9 to +5.6 ps
+   * - ``clk_core`` inputs, hold
+     - +33.6 to +39.4 ps
+     - +23.6 to +25.5 ps
+     - +32.7 to +39.2 ps
+     - +24.2 to +26.1 ps
+   * - ``clk_core`` outputs, setup
+     - +2.5 to +16.6 ps
+     - +6.9 to +17.1 ps
+     - +2.8 to +16.8 ps
+     - +6.5 to +16.6 ps
+   * - ``clk_core`` outputs, hold
+     - -15.1 to -6.1 ps
+     - -11.8 to -8.6 ps
+     - -14.2 to -5.2 ps
+     - -11.8 to -8.6 ps
+   * - ``clk_reg`` inputs, setup and hold
+     - +12.7 to +13.6 ps
+     - +5.6 to +6.0 ps
+     - +9.7 to +13.9 ps
+     - +5.0 to +6.9 ps
+   * - ``clk_reg`` outputs, setup and hold
+     - -0.5 to +11.5 ps
+     - +0.3 to +7.7 ps
+     - +1.2 to +13.1 ps
+     - +0.3 to +7.7 ps
+
+The models agree with the sign-off on the register port at the fast corner, on
+its outputs at the slow corner and on the setup of the ``clk_core`` inputs at
+the fast corner, and not on the rest. In the ``shift`` mode the scan ports show
+the same pattern, from +32.1 to +43.3 ps on ``scan_in`` hold at the slow corner
+in revision A (+31.2 to +42.4 ps in revision B).
+
+We took revision A apart in flat timing sessions at the slow corner (OpenSTA,
+run r11's final netlist, the functional SDC with its 5% derates, once with the
+sign-off's extraction and once with the views' SPEF and the model's SDC). With
+the sign-off's extraction, and the budgets counted from the reference
+register's arrivals below, such a session gives the sign-off's slacks of
+``snap_data[11]`` and ``res_valid`` to 0.1 ps. Three causes account for the
+differences there:
 
 * The sign-off counts a budget from one reference register's clock arrival,
   its late arrival for setup and its early arrival for hold, and both are
-  derated. The wrapper can only use the mean. In a flat timing session on the
-  sign-off's own database and extraction, one such register on ``clk_core``
-  at the slow corner arrived 314.6 ps early and 371.0 ps late, about 8% either
-  side of its middle, so the model gains up to about 28 ps on both setup and
-  hold at the inputs, and loses as much at the outputs. This is a property of
-  the budget, not an error of the model.
-* The views' SPEF carries 8% more wire capacitance than the sign-off's
-  extraction (above), which makes the model's paths slower. That raises the
-  model's hold slack at the inputs and lowers its setup slack.
-* The clock-to-output arcs of the models are shorter than the same paths in the
-  session that wrote them. At the fast corner the arc to ``res_valid`` is
-  337.5 ps, where the flat path in that session reads 351.6 ps with its own
-  load. We have not traced this, so the model is up to 22 ps optimistic on
-  output setup (27 ps in the ``shift`` mode).
+  derated. The wrapper can only use the mean. The reference register of
+  ``clk_core`` (``u_root_finder.u_iteration.own_1_re[9]``) arrives 277.3 ps
+  early and 328.9 ps late, 25.8 ps either side of its mean of 303.1 ps. The
+  model therefore gains 25.8 ps on setup and hold at the inputs and loses as
+  much at the outputs. This is a property of the budget, not an error of the
+  model.
+* The views' SPEF, with half the resistance of the sign-off's extraction,
+  brings the clock to the port registers about 22 ps earlier (305.1 against
+  327.4 ps late arrival at ``u_ingress.in_data[11]``, 301.3 against 323.2 ps at
+  ``u_core_reset.stage2``), and its data paths are a little faster. Since the
+  wrapper moves the budgets by the sign-off's arrival, this adds 15.5 ps to the
+  model's hold slack of ``snap_data[11]``, takes 10.1 ps from its setup slack,
+  and adds 19.1 ps to the setup slack of ``res_valid``.
+* On the same SPEF, the model agrees with the flat session at the inputs to
+  2.4 ps (``snap_data[11]`` hold 113.0 against 115.4 ps). At the outputs its
+  clock-to-output arc is shorter: the longest path to ``res_valid`` arrives at
+  669.5 ps in the model and at 691.3 ps in the flat session, 21.8 ps later.
+  Without derates the flat session gives 658.4 ps, so the arc lies between the
+  two. We have not traced this further. Run r10 showed the same at the fast
+  corner.
+
+Added up, these give +38.9 ps for the hold of ``snap_data[11]`` (the check
+prints +39.0 ps) and +15.1 ps for the setup of ``res_valid`` (+15.1 ps).
 
 The sign-off's table keeps the worst path of each endpoint only, so for an
 input that fans out, a path from the port can hide behind another start point
-at the same endpoint. The -27.0 ps of ``snap_valid`` at the slow corner is
-probably such a case, which was not checked.
+at the same endpoint. This is the case for ``snap_valid`` at the slow corner
+(-10.5 ps in revision A): the flat session finds a path from it to
+``u_ingress.held[8]`` with 233.6 ps of setup slack under the sign-off's
+budget, where the sign-off's table gives the port 251.3 ps. Against 233.6 ps
+the model's 240.8 ps is +7.2 ps, in line with the other inputs. The sign-off's
+port slack can therefore be optimistic for a port that fans out, by 17.7 ps in
+this case. Revision B's differences were not taken apart in this way.
 
 Until these are settled, the top should use the models for connectivity, loads
 and hold at the block's outputs, and for the rest add the differences above as
-margin (20 ps on input setup, 50 ps on input hold and 30 ps on output setup)
-or take the sign-off's own port slack.
+margin (20 ps on input setup, 50 ps on input hold and 30 ps on output setup),
+or take the sign-off's own port slack, which is 17.7 ps optimistic for the
+setup of ``snap_valid`` (above).
 
-The check was seen to fail on bad inputs. With the ``reg_ack`` pin deleted
-from a copy of the slow model it printed ``FAIL: reg_ack: not a pin of
-doa_func_slow.lib`` among its faults (434 instead of 433) and exited 1, and
-pointed at the early sign-off run, which holds no slack check, it printed
-``FAIL: build/signoff/doa.early/report.json: the slack check did not run`` and
-exited 1. Revision B's comparison has not run, since neither its views nor its
-sign-off run exist yet.
+The check was seen to fail on bad inputs, on run r11's files. With the
+``reg_ack`` pin deleted from a copy of the slow model it printed ``FAIL:
+reg_ack: not a pin of doa_func_slow.lib`` in place of that pin's slow
+comparisons and exited 1, and pointed at the folder of a CI run, which holds no
+slack check, it printed ``FAIL: build/signoff/ci/report.json: the slack check
+did not run`` and exited 1.
 
 What was not done
 -----------------
 
 The views were not timed at a top level against flat timing, the GDS was not
-checked by DRC or LVS outside the sign-off's own run on the layout, and no
-typical-corner model of the ``shift`` mode is written. Revision B's views,
-figures and comparison wait for its ECO database and sign-off run.
+checked by DRC or LVS outside the sign-off's own runs on the layout, and no
+typical-corner model of the ``shift`` mode is written. The make targets
+``port-budgets`` and ``port-budgets-revb`` were not run, since the script read
+the whole runs r11 and r12 directly, so the slack-only runs that they make do
+not exist in this build. The comparison fails on both revisions and stays a
+listed miss at its 10 ps tolerance. Its causes were measured on revision A at
+the slow corner only. Why the views' SPEF holds half the sign-off's resistance,
+and why the model's clock-to-output arcs are shorter than the flat paths, was
+not traced.
