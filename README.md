@@ -9,47 +9,99 @@ Durand-Kerner iterations. Up to four angle sines go to the tracker. The block is
 flat, runs at 850 MHz in ASAP7 with ten SRAM macros, and has a 100 MHz register
 port.
 
-![Routed block: the snapshot queue at the west edge, the two bank columns around the lane channel, the coefficient and root memories to the east (run r10)](runs/r10-layout.png)
+There are two revisions on one layout. Revision A is the block as specified.
+Revision B adds the threshold Jacobi method: a 5-bit field k in bits 12:8 of
+CTRL skips rotations whose pivot is below 2^-k of the block scale, and k = 0
+(the reset value) gives revision A's results bit for bit. Revision B is an
+ECO on revision A's routed database, with macros, pins, grid and clock tree
+unchanged.
+
+![Revision A and revision B after the ECO: the snapshot queue at the west edge, the two bank columns around the lane channel, the coefficient and root memories to the east (runs r11 and r12)](runs/r12-revb-layout.png)
 
 ## Targets and results
 
-The design is **signed off** by run r10: `make signoff` rebuilt it from the
-committed files of commit dbc28cc, the project's own checks passed, and the
-whole sign-off in both modes ended with `SIGNOFF PASS doa: 28 passed` (see
-`runs/`). RTL is frozen at commit 0e5f2c1. What the sign-off does not judge and
-is still open stands in `signoff/pending` and below. Each figure names the run
-that gave it.
+Revision A is **signed off** by run r11: `make signoff` rebuilt it from an empty
+build folder and the whole sign-off in both modes ended with
+`SIGNOFF PASS doa: 28 passed`. Revision B is signed off by run r12, the ECO on
+r11's routed database: `SIGNOFF PASS doa_revb: 29 passed`, with its frozen check against A. The runs were made at commit d6e050d (r11)
+and commit 5fea625 (r12); the records are `runs/r11-accuracy.rst` and
+`runs/r12-revb.rst`. What the sign-off does not judge and is still open stands
+in `signoff/pending` and in the open items below.
 
-| target | specification | measured | from |
+| target | specification | revision A (r11) | revision B (r12) |
 |---|---|---|---|
-| angles bit-exact with the model | every result | 10 of 10 bench runs pass on the RTL; 20 of 20 gate-level runs | sign-off bench and gatesim checks, r10 |
-| matrix-engine rate | at most 10,000 cycles a detection | 8,555 cycles a detection | bench, sustained workload, r10 |
-| root finder | under 9,000 cycles | 8,637 cycles at most | bench, sustained workload, r10 |
-| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | setup WNS +48.7 ps | sign-off slack check, r10 |
-| hold, 8 ps uncertainty | no violation, both modes | +10.9 ps (FF) | sign-off slack check, r10 |
-| port budgets | 470 ps in, 590 ps out, 4.5 ns register port | met in both modes | sign-off slack check, r10 |
-| SLVT share | at most 28% of cells | 0.9% after synthesis, 0.2% after placement | own check, r10 |
-| outline and utilisation | 1.6:1, 52% at the start | core 250.18 x 156.06 um (1.603:1), 52.0% | floorplan check, r10 |
-| pin sides | snapshots west, results east, register port north | as required | floorplan check, r10 |
-| signal layers, M7 reservation | M1 to M7, a third of M7 free | 1,320 of 3,943 M7 tracks reserved, none of 6,798 M7 wire segments on them | floorplan and M7 checks, r10 |
-| static IR drop | 3% per rail, fed at the M9 bump sites | 2.24% VDD, 1.96% VSS | sign-off ir check, r10 |
-| macro-channel overflow | zero at global route | zero in all nine channels and everywhere else | channel check, r10 |
-| DRC and LVS | no class beyond a stock block's | pass | sign-off drc and lvs checks, r10 |
-| coverage | 90% lines and branches | 99.1% lines, 98.1% branches | sign-off coverage check, r10 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | sign-off mutant check, r10 |
-| cell count (estimate) | about 50,000 | 80,200 after synthesis | r10 |
+| angles bit-exact with the model | every result | 10 of 10 bench runs on the RTL, 20 of 20 gate-level runs | 12 of 12 bench runs on the patched RTL (k = 0, 8, 31 and a write during traffic), 24 of 24 gate-level runs |
+| angle accuracy against floating-point Root-MUSIC | (aim: every source within 0.01 in sine) | 15 of 983 sweep sources off or missing; every K = 1 and K = 2 group within 0.01 at the 95th percentile (model sweep) | the same at k = 0 |
+| matrix-engine rate | at most 10,000 cycles a detection | 8,442 cycles a detection | 8,442 cycles a detection (8,441 at k = 8) |
+| root finder | under 9,000 cycles | 8,508 cycles | 8,508 cycles |
+| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | setup WNS +46.4 ps | setup WNS +45.5 ps |
+| hold, 8 ps uncertainty | no violation, both modes | +10.1 ps (FF) | +9.5 ps (FF) |
+| port budgets | 470 ps in, 590 ps out, 4.5 ns register port | met in both modes | met in both modes |
+| SLVT share | at most 28% of cells | 0.9% after synthesis, 0.1% after placement | unchanged cells, ECO cells without SLVT |
+| outline and utilisation | 1.6:1, 52% at the start | core 250.18 x 156.06 um (1.603:1), 52.0% | the same outline (frozen check) |
+| pin sides | snapshots west, results east, register port north | as required | unchanged (frozen check) |
+| signal layers, M7 reservation | M1 to M7, a third of M7 free | 1,320 of 3,943 M7 tracks reserved, none of 8,580 M7 wire segments on them | none of 8,731 M7 wire segments in the reservation (M7 check) |
+| static IR drop | 3% per rail, fed at the M9 bump sites | 2.26% VDD, 1.98% VSS | 2.26% VDD, 1.98% VSS |
+| macro-channel overflow | zero at global route | zero in all nine channels (4 gcells elsewhere) | ECO routed incrementally |
+| ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree unchanged | | 125 cells added, 20 removed, 0 moved, 1 resized, 290 nets rerouted; macros, pins, grid and clock tree unchanged, 20 new flops on existing leaves (frozen check and own layout checks) |
+| DRC and LVS | no class beyond a stock block's | pass | pass |
+| coverage | 90% lines and branches | 99.3% lines, 98.3% branches | 99.3% lines, 98.3% branches |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
+| cell count (estimate) | about 50,000 | 80,134 after synthesis | 80,514 after synthesis of the patched RTL; 125 added in layout |
 
-The open items are in `signoff/pending` and in the review table (the design
-review in doc/, case 16). The most important one is accuracy: sixteen
-Durand-Kerner iterations leave some near-double roots unconverged, so 63 of 983
-sources in the model's sweep end more than 0.01 in sine from a floating-point
-Root-MUSIC, while the RTL stays bit-exact with the model. The block's IR drop
-of 2.24% on VDD leaves the SoC 0.76% of the 3% for its own grid, and the
-macros' power in that analysis is their Liberty views' (39.1 mW), not the
-specification's 14.8 mW. The RTL comparison proves 45,657 of its 46,892 points
-and checks the other 1,235 (the multiplier registers of the root finder's two
-complex multipliers and of the lanes, the lanes' sums, and the root finder's
-sum of squares) by 20,000 random cycles only.
+Each figure comes from the whole sign-off of its run unless the table names
+another check; the run records are in `runs/`. The figures on paths and power
+that touch the SRAMs rest on the kit's typical-only SRAM models, and are
+estimates.
+
+## Open items
+
+What the sign-off does not judge and is still open stands in `signoff/pending`
+and in the review table of the design review (doc/):
+
+- Accuracy: after the root finder change (the RTL freeze below), 15 of 983
+  sources of the model's sweep (45 of 2,733 with 1,000 random scenes) are still
+  more than 0.01 in sine from a floating-point Root-MUSIC or missing, mostly
+  with K = 3 or 4 and close pairs at 20 dB. Sixteen Durand-Kerner iterations
+  are the limit: the double-precision iteration misses 9 of the 983 too.
+- IR: the block's 2.26% on VDD leaves the SoC 0.74% of the 3% for its own grid.
+  The analysis adds the specification's macro figures to the macros' Liberty
+  power (39.1 mW of macro power in all), so the figure is pessimistic there,
+  and the bump sites are the block's own M9 straps, an assumption the SoC must
+  confirm.
+- The M8 straps of the block's grid make the deck's wide-metal spacing markers
+  M8.S.6 and M8.S.8 (29 each), which the sign-off counts as a stock class. A
+  spacing of 1.0 um in place of 0.096 um clears them in a floorplan-only run;
+  it has not been through a layout and IR yet. The DRC deck ran on 84 of 416
+  windows in each run (246 windows over five seeds on r10's layout).
+- The RTL comparison proves all but 1,234 of its 46,904 points; those
+  (multiplier and accumulator registers) rest on 20,000 random cycles.
+- Review findings still open: the register handshake's core-side flops are
+  released by the register-port reset without a synchroniser to `clk_core`,
+  an access raised on the first `clk_reg` edge after that reset is untested,
+  and the bump sites and the M7 stripes' placement are not in the
+  specification.
+- The port-budget comparison of the timing models with the sign-off's own
+  port slacks does not meet its 10 ps tolerance (up to 39 ps at the `clk_core`
+  input hold in both revisions; see the integration notes). The views' SPEF
+  carries about half the resistance of the sign-off's extraction, which is not
+  yet traced.
+- Revision B's ECO changes the polarity of four scan chains, so test patterns
+  differ between the revisions (integration notes).
+- 80,134 cells against the estimate of 50,000; nothing was padded or cut.
+- Five mutant survivors (13, 90, 97, 99, 100) are argued harmless in the
+  verification notes, not proved.
+
+## Release 1.0
+
+Release 1.0 is revisions A and B as signed off by runs r11 (commit d6e050d) and
+r12 (commit 5fea625), with the documents of the commit that records them.
+The release runs (`signoff run --release` on `signoff/doa.toml` and
+`signoff/doa_revb.toml`) have not been made yet: they were left for the next
+session, after the whole runs, because each takes about an hour. Since a
+release run fails on any open item, both are expected to fail on the pending
+row `dk_convergence` until the requirement's accuracy decision is made; what
+they report will be recorded here and in `runs/`.
 
 ## RTL freeze
 
@@ -86,24 +138,32 @@ synthesis, floorplan, placement with scan stitched, the floorplan check, the
 early sign-off and the equivalence proof of the placed netlist. `.ci/run` installs
 what is missing and calls it.
 
-`make signoff` rebuilds everything to GDS and the hand-off views (`make views`),
-runs the own checks and the whole sign-off, and writes the run's figures to
-`runs/signoff.csv`. The sign-off runs ten jobs side by side (`SIGNOFF_JOBS`).
-In run r10, with four jobs, the rebuild took about 20 minutes and the sign-off
-command 1 h 54 min, most of it in its mutants, DRC and gate-level simulation,
-which ran side by side for 1.7 to 1.9 h each. `make bumps` rewrites the IR analysis's bump sites from the
-floorplan. Other targets: `make sim` and `make sim-four-state` run the bench in
-Verilator and in the four-state simulator, `make equivalence` proves the placed
-netlist equal to the RTL, `make synth`, `make floorplan`, `make place`,
-`make check-floorplan`, `make check-vt`, `make check-reset` and `make check-scan`
-run single stages and the project's own checks (see the verification notes in doc/), and
-`python3 model/doa_model.py cases` regenerates the test vectors.
+`make signoff` rebuilds both revisions from committed files and signs them off:
+revision A to GDS and its hand-off views (`make views`) with the own checks and
+the whole sign-off of `signoff/doa.toml`, then revision B as an ECO on A's
+routed database (`make revb-eco`) with its bench runs (`make revb-sim`), its own
+layout checks (`make revb-checks`), its views (`make views-revb`) and the whole
+sign-off of `signoff/doa_revb.toml`. Both write their figures to
+`runs/signoff.csv`. Each sign-off runs ten jobs side by side (`SIGNOFF_JOBS`)
+and took about an hour in runs r11 and r12; A's rebuild takes about 20 minutes
+and B's ECO about 10. `make bumps` rewrites the IR analysis's bump sites from
+the floorplan. Other targets: `make sim` and `make sim-four-state` run the
+bench in Verilator and in the four-state simulator, `make equivalence` proves
+the placed netlist equal to the RTL, `make synth`, `make floorplan`,
+`make place`, `make check-floorplan`, `make check-vt`, `make check-reset` and
+`make check-scan` run single stages and the project's own checks (see the
+verification notes in doc/), `make revb-src` and `make revb-synth` build
+revision B's patched sources and netlist under `build/revb`,
+`make port-budgets` and `make port-budgets-revb` compare the timing models with
+the sign-off's port slacks, and `python3 model/doa_model.py cases` regenerates
+the test vectors.
 
 ## Where things are
 
 | folder | content |
 |---|---|
-| `rtl/` | the design, one module per file; `rtl/macros/` holds simulation models of the SRAM macros |
+| `rtl/` | revision A's design, one module per file; `rtl/macros/` holds simulation models of the SRAM macros |
+| `eco/` | revision B as a patch on the RTL and testbench, with its make include |
 | `tb/` | the self-checking testbench and the benches of the own checks |
 | `model/` | the bit-exact reference model, its accuracy sweep and the vector generator |
 | `tests/cases/` | test vectors written by the model |
