@@ -76,3 +76,64 @@ column.
 The own layout checks count 125 cells added against the limit of 150, and none
 moved against 400. The equivalence tool proves B's routed netlist equal to the
 patched RTL.
+
+Sign-off
+--------
+
+``signoff run signoff/doa_revb.toml -j 10 --record``, the command of
+``make signoff-b``, ran after ``make revb-sim``, ``make revb-checks`` and
+``make views-revb`` on the ECO's outputs of commit 5fea625, in both modes at
+the slow, typical and fast corners. It took 56 minutes. Its last lines::
+
+   PASS  frozen       6 of 6 items passed, 585 s
+           note: clock_tree: frozen.except allows 20 changes
+   PASS  gatesim      24 of 24 items passed, 3087 s
+   PASS  rtl          7 of 7 items passed, 3328 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS doa_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r11 (A)
+     - r12 (B)
+   * - setup WNS, func, SS (ps)
+     - +46.4
+     - +45.5
+   * - hold WNS, FF (ps)
+     - +10.1
+     - +9.5
+   * - IR drop VDD / VSS at the bump sites
+     - 2.26% / 1.98%
+     - 2.26% / 1.98%
+   * - power (mW)
+     - 69.9
+     - 69.9
+   * - cells added / removed / moved / resized (frozen check)
+     -
+     - 125 / 20 / 0 / 1
+   * - nets rerouted (frozen check)
+     -
+     - 290
+   * - coverage, lines / branches
+     - 99.3% / 98.3%
+     - 99.3% / 98.3%
+   * - mutants, all / control
+     - 29 of 30 / 16 of 20
+     - 29 of 30 / 16 of 20
+   * - gate-level runs
+     - 20 of 20
+     - 24 of 24
+   * - DRC stock markers (84 of 416 windows)
+     - 63,837
+     - 63,871
+   * - M7 wire segments, in the reservation
+     - 8,580, 0
+     - 8,731, 0
+
+The goals of the revision B configuration hold: 125 cells added against 150,
+none moved against 400, the die area and the cycle counts as for A. The
+mutant survivors are revision A's 13, 90, 97, 99 and 100, and no mutant fell
+in revision B's lines. Not checked here: the DRC deck on the other 332 windows,
+and a release run (``--release``) of either configuration.

@@ -174,4 +174,46 @@ that of runs r11 (revision A, ``doa``) and r12 (revision B, ``doa_revb``).
      - 0
      - 14,103 (sign-off, with taps)
      - ``r11-accuracy.rst``
+   * - revb-eco-r10
+     - revision B patch on run r10's database, r10's root finder in the work
+       tree
+     - ECO to GDS; slack and frozen checks
+     - +31.9 (sign-off)
+     - 0
+     - +10.2 (sign-off, FF)
+     - incremental route
+     - 0
+     - 122 cells added
+     - ``revb-eco-r10.rst``
+   * - r12a
+     - revision B ECO on run r11's database, first complete run
+     - ECO to GDS; whole sign-off stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - incremental route
+     - 0
+     - 135 cells added
+     - ``r12-revb.rst``
+   * - r12
+     - revision B ECO on run r11's database, commit 5fea625
+     - ECO, GDS and views; whole sign-off, ``SIGNOFF PASS``
+     - +45.5 (sign-off)
+     - 0
+     - +9.5 (sign-off, FF)
+     - incremental route
+     - 0
+     - 14,118 (sign-off, with taps); 125 cells added
+     - ``r12-revb.rst``
+   * - r13
+     - run r11's RTL and settings with M6 and M8 pairs 1.0 um apart (branch
+       ``grid``)
+     - GDS; grid, routing, power, IR and DRC checks
+     - +60.8 (ECO's own timing)
+     - 0
+     - not extracted
+     - 0 in the channels, 1 gcell elsewhere
+     - 0
+     - not recorded
+     - ``r13-grid-trial.rst``
 
