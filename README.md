@@ -136,7 +136,9 @@ The test command is
 which runs the sign-off's lock, design, bench, mutant and coverage checks, then
 synthesis, floorplan, placement with scan stitched, the floorplan check, the
 early sign-off and the equivalence proof of the placed netlist. `.ci/run` installs
-what is missing and calls it.
+what is missing and calls it; from a clean clone with an empty HOME it passed
+in 10 min 37 s at commit 88303d6, with the function checks and the flow side by
+side.
 
 `make signoff` rebuilds both revisions from committed files and signs them off:
 revision A to GDS and its hand-off views (`make views`) with the own checks and
@@ -146,7 +148,7 @@ layout checks (`make revb-checks`), its views (`make views-revb`) and the whole
 sign-off of `signoff/doa_revb.toml`. Both write their figures to
 `runs/signoff.csv`. Each sign-off runs ten jobs side by side (`SIGNOFF_JOBS`)
 and took about an hour in runs r11 and r12; A's rebuild takes about 20 minutes
-and B's ECO about 10. `make bumps` rewrites the IR analysis's bump sites from
+and B's ECO with its checks about ten. `make bumps` rewrites the IR analysis's bump sites from
 the floorplan. Other targets: `make sim` and `make sim-four-state` run the
 bench in Verilator and in the four-state simulator, `make equivalence` proves
 the placed netlist equal to the RTL, `make synth`, `make floorplan`,
