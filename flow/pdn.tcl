@@ -11,12 +11,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.0 -pitch 5.4 -offset 0.513
 
 # M8 straps lie on every M6 pair, and the M9 pairs repeat every 25 um, so that
 # each 50 um bump cell has one VDD and one VSS strap under it. M9 is 2.0 um wide,
 # the deck's largest width, with the strap centres where the bump sites are.
-add_pdn_stripe -grid core -layer M8 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 0.288 -spacing 1.0 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 10.5 -pitch 25.0 -offset 5.25
 
 # M6 to M8 via stacks
