@@ -155,7 +155,7 @@ $(VIEWS_A)/doa.lef $(VIEWS_B)/doa.lef:
 	cp $(SHIFT_SDC) $(@D)/doa_shift.sdc
 	grep -v '^set_driving_cell' $(FLOW_SDC) > $(@D)/doa_func_model.sdc
 	grep -v '^set_driving_cell' $(SHIFT_SDC) > $(@D)/doa_shift_model.sdc
-	VIEW=parasitics DB=$(VIEW_DB) RC_TCL=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(RCX_RULES) SPEF=$(@D)/doa_slow.spef \
+	VIEW=parasitics DB=$(VIEW_DB) LIBS="$(SLOW_LIBS)" RC_TCL=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(RCX_RULES) SPEF=$(@D)/doa_slow.spef \
 	  $(LAYOUT_SCRIPT) flow/views.tcl > $(@D)/parasitics.log
 	ln -f $(@D)/doa_slow.spef $(@D)/doa_typical.spef
 	ln -f $(@D)/doa_slow.spef $(@D)/doa_fast.spef

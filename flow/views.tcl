@@ -1,11 +1,20 @@
 # Vicenza-DOA hand-off views of one routed database: parasitics, one timing model, or the LEF abstract
 
 if {$::env(VIEW) eq "parasitics"} {
+  foreach lib $::env(LIBS) { read_liberty $lib }
   read_db $::env(DB)
 
-  # ASAP7's extraction rules hold a single process corner, so this one
-  # extraction is every corner's SPEF. setRC gives the vias their resistance.
+  # via resistance
+  # setRC.tcl gives the cuts in the Liberty's kilohms. Without a Liberty read
+  # first, the session takes them as ohms and the vias lose their resistance.
   source $::env(RC_TCL)
+  foreach cut {V1 V2 V3 V4 V5 V6} {
+    set ohms [[[ord::get_db_tech] findLayer $cut] getResistance]
+    if {$ohms < 1.0} { error "$cut has $ohms ohms per cut, the vias would extract without resistance" }
+  }
+
+  # ASAP7's extraction rules hold a single process corner, so this one
+  # extraction is every corner's SPEF.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(SPEF)
