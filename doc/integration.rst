@@ -593,20 +593,70 @@ differences there:
   model therefore gains 25.8 ps on setup and hold at the inputs and loses as
   much at the outputs. This is a property of the budget, not an error of the
   model.
-* The views' SPEF, with half the resistance of the sign-off's extraction,
-  brings the clock to the port registers about 22 ps earlier (305.1 against
-  327.4 ps late arrival at ``u_ingress.in_data[11]``, 301.3 against 323.2 ps at
-  ``u_core_reset.stage2``), and its data paths are a little faster. Since the
-  wrapper moves the budgets by the sign-off's arrival, this adds 15.5 ps to the
-  model's hold slack of ``snap_data[11]``, takes 10.1 ps from its setup slack,
-  and adds 19.1 ps to the setup slack of ``res_valid``.
-* On the same SPEF, the model agrees with the flat session at the inputs to
-  2.4 ps (``snap_data[11]`` hold 113.0 against 115.4 ps). At the outputs its
-  clock-to-output arc is shorter: the longest path to ``res_valid`` arrives at
-  669.5 ps in the model and at 691.3 ps in the flat session, 21.8 ps later.
-  Without derates the flat session gives 658.4 ps, so the arc lies between the
-  two. We have not traced this further. Run r10 showed the same at the fast
-  corner.
+* The views' SPEF of run r11 holds half the resistance of the sign-off's
+  extraction (17.0 against 34.5 MOhm summed over the nets, 53.3 against
+  119.4 Ohm on ``clk_core``) because its vias have almost none. The view script
+  sourced the platform's ``setRC.tcl`` before any Liberty was read, so the via
+  values there, which are in the Liberty's kilohms, were taken as ohms and
+  every cut was extracted at a thousandth of its resistance (0.0172 Ohm in
+  place of 17.2 Ohm on V1). The metal itself agrees (50.0 against 50.4 Ohm on
+  the M5 run of ``clk_core``), and the 66 Ohm missing on that net are its four
+  cuts and their stubs. In the flat session r11's SPEF gave a late clock
+  arrival of 305.1 ps at ``u_ingress.in_data[11]`` against the sign-off's
+  327.4 ps, and only half of that gap comes from the SPEF. The model's SDC has
+  no driving cell on ``clk_core``, which accounts for 11.2 ps (316.3 ps on r11's
+  SPEF with the functional SDC), and the vias for the other 11.1 ps. The
+  wrapper drives ``clk_core`` as the sign-off does, so of the two only the vias
+  reached the port budgets. Since the wrapper moves the budgets by the
+  sign-off's arrival, they added 15.5 ps to the model's hold slack of
+  ``snap_data[11]``, took 10.1 ps from its setup slack and added 19.1 ps to the
+  setup slack of ``res_valid``. The view script now reads the slow Liberty before
+  ``setRC.tcl`` and stops if a cut between M1 and M7 has less than 1 Ohm (seen
+  to stop at 0.0172 Ohm on V1 with no Liberty given).
+
+  With the views rebuilt on run r11's database at commit 8a483a5, the SPEF holds
+  33.9 MOhm, 1.8% below the sign-off's, and with the functional SDC the clock
+  arrives at 325.5 against 327.4 ps at ``u_ingress.in_data[11]`` and 321.9
+  against 323.2 ps at ``u_core_reset.stage2``. The capacitance stays 8% above
+  the sign-off's (145.1 against 134.2 pF), also when the layout is read from
+  the DEF that the sign-off reads, so it lies in the two extraction engines
+  and not in the layout. It makes the path to ``res_valid`` 5.0 ps slower
+  (715.4 against 710.4 ps). On the rebuilt views the hold difference of
+  ``snap_data[11]`` at the slow corner falls from +39.0 to +30.0 ps, its setup
+  difference goes from +15.7 to +22.9 ps, and the setup difference of
+  ``res_valid`` falls from +15.1 to +2.7 ps. The check still fails, with 429
+  of 720 comparisons within 10 ps in mode ``func`` (348 on r11's views) and 35
+  of 64 in mode ``shift`` (16). Its largest differences fall to +30.3 ps
+  (``snap_valid`` hold, slow, from +39.4 ps) and +34.0 ps (``scan_in[6]``
+  hold, slow, from +43.3 ps).
+* At the inputs the model agrees with the flat session on the same SPEF to
+  2.4 ps (``snap_data[11]`` hold 113.0 against 115.4 ps on r11's views). Its
+  clock-to-output arcs are shorter, by 21.8 ps at ``res_valid`` in r11 (669.5
+  against 691.3 ps), because they carry none of the derates. The functional
+  SDC derates cells and nets by 5% each way and the SRAM macros by 10%, and the
+  model session reads it, but the layout tool's ``write_timing_model`` applies
+  the derates to the check arcs only. With the derates removed, the setup and
+  hold constraints of ``snap_data[11]`` each drop by about 20 ps, while the
+  arcs to ``res_valid`` stay the same to the last digit. They do so also under
+  a late derate of 1.5 and under derates set on every instance and net. On r11's
+  SPEF the longest path to ``res_valid`` arrives at 658.3 ps in the flat
+  session without derates and at 691.3 ps with them (5% more). At the same
+  conditions (ideal clock edge, 5 fF) the model's arc gives 658.9 ps. The
+  669.5 ps seen in the wrapper adds 5.1 ps through the wrapper's driver on
+  ``clk_core`` and 5.5 ps for the 19.7 ps clock slew that it gives. On the
+  rebuilt views the figures are 670.7 ps flat without derates, 704.2 ps with
+  them, 671.4 ps in the model at the same conditions and 681.9 ps in the
+  wrapper. This lies in the tool and not in the view script, so it was not
+  fixed here. OpenROAD's own ``write_timing_model``, tried on the same layout
+  (read from its DEF), SPEF and SDC, gave 669.3 ps for this arc against its
+  own derated 691.3 ps, so it does not carry the derates in full either.
+  A cell derate that the top sets on the model's instance does reach these
+  arcs and leaves the check arcs alone. The wrapper sets none, so the outputs
+  gain about 33 ps, which largely cancels the 25.8 ps that the mean arrival
+  costs them (first item). With 5% each way set on the model's instance in
+  the wrapper, the setup differences of the ``clk_core`` outputs at the slow
+  corner become -31.2 to -23.2 ps on the rebuilt views, against -6.0 to
+  +4.0 ps without it. The fast corner was not taken apart in this way.
 
 Added up, these give +38.9 ps for the hold of ``snap_data[11]`` (the check
 prints +39.0 ps) and +15.1 ps for the setup of ``res_valid`` (+15.1 ps).
