@@ -217,3 +217,14 @@ that of runs r11 (revision A, ``doa``) and r12 (revision B, ``doa_revb``).
      - not recorded
      - ``r13-grid-trial.rst``
 
+   * - r14
+     - run r11's RTL with the M6 and M8 pairs 1.0 um apart (commit bedee60),
+       from an empty build folder
+     - GDS and views; whole sign-off, ``SIGNOFF PASS``
+     - +30.2 (sign-off)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 0 in the channels, 1 gcell elsewhere
+     - 0
+     - 14,072 (sign-off, with taps)
+     - ``r14-release-build.rst``

@@ -2,32 +2,32 @@ name,figure,value
 doa,bench_cycles_per_detection,8442
 doa,bench_engine_cycles,8542
 doa,bench_root_cycles,8508
-doa,cell_area_um2,14102.8
+doa,cell_area_um2,14072.1
 doa,core_area_um2,39035
 doa,die_area_um2,39925.2
 doa,excepted_endpoints,612
 doa,exceptions,22
-doa,hold_slack_ns,0.010063
+doa,hold_slack_ns,0.010244
 doa,max_delays_ns,1.176
 doa,period_ns,1.176
-doa,power_mw,69.8587
-doa,setup_slack_ns,0.046448
+doa,power_mw,69.6521
+doa,setup_slack_ns,0.030177
 doa,synth_cells,80124
 doa,timed_endpoints,64770
-doa,wire_length_um,751854
+doa,wire_length_um,741732
 doa_revb,bench_cycles_per_detection,8442
 doa_revb,bench_engine_cycles,8542
 doa_revb,bench_root_cycles,8508
-doa_revb,cell_area_um2,14118.1
+doa_revb,cell_area_um2,14087.4
 doa_revb,core_area_um2,39035
 doa_revb,die_area_um2,39925.2
 doa_revb,excepted_endpoints,642
 doa_revb,exceptions,22
-doa_revb,hold_slack_ns,0.009508
+doa_revb,hold_slack_ns,0.010244
 doa_revb,max_delays_ns,1.176
 doa_revb,period_ns,1.176
-doa_revb,power_mw,69.8719
-doa_revb,setup_slack_ns,0.045456
+doa_revb,power_mw,69.6653
+doa_revb,setup_slack_ns,0.02668
 doa_revb,synth_cells,80514
 doa_revb,timed_endpoints,64850
-doa_revb,wire_length_um,755896
+doa_revb,wire_length_um,745290
