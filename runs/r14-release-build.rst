@@ -94,5 +94,18 @@ The setup WNS fell by 16 ps, on a path inside the root finder's squaring unit
 (``u_root_finder.u_squares.low_y[1]`` to ``square_y[23]``). The M6 straps now
 stand in other columns, so placement and routing differ from r11 in detail;
 the path was not taken apart further, and the margin stays positive at every
-corner. Not run here: the DRC deck on other windows (``--seed``), and the
-release bars, which follow in their own runs.
+corner.
+
+One further draw of the DRC deck ran on this layout, ``signoff run
+signoff/doa.toml --only drc --seed 5 -j 3 --out build/signoff/drc-seed5``
+(42 minutes)::
+
+   PASS  drc          3 of 3 items passed, 2497 s
+           note: the deck ran on 84 of the die's 416 windows; --seed draws others
+           note: 64006 markers lie in 14 rules that stock blocks break too, and are not judged
+
+It found no M8.S.6 or M8.S.8 marker either. Its fourteenth stock rule is
+GATE.ACTIVE.S.4, one marker at (105.50, 52.27) um among the standard cells of
+the lane channel, and the other thirteen are the main draw's rules. The two
+draws cover at most 168 of the 416 windows of this layout.
+The release bars follow in runs of their own.

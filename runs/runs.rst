@@ -13,11 +13,12 @@ give the core of 250.18 x 156.06 um and the die of 252.34 x 158.22 um that the
 flow has fixed since commit 2a62759. Run r10 is the first layout of the frozen
 RTL and outline. The root finder was changed after freeze, at commit 2b002c9
 and finally d1b5d3b, for its accuracy; run r11 is the layout of that RTL in
-the same outline.
+the same outline. Runs r14 (revision A) and r15 (revision B) are the release
+build, with the M6 and M8 strap pairs spaced as trialled in r13.
 
 ``signoff.csv`` holds the figures of the last whole sign-offs. It is generated:
 ``make signoff`` writes it (``signoff run --record``), and the committed copy is
-that of runs r11 (revision A, ``doa``) and r12 (revision B, ``doa_revb``).
+that of runs r14 (revision A, ``doa``) and r15 (revision B, ``doa_revb``).
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +229,13 @@ that of runs r11 (revision A, ``doa``) and r12 (revision B, ``doa_revb``).
      - 0
      - 14,072 (sign-off, with taps)
      - ``r14-release-build.rst``
+   * - r15
+     - revision B ECO on run r14's database, commit bedee60
+     - ECO, GDS and views; whole sign-off, ``SIGNOFF PASS``
+     - +26.7 (sign-off)
+     - 0
+     - +10.2 (sign-off, FF)
+     - incremental route
+     - 0
+     - 14,087 (sign-off, with taps); 126 cells added
+     - ``r15-revb.rst``
