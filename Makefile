@@ -99,7 +99,7 @@ ci-flow: synth floorplan place check-floorplan early equivalence
 # The whole sign-off of both revisions: revision A from synthesis to GDS and
 # views with the project's own checks, then revision B as an ECO on A's routed
 # database with its own checks and views. It runs outside CI. Each sign-off took
-# about an hour with ten jobs in runs r11 and r12, most of it in mutants, DRC
+# 52 minutes with ten jobs in runs r14 and r15, most of it in mutants, DRC
 # and gate-level simulation.
 SIGNOFF_JOBS ?= 10
 .PHONY: signoff signoff-a signoff-b

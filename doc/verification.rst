@@ -227,11 +227,17 @@ when one fails.
        ``u_coef0`` (61.8 to 62.1 ps) under the limit in its table. On attempt
        r11e after the clock tree: ``ERROR: 1 SRAM clock leads under 40 ps at
        the fast corner``, exit 1, which stopped that run.
+   * - via resistance in ``flow/views.tcl`` (``make views``)
+     - every cut layer from V1 to V6 has at least 1 Ohm per cut before the
+       views' SPEF is extracted
+     - Run with no Liberty given (``LIBS=""``) on run r11's database: ``V1 has
+       0.0172 ohms per cut, the vias would extract without resistance``, exit
+       1, and no SPEF written.
 
 Mutants
 -------
 
-In the whole sign-off runs r10 and r11, five mutants of the sign-off command's
+In the whole sign-off runs r10, r11, r14 and r15, five mutants of the sign-off command's
 draw survive the testbench (13, 90, 97, 99 and 100; 29 of 30 caught over all
 modules and 16 of 20 in control logic). The root finder change before r11
 drew one more, mutant 32 (the fourth place of the selection list keeping its

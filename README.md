@@ -16,38 +16,39 @@ CTRL skips rotations whose pivot is below 2^-k of the block scale, and k = 0
 ECO on revision A's routed database, with macros, pins, grid and clock tree
 unchanged.
 
-![Revision A and revision B after the ECO: the snapshot queue at the west edge, the two bank columns around the lane channel, the coefficient and root memories to the east (runs r11 and r12)](runs/r12-revb-layout.png)
+![Revision A and revision B after the ECO: the snapshot queue at the west edge, the two bank columns around the lane channel, the coefficient and root memories to the east (runs r14 and r15)](runs/r15-revb-layout.png)
 
 ## Targets and results
 
-Revision A is **signed off** by run r11: `make signoff` rebuilt it from an empty
+Revision A is **signed off** by run r14: `make signoff` rebuilt it from an empty
 build folder and the whole sign-off in both modes ended with
-`SIGNOFF PASS doa: 28 passed`. Revision B is signed off by run r12, the ECO on
-r11's routed database: `SIGNOFF PASS doa_revb: 29 passed`, with its frozen check against A. The runs were made at commit d6e050d (r11)
-and commit 5fea625 (r12); the records are `runs/r11-accuracy.rst` and
-`runs/r12-revb.rst`. What the sign-off does not judge and is still open stands
+`SIGNOFF PASS doa: 28 passed`. Revision B is signed off by run r15, the ECO on
+r14's routed database, in the same `make signoff`: `SIGNOFF PASS doa_revb: 29
+passed`, with its frozen check against A. Both ran at commit bedee60; the
+records are `runs/r14-release-build.rst` and `runs/r15-revb.rst`, and the
+accuracy work on the root finder that they build is in `runs/r11-accuracy.rst`. What the sign-off does not judge and is still open stands
 in `signoff/pending` and in the open items below.
 
-| target | specification | revision A (r11) | revision B (r12) |
+| target | specification | revision A (r14) | revision B (r15) |
 |---|---|---|---|
 | angles bit-exact with the model | every result | 10 of 10 bench runs on the RTL, 20 of 20 gate-level runs | 12 of 12 bench runs on the patched RTL (k = 0, 8, 31 and a write during traffic), 24 of 24 gate-level runs |
 | angle accuracy against floating-point Root-MUSIC | (aim: every source within 0.01 in sine) | 15 of 983 sweep sources off or missing; every K = 1 and K = 2 group within 0.01 at the 95th percentile (model sweep) | the same at k = 0 |
 | matrix-engine rate | at most 10,000 cycles a detection | 8,442 cycles a detection | 8,442 cycles a detection (8,441 at k = 8) |
 | root finder | under 9,000 cycles | 8,508 cycles | 8,508 cycles |
-| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | setup WNS +46.4 ps | setup WNS +45.5 ps |
-| hold, 8 ps uncertainty | no violation, both modes | +10.1 ps (FF) | +9.5 ps (FF) |
+| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | setup WNS +30.2 ps | setup WNS +26.7 ps |
+| hold, 8 ps uncertainty | no violation, both modes | +10.2 ps (FF) | +10.2 ps (FF) |
 | port budgets | 470 ps in, 590 ps out, 4.5 ns register port | met in both modes | met in both modes |
-| SLVT share | at most 28% of cells | 0.9% after synthesis, 0.1% after placement | unchanged cells, ECO cells without SLVT |
+| SLVT share | at most 28% of cells | 0.9% after synthesis, 0.2% after placement | unchanged cells, ECO cells without SLVT |
 | outline and utilisation | 1.6:1, 52% at the start | core 250.18 x 156.06 um (1.603:1), 52.0% | the same outline (frozen check) |
 | pin sides | snapshots west, results east, register port north | as required | unchanged (frozen check) |
-| signal layers, M7 reservation | M1 to M7, a third of M7 free | 1,320 of 3,943 M7 tracks reserved, none of 8,580 M7 wire segments on them | none of 8,731 M7 wire segments in the reservation (M7 check) |
-| static IR drop | 3% per rail, fed at the M9 bump sites | 2.26% VDD, 1.98% VSS | 2.26% VDD, 1.98% VSS |
-| macro-channel overflow | zero at global route | zero in all nine channels (4 gcells elsewhere) | ECO routed incrementally |
-| ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree unchanged | | 125 cells added, 20 removed, 0 moved, 1 resized, 290 nets rerouted; macros, pins, grid and clock tree unchanged, 20 new flops on existing leaves (frozen check and own layout checks) |
+| signal layers, M7 reservation | M1 to M7, a third of M7 free | 1,320 of 3,943 M7 tracks reserved, none of 8,741 M7 wire segments on them | none of 8,841 M7 wire segments in the reservation (M7 check) |
+| static IR drop | 3% per rail, fed at the M9 bump sites | 2.27% VDD, 1.98% VSS | 2.27% VDD, 1.98% VSS |
+| macro-channel overflow | zero at global route | zero in all nine channels (1 gcell elsewhere) | ECO routed incrementally |
+| ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree unchanged | | 126 cells added, 20 removed, 0 moved, 0 resized, 267 nets with changed wiring; macros, pins, grid and clock tree unchanged, 20 new flops on existing leaves (frozen check and own layout checks) |
 | DRC and LVS | no class beyond a stock block's | pass | pass |
 | coverage | 90% lines and branches | 99.3% lines, 98.3% branches | 99.3% lines, 98.3% branches |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
-| cell count (estimate) | about 50,000 | 80,134 after synthesis | 80,514 after synthesis of the patched RTL; 125 added in layout |
+| cell count (estimate) | about 50,000 | 80,134 after synthesis | 80,514 after synthesis of the patched RTL; 126 added in layout |
 
 Each figure comes from the whole sign-off of its run unless the table names
 another check; the run records are in `runs/`. The figures on paths and power
@@ -64,16 +65,16 @@ and in the review table of the design review (doc/):
   more than 0.01 in sine from a floating-point Root-MUSIC or missing, mostly
   with K = 3 or 4 and close pairs at 20 dB. Sixteen Durand-Kerner iterations
   are the limit: the double-precision iteration misses 9 of the 983 too.
-- IR: the block's 2.26% on VDD leaves the SoC 0.74% of the 3% for its own grid.
+- IR: the block's 2.27% on VDD leaves the SoC 0.73% of the 3% for its own grid.
   The analysis adds the specification's macro figures to the macros' Liberty
   power (39.1 mW of macro power in all), so the figure is pessimistic there,
   and the bump sites are the block's own M9 straps, an assumption the SoC must
   confirm.
-- The M8 straps of the block's grid make the deck's wide-metal spacing markers
-  M8.S.6 and M8.S.8 (29 each), which the sign-off counts as a stock class. A
-  spacing of 1.0 um in place of 0.096 um clears them in a floorplan-only run;
-  it has not been through a layout and IR yet. The DRC deck ran on 84 of 416
-  windows in each run (246 windows over five seeds on r10's layout).
+- DRC: the deck runs on 84 of the 416 windows in each sign-off. Two draws on
+  r14's layout (the sign-off's and seed 5) cover at most 168 windows, and five
+  on r10's layout covered 246. The M8.S.6 and M8.S.8 markers of the earlier
+  grid are gone since its M6 and M8 pairs stand 1.0 um apart (r13, r14); the
+  remaining markers lie in the stock via-array and cell classes.
 - The RTL comparison proves all but 1,234 of its 46,904 points; those
   (multiplier and accumulator registers) rest on 20,000 random cycles.
 - Review findings still open: the register handshake's core-side flops are
@@ -82,10 +83,12 @@ and in the review table of the design review (doc/):
   and the bump sites and the M7 stripes' placement are not in the
   specification.
 - The port-budget comparison of the timing models with the sign-off's own
-  port slacks does not meet its 10 ps tolerance (up to 39 ps at the `clk_core`
-  input hold in both revisions; see the integration notes). The views' SPEF
-  carries about half the resistance of the sign-off's extraction, which is not
-  yet traced.
+  port slacks does not meet its 10 ps tolerance: up to 28.9 ps in mode `func`
+  and 28.1 ps in mode `shift` on revision A's views of r14 (integration
+  notes). The views' SPEF had lost the vias' resistance, which is fixed; the
+  rest comes from the budget's use of the mean clock arrival, the timing
+  model's output arcs, which carry none of the SDC's derates (a limit of the
+  model writer), and 8% more wire capacitance in the views' extraction.
 - Revision B's ECO changes the polarity of four scan chains, so test patterns
   differ between the revisions (integration notes).
 - 80,134 cells against the estimate of 50,000; nothing was padded or cut.
@@ -147,8 +150,9 @@ routed database (`make revb-eco`) with its bench runs (`make revb-sim`), its own
 layout checks (`make revb-checks`), its views (`make views-revb`) and the whole
 sign-off of `signoff/doa_revb.toml`. Both write their figures to
 `runs/signoff.csv`. Each sign-off runs ten jobs side by side (`SIGNOFF_JOBS`)
-and took about an hour in runs r11 and r12; A's rebuild takes about 20 minutes
-and B's ECO with its checks about ten. `make bumps` rewrites the IR analysis's bump sites from
+and took 52 minutes each in runs r14 and r15; A's synthesis, layout, views and
+own checks took 17 minutes before it, and B's ECO, bench runs, checks and views
+13 minutes, so the whole command took 2 h 14 min. `make bumps` rewrites the IR analysis's bump sites from
 the floorplan. Other targets: `make sim` and `make sim-four-state` run the
 bench in Verilator and in the four-state simulator, `make equivalence` proves
 the placed netlist equal to the RTL, `make synth`, `make floorplan`,
