@@ -25,14 +25,15 @@ Revisions
      - views
    * - A
      - six full cyclic Jacobi sweeps for every detection
-     - run r11, signed off (``SIGNOFF PASS``)
-     - ``make views`` in run r11, in ``build/views/a``
+     - run r14, signed off (``SIGNOFF PASS``)
+     - ``make views`` at commit 2490c6d on run r14's database, in
+       ``build/views/a``
    * - B
      - threshold Jacobi: a rotation whose off-diagonal pivot is below 2^-k of
        the block scale is skipped
-     - ECO on run r11's routed database, sign-off run r12 (``SIGNOFF PASS``)
-     - ``make views-revb`` on the ECO database of run r12, in
-       ``build/views/b``
+     - ECO on run r14's routed database, sign-off run r15 (``SIGNOFF PASS``)
+     - ``make views-revb`` at commit 2490c6d on the ECO database of run r15,
+       in ``build/views/b``
 
 Revision B adds the 5-bit threshold k, the field THRESH in CTRL bits 12:8
 (address 0x004, read and write). Its reset value is 0, and with k = 0 no
@@ -45,13 +46,13 @@ detection from which a newly written k applies in the interface document
 
 The ECO keeps the macros, pins, power grid and clock tree of revision A. It
 adds at most 150 cells and moves at most 400, and its new flops join existing
-clock leaves and scan chains. On run r11's database it adds 125 cells, removes
-20, resizes one and moves none, and its 20 new flops sit on existing clock leaf
-nets, as the ECO's layout checks of run r12 count them. The top therefore sees
+clock leaves and scan chains. On run r14's database it adds 126 cells, removes
+20, and moves and resizes none, and its 20 new flops sit on existing clock leaf
+nets, as the ECO's layout checks of run r15 count them. The top therefore sees
 the same LEF abstract, bump sites and clock ports in both revisions. What
 changes is timing at the ports, the scan chain lengths and polarities, and
-power. Revision A's figures below come from run r11 and revision B's from run
-r12, each from that run's whole sign-off and the project's own checks in the
+power. Revision A's figures below come from run r14 and revision B's from run
+r15, each from that run's whole sign-off and the project's own checks in the
 same build.
 
 Ports and budgets
@@ -97,9 +98,9 @@ period or 30 ps of that mean.
 
 The mean clock arrival is the block's own insertion delay, and the top needs it
 to turn a budget into a delay at the block's pin. The figures below are the
-sign-off's own, in the whole sign-off runs r11 (revision A) and r12 (revision
+sign-off's own, in the whole sign-off runs r14 (revision A) and r15 (revision
 B). For example, at the slow corner a snapshot bit of revision A may arrive at
-the ``snap_data`` pin up to 303.1 + 470 = 773.1 ps after the ``clk_core`` edge
+the ``snap_data`` pin up to 293.4 + 470 = 763.4 ps after the ``clk_core`` edge
 at the block's clock pin.
 
 .. list-table::
@@ -109,22 +110,22 @@ at the block's clock pin.
      - slow (SS)
      - typical (TT)
      - fast (FF)
-   * - ``clk_core``, revision A (r11)
-     - 303.1 ps
-     - 223.4 ps
-     - 178.9 ps
-   * - ``clk_reg``, revision A (r11)
-     - 88.3 ps
-     - 60.0 ps
+   * - ``clk_core``, revision A (r14)
+     - 293.4 ps
+     - 217.3 ps
+     - 174.8 ps
+   * - ``clk_reg``, revision A (r14)
+     - 87.8 ps
+     - 59.6 ps
+     - 44.3 ps
+   * - ``clk_core``, revision B (r15)
+     - 293.5 ps
+     - 217.4 ps
+     - 174.8 ps
+   * - ``clk_reg``, revision B (r15)
+     - 88.1 ps
+     - 59.8 ps
      - 44.5 ps
-   * - ``clk_core``, revision B (r12)
-     - 303.3 ps
-     - 223.5 ps
-     - 179.0 ps
-   * - ``clk_reg``, revision B (r12)
-     - 88.6 ps
-     - 60.1 ps
-     - 44.6 ps
 
 With the budgets counted from these arrivals, the sign-off leaves the slack
 below at the ports, worst port of each group, setup at the slow corner and hold
@@ -136,55 +137,63 @@ timing views.
    :header-rows: 1
 
    * - ports, mode
-     - setup, A (r11)
-     - hold, A (r11)
-     - setup, B (r12)
-     - hold, B (r12)
+     - setup, A (r14)
+     - hold, A (r14)
+     - setup, B (r15)
+     - hold, B (r15)
    * - ``snap_*`` inputs, ``func``
-     - 251.3 ps
-     - 22.5 ps
-     - 252.7 ps
-     - 21.6 ps
+     - 237.8 ps
+     - 26.8 ps
+     - 235.8 ps
+     - 27.4 ps
    * - ``res_ready``, ``func``
-     - 223.6 ps
-     - 29.8 ps
-     - 223.8 ps
-     - 29.9 ps
+     - 189.8 ps
+     - 35.9 ps
+     - 187.4 ps
+     - 36.3 ps
    * - ``res_*`` outputs, ``func``
-     - 169.5 ps
-     - 54.2 ps
-     - 138.1 ps
-     - 54.1 ps
+     - 201.6 ps
+     - 57.7 ps
+     - 179.7 ps
+     - 57.0 ps
    * - ``snap_ready``, ``func``
-     - 289.1 ps
-     - 74.4 ps
-     - 288.9 ps
-     - 75.2 ps
+     - 333.1 ps
+     - 71.6 ps
+     - 335.3 ps
+     - 71.0 ps
    * - ``reg_*`` inputs, ``func``
-     - 4,986.6 ps
-     - 11.0 ps
-     - 4,987.8 ps
-     - 10.5 ps
+     - 4,987.5 ps
+     - 15.2 ps
+     - 4,987.9 ps
+     - 11.2 ps
    * - ``reg_*`` outputs, ``func``
-     - 4,792.9 ps
-     - 53.5 ps
-     - 4,790.7 ps
-     - 53.4 ps
+     - 4,800.0 ps
+     - 53.3 ps
+     - 4,799.0 ps
+     - 53.2 ps
    * - ``scan_in``, ``shift``
-     - 4,911.1 ps
-     - 18.9 ps
-     - 4,911.8 ps
-     - 18.9 ps
+     - 4,907.4 ps
+     - 19.5 ps
+     - 4,908.2 ps
+     - 20.1 ps
    * - ``scan_out``, ``shift``
-     - 4,919.0 ps
-     - 123.8 ps
-     - 4,916.4 ps
-     - 124.1 ps
+     - 4,927.9 ps
+     - 116.9 ps
+     - 4,888.0 ps
+     - 124.4 ps
 
 The register port and the scan ports have their 4.5 ns budgets almost untouched
-on setup, so the small hold slack of ``reg_addr`` and ``scan_in`` is the figure
-to watch there. The ECO takes 31.4 ps from the setup slack of ``res_valid`` at
-the slow corner (138.1 against 169.5 ps). We have not looked into why.
+on setup, so the small hold slack of the register port's inputs and of
+``scan_in`` is the figure to watch there. The ECO takes 21.9 ps from the setup
+slack of ``res_valid`` at the slow corner (179.7 against 201.6 ps), on the same
+path from the core reset synchroniser (``u_core_reset.stage2``). A flat timing
+session on run r15's layout (made as for revision A below) finds that path
+23.9 ps slower, and a later reference register gives 2.1 ps back. Of the
+23.9 ps, 10.8 ps lie at the inverter ``rebuffer6907``, whose net now also
+drives a new gate of the ECO (``eco_revb_cell_187``), and 6.2 ps at the output
+buffer. The rest was not taken apart. The ECO also takes 39.9 ps from
+``scan_out[7]``, because the new flop ``u_reg_front.held_thresh[4]`` now ends
+chain 7.
 
 Clocks and resets
 -----------------
@@ -204,31 +213,32 @@ are disabled. ASAP7's scan flop has only an inverting output, so a chain
 delivers the complement of what was shifted in when its count of flops and
 inverters is odd. The lengths and polarities below are those that the scan
 shift check traced and then saw at ``scan_out``, on the placed netlist of run
-r11 for revision A and on the ECO netlist in run r12 for revision B. Revision
-B's 20 new flops join chains 0, 1, 2 and 7, five each, which turns the
-polarity of all four, so the SoC's test patterns differ between the revisions.
+r14 for revision A and on the ECO netlist in run r15 for revision B. Revision
+B's 20 new flops join chain 1 (ten of them) and chains 2 and 7 (five each).
+That turns the polarity of chains 2 and 7, so the SoC's test patterns differ
+between the revisions.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - clock
-     - flops, A (r11)
-     - ``scan_out``, A (r11)
-     - flops, B (r12)
-     - ``scan_out``, B (r12)
+     - flops, A (r14)
+     - ``scan_out``, A (r14)
+     - flops, B (r15)
+     - ``scan_out``, B (r15)
    * - 0
      - ``clk_core``
      - 2,143
      - inverted
-     - 2,148
-     - as shifted in
+     - 2,143
+     - inverted
    * - 1
      - ``clk_core``
      - 2,143
      - inverted
-     - 2,148
-     - as shifted in
+     - 2,153
+     - inverted
    * - 2
      - ``clk_core``
      - 2,145
@@ -267,7 +277,7 @@ polarity of all four, so the SoC's test patterns differ between the revisions.
      - inverted
 
 A full load takes 2,145 shift cycles in revision A (21.45 us at 100 MHz) and
-2,150 in revision B (21.50 us). For the SoC's test timing we hand over the
+2,153 in revision B (21.53 us). For the SoC's test timing we hand over the
 ``shift`` mode's own SDC and timing models at the slow and fast corners, in
 which ``scan_in`` and ``scan_out`` carry the 4.5 ns budget against the clock of
 their chain. ``scan_en`` is held by case analysis in both signed-off modes, so
@@ -299,50 +309,50 @@ and must stay within it together.
    :header-rows: 1
 
    * - figure
-     - revision A (run r11)
-     - revision B (run r12)
+     - revision A (run r14)
+     - revision B (run r15)
    * - power of the ``workload`` run, typical corner
-     - 69.9 mW (estimate)
-     - 69.9 mW (estimate)
+     - 69.7 mW (estimate)
+     - 69.7 mW (estimate)
    * - of which in the ten macros, as the IR analysis takes it
      - 39.1 mW (estimate)
      - 39.1 mW (estimate)
    * - of which in the clock network
-     - 7.2 mW
-     - 7.2 mW
+     - 7.1 mW
+     - 7.1 mW
    * - of which in flops
      - 12.2 mW
      - 12.2 mW
    * - of which in other logic
-     - 11.4 mW
-     - 11.4 mW
+     - 11.3 mW
+     - 11.3 mW
    * - leakage, within the above
      - 1.3 mW (estimate), 1.29 mW of it in the macros
      - 1.3 mW (estimate), 1.29 mW of it in the macros
    * - static drop on VDD
-     - 2.26% (15.8 mV) at ``u_root0``, an estimate
-     - 2.26% (15.8 mV) at ``u_root0``, an estimate
+     - 2.27% (15.9 mV) at ``u_root0``, an estimate
+     - 2.27% (15.9 mV) at ``u_root0``, an estimate
    * - static drop on VSS
      - 1.98% (13.8 mV) at ``u_root0``, an estimate
      - 1.98% (13.8 mV) at ``u_root0``, an estimate
    * - share of the 3% left to the SoC
-     - 0.74% of VDD
-     - 0.74% of VDD
+     - 0.73% of VDD
+     - 0.73% of VDD
 
 The power, macro, leakage and drop figures are estimates, because the SRAMs
 have typical-only Liberty views and no other power data. Note how the
 sign-off's power and IR checks take macro power: the specification's figures
 (2.0 mW for each 256x64 and 64x256 memory, 1.0 mW for each 128x64 and 0.4 mW
 for each 32x46, 14.8 mW together) are added to the power that the macros' own
-Liberty views give, not put in its place. In run r11 the Liberty views give the
+Liberty views give, not put in its place. In run r14 the Liberty views give the
 ten macros 24.3 mW (2.42 to 2.45 mW each, almost all internal power), so the
 analysis carries 24.3 + 14.8 = 39.1 mW of macro power. Without the views' own
-share the block would draw about 45.6 mW. Run r12 gives the same 24.3 mW and
-45.6 mW for revision B. The worst point of both rails lies at the root memory
+share the block would draw about 45.4 mW. Run r15 gives the same 24.3 mW and
+45.4 mW for revision B. The worst point of both rails lies at the root memory
 ``u_root0`` in both revisions, which the analysis loads with 2.83 mW against
 the specification's 0.4 mW. The drops are therefore conservative, but by how
 much was not computed, since that needs an IR run with the views' macro power
-taken out. Until such a run exists, the SoC should plan with 2.26% and 0.74%
+taken out. Until such a run exists, the SoC should plan with 2.27% and 0.73%
 for either revision.
 
 Routing reservation
@@ -400,8 +410,10 @@ Revision B takes ``build/revb/eco/doa_revb.odb``, ``doa_revb.gds`` and
    * - SPEF
      - ``doa_slow.spef``, ``doa_typical.spef``, ``doa_fast.spef``
      - One extraction of the routed database by the layout tool with the
-       platform's extraction rules, after the platform's ``setRC.tcl``, which
-       is meant to give the vias their resistance (but see below). ASAP7's
+       platform's extraction rules. The slow Liberty is read before the
+       platform's ``setRC.tcl``, whose via resistances are in the Liberty's
+       units, and the script stops if a cut of M1 to M7 has less than 1 Ohm
+       (seen to stop at 0.0172 Ohm on V1 with no Liberty given). ASAP7's
        rules hold a single process corner, so every corner's RC is the same
        and the three files are links to that one extraction.
    * - SDC
@@ -419,55 +431,54 @@ the block or at idle ports, so the model is tighter than the block there.
 
 Each output of a model has two arcs from its clock, one for the shortest path
 and one for the longest. For example, the rise delays from ``clk_core`` to
-``res_valid`` at zero clock slew and the smallest load of the tables (2.39 fF)
+``res_valid`` at zero clock slew and the smallest load of the tables (2.17 fF)
 are these:
 
 .. list-table::
    :header-rows: 1
 
    * - model
-     - shortest, A (r11)
-     - longest, A (r11)
-     - shortest, B (r12)
-     - longest, B (r12)
+     - shortest, A (r14)
+     - longest, A (r14)
+     - shortest, B (r15)
+     - longest, B (r15)
    * - slow
-     - 423.9 ps
-     - 630.9 ps
-     - 503.3 ps
-     - 665.2 ps
+     - 440.5 ps
+     - 600.8 ps
+     - 517.7 ps
+     - 626.8 ps
    * - typical
-     - 303.4 ps
-     - 454.3 ps
-     - 355.8 ps
-     - 476.5 ps
+     - 315.1 ps
+     - 440.1 ps
+     - 366.4 ps
+     - 455.6 ps
    * - fast
-     - 235.4 ps
-     - 352.6 ps
-     - 272.1 ps
-     - 367.5 ps
+     - 244.1 ps
+     - 347.2 ps
+     - 280.1 ps
+     - 358.1 ps
 
-In revision A the longest path to ``res_valid`` starts at the core reset
-synchroniser (``u_core_reset.stage2``), as a flat timing session on run r11's
-netlist shows. The SRAMs have typical views only, so every arc that runs
+In both revisions the longest path to ``res_valid`` starts at the core reset
+synchroniser (``u_core_reset.stage2``), as the sign-off's timing tables of runs
+r14 and r15 show. The SRAMs have typical views only, so every arc that runs
 through an SRAM is an estimate. None of the port arcs does.
 
-Revision A's views were written on this recipe by ``make views`` in run r11,
-from that run's routed database. The sums in ``sources.sha256`` give the same
-GDS as the one that the r11 sign-off read. Revision B's views were written by
-``make views-revb`` from the ECO database, and the r12 sign-off read that same
-database (the GDS sums agree). The LEF abstracts of the two revisions are byte
-for byte the same, as the frozen outline, pins and grid require.
+Revision A's views were rebuilt at commit 2490c6d by ``make views`` from run
+r14's routed database, and the sums in ``sources.sha256`` give the same GDS as
+the one that the r14 sign-off read. Revision B's views were rebuilt at the same
+commit by ``make views-revb`` from the ECO database of run r15, and the r15 sign-off read that same database (the GDS sums agree). The
+LEF abstracts of the two revisions are byte for byte the same, as the frozen
+outline, pins and grid require.
 
 The views' SPEF is not the sign-off's extraction. For revision A it carries
-145.1 pF of wire capacitance, against 134.2 pF in run r11's own extraction of
-the same layout, but only half of its resistance (17.0 against 34.5 MOhm,
-summed over every resistor of the two files). The views' extraction probably
-lacks the via resistances that the sign-off sets, but this was not traced. At
-the slow corner the clock therefore reaches the port registers about 22 ps
-earlier with the views' SPEF than with the sign-off's, and the models are
-somewhat faster than the sign-off's timing. For revision B the SPEF carries
-145.7 pF against 134.8 pF in run r12's extraction, and 17.1 against 34.6 MOhm
-of resistance.
+142.3 pF of wire capacitance, 8.2% more than the 131.5 pF of run r14's own
+extraction of the same layout, and 33.5 MOhm of resistance, 1.8% less than the
+sign-off's 34.1 MOhm (summed over every resistor of the two files). For
+revision B the figures are 142.8 against 132.0 pF and 33.6 against 34.2 MOhm
+(run r15). The resistance agrees since the via fix of the next section, and
+the extra capacitance lies in the two extraction engines. At the slow corner
+the clock reaches the port registers about 2 ps earlier with the views' SPEF
+than with the sign-off's.
 
 Timing the models against the sign-off
 --------------------------------------
@@ -492,10 +503,15 @@ The make targets make a slack-only sign-off run for the comparison (``signoff
 run --only slack`` at two jobs, into ``build/signoff/views-slack`` and
 ``build/signoff/revb-slack``). The script reads nothing of that run but the
 slack check in its ``report.json`` and the timing tables under ``timing/``,
-and a whole sign-off run writes both in the same form. For runs r11 and r12 it
-was therefore run by its own command line on the whole runs' folders, and no
-slack-only run was made. For revision A and the functional mode (the ``shift``
-mode and revision B alike)::
+and a whole sign-off run writes both in the same form. For runs r14 and r15 the
+targets were therefore pointed at the whole runs' folders, and no slack-only
+run was made::
+
+   make port-budgets SLACK_RUN=build/signoff/doa
+   make port-budgets-revb SLACK_RUN_REVB=build/signoff/doa_revb
+
+Each runs the script once a mode. For revision A and the functional mode that
+is::
 
    KIT=/opt/orfs/flow/platforms/asap7/lib/NLDM
    python3 scripts/port_budgets.py --mode func --views build/views/a \
@@ -505,29 +521,29 @@ mode and revision B alike)::
      --tolerance-ps 10 --work build/views/a/budgets \
      > build/views/a/budgets_func.txt
 
-The check fails on both revisions, as it did on run r10. The largest
-difference is at the hold of the ``clk_core`` inputs at the slow corner in
-every case. Revision B has 20 comparisons more in the functional mode, because
-the field THRESH gives five more ``reg_wdata`` bits a path.
+The check fails on both revisions, on the views rebuilt at commit 2490c6d.
+Revision B has 20 comparisons more in the functional mode, because the field
+THRESH gives five more ``reg_wdata`` bits a path. In every case the largest
+difference lies at the hold of a ``clk_core`` input at the slow corner.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - revision A (r11)
-     - revision B (r12)
+     - revision A (r14)
+     - revision B (r15)
    * - comparisons within 10 ps, mode ``func``
-     - 348 of 720
-     - 364 of 740
+     - 429 of 720
+     - 439 of 740
    * - comparisons within 10 ps, mode ``shift``
-     - 16 of 64
-     - 16 of 64
+     - 31 of 64
+     - 31 of 64
    * - largest difference, mode ``func``
-     - +39.4 ps, ``snap_valid`` hold, slow (133.2 against 93.7 ps)
-     - +39.2 ps, ``snap_valid`` hold, slow (132.6 against 93.3 ps)
+     - +28.9 ps, ``res_ready`` hold, slow (123.7 against 94.7 ps)
+     - +30.9 ps, ``res_ready`` hold, slow (123.3 against 92.4 ps)
    * - largest difference, mode ``shift``
-     - +43.3 ps, ``scan_in[6]`` hold, slow (108.5 against 65.1 ps)
-     - +42.4 ps, ``scan_in[6]`` hold, slow (108.4 against 66.0 ps)
+     - +28.1 ps, ``scan_in[2]`` hold, slow (129.9 against 101.9 ps)
+     - +30.0 ps, ``scan_in[2]`` hold, slow (129.9 against 99.9 ps)
 
 The differences, model minus sign-off, fall into these ranges in the
 functional mode:
@@ -536,146 +552,124 @@ functional mode:
    :header-rows: 1
 
    * - ports
-     - A (r11), slow
-     - A (r11), fast
-     - B (r12), slow
-     - B (r12), fast
+     - A (r14), slow
+     - A (r14), fast
+     - B (r15), slow
+     - B (r15), fast
    * - ``clk_core`` inputs, setup
-     - -10.5 to +17.8 ps
-     - +1.1 to +5.8 ps
-     - -11.4 to +16.7 ps
-     - +0.9 to +5.6 ps
+     - -7.2 to +21.7 ps
+     - +7.5 to +12.1 ps
+     - -5.1 to +23.8 ps
+     - +7.0 to +11.5 ps
    * - ``clk_core`` inputs, hold
-     - +33.6 to +39.4 ps
-     - +23.6 to +25.5 ps
-     - +32.7 to +39.2 ps
-     - +24.2 to +26.1 ps
+     - +25.7 to +28.9 ps
+     - +15.1 to +17.3 ps
+     - +27.6 to +30.9 ps
+     - +14.4 to +16.6 ps
    * - ``clk_core`` outputs, setup
-     - +2.5 to +16.6 ps
-     - +6.9 to +17.1 ps
-     - +2.8 to +16.8 ps
-     - +6.5 to +16.6 ps
+     - -4.5 to +6.0 ps
+     - -1.9 to +5.0 ps
+     - -6.6 to +4.6 ps
+     - -1.4 to +5.9 ps
    * - ``clk_core`` outputs, hold
-     - -15.1 to -6.1 ps
-     - -11.8 to -8.6 ps
-     - -14.2 to -5.2 ps
-     - -11.8 to -8.6 ps
+     - -3.6 to +6.9 ps
+     - -3.2 to +0.9 ps
+     - -5.4 to +5.0 ps
+     - -2.5 to +1.5 ps
    * - ``clk_reg`` inputs, setup and hold
-     - +12.7 to +13.6 ps
-     - +5.6 to +6.0 ps
-     - +9.7 to +13.9 ps
-     - +5.0 to +6.9 ps
+     - +12.6 to +14.0 ps
+     - +5.2 to +6.2 ps
+     - +9.1 to +14.0 ps
+     - +4.9 to +6.7 ps
    * - ``clk_reg`` outputs, setup and hold
-     - -0.5 to +11.5 ps
-     - +0.3 to +7.7 ps
-     - +1.2 to +13.1 ps
-     - +0.3 to +7.7 ps
+     - -0.4 to +8.7 ps
+     - +0.1 to +4.7 ps
+     - +1.2 to +10.2 ps
+     - +0.0 to +4.6 ps
 
-The models agree with the sign-off on the register port at the fast corner, on
-its outputs at the slow corner and on the setup of the ``clk_core`` inputs at
-the fast corner, and not on the rest. In the ``shift`` mode the scan ports show
-the same pattern, from +32.1 to +43.3 ps on ``scan_in`` hold at the slow corner
-in revision A (+31.2 to +42.4 ps in revision B).
+The models agree with the sign-off on the outputs at both corners (all but
+``reg_rdata[4]`` at +10.2 ps in revision B) and on the register port's inputs
+at the fast corner. The ``clk_core`` inputs fail at both corners, on hold and,
+for all but one or two ports, on setup. In the ``shift`` mode ``scan_in``
+shows the same pattern, from +17.9 to +28.1 ps on hold at the slow corner in
+revision A (+16.5 to +30.0 ps in revision B), and four of the sixteen slow
+``scan_out`` comparisons miss, by up to 16.6 ps (13.6 ps in revision B).
 
-We took revision A apart in flat timing sessions at the slow corner (OpenSTA,
-run r11's final netlist, the functional SDC with its 5% derates, once with the
-sign-off's extraction and once with the views' SPEF and the model's SDC). With
-the sign-off's extraction, and the budgets counted from the reference
-register's arrivals below, such a session gives the sign-off's slacks of
-``snap_data[11]`` and ``res_valid`` to 0.1 ps. Three causes account for the
-differences there:
+We took revision A apart in flat timing sessions at the slow corner (run r14's
+routed database and final netlist, loaded as the sign-off's timing scripts load
+them, and the functional SDC with its 5% derates and port budgets, once with
+the sign-off's extraction and once with the views' SPEF). With the sign-off's
+extraction such a session gives the sign-off's slacks of ``snap_data[11]``
+(418.6 ps setup, 98.9 ps hold) and ``res_valid`` (201.6 ps setup) to 0.01 ps.
+Three causes account for the differences there:
 
 * The sign-off counts a budget from one reference register's clock arrival,
   its late arrival for setup and its early arrival for hold, and both are
   derated. The wrapper can only use the mean. The reference register of
-  ``clk_core`` (``u_root_finder.u_iteration.own_1_re[9]``) arrives 277.3 ps
-  early and 328.9 ps late, 25.8 ps either side of its mean of 303.1 ps. The
-  model therefore gains 25.8 ps on setup and hold at the inputs and loses as
-  much at the outputs. This is a property of the budget, not an error of the
-  model.
-* The views' SPEF of run r11 holds half the resistance of the sign-off's
-  extraction (17.0 against 34.5 MOhm summed over the nets, 53.3 against
-  119.4 Ohm on ``clk_core``) because its vias have almost none. The view script
-  sourced the platform's ``setRC.tcl`` before any Liberty was read, so the via
-  values there, which are in the Liberty's kilohms, were taken as ohms and
+  ``clk_core`` (``u_front_end.window_i[14][1]``) arrives 270.2 ps early and
+  316.6 ps late, 23.2 ps either side of its mean of 293.4 ps. The model
+  therefore gains 23.2 ps on setup and hold at the inputs and loses as much at
+  the outputs. This is a property of the budget, not an error of the model.
+* Up to commit 2490c6d the views' SPEF held half the resistance of the
+  sign-off's extraction (17.0 against 34.5 MOhm on run r11), because the view
+  script sourced the platform's ``setRC.tcl`` before any Liberty was read. The
+  via values there, which are in the Liberty's kilohms, were taken as ohms, and
   every cut was extracted at a thousandth of its resistance (0.0172 Ohm in
-  place of 17.2 Ohm on V1). The metal itself agrees (50.0 against 50.4 Ohm on
-  the M5 run of ``clk_core``), and the 66 Ohm missing on that net are its four
-  cuts and their stubs. In the flat session r11's SPEF gave a late clock
-  arrival of 305.1 ps at ``u_ingress.in_data[11]`` against the sign-off's
-  327.4 ps, and only half of that gap comes from the SPEF. The model's SDC has
-  no driving cell on ``clk_core``, which accounts for 11.2 ps (316.3 ps on r11's
-  SPEF with the functional SDC), and the vias for the other 11.1 ps. The
-  wrapper drives ``clk_core`` as the sign-off does, so of the two only the vias
-  reached the port budgets. Since the wrapper moves the budgets by the
-  sign-off's arrival, they added 15.5 ps to the model's hold slack of
-  ``snap_data[11]``, took 10.1 ps from its setup slack and added 19.1 ps to the
-  setup slack of ``res_valid``. The view script now reads the slow Liberty before
-  ``setRC.tcl`` and stops if a cut between M1 and M7 has less than 1 Ohm (seen
-  to stop at 0.0172 Ohm on V1 with no Liberty given).
-
-  With the views rebuilt on run r11's database at commit 8a483a5, the SPEF holds
-  33.9 MOhm, 1.8% below the sign-off's, and with the functional SDC the clock
-  arrives at 325.5 against 327.4 ps at ``u_ingress.in_data[11]`` and 321.9
-  against 323.2 ps at ``u_core_reset.stage2``. The capacitance stays 8% above
-  the sign-off's (145.1 against 134.2 pF), also when the layout is read from
-  the DEF that the sign-off reads, so it lies in the two extraction engines
-  and not in the layout. It makes the path to ``res_valid`` 5.0 ps slower
-  (715.4 against 710.4 ps). On the rebuilt views the hold difference of
-  ``snap_data[11]`` at the slow corner falls from +39.0 to +30.0 ps, its setup
-  difference goes from +15.7 to +22.9 ps, and the setup difference of
-  ``res_valid`` falls from +15.1 to +2.7 ps. The check still fails, with 429
-  of 720 comparisons within 10 ps in mode ``func`` (348 on r11's views) and 35
-  of 64 in mode ``shift`` (16). Its largest differences fall to +30.3 ps
-  (``snap_valid`` hold, slow, from +39.4 ps) and +34.0 ps (``scan_in[6]``
-  hold, slow, from +43.3 ps).
+  place of 17.2 Ohm on V1). On r11's views this made the clock reach
+  ``u_ingress.in_data[11]`` 11.1 ps early and put 15.5 ps into the model's
+  hold slack of ``snap_data[11]``. The script now reads the slow Liberty first
+  (see the views above). On the views rebuilt on run r14's database the SPEF
+  holds 33.5 against 34.1 MOhm, and the clock arrives late at 307.8 against
+  310.0 ps at ``u_ingress.in_data[11]`` and 295.9 against 298.2 ps at
+  ``u_core_reset.stage2``. The capacitance stays 8% above the sign-off's
+  (142.3 against 131.5 pF). On run r11 this was also so when the layout was
+  read from the DEF that the sign-off reads, so it lies in the two extraction
+  engines and not in the layout. Counted from the sign-off's reference
+  register, the views' SPEF now adds 3.8 ps to the hold slack of
+  ``snap_data[11]``, takes 3.2 ps from its setup slack, and makes the path to
+  ``res_valid`` 1.9 ps slower (636.2 against 634.3 ps without derates).
 * At the inputs the model agrees with the flat session on the same SPEF to
-  2.4 ps (``snap_data[11]`` hold 113.0 against 115.4 ps on r11's views). Its
-  clock-to-output arcs are shorter, by 21.8 ps at ``res_valid`` in r11 (669.5
-  against 691.3 ps), because they carry none of the derates. The functional
+  0.3 ps. Its clock-to-output arcs carry none of the derates. The functional
   SDC derates cells and nets by 5% each way and the SRAM macros by 10%, and the
   model session reads it, but the layout tool's ``write_timing_model`` applies
-  the derates to the check arcs only. With the derates removed, the setup and
-  hold constraints of ``snap_data[11]`` each drop by about 20 ps, while the
-  arcs to ``res_valid`` stay the same to the last digit. They do so also under
-  a late derate of 1.5 and under derates set on every instance and net. On r11's
-  SPEF the longest path to ``res_valid`` arrives at 658.3 ps in the flat
-  session without derates and at 691.3 ps with them (5% more). At the same
-  conditions (ideal clock edge, 5 fF) the model's arc gives 658.9 ps. The
-  669.5 ps seen in the wrapper adds 5.1 ps through the wrapper's driver on
-  ``clk_core`` and 5.5 ps for the 19.7 ps clock slew that it gives. On the
-  rebuilt views the figures are 670.7 ps flat without derates, 704.2 ps with
-  them, 671.4 ps in the model at the same conditions and 681.9 ps in the
-  wrapper. This lies in the tool and not in the view script, so it was not
-  fixed here. OpenROAD's own ``write_timing_model``, tried on the same layout
-  (read from its DEF), SPEF and SDC, gave 669.3 ps for this arc against its
-  own derated 691.3 ps, so it does not carry the derates in full either.
-  A cell derate that the top sets on the model's instance does reach these
-  arcs and leaves the check arcs alone. The wrapper sets none, so the outputs
-  gain about 33 ps, which largely cancels the 25.8 ps that the mean arrival
-  costs them (first item). With 5% each way set on the model's instance in
-  the wrapper, the setup differences of the ``clk_core`` outputs at the slow
-  corner become -31.2 to -23.2 ps on the rebuilt views, against -6.0 to
-  +4.0 ps without it. The fast corner was not taken apart in this way.
+  the derates to the check arcs only. On run r11's views the arcs to
+  ``res_valid`` stayed the same to the last digit with the derates removed or
+  raised, while the constraints of ``snap_data[11]`` each dropped by about
+  20 ps without them, and OpenROAD's own ``write_timing_model`` carried the
+  derates only in part (669.3 ps for this arc against its own derated
+  691.3 ps). This lies in the tools and not in the view script, so it was not
+  fixed here. On r14's views the longest path to
+  ``res_valid`` arrives at 636.2 ps in the flat session without derates and at
+  668.0 ps with them, and the wrapper, with the same BUFx4 driver on
+  ``clk_core`` and 5 fF, gives 636.8 ps. A cell derate that the top sets on the
+  model's instance does reach these arcs and leaves the check arcs alone. The
+  wrapper sets none, so the outputs gain about 32 ps, which largely cancels
+  the 23.2 ps that the mean arrival costs them (first item). With 5% each way
+  set on the model's instance in the wrapper, the setup differences of the
+  ``clk_core`` outputs at the slow corner become -28.0 to -21.6 ps, against
+  -4.5 to +6.0 ps without it. The fast corner was not taken apart in this way.
 
-Added up, these give +38.9 ps for the hold of ``snap_data[11]`` (the check
-prints +39.0 ps) and +15.1 ps for the setup of ``res_valid`` (+15.1 ps).
+Added up, these give +27.3 ps for the hold of ``snap_data[11]`` (23.2 + 3.8 +
+0.3, and the check prints +27.3 ps), +20.3 ps for its setup (+20.4 ps) and
++6.0 ps for the setup of ``res_valid`` (31.7 - 23.2 - 1.9 - 0.6, and the check
+prints +6.0 ps).
 
 The sign-off's table keeps the worst path of each endpoint only, so for an
 input that fans out, a path from the port can hide behind another start point
 at the same endpoint. This is the case for ``snap_valid`` at the slow corner
-(-10.5 ps in revision A): the flat session finds a path from it to
-``u_ingress.held[8]`` with 233.6 ps of setup slack under the sign-off's
-budget, where the sign-off's table gives the port 251.3 ps. Against 233.6 ps
-the model's 240.8 ps is +7.2 ps, in line with the other inputs. The sign-off's
-port slack can therefore be optimistic for a port that fans out, by 17.7 ps in
-this case. Revision B's differences were not taken apart in this way.
+(-7.2 ps in revision A). The flat session finds a path from it to
+``u_ingress.held[8]`` with 219.1 ps of setup slack under the sign-off's
+budget, where the sign-off's table gives the port 237.8 ps. Against 219.1 ps
+the model's 230.6 ps is +11.6 ps, 8.7 ps short of the +20.3 ps of
+``snap_data[11]``, which was not traced. The sign-off's port slack can
+therefore be optimistic for a port that fans out, by 18.8 ps in this case.
+Revision B's differences were not taken apart in this way.
 
-Until these are settled, the top should use the models for connectivity, loads
-and hold at the block's outputs, and for the rest add the differences above as
-margin (20 ps on input setup, 50 ps on input hold and 30 ps on output setup),
-or take the sign-off's own port slack, which is 17.7 ps optimistic for the
-setup of ``snap_valid`` (above).
+Until these are settled, the top should use the models for connectivity and
+loads, and add the largest differences of both revisions and modes as margin
+(27 ps on input setup, 31 ps on input hold and 17 ps at the outputs), or take
+the sign-off's own port slack, which is 18.8 ps optimistic for the setup of
+``snap_valid`` (above).
 
 The check was seen to fail on bad inputs, on run r11's files. With the
 ``reg_ack`` pin deleted from a copy of the slow model it printed ``FAIL:
@@ -689,11 +683,9 @@ What was not done
 
 The views were not timed at a top level against flat timing, the GDS was not
 checked by DRC or LVS outside the sign-off's own runs on the layout, and no
-typical-corner model of the ``shift`` mode is written. The make targets
-``port-budgets`` and ``port-budgets-revb`` were not run, since the script read
-the whole runs r11 and r12 directly, so the slack-only runs that they make do
-not exist in this build. The comparison fails on both revisions and stays a
-listed miss at its 10 ps tolerance. Its causes were measured on revision A at
-the slow corner only. Why the views' SPEF holds half the sign-off's resistance,
-and why the model's clock-to-output arcs are shorter than the flat paths, was
-not traced.
+typical-corner model of the ``shift`` mode is written. The comparison of the
+models with the sign-off fails on both revisions and stays a listed miss at
+its 10 ps tolerance. Its causes were measured on revision A at the slow corner
+only. The model's clock-to-output arcs without derates lie in the layout
+tool's model writer and were not fixed, and the views' 8% of extra wire
+capacitance was not traced further than the two extraction engines.
