@@ -47,8 +47,10 @@ repaired, since it met. The own checks::
    [eqcheck] Verdict: EQUIVALENT (exit 0)
    132 M7 blockages, 8841 M7 wire segments, 0 inside the reservation
 
-The layout check counts 267 nets with changed wiring against the ECO's 222,
-since the router also moves wires of neighbouring nets. The M7 line comes from
+The ECO's rounds route 234, 12 and 4 nets again, a net counting once in each
+round that touches it, and its summary counts 222 distinct nets. The layout
+check counts 267 nets with changed wiring, since the router also moves wires
+of neighbouring nets. The M7 line comes from
 ``scripts/route_checks.py m7`` run by hand on B's DEF, which ``make
 revb-checks`` does not include.
 

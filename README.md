@@ -83,14 +83,15 @@ and in the review table of the design review (doc/):
   and the bump sites and the M7 stripes' placement are not in the
   specification.
 - The port-budget comparison of the timing models with the sign-off's own
-  port slacks does not meet its 10 ps tolerance: up to 28.9 ps in mode `func`
-  and 28.1 ps in mode `shift` on revision A's views of r14 (integration
+  port slacks does not meet its 10 ps tolerance: up to 28.9 ps on revision
+  A's views of r14 and 30.9 ps on revision B's views of r15 (integration
   notes). The views' SPEF had lost the vias' resistance, which is fixed; the
   rest comes from the budget's use of the mean clock arrival, the timing
   model's output arcs, which carry none of the SDC's derates (a limit of the
   model writer), and 8% more wire capacitance in the views' extraction.
-- Revision B's ECO changes the polarity of four scan chains, so test patterns
-  differ between the revisions (integration notes).
+- Revision B's ECO changes the polarity of scan chains 2 and 7 and the
+  lengths of chains 1, 2 and 7, so test patterns differ between the revisions
+  (integration notes).
 - 80,134 cells against the estimate of 50,000; nothing was padded or cut.
 - Five mutant survivors (13, 90, 97, 99, 100) are argued harmless in the
   verification notes, not proved.
