@@ -75,8 +75,11 @@ and in the review table of the design review (doc/):
   on r10's layout covered 246. The M8.S.6 and M8.S.8 markers of the earlier
   grid are gone since its M6 and M8 pairs stand 1.0 um apart (r13, r14); the
   remaining markers lie in the stock via-array and cell classes.
-- The RTL comparison proves all but 1,234 of its 46,904 points; those
-  (multiplier and accumulator registers) rest on 20,000 random cycles.
+- The RTL comparison proves all but 1,235 of its 46,904 points in r14 (1,233
+  of 46,964 in r15); those (multiplier and accumulator registers) rest on
+  20,000 random cycles.
+- The root finder's zero-Q branch is no longer reached by any bench scene
+  since the accuracy change (verification notes, section Mutants).
 - Review findings still open: the register handshake's core-side flops are
   released by the register-port reset without a synchroniser to `clk_core`,
   an access raised on the first `clk_reg` edge after that reset is untested,
