@@ -96,16 +96,41 @@ stand in other columns, so placement and routing differ from r11 in detail;
 the path was not taken apart further, and the margin stays positive at every
 corner.
 
-One further draw of the DRC deck ran on this layout, ``signoff run
-signoff/doa.toml --only drc --seed 5 -j 3 --out build/signoff/drc-seed5``
-(42 minutes)::
+Two further draws of the DRC deck ran on this layout, ``signoff run
+signoff/doa.toml --only drc --seed N -j 3 --out build/signoff/drc-seedN``
+with seeds 5 and 6 (42 and 41 minutes). Both passed::
 
    PASS  drc          3 of 3 items passed, 2497 s
-           note: the deck ran on 84 of the die's 416 windows; --seed draws others
            note: 64006 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  drc          3 of 3 items passed, 2466 s
+           note: 66415 markers lie in 14 rules that stock blocks break too, and are not judged
 
-It found no M8.S.6 or M8.S.8 marker either. Its fourteenth stock rule is
-GATE.ACTIVE.S.4, one marker at (105.50, 52.27) um among the standard cells of
-the lane channel, and the other thirteen are the main draw's rules. The two
-draws cover at most 168 of the 416 windows of this layout.
-The release bars follow in runs of their own.
+Neither found an M8.S.6 or M8.S.8 marker. Their fourteenth stock rule is
+GATE.ACTIVE.S.4, the same single marker in both, among the standard cells of
+the lane channel at (105.50, 52.27) um, and the other thirteen are the main
+draw's rules. Located as for r10 (by the centre of each window's V1 shapes on
+a grid of 26 by 16 windows), the three draws cover 179 distinct windows of the
+416, 43% of the die.
+
+Release run
+-----------
+
+After both whole runs, ``signoff run signoff/doa.toml --release -j 10 --out
+build/signoff/release-doa`` applied the release bars to this build, at commit
+a4991c3 (which differs from bedee60 only in documents, the views' extraction
+and ``runs/signoff.csv``; the 42 input files that the report lists have the
+same sums as in the whole run). It took 48 minutes, and every check that
+applies passed, the record check against ``runs/signoff.csv`` among them::
+
+   PASS  rtl          7 of 7 items passed, 2873 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS doa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal the whole run's (setup +30.2 ps, hold +10.2 ps, 69.65 mW).
+The pending row ``dk_convergence`` is the project's own and names no check of
+the sign-off, so it does not bar the release; the accuracy it describes stays
+open in the README.
+

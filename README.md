@@ -70,8 +70,8 @@ and in the review table of the design review (doc/):
   power (39.1 mW of macro power in all), so the figure is pessimistic there,
   and the bump sites are the block's own M9 straps, an assumption the SoC must
   confirm.
-- DRC: the deck runs on 84 of the 416 windows in each sign-off. Two draws on
-  r14's layout (the sign-off's and seed 5) cover at most 168 windows, and five
+- DRC: the deck runs on 84 of the 416 windows in each sign-off. Three draws on
+  r14's layout (the sign-off's and seeds 5 and 6) cover 179 windows, and five
   on r10's layout covered 246. The M8.S.6 and M8.S.8 markers of the earlier
   grid are gone since its M6 and M8 pairs stand 1.0 um apart (r13, r14); the
   remaining markers lie in the stock via-array and cell classes.
