@@ -224,7 +224,8 @@ faults in the changed parts; the next section gives what that review found.
        the root memories, whose current took one core M5 strap a rail. The
        stacks stay out of the reserved M7 tracks, and M8 and M9 carry no
        signal.
-     - the sign-off's IR check on the bump sites, run r10
+     - the sign-off's IR check on the bump sites, runs r10 and r14 (r14 with
+       the M6 and M8 pairs 1.0 um apart)
 
 Review of the changes
 ---------------------

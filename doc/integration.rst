@@ -290,7 +290,8 @@ Power
 
 The block's supplies are VDD and VSS. Its grid uses M1 and M2 rails, M5 and M6
 straps every 5.4 um, M8 straps on every M6 pair and 2.0 um M9 straps in VDD and
-VSS pairs every 25 um. M6 reaches M8 through one VDD and one VSS via stack in
+VSS pairs every 25 um. The two straps of each M6 and M8 pair stand 1.0 um
+apart. M6 reaches M8 through one VDD and one VSS via stack in
 each free group of M7 tracks, outside the reserved ones. The SRAMs' M4 supply
 pins meet M5 straps every 2.16 um over each macro. The supply pins of the
 abstract are the M9 straps, and the grid is the same in both revisions.

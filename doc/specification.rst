@@ -541,7 +541,8 @@ are reserved as evenly spaced vertical routing blockages over the whole die and
 left open in the LEF abstract. Signals route on M1 to M7. The grid uses M1 and M2
 (rails), M5 and M6 (straps every 5.4 um), and M8 and M9, with M6 reaching M8
 through via stacks that avoid the reserved M7 tracks. M8 straps lie on every M6
-pair, each free group of M7 tracks holds one VDD and one VSS stack, and the M9
+pair, the VDD and VSS straps of each M6 and M8 pair stand 1.0 um apart (the
+deck's spacing beside long wide metal), each free group of M7 tracks holds one VDD and one VSS stack, and the M9
 straps are 2.0 um wide in pairs every 25 um. The SRAMs' M4 supply pins meet M5
 straps of their own every 2.16 um, tied to the M6 straps above. Power enters at M9 bump sites, one VDD
 and one VSS in every 50 x 50 um cell of the outline, which are the sources of the
