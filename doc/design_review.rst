@@ -205,7 +205,7 @@ faults in the changed parts; the next section gives what that review found.
    * - The root finder computes in a complex block floating point with 24-bit
        mantissas, and the start, floor and tolerances are constants of the
        model's sweep.
-     - Far roots up to |z| = 33.4 in the sweep (59.0 with 1,000 random
+     - Far roots up to \|z\| = 33.4 in the sweep (59.0 with 1,000 random
        scenes) and coefficient exponents from -47 to -16, inside the 10-bit
        exponent and the +/-64 root range.
      - the model's ``sweep``, bit-exact bench runs

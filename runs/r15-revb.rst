@@ -1,5 +1,5 @@
 r15: revision B as an ECO on run r14's routed database, whole sign-off
-=====================================================================
+======================================================================
 
 ``make signoff`` went on from run r14 to revision B at the same commit
 (bedee60): ``make revb-eco`` applied ``eco/revb.patch`` to r14's final
