@@ -1,5 +1,5 @@
 r02: clock tree and the SRAM clock lead
-======================================
+=======================================
 
 The tree was built on the r01 placement with the flow's tree builder, a skew
 bound of 30 ps, LVT buffers (BUFx4, BUFx8, BUFx12f) and clusters of 20 sinks

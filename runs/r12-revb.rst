@@ -1,5 +1,5 @@
 r12: revision B as an ECO on run r11's routed database, whole sign-off
-====================================================================
+======================================================================
 
 ``make revb-eco`` turned run r11's final database into revision B: the
 threshold field k in CTRL bits 12:8, its copies in the register port and the

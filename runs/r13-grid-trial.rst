@@ -1,5 +1,5 @@
 r13: trial of the M8 strap spacing, layout and sign-off subsets
-==============================================================
+===============================================================
 
 The seeds of the DRC check on run r10's layout (``r10-drc-seeds.rst``) traced
 the markers M8.S.6 and M8.S.8 (29 each) to the block's own grid: each M8 VDD
