@@ -48,4 +48,5 @@ The spacing clears both rules without a cost in IR drop. The via-stack classes
 (V6.M7.AUX.2 and V7.M8.AUX.2, 12,131 each here) stay, since they belong to the
 stock class of every ASAP7 via array. Not run on this layout: the function,
 timing, equivalence, LVS and the other checks of the whole sign-off, and the
-revision B ECO. The change goes into the next rebuild of both revisions.
+revision B ECO. The change went into the rebuild of both revisions as commit
+bedee60 (runs r14 and r15).
