@@ -96,21 +96,23 @@ stand in other columns, so placement and routing differ from r11 in detail;
 the path was not taken apart further, and the margin stays positive at every
 corner.
 
-Two further draws of the DRC deck ran on this layout, ``signoff run
+Three further draws of the DRC deck ran on this layout, ``signoff run
 signoff/doa.toml --only drc --seed N -j 3 --out build/signoff/drc-seedN``
-with seeds 5 and 6 (42 and 41 minutes). Both passed::
+with seeds 5, 6 and 7 (42, 41 and 36 minutes). All passed::
 
    PASS  drc          3 of 3 items passed, 2497 s
            note: 64006 markers lie in 14 rules that stock blocks break too, and are not judged
    PASS  drc          3 of 3 items passed, 2466 s
            note: 66415 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  drc          3 of 3 items passed, 2165 s
+           note: 62443 markers lie in 13 rules that stock blocks break too, and are not judged
 
-Neither found an M8.S.6 or M8.S.8 marker. Their fourteenth stock rule is
-GATE.ACTIVE.S.4, the same single marker in both, among the standard cells of
-the lane channel at (105.50, 52.27) um, and the other thirteen are the main
-draw's rules. Located as for r10 (by the centre of each window's V1 shapes on
-a grid of 26 by 16 windows), the three draws cover 179 distinct windows of the
-416, 43% of the die.
+None found an M8.S.6 or M8.S.8 marker. Seeds 5 and 6 have a fourteenth stock
+rule, GATE.ACTIVE.S.4, the same single marker in both, among the standard
+cells of the lane channel at (105.50, 52.27) um; all other rules are the main
+draw's thirteen. Located as for r10 (by the centre of each window's V1 shapes on
+a grid of 26 by 16 windows), the four draws cover 207 distinct windows of the
+416, half of the die.
 
 Release run
 -----------

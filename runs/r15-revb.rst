@@ -125,3 +125,21 @@ on A's database (+20.2 against +30.2 ps), and it estimates the parasitics of
 new wires; the sign-off reads 3.5 ps less setup slack for B than for A. The
 goals hold: 126 cells added against 150, none moved against 400. Not checked
 here: the DRC deck on the other 332 windows.
+
+Release run
+-----------
+
+``signoff run signoff/doa_revb.toml --release -j 10 --out
+build/signoff/release-doa_revb`` followed revision A's release run on the same
+build, at commit 1db22a2 (the 43 input files that the report lists have the
+same sums as in the whole run). It took 50 minutes, and every check that
+applies passed, the record check included::
+
+   PASS  ir           2 of 2 items passed, 3002 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS doa_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal the whole run's (setup +26.7 ps, hold +10.2 ps, 69.67 mW).

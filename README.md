@@ -70,8 +70,8 @@ and in the review table of the design review (doc/):
   power (39.1 mW of macro power in all), so the figure is pessimistic there,
   and the bump sites are the block's own M9 straps, an assumption the SoC must
   confirm.
-- DRC: the deck runs on 84 of the 416 windows in each sign-off. Three draws on
-  r14's layout (the sign-off's and seeds 5 and 6) cover 179 windows, and five
+- DRC: the deck runs on 84 of the 416 windows in each sign-off. Four draws on
+  r14's layout (the sign-off's and seeds 5 to 7) cover 207 windows, and five
   on r10's layout covered 246. The M8.S.6 and M8.S.8 markers of the earlier
   grid are gone since its M6 and M8 pairs stand 1.0 um apart (r13, r14); the
   remaining markers lie in the stock via-array and cell classes.
@@ -101,14 +101,22 @@ and in the review table of the design review (doc/):
 
 ## Release 1.0
 
-Release 1.0 is revisions A and B as signed off by runs r11 (commit d6e050d) and
-r12 (commit 5fea625), with the documents of the commit that records them.
-The release runs (`signoff run --release` on `signoff/doa.toml` and
-`signoff/doa_revb.toml`) have not been made yet: they were left for the next
-session, after the whole runs, because each takes about an hour. Since a
-release run fails on any open item, both are expected to fail on the pending
-row `dk_convergence` until the requirement's accuracy decision is made; what
-they report will be recorded here and in `runs/`.
+Release 1.0 is revisions A and B as built by `make signoff` in runs r14 and r15
+(commit bedee60) and passed by the release bars of the sign-off:
+
+| revision | release run | commit | verdict |
+|---|---|---|---|
+| A | `signoff run signoff/doa.toml --release` | a4991c3 | `SIGNOFF PASS doa: 29 passed`, record check included |
+| B | `signoff run signoff/doa_revb.toml --release` | 1db22a2 | `SIGNOFF PASS doa_revb: 30 passed`, record check included |
+
+Both ran on the build of r14 and r15, and each lists the sums of the files it
+read, which equal those of the whole runs. The commits after bedee60 change
+the views' extraction (commit 2490c6d, with the views rebuilt on the same
+databases), documents, run records and a Makefile comment, none of which the
+sign-off reads. The open items above stay open at this release: the pending
+row `dk_convergence` is the project's own and bars no sign-off check, so the
+accuracy it describes is released as a known limit. The records are
+`runs/r14-release-build.rst` and `runs/r15-revb.rst`.
 
 ## RTL freeze
 
