@@ -152,7 +152,7 @@ which runs the sign-off's lock, design, bench, mutant and coverage checks, then
 synthesis, floorplan, placement with scan stitched, the floorplan check, the
 early sign-off and the equivalence proof of the placed netlist. `.ci/run` installs
 what is missing and calls it; from a clean clone with an empty HOME it passed
-in 10 min 37 s at commit 88303d6, with the function checks and the flow side by
+in 11 min 52 s at commit 2f6b8c7, with the function checks and the flow side by
 side.
 
 `make signoff` rebuilds both revisions from committed files and signs them off:
