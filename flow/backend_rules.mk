@@ -33,13 +33,16 @@ $(eval $(call stamp,cts,$(STAMPS)/place.sha flow/config.mk flow/backend.mk tools
 $(eval $(call stamp,route,$(STAMPS)/cts.sha flow/route_pre.tcl scripts/route_checks.py))
 $(eval $(call stamp,eco,$(STAMPS)/route.sha flow/eco.tcl $(FLOW_SDC) constraints/doa_shift.sdc))
 $(eval $(call stamp,finish,$(STAMPS)/eco.sha flow/final_pre.tcl scripts/clock_report.tcl))
-$(eval $(call stamp,views,$(STAMPS)/finish.sha flow/views.tcl scripts/lef_reserve.py $(FLOW_SDC) constraints/doa_shift.sdc))
+$(eval $(call stamp,clock,$(STAMPS)/cts.sha scripts/clock_report.tcl))
+$(eval $(call stamp,picture,scripts/layout_image.tcl))
+$(eval $(call stamp,views,$(STAMPS)/finish.sha flow/views.tcl scripts/lef_reserve.py scripts/gds_dates.py $(FLOW_SDC) constraints/doa_shift.sdc))
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha
 $(STAMPS)/finish.sha: $(STAMPS)/eco.sha
 $(STAMPS)/views.sha: $(STAMPS)/finish.sha
+$(STAMPS)/clock.sha: $(STAMPS)/cts.sha
 
 # clock tree
 cts: $(ROUTE_RESULTS)/4_cts.odb
@@ -55,7 +58,7 @@ $(ROUTE_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(PLACE_DB)
 # skew, insertion delay and SRAM lead, one corner a session
 clock-report: $(ROUTE_REPORTS)/clock_fast.txt
 
-$(ROUTE_REPORTS)/clock_fast.txt: $(ROUTE_RESULTS)/4_cts.odb scripts/clock_report.tcl
+$(ROUTE_REPORTS)/clock_fast.txt: $(ROUTE_RESULTS)/4_cts.odb $(STAMPS)/clock.sha
 	DB=$< SDC=$(FLOW_SDC) CORNER=slow LIBS="$(SLOW_LIBS)" RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	  SRAM_LEAD=40 SKEW_LIMIT=58.8 INSERTION_LIMIT=400 REPORT=$(ROUTE_REPORTS)/clock_slow.txt $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(ROUTE_LOGS)/clock_slow.log
 	DB=$< SDC=$(FLOW_SDC) CORNER=fast LIBS="$(FAST_LIBS)" RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
@@ -112,7 +115,7 @@ gds: $(ROUTE_RESULTS)/6_final.gds
 # layout picture for the README, drawn by OpenROAD from the final DEF
 picture: build/views/layout.png
 
-build/views/layout.png: $(ROUTE_RESULTS)/6_final.gds scripts/layout_image.tcl
+build/views/layout.png: $(ROUTE_RESULTS)/6_final.gds $(STAMPS)/picture.sha
 	@mkdir -p build/views
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF="$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)" \
@@ -149,7 +152,7 @@ timing_model = VIEW=model DB=$(VIEW_DB) SDC=$(@D)/doa_$(1)_model.sdc SPEF=$(@D)/
 $(VIEWS_A)/doa.lef $(VIEWS_B)/doa.lef:
 	rm -rf $(@D) && mkdir -p $(@D)
 	sha256sum $(VIEW_DB) $(VIEW_GDS) $(VIEW_NETLIST) > $(@D)/sources.sha256
-	cp $(VIEW_GDS) $(@D)/doa.gds
+	$(PYTHON) scripts/gds_dates.py $(VIEW_GDS) $(@D)/doa.gds
 	cp $(VIEW_NETLIST) $(@D)/doa.v
 	cp $(FLOW_SDC) $(@D)/doa_func.sdc
 	cp $(SHIFT_SDC) $(@D)/doa_shift.sdc
@@ -165,7 +168,25 @@ $(VIEWS_A)/doa.lef $(VIEWS_B)/doa.lef:
 	$(call timing_model,shift,slow,$(SLOW_LIBS))
 	$(call timing_model,shift,fast,$(FAST_LIBS))
 	VIEW=abstract DB=$(VIEW_DB) OUT=$(@D) $(LAYOUT_SCRIPT) flow/views.tcl > $(@D)/abstract.log
-	$(PYTHON) scripts/lef_reserve.py $(@D)/doa_full.lef --stripes $(@D)/m7_reserve.txt -o $@
+	$(PYTHON) scripts/lef_reserve.py $(@D)/doa_full.lef --stripes $(@D)/m7_reserve.txt -o $(@D)/doa.lef.new
+	sed -i '1s|^#.*$$|# LEF abstract of the doa block, written by make views|' $(@D)/doa.lef.new
+	sed -i '1s|^/\*.*\*/$$|/* Timing model of the doa block, written by make views */|' $(@D)/doa_*.lib
+	cd $(@D) && sha256sum doa.gds doa.v doa_slow.spef doa_typical.spef doa_fast.spef doa.lef.new \
+	  $(HANDOFF_LIBS) doa_func.sdc doa_shift.sdc | sed 's/doa\.lef\.new$$/doa.lef/' > SHA256SUMS
+	mv $(@D)/doa.lef.new $@
+
+# The hand-off package that is committed: LEF, Liberty, SDC and the sums, which
+# also cover the netlist, GDS and SPEF. Those three are built by make views and
+# make views-revb and stay out of the repository.
+HANDOFF := handoff
+HANDOFF_LIBS := doa_func_slow.lib doa_func_typical.lib doa_func_fast.lib doa_shift_slow.lib doa_shift_fast.lib
+HANDOFF_FILES := doa.lef $(HANDOFF_LIBS) doa_func.sdc doa_shift.sdc SHA256SUMS
+.PHONY: handoff
+
+handoff: $(VIEWS_A)/doa.lef $(VIEWS_B)/doa.lef
+	mkdir -p $(HANDOFF)/a $(HANDOFF)/b
+	cp $(addprefix $(VIEWS_A)/,$(HANDOFF_FILES)) $(HANDOFF)/a/
+	cp $(addprefix $(VIEWS_B)/,$(HANDOFF_FILES)) $(HANDOFF)/b/
 
 # Port budgets timed on each revision's slow and fast models, in both modes,
 # against the same ports in the block's own sign-off timing (a slack-only run).

@@ -69,7 +69,7 @@ revb-check-equiv: $(REVB_ECO)/doa_revb.v $(REVB_NETLIST) $(REVB)/design.json
 # layout picture of revision B, and one beside revision A's
 revb-picture: $(REVB_ECO)/layout_ab.png
 
-$(REVB_ECO)/layout.png: $(REVB_ECO)/doa_revb.def scripts/layout_image.tcl
+$(REVB_ECO)/layout.png: $(REVB_ECO)/doa_revb.def $(STAMPS)/picture.sha
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF="$(CELL_LEFS) $(MACRO_LEFS)" \
 	  DEF=$< IMAGE=$@ openroad -exit -no_splash scripts/layout_image.tcl
 
