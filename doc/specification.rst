@@ -545,9 +545,37 @@ pair, the VDD and VSS straps of each M6 and M8 pair stand 1.0 um apart (the
 deck's spacing beside long wide metal), each free group of M7 tracks holds one VDD and one VSS stack, and the M9
 straps are 2.0 um wide in pairs every 25 um. The SRAMs' M4 supply pins meet M5
 straps of their own every 2.16 um, tied to the M6 straps above. Power enters at M9 bump sites, one VDD
-and one VSS in every 50 x 50 um cell of the outline, which are the sources of the
+and one VSS in every cell of at most 50 x 50 um of the outline, which are the sources of the
 IR analysis. The static drop limit is 3% of each rail, and since the SoC's own
 grid drops too, the block keeps its share of that figure below the limit.
+
+The reserved M7 stripes are fixed by the track grid. Each covers ten adjacent
+M7 tracks (0.064 um pitch), from the left edge of the first track's wire to the
+right edge of the tenth, and so is 0.608 um wide. They repeat every 30 tracks
+(1.920 um), the first starts at x = 0 of the die, and each runs over the whole
+die height (158.22 um), which gives 132 stripes and leaves 20 tracks (1.312 um)
+to the block between two stripes.
+
+The bump sites are an assumption that the SoC must confirm against its bump
+map. The outline is cut into 6 x 4 equal cells of 42.06 x 39.555 um. In each
+cell one VDD and one VSS site lies on the first M9 strap of that net in the
+cell, at the cell's mid-height, and is taken as a square of the strap's width
+(2.0 um). That gives the 24 sites of each net below (centres, in um from the
+die's lower left corner). The pitch is not even, because the 25 um strap pitch
+does not divide the cell width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - x of the sites
+     - y of the sites
+   * - VDD
+     - 18.83, 43.83, 93.83, 143.83, 168.83, 218.83
+     - 19.777, 59.332, 98.887, 138.442
+   * - VSS
+     - 6.33, 56.33, 106.33, 131.33, 181.33, 231.33
+     - 19.777, 59.332, 98.887, 138.442
 
 Timing
 ------
