@@ -173,13 +173,14 @@ SLACK_RUN := build/signoff/views-slack
 SLACK_RUN_REVB := build/signoff/revb-slack
 REVB_SIGNOFF ?= signoff/doa_revb.toml
 BUDGET_TOLERANCE_PS := 10
+BLOCK_DERATE := 0.05
 driver_lib = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
 
 # $(call port_budgets,VIEWS,SLACK_RUN) writes VIEWS/budgets_MODE.txt and fails if either mode does
 port_budgets = status=0; for mode in func shift; do \
     $(PYTHON) scripts/port_budgets.py --mode $$mode --views $(1) --signoff $(2) --limits signoff/doa.limits.toml \
       --corner slow=SS=$(call driver_lib,SS) --corner fast=FF=$(call driver_lib,FF) \
-      --tolerance-ps $(BUDGET_TOLERANCE_PS) --work $(1)/budgets > $(1)/budgets_$$mode.txt || status=1; \
+      --tolerance-ps $(BUDGET_TOLERANCE_PS) --derate $(BLOCK_DERATE) --work $(1)/budgets > $(1)/budgets_$$mode.txt || status=1; \
     tail -1 $(1)/budgets_$$mode.txt; \
   done; exit $$status
 

@@ -9,6 +9,7 @@ import subprocess
 import sys
 import tomllib
 from collections import defaultdict
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 
@@ -48,7 +49,7 @@ def read_signoff_corner(folder):
             if kind == "port":
                 corner["ports"][fields[1]] = fields[2]
             elif kind == "reference":
-                corner["reference"][fields[1]] = float(fields[3])
+                corner["reference"][fields[1]] = {"pin": fields[2], "mean": float(fields[3])}
             elif kind == "slack":
                 check, value, end, start = fields[2], float(fields[4]), fields[5], fields[6]
                 corner["slack"][(check, end, start)].append(value)
@@ -99,6 +100,74 @@ def signoff_slacks(corner, port, direction):
     return result
 
 
+def signoff_session_files(folder):
+    """Liberty, database and SPEF that the sign-off's own timing session of this mode and corner read."""
+    script = folder / "sta.tcl"
+    if not script.is_file():
+        raise Failure(f"no sign-off timing script {script}")
+    text = script.read_text()
+    settings = {}
+    for name in ("here", "odb", "spef", "libs"):
+        match = re.search(rf"^set ::so::{name} (.+)$", text, re.MULTILINE)
+        if not match:
+            raise Failure(f"{script}: no ::so::{name}")
+        settings[name] = re.findall(r'"([^"]+)"', match.group(1))
+
+    # The run may have been copied: its folders are found below the run given here.
+    here = settings["here"][0]
+    if "/timing/" not in here:
+        raise Failure(f"{script}: unexpected ::so::here {here}")
+    origin = here.rsplit("/timing/", 1)[0]
+    run = folder.resolve().parents[2]
+    moved = {name: [Path(item.replace(origin, str(run), 1)) for item in items]
+             for name, items in settings.items() if name != "here"}
+    for item in [*moved["libs"], *moved["odb"], *moved["spef"], folder / "effective.sdc"]:
+        if not item.is_file():
+            raise Failure(f"{script} names {item}, which is missing")
+    return moved["libs"], moved["odb"][0], moved["spef"][0]
+
+
+def reference_arrivals(folder, references, work, openroad):
+    """Early and late clock arrival of each clock's reference register, from the sign-off's own layout,
+    parasitics and constraints of this mode and corner; the mean must equal the table's."""
+    libs, database, spef = signoff_session_files(folder)
+    lines = ["suppress_message STA 1212"]
+    lines += [f"read_liberty {{{lib}}}" for lib in libs]
+    lines += [f"read_db {{{database}}}", f"read_spef {{{spef}}}", "set_cmd_units -time ns -capacitance fF",
+              f"read_sdc {{{folder / 'effective.sdc'}}}"]
+    for clock, reference in sorted(references.items()):
+        lines += [f"with_output_to_variable text {{report_arrival -digits 6 [get_pins {{{reference['pin']}}}]}}",
+                  f"if {{![regexp {{\\({clock} \\^\\) r ([-0-9.]+):([-0-9.]+)}} $text -> early late]}} {{",
+                  f"  error {{no rising arrival of {clock} at {reference['pin']}}}",
+                  "}",
+                  f"puts \"REFERENCE {clock} $early $late\""]
+    lines.append("puts DONE")
+    tag = f"reference_{folder.parent.name}_{folder.name}"
+    script = work / f"{tag}.tcl"
+    script.write_text("\n".join(lines) + "\n")
+    try:
+        done = subprocess.run([openroad, "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)],
+                              capture_output=True, text=True, timeout=1800)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise Failure(f"the reference session did not finish on {script}: {error}")
+    log = work / f"{tag}.log"
+    log.write_text(done.stdout + done.stderr)
+    if done.returncode != 0 or "DONE" not in done.stdout.split():
+        raise Failure(f"the reference session failed on {script} (exit {done.returncode}), see {log}")
+
+    arrivals = {}
+    for match in re.finditer(r"^REFERENCE (\S+) (\S+) (\S+)$", done.stdout, re.MULTILINE):
+        arrivals[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    for clock, reference in references.items():
+        if clock not in arrivals:
+            raise Failure(f"the reference session printed no arrival of {clock}, see {log}")
+        early, late = arrivals[clock]
+        if abs((early + late) / 2 - reference["mean"]) > 1e-4:
+            raise Failure(f"{clock}: early {early:.6f} and late {late:.6f} ns at {reference['pin']} do not give "
+                          f"the sign-off's mean arrival of {reference['mean']:.6f} ns, see {log}")
+    return arrivals
+
+
 def model_pins(model):
     """Pin names and directions of the model's cell."""
     text = Path(model).read_text()
@@ -127,7 +196,7 @@ def write_wrapper(pins, path):
     path.write_text("\n".join(lines))
 
 
-def sta_script(corner_name, model, driver_libs, wrapper, signoff, entries, budgeted):
+def sta_script(corner_name, model, driver_libs, wrapper, signoff, entries, budgeted, arrivals, derate):
     """Tcl for one sta session: the model in the wrapper under the locked budgets."""
     lines = [f"read_liberty {lib}" for lib in driver_libs]
     lines += [f"read_liberty {model}", f"read_verilog {wrapper}", "link_design doa_ports",
@@ -141,6 +210,12 @@ def sta_script(corner_name, model, driver_libs, wrapper, signoff, entries, budge
                              f"[get_clocks {clock}]")
     lines.append("set_propagated_clock [all_clocks]")
 
+    # The model's clock-to-output arcs carry no derate, its check arcs do. The
+    # top derates the instance's cell delays, which reaches only the former.
+    if derate:
+        lines.append(f"set_timing_derate -cell_delay -late {1 + derate:.4f} [get_cells block]")
+        lines.append(f"set_timing_derate -cell_delay -early {1 - derate:.4f} [get_cells block]")
+
     for port, direction in sorted(signoff["ports"].items()):
         driver = port_setting(entries, port, "driver")
         load = port_setting(entries, port, "load_ff")
@@ -149,16 +224,17 @@ def sta_script(corner_name, model, driver_libs, wrapper, signoff, entries, budge
         if direction == "output" and load is not None:
             lines.append(f"set_load {load} [get_ports {{{port}}}]")
 
-    # Budgets count from the mean clock arrival at the port registers, which the
-    # model hides: its arcs start at the clock pin, so that latency is added here.
+    # The sign-off counts each budget from its reference register, the late
+    # arrival for -max (setup) and the early one for -min (hold). The model's
+    # arcs start at the clock pin, so those arrivals are added here.
     for port, (direction, clock, (low, high)) in sorted(budgeted.items()):
-        latency = signoff["reference"][clock]
+        early, late = arrivals[clock]
         if direction == "input":
-            lines.append(f"set_input_delay -clock {clock} -max {high + latency:.6f} [get_ports {{{port}}}]")
-            lines.append(f"set_input_delay -clock {clock} -min {low + latency:.6f} [get_ports {{{port}}}]")
+            lines.append(f"set_input_delay -clock {clock} -max {high + late:.6f} [get_ports {{{port}}}]")
+            lines.append(f"set_input_delay -clock {clock} -min {low + early:.6f} [get_ports {{{port}}}]")
         else:
-            lines.append(f"set_output_delay -clock {clock} -max {high - latency:.6f} [get_ports {{{port}}}]")
-            lines.append(f"set_output_delay -clock {clock} -min {low - latency:.6f} [get_ports {{{port}}}]")
+            lines.append(f"set_output_delay -clock {clock} -max {high - late:.6f} [get_ports {{{port}}}]")
+            lines.append(f"set_output_delay -clock {clock} -min {low - early:.6f} [get_ports {{{port}}}]")
 
     lines += ["", "proc worst {side args} {",
               "  set slacks {}",
@@ -212,6 +288,36 @@ def check_run(signoff_dir, mode, corners):
     return slack["status"]
 
 
+def budgeted_ports(signoff, entries, pins, model, signoff_corner, failures):
+    """Ports with a budget, each with its direction, the clock that the sign-off gave it and the locked window."""
+    budgeted = {}
+    for port, direction in signoff["ports"].items():
+        window = port_setting(entries, port, "input_ns" if direction == "input" else "output_ns")
+        if window is None:
+            continue
+        command = "set_input_delay" if direction == "input" else "set_output_delay"
+        applied = signoff["delays"].get(port, {})
+        if (command, "max") not in applied or (command, "min") not in applied:
+            failures.append(f"{port}: the sign-off applied no {command} at {signoff_corner}")
+            continue
+        clock = applied[(command, "max")][0]
+        low, high = applied[(command, "min")][1], applied[(command, "max")][1]
+        if abs(low - window[0]) > 1e-6 or abs(high - window[1]) > 1e-6:
+            failures.append(f"{port}: the sign-off applied {low}/{high} ns, the locked budget is "
+                            f"{window[0]}/{window[1]} ns")
+        if port_setting(entries, port, "driver") not in (None, signoff["drivers"].get(port)) \
+                and direction == "input":
+            failures.append(f"{port}: the sign-off drove it with {signoff['drivers'].get(port)}")
+        if port not in pins:
+            failures.append(f"{port}: not a pin of {model.name}")
+            continue
+        if clock not in signoff["reference"]:
+            failures.append(f"{port}: the sign-off's table gives no reference register of {clock}")
+            continue
+        budgeted[port] = (direction, clock, tuple(window))
+    return budgeted
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, type=Path, help="folder of the revision's views")
@@ -220,9 +326,13 @@ def main():
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corner", action="append", required=True,
                         help="MODEL=SIGNOFF=LIB[,LIB]: model corner, sign-off corner and the kit Liberty of the drivers")
-    parser.add_argument("--tolerance-ps", type=float, required=True)
+    parser.add_argument("--tolerance-ps", type=float, required=True,
+                        help="largest amount by which the model's slack may exceed the sign-off's")
+    parser.add_argument("--derate", type=float, required=True,
+                        help="cell derate that the top sets on the block's instance, each way (0.05 for 5%%)")
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--sta", default="sta")
+    parser.add_argument("--openroad", default="openroad")
     args = parser.parse_args()
 
     failures = []
@@ -234,49 +344,43 @@ def main():
         entries = budget_entries(args.limits, args.mode)
         args.work.mkdir(parents=True, exist_ok=True)
         print(f"sign-off run {args.signoff}: slack check {status}")
-        print(f"{'port':16} {'corner':7} {'check':6} {'model':>9} {'sign-off':>9} {'diff ps':>8}  result")
+        print(f"instance derate {args.derate * 100:.1f}% each way, tolerance {args.tolerance_ps} ps")
 
+        setups = []
         for model_corner, signoff_corner, libs in corners:
             model = args.views / f"doa_{args.mode}_{model_corner}.lib"
             if not model.is_file():
                 raise Failure(f"no timing model {model}")
-            signoff = read_signoff_corner(args.signoff / "timing" / args.mode / signoff_corner)
+            folder = args.signoff / "timing" / args.mode / signoff_corner
+            signoff = read_signoff_corner(folder)
             pins = model_pins(model)
-
-            # ports with a budget, and the clock that the sign-off gave each
-            budgeted = {}
-            for port, direction in signoff["ports"].items():
-                window = port_setting(entries, port, "input_ns" if direction == "input" else "output_ns")
-                if window is None:
-                    continue
-                command = "set_input_delay" if direction == "input" else "set_output_delay"
-                applied = signoff["delays"].get(port, {})
-                if (command, "max") not in applied or (command, "min") not in applied:
-                    failures.append(f"{port}: the sign-off applied no {command} at {signoff_corner}")
-                    continue
-                clock = applied[(command, "max")][0]
-                low, high = applied[(command, "min")][1], applied[(command, "max")][1]
-                if abs(low - window[0]) > 1e-6 or abs(high - window[1]) > 1e-6:
-                    failures.append(f"{port}: the sign-off applied {low}/{high} ns, the locked budget is "
-                                    f"{window[0]}/{window[1]} ns")
-                if port_setting(entries, port, "driver") not in (None, signoff["drivers"].get(port)) \
-                        and direction == "input":
-                    failures.append(f"{port}: the sign-off drove it with {signoff['drivers'].get(port)}")
-                if port not in pins:
-                    failures.append(f"{port}: not a pin of {model.name}")
-                    continue
-                budgeted[port] = (direction, clock, tuple(window))
+            budgeted = budgeted_ports(signoff, entries, pins, model, signoff_corner, failures)
             if not budgeted:
                 raise Failure(f"no port has a budget in mode {args.mode}")
+            references = {clock: signoff["reference"][clock] for _, clock, _ in budgeted.values()}
+            setups.append((model_corner, libs, model, folder, signoff, pins, budgeted, references))
 
+        # one OpenROAD session a corner, on the sign-off's own database, run side by side
+        with ThreadPoolExecutor(max_workers=len(setups)) as pool:
+            pending = [pool.submit(reference_arrivals, setup[3], setup[7], args.work, args.openroad)
+                       for setup in setups]
+            all_arrivals = [job.result() for job in pending]
+
+        print(f"{'port':16} {'corner':7} {'check':6} {'model':>9} {'sign-off':>9} {'diff ps':>8}  result")
+        extremes = {}
+        for (model_corner, libs, model, folder, signoff, pins, budgeted, references), arrivals \
+                in zip(setups, all_arrivals):
             wrapper = args.work / "doa_ports.v"
             write_wrapper(pins, wrapper)
             script = args.work / f"{args.mode}_{model_corner}.tcl"
-            script.write_text(sta_script(model_corner, model, libs.split(","), wrapper, signoff, entries, budgeted))
+            script.write_text(sta_script(model_corner, model, libs.split(","), wrapper, signoff, entries,
+                                         budgeted, arrivals, args.derate))
             measured = run_sta(script, args.work / f"{args.mode}_{model_corner}.log", model_corner, args.sta)
 
-            for clock, latency in sorted(signoff["reference"].items()):
-                print(f"{clock:16} {model_corner:7} mean clock arrival at the port registers {latency * 1000:.1f} ps")
+            for clock, (early, late) in sorted(arrivals.items()):
+                print(f"{clock:16} {model_corner:7} reference {references[clock]['pin']}: "
+                      f"early {early * 1000:.1f} ps, late {late * 1000:.1f} ps")
+            optimistic = pessimistic = None
             for port, (direction, _, _) in sorted(budgeted.items()):
                 if port not in measured:
                     failures.append(f"{port}: sta printed no slack at {model_corner}")
@@ -293,11 +397,23 @@ def main():
                                         f"{'the model' if own is None else 'the sign-off'} has no path")
                         continue
                     difference = (own - theirs) * 1000
-                    verdict = "ok" if abs(difference) <= args.tolerance_ps else "FAIL"
+                    verdict = "ok" if difference <= args.tolerance_ps else "FAIL"
                     print(f"{port:16} {model_corner:7} {check:6} {own:9.4f} {theirs:9.4f} {difference:8.1f}  {verdict}")
                     if verdict == "FAIL":
-                        failures.append(f"{port} {check} at {model_corner}: {difference:+.1f} ps "
-                                        f"beyond {args.tolerance_ps} ps")
+                        failures.append(f"{port} {check} at {model_corner}: the model is {difference:.1f} ps "
+                                        f"more optimistic than the sign-off, beyond {args.tolerance_ps} ps")
+                    if optimistic is None or difference > optimistic[0]:
+                        optimistic = (difference, port, check)
+                    if pessimistic is None or difference < pessimistic[0]:
+                        pessimistic = (difference, port, check)
+            extremes[model_corner] = (optimistic, pessimistic)
+
+        for model_corner, (optimistic, pessimistic) in extremes.items():
+            if optimistic is None:
+                failures.append(f"no comparison at {model_corner}")
+                continue
+            print(f"{args.mode} {model_corner}: most optimistic {optimistic[0]:+.1f} ps ({optimistic[1]} "
+                  f"{optimistic[2]}), most pessimistic {pessimistic[0]:+.1f} ps ({pessimistic[1]} {pessimistic[2]})")
     except Failure as error:
         failures.append(str(error))
 
@@ -306,7 +422,7 @@ def main():
     if failures:
         print(f"port_budgets: FAIL, {len(failures)} faults")
         sys.exit(1)
-    print(f"port_budgets: pass, every budgeted port within {args.tolerance_ps} ps")
+    print(f"port_budgets: pass, no budgeted port more than {args.tolerance_ps} ps more optimistic than the sign-off")
 
 
 if __name__ == "__main__":
