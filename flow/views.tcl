@@ -2,7 +2,17 @@
 
 if {$::env(VIEW) eq "parasitics"} {
   foreach lib $::env(LIBS) { read_liberty $lib }
-  read_db $::env(DB)
+
+  # OpenROAD reads the layout as DEF, because it can't read the layout tool's
+  # database. Its extraction is the one to use: the layout tool's puts more
+  # capacitance to ground than the rules file gives where a wire has a
+  # neighbour and a layer above (integration notes, "Extraction").
+  if {[info exists ::env(DEF)]} {
+    foreach lef $::env(LEFS) { read_lef $lef }
+    read_def $::env(DEF)
+  } else {
+    read_db $::env(DB)
+  }
 
   # via resistance
   # setRC.tcl gives the cuts in the Liberty's kilohms. Without a Liberty read
