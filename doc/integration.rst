@@ -485,199 +485,338 @@ Timing the models against the sign-off
 --------------------------------------
 
 ``make port-budgets`` (``make port-budgets-revb`` for revision B) checks that
-the slow and fast models give the same slack at every budgeted port as the
-block's own sign-off timing. ``scripts/port_budgets.py`` writes a wrapper that
-holds one instance of the model and nothing else, and times it in OpenSTA, a
-session a corner. It applies the locked budgets of each mode as the sign-off
-applied them, with the clocks and uncertainties that the sign-off recorded and
-the drivers and loads of the locked limits, and moves each budget by the mean
-clock arrival of its clock at that corner, since the model's arcs start at the
-clock pin. It then compares each port's worst setup and hold slack with the
-sign-off's slack of the same port, as the tables of a sign-off run give it. A
-port fails where the two differ by more than 10 ps, where only one side has a
-path, or where the model lacks the port. The check also fails when the sign-off
-run holds no slack check for a corner, or applied other budgets than the locked
-ones. Ports without any path on either side (the unused register address and
+the slow and fast models of both modes are nowhere more optimistic at a
+budgeted port than the block's own sign-off timing. ``scripts/port_budgets.py``
+writes a wrapper that holds one instance of the model and nothing else, and
+times it in OpenSTA, one session a corner. It applies the locked budgets of each
+mode with the clocks and uncertainties that the sign-off recorded and the
+drivers and loads of the locked limits, and compares each port's worst setup
+and hold slack with the sign-off's slack of the same port.
+
+The sign-off counts every budget of a clock from one reference register, the
+register nearest the mean arrival. Setup counts from that register's late
+clock arrival and hold from its early one, both derated by the constraints' 5%.
+The sign-off's timing table names the register but gives only the mean of the
+two, so the script reads both arrivals in an OpenROAD session on the sign-off
+run's own database, SPEF and effective constraints of that mode and corner. It
+stops if their mean differs from the table's by more than 0.1 ps. The late
+arrival is added to every ``-max`` budget and the early one to every ``-min``
+budget, because the model's arcs start at the clock pin. Each of these
+sessions reads the whole layout and takes about two and a half minutes, and the
+two corners of a mode run side by side. The sign-off runs r14 and r15 give
+these arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner, run
+     - reference register
+     - early
+     - late
+   * - ``clk_core``, slow, r14
+     - ``u_front_end.window_i[14][1]``
+     - 270.2 ps
+     - 316.6 ps
+   * - ``clk_core``, fast, r14
+     - ``u_packer.sent_status[4]``
+     - 161.3 ps
+     - 188.2 ps
+   * - ``clk_reg``, slow, r14
+     - ``u_reg_front.rdata_q[16]``
+     - 75.5 ps
+     - 99.7 ps
+   * - ``clk_reg``, fast, r14
+     - ``u_reg_front.rdata_q[2]``
+     - 39.1 ps
+     - 49.5 ps
+   * - ``clk_core``, slow, r15
+     - ``u_root_finder.u_iteration.h_delay[7][49]``
+     - 268.3 ps
+     - 318.7 ps
+   * - ``clk_core``, fast, r15
+     - ``u_front_end.window_q[7][5]``
+     - 162.0 ps
+     - 187.7 ps
+   * - ``clk_reg``, slow, r15
+     - ``u_reg_reset.stage1``
+     - 77.9 ps
+     - 98.9 ps
+   * - ``clk_reg``, fast, r15
+     - ``u_reg_front.held_data``
+     - 39.2 ps
+     - 49.7 ps
+
+The earlier method moved every budget by the mean of the two. That gave the
+model half the spread (23.2 ps for ``clk_core`` at the slow corner of r14) of
+extra slack on setup and hold at every input, and took as much from every
+output.
+
+The model's clock-to-output arcs carry no derate. The layout tool's
+``write_timing_model`` applies the SDC's derates to the check arcs only, and it
+has no option to do otherwise. The wrapper therefore sets the 5% cell derate
+on the model's instance, as the top must (see the advice below)::
+
+   set_timing_derate -cell_delay -late 1.05 [get_cells block]
+   set_timing_derate -cell_delay -early 0.95 [get_cells block]
+
+It reaches the clock-to-output arcs and nothing else. On revision A's slow
+functional model (r14 views) the longest path to ``res_valid`` grows from 636.8
+to 668.4 ps, against 668.0 ps in a flat session, and the shortest shrinks from
+460.8 to 437.9 ps. The setup and hold paths of ``snap_data[11]``, which end on
+check arcs, keep their figures to the last digit.
+
+A port fails where the model's setup or hold slack is more than 10 ps above the
+sign-off's, where only one side has a path, or where the model lacks the port.
+The check also fails when the sign-off run holds no slack check for a corner,
+applied other budgets than the locked ones, or its reference arrivals can't be
+read. A model that is more pessimistic than the sign-off passes. The script
+prints the most optimistic and the most pessimistic difference of each mode and
+corner. Ports without any path on either side (the unused register address and
 data bits) are listed and pass.
 
-The make targets make a slack-only sign-off run for the comparison (``signoff
-run --only slack`` at two jobs, into ``build/signoff/views-slack`` and
-``build/signoff/revb-slack``). The script reads nothing of that run but the
-slack check in its ``report.json`` and the timing tables under ``timing/``,
-and a whole sign-off run writes both in the same form. For runs r14 and r15 the
-targets were therefore pointed at the whole runs' folders, and no slack-only
-run was made::
+The make targets would make a slack-only sign-off run for the comparison. The
+script reads nothing of that run but the slack check in its ``report.json``
+and the timing folders under ``timing/``, which a whole sign-off run writes in
+the same form, so for runs r14 and r15 the targets were pointed at the whole
+runs' folders. The views and the runs were taken as they stand (make's ``-o``),
+so that make runs only the comparison::
 
-   make port-budgets SLACK_RUN=build/signoff/doa
-   make port-budgets-revb SLACK_RUN_REVB=build/signoff/doa_revb
+   make -o build/views/a/doa.lef -o build/signoff/doa/report.json \
+     port-budgets SLACK_RUN=build/signoff/doa
+   make -o build/views/b/doa.lef -o build/signoff/doa_revb/report.json \
+     port-budgets-revb SLACK_RUN_REVB=build/signoff/doa_revb
 
-Each runs the script once a mode. For revision A and the functional mode that
-is::
+Results
+~~~~~~~
 
-   KIT=/opt/orfs/flow/platforms/asap7/lib/NLDM
-   python3 scripts/port_budgets.py --mode func --views build/views/a \
-     --signoff build/signoff/doa --limits signoff/doa.limits.toml \
-     --corner slow=SS=$KIT/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
-     --corner fast=FF=$KIT/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
-     --tolerance-ps 10 --work build/views/a/budgets \
-     > build/views/a/budgets_func.txt
-
-The check fails on both revisions, on the views rebuilt at commit 2490c6d.
-Revision B has 20 comparisons more in the functional mode, because the field
-THRESH gives five more ``reg_wdata`` bits a path. In every case the largest
-difference lies at the hold of a ``clk_core`` input at the slow corner.
+At commit a974f01 both revisions pass in both modes, on the views of commit
+2490c6d (r14 and r15). The differences below are the model's slack minus the
+sign-off's, the most optimistic and the most pessimistic of each mode and
+corner. The earlier method (the script as of commit fdb8646) counted every
+budget from the mean arrival and set no derate, and failed.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - revision A (r14)
-     - revision B (r15)
-   * - comparisons within 10 ps, mode ``func``
-     - 429 of 720
-     - 439 of 740
-   * - comparisons within 10 ps, mode ``shift``
-     - 31 of 64
-     - 31 of 64
-   * - largest difference, mode ``func``
-     - +28.9 ps, ``res_ready`` hold, slow (123.7 against 94.7 ps)
-     - +30.9 ps, ``res_ready`` hold, slow (123.3 against 92.4 ps)
-   * - largest difference, mode ``shift``
-     - +28.1 ps, ``scan_in[2]`` hold, slow (129.9 against 101.9 ps)
-     - +30.0 ps, ``scan_in[2]`` hold, slow (129.9 against 99.9 ps)
+   * - revision, mode, corner
+     - before, most optimistic
+     - before, most pessimistic
+     - after, most optimistic
+     - after, most pessimistic
+   * - A (r14), ``func``, slow
+     - +28.9 ps, ``res_ready`` hold
+     - -7.2 ps, ``snap_valid`` setup
+     - +5.7 ps, ``res_ready`` hold
+     - -30.4 ps, ``snap_valid`` setup
+   * - A (r14), ``func``, fast
+     - +17.3 ps, ``res_ready`` hold
+     - -3.2 ps, ``res_data[51]`` hold
+     - +3.8 ps, ``res_ready`` hold
+     - -5.9 ps, ``snap_valid`` setup
+   * - A (r14), ``shift``, slow
+     - +28.1 ps, ``scan_in[2]`` hold
+     - +1.4 ps, ``scan_out[7]`` hold
+     - +7.3 ps, ``scan_out[2]`` hold
+     - -8.0 ps, ``scan_out[2]`` setup
+   * - A (r14), ``shift``, fast
+     - +16.0 ps, ``scan_in[2]`` hold
+     - 0.0 ps, ``scan_out[7]`` hold
+     - +4.5 ps, ``scan_out[7]`` setup
+     - -3.4 ps, ``scan_out[2]`` setup
+   * - B (r15), ``func``, slow
+     - +30.9 ps, ``res_ready`` hold
+     - -6.6 ps, ``res_data[7]`` setup
+     - +5.7 ps, ``res_ready`` hold
+     - -30.3 ps, ``snap_valid`` setup
+   * - B (r15), ``func``, fast
+     - +16.6 ps, ``res_ready`` hold
+     - -2.5 ps, ``res_data[51]`` hold
+     - +3.8 ps, ``res_ready`` hold
+     - -5.9 ps, ``snap_valid`` setup
+   * - B (r15), ``shift``, slow
+     - +30.0 ps, ``scan_in[2]`` hold
+     - +2.1 ps, ``scan_out[3]`` setup
+     - +6.0 ps, ``scan_in[7]`` hold
+     - -7.2 ps, ``scan_out[5]`` setup
+   * - B (r15), ``shift``, fast
+     - +15.3 ps, ``scan_in[2]`` hold
+     - +1.5 ps, ``scan_out[4]`` hold
+     - +2.5 ps, ``scan_in[2]`` hold
+     - -2.5 ps, ``scan_out[5]`` setup
 
-The differences, model minus sign-off, fall into these ranges in the
-functional mode:
+Before, 324 of revision A's 784 comparisons were more than 10 ps optimistic
+(333 of 804 in revision B). Now none is, and the largest optimistic difference
+is 7.3 ps.
+
+A flat session shows that the wrapper times the model as the layout would be
+timed. It loads run r14's database and Liberty as the sign-off's timing script
+does, with the views' SPEF and the functional constraints as the sign-off
+applied them (its ``effective.sdc``), at the slow corner. Its reference arrivals
+are 268.3 and 314.5 ps, about 2 ps earlier than with the sign-off's extraction.
+Moved to the sign-off's arrivals, its figures agree with the wrapper's to
+0.3 ps:
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - A (r14), slow
-     - A (r14), fast
-     - B (r15), slow
-     - B (r15), fast
-   * - ``clk_core`` inputs, setup
-     - -7.2 to +21.7 ps
-     - +7.5 to +12.1 ps
-     - -5.1 to +23.8 ps
-     - +7.0 to +11.5 ps
-   * - ``clk_core`` inputs, hold
-     - +25.7 to +28.9 ps
-     - +15.1 to +17.3 ps
-     - +27.6 to +30.9 ps
-     - +14.4 to +16.6 ps
-   * - ``clk_core`` outputs, setup
-     - -4.5 to +6.0 ps
-     - -1.9 to +5.0 ps
-     - -6.6 to +4.6 ps
-     - -1.4 to +5.9 ps
-   * - ``clk_core`` outputs, hold
-     - -3.6 to +6.9 ps
-     - -3.2 to +0.9 ps
-     - -5.4 to +5.0 ps
-     - -2.5 to +1.5 ps
-   * - ``clk_reg`` inputs, setup and hold
-     - +12.6 to +14.0 ps
-     - +5.2 to +6.2 ps
-     - +9.1 to +14.0 ps
-     - +4.9 to +6.7 ps
-   * - ``clk_reg`` outputs, setup and hold
-     - -0.4 to +8.7 ps
-     - +0.1 to +4.7 ps
-     - +1.2 to +10.2 ps
-     - +0.0 to +4.6 ps
+   * - path, slow corner
+     - flat, views' SPEF
+     - same, moved to the sign-off's arrivals
+     - wrapper (model)
+     - sign-off (r14)
+   * - ``snap_data[11]`` setup
+     - 417.5 ps
+     - 415.4 ps
+     - 415.7 ps
+     - 418.6 ps
+   * - ``snap_data[11]`` hold
+     - 100.8 ps
+     - 102.7 ps
+     - 103.0 ps
+     - 98.9 ps
+   * - ``res_valid`` setup
+     - 197.4 ps
+     - 199.5 ps
+     - 199.2 ps
+     - 201.6 ps
+   * - ``res_valid`` hold
+     - 161.6 ps
+     - 159.7 ps
+     - 159.7 ps
+     - 160.7 ps
 
-The models agree with the sign-off on the outputs at both corners (all but
-``reg_rdata[4]`` at +10.2 ps in revision B) and on the register port's inputs
-at the fast corner. The ``clk_core`` inputs fail at both corners, on hold and,
-for all but one or two ports, on setup. In the ``shift`` mode ``scan_in``
-shows the same pattern, from +17.9 to +28.1 ps on hold at the slow corner in
-revision A (+16.5 to +30.0 ps in revision B), and four of the sixteen slow
-``scan_out`` comparisons miss, by up to 16.6 ps (13.6 ps in revision B).
+With the sign-off's own extraction the same session gives the sign-off's
+figures to 0.01 ps. What is left between the wrapper and the sign-off is the
+extraction (below).
 
-We took revision A apart in flat timing sessions at the slow corner (run r14's
-routed database and final netlist, loaded as the sign-off's timing scripts load
-them, and the functional SDC with its 5% derates and port budgets, once with
-the sign-off's extraction and once with the views' SPEF). With the sign-off's
-extraction such a session gives the sign-off's slacks of ``snap_data[11]``
-(418.6 ps setup, 98.9 ps hold) and ``res_valid`` (201.6 ps setup) to 0.01 ps.
-Three causes account for the differences there:
+The largest pessimistic differences belong to ``snap_valid`` at the slow
+corner (-30.4 ps in revision A). The sign-off's table keeps the worst path of
+each endpoint only, so a path from an input that fans out can hide behind
+another start point at the same endpoint. The flat session with the sign-off's
+extraction finds 219.0 ps of setup slack from ``snap_valid``, where the table
+gives the port 237.8 ps. The sign-off's per-port figure is 18.8 ps optimistic
+there, and the model (207.4 ps) is on the safe side of both.
 
-* The sign-off counts a budget from one reference register's clock arrival,
-  its late arrival for setup and its early arrival for hold, and both are
-  derated. The wrapper can only use the mean. The reference register of
-  ``clk_core`` (``u_front_end.window_i[14][1]``) arrives 270.2 ps early and
-  316.6 ps late, 23.2 ps either side of its mean of 293.4 ps. The model
-  therefore gains 23.2 ps on setup and hold at the inputs and loses as much at
-  the outputs. This is a property of the budget, not an error of the model.
-* Up to commit 2490c6d the views' SPEF held half the resistance of the
-  sign-off's extraction (17.0 against 34.5 MOhm on run r11), because the view
-  script sourced the platform's ``setRC.tcl`` before any Liberty was read. The
-  via values there, which are in the Liberty's kilohms, were taken as ohms, and
-  every cut was extracted at a thousandth of its resistance (0.0172 Ohm in
-  place of 17.2 Ohm on V1). On r11's views this made the clock reach
-  ``u_ingress.in_data[11]`` 11.1 ps early and put 15.5 ps into the model's
-  hold slack of ``snap_data[11]``. The script now reads the slow Liberty first
-  (see the views above). On the views rebuilt on run r14's database the SPEF
-  holds 33.5 against 34.1 MOhm, and the clock arrives late at 307.8 against
-  310.0 ps at ``u_ingress.in_data[11]`` and 295.9 against 298.2 ps at
-  ``u_core_reset.stage2``. The capacitance stays 8% above the sign-off's
-  (142.3 against 131.5 pF). On run r11 this was also so when the layout was
-  read from the DEF that the sign-off reads, so it lies in the two extraction
-  engines and not in the layout. Counted from the sign-off's reference
-  register, the views' SPEF now adds 3.8 ps to the hold slack of
-  ``snap_data[11]``, takes 3.2 ps from its setup slack, and makes the path to
-  ``res_valid`` 1.9 ps slower (636.2 against 634.3 ps without derates).
-* At the inputs the model agrees with the flat session on the same SPEF to
-  0.3 ps. Its clock-to-output arcs carry none of the derates. The functional
-  SDC derates cells and nets by 5% each way and the SRAM macros by 10%, and the
-  model session reads it, but the layout tool's ``write_timing_model`` applies
-  the derates to the check arcs only. On run r11's views the arcs to
-  ``res_valid`` stayed the same to the last digit with the derates removed or
-  raised, while the constraints of ``snap_data[11]`` each dropped by about
-  20 ps without them, and OpenROAD's own ``write_timing_model`` carried the
-  derates only in part (669.3 ps for this arc against its own derated
-  691.3 ps). This lies in the tools and not in the view script, so it was not
-  fixed here. On r14's views the longest path to
-  ``res_valid`` arrives at 636.2 ps in the flat session without derates and at
-  668.0 ps with them, and the wrapper, with the same BUFx4 driver on
-  ``clk_core`` and 5 fF, gives 636.8 ps. A cell derate that the top sets on the
-  model's instance does reach these arcs and leaves the check arcs alone. The
-  wrapper sets none, so the outputs gain about 32 ps, which largely cancels
-  the 23.2 ps that the mean arrival costs them (first item). With 5% each way
-  set on the model's instance in the wrapper, the setup differences of the
-  ``clk_core`` outputs at the slow corner become -28.0 to -21.6 ps, against
-  -4.5 to +6.0 ps without it. The fast corner was not taken apart in this way.
+Extraction
+~~~~~~~~~~
 
-Added up, these give +27.3 ps for the hold of ``snap_data[11]`` (23.2 + 3.8 +
-0.3, and the check prints +27.3 ps), +20.3 ps for its setup (+20.4 ps) and
-+6.0 ps for the setup of ``res_valid`` (31.7 - 23.2 - 1.9 - 0.6, and the check
-prints +6.0 ps).
+The views' SPEF is the layout tool's extraction, and the sign-off's is
+OpenROAD's ``extract_parasitics``, both with the platform's rules file and the
+same via resistances. On run r14's layout they differ as follows:
 
-The sign-off's table keeps the worst path of each endpoint only, so for an
-input that fans out, a path from the port can hide behind another start point
-at the same endpoint. This is the case for ``snap_valid`` at the slow corner
-(-7.2 ps in revision A). The flat session finds a path from it to
-``u_ingress.held[8]`` with 219.1 ps of setup slack under the sign-off's
-budget, where the sign-off's table gives the port 237.8 ps. Against 219.1 ps
-the model's 230.6 ps is +11.6 ps, 8.7 ps short of the +20.3 ps of
-``snap_data[11]``, which was not traced. The sign-off's port slack can
-therefore be optimistic for a port that fans out, by 18.8 ps in this case.
-Revision B's differences were not taken apart in this way.
+.. list-table::
+   :header-rows: 1
 
-Until these are settled, the top should use the models for connectivity and
-loads, and add the largest differences of both revisions and modes as margin
-(27 ps on input setup, 31 ps on input hold and 17 ps at the outputs), or take
-the sign-off's own port slack, which is 18.8 ps optimistic for the setup of
-``snap_valid`` (above).
+   * - wire capacitance, r14
+     - views (layout tool)
+     - sign-off (OpenROAD)
+   * - to ground
+     - 95.5 pF
+     - 58.4 pF
+   * - coupling
+     - 46.8 pF
+     - 73.0 pF
+   * - total
+     - 142.3 pF
+     - 131.5 pF
 
-The check was seen to fail on bad inputs, on run r11's files. With the
-``reg_ack`` pin deleted from a copy of the slow model it printed ``FAIL:
-reg_ack: not a pin of doa_func_slow.lib`` in place of that pin's slow
-comparisons and exited 1, and pointed at the folder of a CI run, which holds no
-slack check, it printed ``FAIL: build/signoff/ci/report.json: the slack check
-did not run`` and exited 1.
+Up to commit 2490c6d the views' SPEF also held a thousandth of every via's
+resistance, because the view script sourced the platform's ``setRC.tcl``
+before any Liberty was read and took its kilohms as ohms. Since that fix the
+two files' resistance agrees within 2% (33.5 against 34.1 MOhm on r14), and
+the capacitance is the difference left.
+
+Short nets gain most (17% on nets under 0.5 fF, 5% on nets over 10 fF). A
+least-squares fit of each net's capacitance to its wire length on each layer
+and its vias (run r14's final DEF) puts the extra on the lower layers: 0.265
+against 0.233 fF/um on M2, 0.182 against 0.172 on M3, 0.196 against 0.186 on
+M4, with M6 and M7 equal or lower.
+
+Small test layouts show which engine holds to the rules file. They were DEFs
+written by hand on the platform's technology LEF, and are not kept. For a single M2
+or M3 wire, two M2 wires at minimum spacing, and an M2 wire under an M3 grid,
+both engines agree with each other and with the rules' tables to 0.01 fF. They
+part where a wire has a neighbour on its own layer and a layer above it. For
+the middle one of five 10 um M2 wires at minimum spacing under an M3 grid at
+minimum pitch, OpenROAD gives 0.604 fF to ground, which is the rules file's
+figure (0.0302 fF/um a side, ``Metal 2 UNDER 3`` at 0.018 um), and the layout
+tool 0.960 fF. None of its extraction options (``-context_depth``,
+``-cc_model``, ``-coupling_threshold``, ``-exact``) changes this. For an M2
+wire lying over an M1 wire of the same track the layout tool also drops the
+0.88 fF coupling of the rules. The layout tool's extraction is therefore seen
+to give wrong capacitance in the patterns that dense routing is made of, and
+OpenROAD's is the one to use for the views, as the sign-off does. The views
+recipe still runs that step in the layout tool.
+
+To see what the extraction alone does to the comparison, the four models of
+each revision were written again by the views' own model step from the
+sign-off's extraction of the same layout (``parasitics/SS.spef`` of runs r14
+and r15) into ``build/views/a_rcx`` and ``build/views/b_rcx``, and compared in
+the same way. The differences that remain are the model's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, mode, corner
+     - most optimistic
+     - most pessimistic
+   * - A (r14), ``func``, slow
+     - +1.3 ps, ``reg_rdata[25]`` hold
+     - -22.1 ps, ``snap_valid`` setup
+   * - A (r14), ``func``, fast
+     - +1.0 ps, ``reg_ack`` hold
+     - -1.7 ps, ``snap_valid`` setup
+   * - A (r14), ``shift``, slow
+     - +1.3 ps, ``scan_in[7]`` hold
+     - -1.0 ps, ``scan_out[0]`` setup
+   * - A (r14), ``shift``, fast
+     - +0.8 ps, ``scan_out[7]`` hold
+     - -0.4 ps, ``scan_out[0]`` setup
+   * - B (r15), ``func``, slow
+     - +1.7 ps, ``reg_wdata[12]`` hold
+     - -22.1 ps, ``snap_valid`` setup
+   * - B (r15), ``func``, fast
+     - +1.0 ps, ``reg_ack`` hold
+     - -1.7 ps, ``snap_valid`` setup
+   * - B (r15), ``shift``, slow
+     - +1.4 ps, ``scan_out[7]`` hold
+     - -1.0 ps, ``scan_out[0]`` setup
+   * - B (r15), ``shift``, fast
+     - +0.8 ps, ``scan_out[7]`` hold
+     - -0.4 ps, ``scan_out[0]`` setup
+
+For example, at the slow corner of revision A the model then gives
+``snap_data[11]`` 419.0 ps setup and 99.1 ps hold and ``res_valid`` 201.2 ps
+setup, against the sign-off's 418.6, 98.9 and 201.6 ps. Only ``snap_valid``
+stays apart, for the reason above.
+
+Since commit 9827936 the extraction step of ``flow/views.tcl``
+(``VIEW=parasitics``) reads the layout as DEF when the variables ``DEF`` and
+``LEFS`` are given, because OpenROAD can't read the layout tool's database.
+Run by hand in OpenROAD on run r14's final DEF with the technology, cell and
+SRAM LEFs, it wrote the sign-off's extraction to the last digit (131.5 pF,
+with the same split between ground and coupling). The views recipe has to give
+these variables and run the step in OpenROAD, and the views must be rebuilt,
+before the hand-off SPEF and models are OpenROAD's. Until then the views of
+commit 2490c6d stand, with the differences of the first results table.
+
+Advice to the top
+~~~~~~~~~~~~~~~~~
+
+The top should time the block with its models, and:
+
+* derate the block's instance by 5% each way on cell delay. A design-wide
+  ``set_timing_derate -cell_delay`` does this, and a derate given by library
+  cell or by instance must name the block. The models' check arcs already
+  carry the block's derates, so they must not be derated again
+  (``-cell_check``).
+* allow 8 ps on the block's port paths. With the derate set, the models are at
+  most 7.3 ps more optimistic than the block's sign-off at any budgeted port
+  (``scan_out[2]`` hold, revision A, ``shift`` mode, slow corner) and at most
+  5.7 ps in the functional mode. Models written from OpenROAD's extraction
+  would need 1.7 ps.
+* take the models' figure for ``snap_valid``, not the sign-off's per-port
+  slack, which is 18.8 ps optimistic there (r14).
 
 What was not done
 -----------------
@@ -685,8 +824,9 @@ What was not done
 The views were not timed at a top level against flat timing, the GDS was not
 checked by DRC or LVS outside the sign-off's own runs on the layout, and no
 typical-corner model of the ``shift`` mode is written. The comparison of the
-models with the sign-off fails on both revisions and stays a listed miss at
-its 10 ps tolerance. Its causes were measured on revision A at the slow corner
-only. The model's clock-to-output arcs without derates lie in the layout
-tool's model writer and were not fixed, and the views' 8% of extra wire
-capacitance was not traced further than the two extraction engines.
+models with the sign-off passes on both revisions at commit a974f01, but the
+flat session that it was checked against ran on revision A at the slow corner
+only, and the typical models are not compared. The models' clock-to-output
+arcs still carry no derate, which the top's instance derate covers, and the
+views' SPEF stays the layout tool's extraction, with its extra capacitance,
+until the views recipe runs that step in OpenROAD.

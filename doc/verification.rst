@@ -234,6 +234,55 @@ when one fails.
        0.0172 ohms per cut, the vias would extract without resistance``, exit
        1, and no SPEF written.
 
+Timing models
+-------------
+
+The comparison of the hand-off models with the sign-off's own port slack runs
+on finished views and a finished sign-off run, outside the layout flow. The
+integration notes (section "Timing the models against the sign-off") describe
+the method and its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - check
+     - what it judges
+     - seen to fail
+   * - ``scripts/port_budgets.py`` (``make port-budgets``, ``make
+       port-budgets-revb``)
+     - at every budgeted port, in both modes, at the slow and fast corners:
+       the model's setup and hold slack at most 10 ps above the sign-off's, a
+       path on both sides or on neither, and every budgeted port a pin of the
+       model. The sign-off run must hold a slack check for each corner, must
+       have applied the locked budgets, and its reference registers' arrivals
+       must be readable and agree with its table's mean.
+     - On a copy of revision A's slow functional model (r14 views) with its
+       ``res_valid`` output arc made 20 ps faster (below), exit 1. The earlier
+       version of the script failed on run r11's files with the ``reg_ack``
+       pin deleted from the slow model, and on the folder of a CI run, which
+       holds no slack check.
+
+For the bad model, every entry of the ``cell_rise`` and ``cell_fall`` tables of
+the longest ``clk_core`` arc of ``res_valid`` in ``doa_func_slow.lib`` was made
+20 ps smaller, and the fast model was copied unchanged into
+``build/views/a_bad``. At commit a974f01 the check then printed the lines below
+and exited 1::
+
+   $ KIT=/opt/orfs/flow/platforms/asap7/lib/NLDM
+   $ python3 scripts/port_budgets.py --mode func --views build/views/a_bad \
+       --signoff build/signoff/doa --limits signoff/doa.limits.toml \
+       --corner slow=SS=$KIT/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+       --corner fast=FF=$KIT/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+       --tolerance-ps 10 --derate 0.05 --work build/views/a_bad/budgets
+   res_valid        slow    setup     0.2202    0.2016     18.7  FAIL
+   func slow: most optimistic +18.7 ps (res_valid setup), most pessimistic -30.4 ps (snap_valid setup)
+   FAIL: res_valid setup at slow: the model is 18.7 ps more optimistic than the sign-off, beyond 10.0 ps
+   port_budgets: FAIL, 1 faults
+
+With the unchanged model the same run gives -2.3 ps for the setup of
+``res_valid`` and +5.7 ps as its most optimistic figure.
+
 Mutants
 -------
 
