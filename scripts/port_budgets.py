@@ -113,7 +113,8 @@ def signoff_session_files(folder):
             raise Failure(f"{script}: no ::so::{name}")
         settings[name] = re.findall(r'"([^"]+)"', match.group(1))
 
-    # The run may have been copied: its folders are found below the run given here.
+    # The run's script names the folder it ran in. The run may have been copied
+    # since, so its files are looked for below the folder given here.
     here = settings["here"][0]
     if "/timing/" not in here:
         raise Failure(f"{script}: unexpected ::so::here {here}")
@@ -360,7 +361,7 @@ def main():
             references = {clock: signoff["reference"][clock] for _, clock, _ in budgeted.values()}
             setups.append((model_corner, libs, model, folder, signoff, pins, budgeted, references))
 
-        # one OpenROAD session a corner, on the sign-off's own database, run side by side
+        # reference arrivals, both corners side by side
         with ThreadPoolExecutor(max_workers=len(setups)) as pool:
             pending = [pool.submit(reference_arrivals, setup[3], setup[7], args.work, args.openroad)
                        for setup in setups]
