@@ -65,3 +65,50 @@ reason = "address bits 1:0 select a byte within a word and are ignored; write da
 
 [power]
 mode = "func"
+
+# Planted faults of the own checks, each built into a copy of the project and
+# its build. The layout targets are named with -o, so that make reads the built
+# files of the copy where they lie and never starts the layout flow there.
+[[fault]]
+name = "scan_flop_without_scan_enable"
+build = "python3 tests/faults/scan_enable_cut.py build/flow/results/asap7/doa/base/3_6_place_repair_timing.v u_packer.res_last"
+command = "make -o build/flow/results/asap7/doa/base/3_6_place_repair_timing.odb check-scan"
+says = "scan_chains: FAIL, 1 faults"
+needs = ["build/flow/results/asap7/doa/base/3_6_place_repair_timing.v"]
+
+[[fault]]
+name = "packer_full_without_reset"
+patch = "tests/faults/packer_full_no_reset.patch"
+command = "make check-reset-rtl"
+says = "RESET CHECK FAIL"
+
+[[fault]]
+name = "netlist_full_without_reset"
+build = "python3 tests/faults/flop_holds_state.py"
+command = "make -o build/synth/doa_synth.v check-reset-netlist"
+says = "RESET CHECK FAIL"
+needs = ["build/synth/doa_synth.v"]
+
+[[fault]]
+name = "snapshot_pin_on_east_edge"
+build = "python3 tests/faults/pin_off_side.py"
+command = "make -o build/flow/results/asap7/doa/base/3_6_place_repair_timing.odb check-floorplan"
+says = "snap_data[0] on the east side, not west"
+needs = ["build/flow/results/asap7/doa/base/2_4_floorplan_pdn.def",
+         "build/flow/results/asap7/doa/base/3_6_place_repair_timing.def",
+         "build/synth/doa_synth.v"]
+
+[[fault]]
+name = "m7_wire_in_reservation"
+build = "python3 tests/faults/m7_wire_in_reserve.py"
+command = "python3 scripts/route_checks.py m7 --def build/route/results/asap7/doa/base/6_final.def --lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef --blockages build/route/results/asap7/doa/base/5_2_detail.def"
+says = "1 inside the reservation"
+needs = ["build/route/results/asap7/doa/base/6_final.def",
+         "build/route/results/asap7/doa/base/5_2_detail.def"]
+
+[[fault]]
+name = "slvt_over_share"
+build = "python3 tests/faults/slvt_swap.py"
+command = "make -o build/synth/doa_synth.v -o build/flow/results/asap7/doa/base/3_6_place_repair_timing.odb check-vt"
+says = "of cells, over 28%"
+needs = ["build/synth/doa_synth.v", "build/flow/results/asap7/doa/base/3_6_place_repair_timing.v"]
