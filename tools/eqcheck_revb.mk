@@ -8,6 +8,10 @@
 # netlist, which the hints describe: without that, nine register-port flops
 # whose suffix differs between the two synthesis runs found no partner, and
 # the job ended with no answer (exit 2).
+#
+# eqcheck exits with 1 only for a difference that it found, and with 2 when
+# it reached no answer; the last line names which, in the project's words.
+# Its command is echoed without them, so that they appear only when printed.
 
 include tools/tools.mk
 
@@ -32,4 +36,7 @@ all:
 	  > $(WORK)/net/doa_placed.v
 	cp -r $(HINTS)/. $(WORK)/hints/
 	cp tools/eqcheck.yaml $(WORK)/job.yaml
-	cd $(WORK) && $(EQUIV_CMD) job.yaml
+	@echo 'cd $(WORK) && $(EQUIV_CMD) job.yaml'
+	@cd $(WORK) && $(EQUIV_CMD) job.yaml || { status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "revision B: routed netlist and RTL differ"; \
+	  else echo "revision B: equivalence not decided, exit status $$status"; fi; exit $$status; }
