@@ -94,3 +94,41 @@ max = 150
 [[goal]]
 figure = "cells_moved"
 max = 400
+
+# Planted faults of revision B's own checks, each built into a copy of the
+# project and its build. The ECO's layout is named with -o, so that make reads
+# the copy's files where they lie and never starts the ECO there. Revision A's
+# faults (signoff/doa.toml) are not repeated, since their checks run the same
+# scripts.
+[[fault]]
+name = "macro_moved_one_site"
+build = "python3 tests/faults/macro_nudge.py"
+command = "make -o build/revb/eco/doa_revb.gds revb-check-frozen"
+says = "faults in the frozen parts"
+needs = ["build/route/results/asap7/doa/base/6_final.def", "build/revb/eco/doa_revb.def"]
+
+[[fault]]
+name = "new_flop_off_its_leaf"
+build = "python3 tests/faults/flop_off_leaf.py"
+command = "make -o build/revb/eco/doa_revb.gds revb-check-leaves"
+says = "new flops off the existing leaves"
+needs = ["build/route/results/asap7/doa/base/6_final.def", "build/revb/eco/doa_revb.def"]
+
+# revb-check-scan calls make again, which would not see -o, so its recipe is
+# given here as it runs.
+[[fault]]
+name = "new_flop_without_scan_enable"
+build = "python3 tests/faults/scan_enable_cut.py build/revb/eco/doa_revb.v 'u_reg_file.thresh_q[2]'"
+command = "make -o build/revb/eco/doa_revb.gds check-scan CHECKS=build/revb/checks SCAN_NETLIST=build/revb/eco/doa_revb.v SCAN_RECORD=build/route/logs/asap7/doa/revb/revb_func.log"
+says = "scan_chains: FAIL, 1 faults"
+needs = ["build/revb/eco/doa_revb.v"]
+
+# The equivalence job takes about a minute on the clean copy and nine to
+# find the difference, so this one runs in release runs only.
+[[fault]]
+name = "result_valid_inverted"
+release = true
+build = "python3 tests/faults/output_inverted.py res_valid"
+command = "make -o build/revb/eco/doa_revb.gds -o build/revb/synth/doa_synth.v -o build/revb/design.json revb-check-equiv"
+says = "revision B: routed netlist and RTL differ"
+needs = ["build/revb/eco/doa_revb.v", "build/revb/synth/doa_synth.v", "build/revb/synth/hints/*"]
