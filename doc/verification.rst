@@ -6,11 +6,13 @@ rest by the sign-off command. Short checks of the project's own cover what neith
 of them looks at: unknown control outputs after reset, the SLVT share of the
 cells and a shift through every scan chain, each of which runs from make and
 keeps its files under ``build/checks``, and the floorplan, routing and clock
-checks of the layout flow (last section but one). A check that cannot run fails with a message and a
-non-zero exit, whether a tool, an input file or a section of a file is missing,
-a line cannot be read or the simulation times out (900 s). Each check was made
-to fail once on a doctored copy of its input, kept outside the repository, and
-what it printed then is quoted below.
+checks of the layout flow (section "Floorplan, routing and clock checks"). A
+check that cannot run fails with a message and a non-zero exit, whether a tool,
+an input file or a section of a file is missing, a line cannot be read or the
+simulation times out (900 s). Each check was made to fail once on a doctored
+copy of its input, kept outside the repository, and what it printed then is
+quoted below. Most of these faults are now planted again by the sign-off in
+every run (section "Planted faults").
 
 Reset X check
 -------------
@@ -200,7 +202,8 @@ when one fails.
        258.46 x 154.49 um (the same area, wider) ``FAIL  core aspect 1.683:1,
        wider than tall (target 1.6:1)`` with utilisation still at 52.0%. The
        bump site item failed on both as well, because the sites are spread
-       over the die.
+       over the die. The pin moved to the east edge is now a planted fault
+       of the sign-off, on the placed DEF of run r14.
    * - ``scripts/route_checks.py channels``
      - global-route overflow in each of the nine macro channels is zero
      - On the first rebuild of run r08: one track of overflow in the lane
@@ -213,6 +216,8 @@ when one fails.
      - On a copy of the final DEF of run r10 with one M7 segment of net
        ``_000105_`` moved onto a track inside the second stripe: ``132 M7
        blockages, 6798 M7 wire segments, 1 inside the reservation``, exit 1.
+       Planted by the sign-off on the final DEF of run r14 (net
+       ``_000110_``, 8741 segments, 1 inside).
    * - ``scripts/clock_report.tcl``
      - after the tree and on the final database, at each corner: flop skew of
        each clock at most 58.8 ps (5% of the period), the latest flop's
@@ -378,22 +383,28 @@ database (the run record ``revb-eco-r10.rst``).
        added and 400 moved
      - A copy of B's DEF with one macro moved by a site and one clock buffer
        resized failed, and so did B's real DEF checked against a limit of 100
-       added cells.
+       added cells. The macro moved by a site is now planted by the sign-off
+       on run r15's DEF (1 fault).
    * - ``scripts/eco_layout_checks.py leaves``
      - every new flop sits on a clock net that already had flops in A, with
        no new tree cell
-     - One new flop moved onto a new clock net in a DEF copy failed.
+     - One new flop moved onto a new clock net in a DEF copy failed. Planted
+       by the sign-off on run r15's DEF: 1 of 20 new flops off the leaves.
    * - ``make revb-check-scan``
      - the scan shift simulation of ``check-scan`` through every chain of B's
        routed netlist
      - With one new flop's scan input tied to its own output, chain 2 broke
-       and 165 flops were outside every chain.
+       and 165 flops were outside every chain. Planted by the sign-off on run
+       r15's netlist: one new flop's scan enable tied to 0, which the trace
+       cannot see, gave wrong bits in chain 2.
    * - ``make revb-check-equiv``
      - the equivalence tool proves B's routed netlist equal to the patched RTL
        (exit 0 only)
      - Run r10's routed netlist against B's RTL ended with no answer (exit 2)
        after 21 minutes, which fails the check, though not with a concrete
-       difference.
+       difference. Planted by the sign-off in release runs on run r15's
+       netlist: ``res_valid`` inverted at its output buffer was found as a
+       difference at that port (exit 1) after about nine minutes.
 
 Which registers the ECO changes is decided from random-pattern signatures, not
 a proof; only the reused nets and clock enables are proved before use, and the
@@ -402,3 +413,82 @@ removes a register, since taking a flop out of a scan chain is not handled. Its
 scan tracer follows buffers and inverters, the clock-type inverters that timing
 repair uses as well (``CKINVDC``), which the first run on run r11's database
 met in chain 5 and stopped at.
+
+Planted faults
+--------------
+
+The sign-off's faults check shows in every run that the own checks still
+fail when they should. Each ``[[fault]]`` entry of ``signoff/doa.toml``
+(revision A) and ``signoff/doa_revb.toml`` (revision B) plants one fault in a
+copy of the project and its build, with a patch or with a script under
+``tests/faults`` that damages one built file. The entry passes when the check
+passed on a clean copy and fails on the damaged one with the quoted text.
+
+The build folder is over 3 GB, so the copy holds only the built files over
+1 MB that an entry lists under ``needs``, and make would start the layout flow
+again to remake the missing databases. The commands therefore name those
+databases with ``make -o``, and make reads the listed files where they lie.
+``revb-check-scan`` calls make a second time, which would not see ``-o``, so
+its entry gives that call itself. The scripts change the build folder of the
+tree that they run in, so they must not be run by hand in a working tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - check
+     - fault
+     - message
+   * - ``make check-scan``
+     - scan enable of ``u_packer.res_last`` tied to 0 in the placed netlist,
+       so the flop takes its D input while the chains shift
+     - ``scan_chains: FAIL, 1 faults`` (chain 6, 1260 of 2163 bits wrong)
+   * - ``make check-reset-rtl``
+     - reset of the packer's ``full`` flag removed from the RTL (patch)
+     - ``RESET CHECK FAIL`` (2549 unknown samples)
+   * - ``make check-reset-netlist``
+     - the same flop in the synthesis netlist fed from its own output, so it
+       keeps its unknown start value
+     - ``RESET CHECK FAIL`` (``res_valid`` and ``res_last``, 5097 samples)
+   * - ``make check-floorplan``
+     - ``snap_data[0]`` moved to the east edge of the placed DEF
+     - ``snap_data[0] on the east side, not west``
+   * - ``scripts/route_checks.py m7``
+     - one vertical M7 segment of the final DEF moved into the middle of the
+       nearest reserved stripe
+     - ``1 inside the reservation``
+   * - ``make check-vt``
+     - every LVT cell and every RVT buffer and inverter of the placed netlist
+       swapped for its SLVT twin
+     - ``of cells, over 28%`` (44.6%)
+   * - ``make revb-check-frozen``
+     - ``u_mat_bank0`` moved one site east in B's DEF
+     - ``faults in the frozen parts``
+   * - ``make revb-check-leaves``
+     - the new flop ``u_reg_file.thresh_q[2]`` moved from its leaf to the net
+       in front of the leaf buffer
+     - ``new flops off the existing leaves``
+   * - ``make revb-check-scan``
+     - scan enable of the new flop ``u_reg_file.thresh_q[2]`` tied to 0 in B's
+       routed netlist
+     - ``scan_chains: FAIL, 1 faults`` (chain 2, 1082 of 2173 bits wrong)
+   * - ``make revb-check-equiv``
+     - the output buffer of ``res_valid`` in B's routed netlist turned into an
+       inverter (release runs only)
+     - ``revision B: routed netlist and RTL differ``
+
+Both configurations ran with ``--only faults -j 4`` on the builds of runs r14
+and r15. Revision A's six entries passed in 109 s and again in 87 s, and
+revision B's three quick ones in 46 s. Note that ``--release`` cannot be combined with
+``--only``, so the equivalence entry was run once without its ``release``
+flag: it passed with the other three in 597 s, of which the damaged copy took
+8 minutes 40 seconds. In the copies the clean checks took from 1 s (reset, on
+the RTL) to 40 or 50 s (floorplan), and about 75 s for the equivalence job.
+
+The port-budget comparison (``make port-budgets``) is not planted. Its last
+run, on run r14's views, failed on the clean build with 291 port, check and
+corner comparisons outside the 10 ps tolerance in the functional mode and 33
+in the shift mode, so no fault can be shown with it yet. Revision A's
+equivalence of the placed netlist (``make equivalence``) runs the same job file
+as revision B's and is not planted again, and neither are revision B's SLVT
+share and M7 reservation, which use the scripts whose faults revision A plants.

@@ -185,6 +185,7 @@ the test vectors.
 | `tb/` | the self-checking testbench and the benches of the own checks |
 | `model/` | the bit-exact reference model, its accuracy sweep and the vector generator |
 | `tests/cases/` | test vectors written by the model |
+| `tests/faults/` | faults that the sign-off plants to see the own checks fail |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, grid, scan, placement and later-stage scripts and settings |
 | `scripts/` | the project's own checks |
