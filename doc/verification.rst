@@ -478,9 +478,9 @@ tree that they run in, so they must not be run by hand in a working tree.
      - ``revision B: routed netlist and RTL differ``
 
 Both configurations ran with ``--only faults -j 4`` on the builds of runs r14
-and r15. Revision A's six entries passed in 109 s and again in 87 s, and
-revision B's three quick ones in 46 s. Note that ``--release`` cannot be combined with
-``--only``, so the equivalence entry was run once without its ``release``
+and r15. Revision A's six entries passed in three runs of 87 to 109 s, and
+revision B's three quick ones in 46 s. Note that ``--release`` cannot be
+combined with ``--only``, so the equivalence entry was run once without its ``release``
 flag: it passed with the other three in 597 s, of which the damaged copy took
 8 minutes 40 seconds. In the copies the clean checks took from 1 s (reset, on
 the RTL) to 40 or 50 s (floorplan), and about 75 s for the equivalence job.

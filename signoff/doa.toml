@@ -101,7 +101,7 @@ needs = ["build/flow/results/asap7/doa/base/2_4_floorplan_pdn.def",
 [[fault]]
 name = "m7_wire_in_reservation"
 build = "python3 tests/faults/m7_wire_in_reserve.py"
-command = "python3 scripts/route_checks.py m7 --def build/route/results/asap7/doa/base/6_final.def --lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef --blockages build/route/results/asap7/doa/base/5_2_detail.def"
+command = "python3 scripts/route_checks.py m7 --def build/route/results/asap7/doa/base/6_final.def --lef ${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7_tech_1x_201209.lef --blockages build/route/results/asap7/doa/base/5_2_detail.def"
 says = "1 inside the reservation"
 needs = ["build/route/results/asap7/doa/base/6_final.def",
          "build/route/results/asap7/doa/base/5_2_detail.def"]
