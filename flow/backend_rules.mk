@@ -138,11 +138,13 @@ views-revb: $(VIEWS_B)/doa.lef
 $(VIEWS_A)/doa.lef: VIEW_DB = $(ROUTE_RESULTS)/6_final.odb
 $(VIEWS_A)/doa.lef: VIEW_GDS = $(ROUTE_RESULTS)/6_final.gds
 $(VIEWS_A)/doa.lef: VIEW_NETLIST = $(ROUTE_RESULTS)/6_final.v
+$(VIEWS_A)/doa.lef: VIEW_DEF = $(ROUTE_RESULTS)/6_final.def
 $(VIEWS_A)/doa.lef: $(STAMPS)/views.sha $(ROUTE_RESULTS)/6_final.gds
 
 $(VIEWS_B)/doa.lef: VIEW_DB = $(REVB_ECO)/doa_revb.odb
 $(VIEWS_B)/doa.lef: VIEW_GDS = $(REVB_ECO)/doa_revb.gds
 $(VIEWS_B)/doa.lef: VIEW_NETLIST = $(REVB_ECO)/doa_revb.v
+$(VIEWS_B)/doa.lef: VIEW_DEF = $(REVB_ECO)/doa_revb.def
 $(VIEWS_B)/doa.lef: $(STAMPS)/views.sha $(REVB_ECO)/doa_revb.odb $(REVB_ECO)/doa_revb.gds $(REVB_ECO)/doa_revb.v
 
 # $(call timing_model,MODE,CORNER,LIBS) writes doa_MODE_CORNER.lib into the target's folder
@@ -151,15 +153,16 @@ timing_model = VIEW=model DB=$(VIEW_DB) SDC=$(@D)/doa_$(1)_model.sdc SPEF=$(@D)/
 
 $(VIEWS_A)/doa.lef $(VIEWS_B)/doa.lef:
 	rm -rf $(@D) && mkdir -p $(@D)
-	sha256sum $(VIEW_DB) $(VIEW_GDS) $(VIEW_NETLIST) > $(@D)/sources.sha256
+	sha256sum $(VIEW_DB) $(VIEW_DEF) $(VIEW_GDS) $(VIEW_NETLIST) > $(@D)/sources.sha256
 	$(PYTHON) scripts/gds_dates.py $(VIEW_GDS) $(@D)/doa.gds
 	cp $(VIEW_NETLIST) $(@D)/doa.v
 	cp $(FLOW_SDC) $(@D)/doa_func.sdc
 	cp $(SHIFT_SDC) $(@D)/doa_shift.sdc
 	grep -v '^set_driving_cell' $(FLOW_SDC) > $(@D)/doa_func_model.sdc
 	grep -v '^set_driving_cell' $(SHIFT_SDC) > $(@D)/doa_shift_model.sdc
-	VIEW=parasitics DB=$(VIEW_DB) LIBS="$(SLOW_LIBS)" RC_TCL=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(RCX_RULES) SPEF=$(@D)/doa_slow.spef \
-	  $(LAYOUT_SCRIPT) flow/views.tcl > $(@D)/parasitics.log
+	VIEW=parasitics DEF=$(VIEW_DEF) LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" LIBS="$(SLOW_LIBS)" \
+	  RC_TCL=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(RCX_RULES) SPEF=$(@D)/doa_slow.spef \
+	  openroad -exit -no_splash flow/views.tcl > $(@D)/parasitics.log
 	ln -f $(@D)/doa_slow.spef $(@D)/doa_typical.spef
 	ln -f $(@D)/doa_slow.spef $(@D)/doa_fast.spef
 	$(call timing_model,func,slow,$(SLOW_LIBS))

@@ -1,18 +1,13 @@
-# Vicenza-DOA hand-off views of one routed database: parasitics, one timing model, or the LEF abstract
+# Vicenza-DOA hand-off views of one routed layout: parasitics, one timing model, or the LEF abstract
 
 if {$::env(VIEW) eq "parasitics"} {
   foreach lib $::env(LIBS) { read_liberty $lib }
 
-  # OpenROAD reads the layout as DEF, because it can't read the layout tool's
-  # database. Its extraction is the one to use: the layout tool's puts more
-  # capacitance to ground than the rules file gives where a wire has a
-  # neighbour and a layer above (integration notes, "Extraction").
-  if {[info exists ::env(DEF)]} {
-    foreach lef $::env(LEFS) { read_lef $lef }
-    read_def $::env(DEF)
-  } else {
-    read_db $::env(DB)
-  }
+  # This step runs in OpenROAD, from the routed DEF, because the layout tool's
+  # extraction puts more capacitance to ground than the rules file gives where
+  # a wire has neighbours and a layer above (integration notes, "Extraction").
+  foreach lef $::env(LEFS) { read_lef $lef }
+  read_def $::env(DEF)
 
   # via resistance
   # setRC.tcl gives the cuts in the Liberty's kilohms. Without a Liberty read

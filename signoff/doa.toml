@@ -112,3 +112,24 @@ build = "python3 tests/faults/slvt_swap.py"
 command = "make -o build/synth/doa_synth.v -o build/flow/results/asap7/doa/base/3_6_place_repair_timing.odb check-vt"
 says = "of cells, over 28%"
 needs = ["build/synth/doa_synth.v", "build/flow/results/asap7/doa/base/3_6_place_repair_timing.v"]
+
+# hand-off views, committed by make handoff, equal to the ones just built
+[[rebuilt]]
+committed = "handoff/a/*.lib"
+built = "build/views/a/*.lib"
+
+[[rebuilt]]
+committed = "handoff/a/doa.lef"
+built = "build/views/a/doa.lef"
+
+[[rebuilt]]
+committed = "handoff/a/doa_func.sdc"
+built = "build/views/a/doa_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/a/doa_shift.sdc"
+built = "build/views/a/doa_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/a/SHA256SUMS"
+built = "build/views/a/SHA256SUMS"

@@ -132,3 +132,24 @@ build = "python3 tests/faults/output_inverted.py res_valid"
 command = "make -o build/revb/eco/doa_revb.gds -o build/revb/synth/doa_synth.v -o build/revb/design.json revb-check-equiv"
 says = "revision B: routed netlist and RTL differ"
 needs = ["build/revb/eco/doa_revb.v", "build/revb/synth/doa_synth.v", "build/revb/synth/hints/*"]
+
+# hand-off views, committed by make handoff, equal to the ones just built
+[[rebuilt]]
+committed = "handoff/b/*.lib"
+built = "build/views/b/*.lib"
+
+[[rebuilt]]
+committed = "handoff/b/doa.lef"
+built = "build/views/b/doa.lef"
+
+[[rebuilt]]
+committed = "handoff/b/doa_func.sdc"
+built = "build/views/b/doa_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/b/doa_shift.sdc"
+built = "build/views/b/doa_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/b/SHA256SUMS"
+built = "build/views/b/SHA256SUMS"
