@@ -1,4 +1,5 @@
 // Self-checking top-level testbench of doa, run once per +test=NAME
+`timescale 1ns / 1ps
 
 module doa_tb;
 
