@@ -521,6 +521,29 @@ module doa_tb;
     reg_release_time = $realtime;
   endtask
 
+  // Releases phase_ns after a clk_core edge, in the middle of a clk_reg cycle.
+  realtime release_core_edge_time = 0;
+
+  task automatic pulse_reg_reset_at(input int cycles, input real phase_ns);
+    @(posedge clk_reg);
+    #(2.7);
+    rst_reg_n = 1'b0;
+    repeat (cycles) @(posedge clk_reg);
+    #(4.1);
+    @(posedge clk_core);
+    release_core_edge_time = $realtime;
+    #(phase_ns);
+    rst_reg_n = 1'b1;
+    reg_release_time = $realtime;
+  endtask
+
+  // acknowledge count, every rise of reg_ack
+  int ack_rises = 0;
+
+  always @(posedge reg_ack) begin
+    ack_rises++;
+  end
+
   // register port monitor
   int          reg_low_edges = 0;
   int          reg_high_edges = 1000;
@@ -1166,6 +1189,142 @@ module doa_tb;
     expect_register(ADDR_RESULTS, model_results);
   endtask
 
+  // Register port reset released at eight phases of a clk_core period, an
+  // eighth of it apart, with the first access raised on the first, second or
+  // third clk_reg edge after the release and six more behind it. While the
+  // port is in reset the bus holds a write of 1 to CTRL with reg_req low, so an
+  // access taken from the bus at the wrong edge leaves ENABLE high and fails
+  // the read-back.
+  //
+  // Every writable field keeps its value when written twice, so the DROPPED
+  // write is made while one-beat records are dropped in every core cycle, with
+  // reg_req held for a while after the acknowledge. The count read afterwards
+  // must lie between the drops after the acknowledge and those after the
+  // request, which a write repeated later in the core would break.
+  localparam int  RELEASE_PHASES = 8;
+  localparam int  RELEASE_EDGES  = 3;
+  localparam int  SWEEP_ACCESSES = 7;
+  localparam int  IDLE_EDGES     = 12;
+  localparam int  DROP_BEATS     = 160;
+  localparam int  DROP_HOLD      = 4;
+  localparam int  DROP_WRITE     = 5;
+
+  task automatic run_release_sweep();
+    bit          write [SWEEP_ACCESSES] = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
+    logic [11:0] address [SWEEP_ACCESSES] = '{ADDR_CTRL, ADDR_CTRL, ADDR_ID, ADDR_CTRL, ADDR_CTRL,
+                                              ADDR_DROPPED, ADDR_DROPPED};
+    logic [31:0] write_data [SWEEP_ACCESSES] = '{32'hA000_0000, 32'd0, 32'd0, 32'hA300_0001, 32'd0,
+                                                 32'hA500_0000, 32'd0};
+    // A write leaves the data of the last read, unchecked for the first after
+    // the reset. The DROPPED read is checked against its bounds.
+    logic [31:0] expected [SWEEP_ACCESSES] = '{32'd0, 32'd0, ID_VALUE, ID_VALUE, 32'd1, 32'd1, 32'd0};
+    int          window_start [SWEEP_ACCESSES + 1];
+    logic [31:0] data;
+    logic [31:0] value;
+    bit          completed;
+    int          release_count;
+    int          sweep_start;
+    int          acks;
+    realtime     core_period;
+    realtime     first_edge_delay;
+    int          drops_at_request;
+    int          drops_at_ack;
+    int          drops_after_request;
+    int          drops_after_ack;
+    logic [31:0] dropped_read;
+
+    // period as run, set by +period_ns
+    @(posedge clk_core);
+    core_period = $realtime;
+    @(posedge clk_core);
+    core_period = $realtime - core_period;
+
+    release_count = 0;
+    sweep_start = ack_rises;
+    for (int edge_index = 1; edge_index <= RELEASE_EDGES; edge_index++) begin
+      for (int phase = 0; phase < RELEASE_PHASES; phase++) begin
+        reg_we = 1'b1;
+        reg_addr = ADDR_CTRL;
+        reg_wdata = 32'h0000_0001;
+        window_start[0] = ack_rises;
+
+        // Phases sit half a step off the edges, so that no release meets a clk_core edge.
+        pulse_reg_reset_at(4, core_period * (phase + 0.5) / RELEASE_PHASES);
+        repeat (edge_index - 1) @(posedge clk_reg);
+
+        // ENABLE low, read back, ID, ENABLE high, read back, DROPPED cleared, read
+        for (int access = 0; access < SWEEP_ACCESSES; access++) begin
+          if (access > 0) begin
+            window_start[access] = ack_rises;
+          end
+          data = write_data[access] | (32'(release_count) << 16);
+          if (access == DROP_WRITE) begin
+            for (int beat = 0; beat < DROP_BEATS; beat++) begin
+              send_partial(23, 1, 1'b1);
+            end
+            fork
+              reg_access(write[access], address[access], data, value, completed, DROP_HOLD);
+              begin
+                wait (reg_req === 1'b1);
+                drops_at_request = model_dropped;
+                @(posedge reg_ack);
+                drops_at_ack = model_dropped;
+              end
+            join
+            wait_source_empty();
+            wait_core(4);
+          end else begin
+            reg_access(write[access], address[access], data, value, completed);
+          end
+          if (!completed) begin
+            fail($sformatf("release %0d: access %0d to %h not completed",
+                           release_count, access, address[access]));
+          end else if (access == DROP_WRITE + 1) begin
+            drops_after_ack = model_dropped - drops_at_ack;
+            drops_after_request = model_dropped - drops_at_request;
+            dropped_read = value;
+            if (value < drops_after_ack || value > drops_after_request) begin
+              fail($sformatf("release %0d: DROPPED reads %0d after the write, expected %0d to %0d",
+                             release_count, value, drops_after_ack, drops_after_request));
+            end
+            model_dropped = value;
+          end else if (access > 0 && value !== expected[access]) begin
+            fail($sformatf("release %0d: access %0d to %h gives reg_rdata %h, expected %h",
+                           release_count, access, address[access], value, expected[access]));
+          end
+          if (access == 0) begin
+            first_edge_delay = reg_raise_time - REG_DRIVE_NS - REG_PERIOD_NS * (edge_index - 1)
+                               - reg_release_time;
+            if (first_edge_delay <= 0 || first_edge_delay > REG_PERIOD_NS) begin
+              fail($sformatf("release %0d: first access raised %0.3f ns after the release, not on edge %0d",
+                             release_count, reg_raise_time - reg_release_time, edge_index));
+            end
+          end
+        end
+        wait_reg(IDLE_EDGES);
+        window_start[SWEEP_ACCESSES] = ack_rises;
+
+        for (int access = 0; access < SWEEP_ACCESSES; access++) begin
+          acks = window_start[access + 1] - window_start[access];
+          if (acks != 1) begin
+            fail($sformatf("release %0d: access %0d to %h acknowledged %0d times",
+                           release_count, access, address[access], acks));
+          end
+        end
+        $display("release %0d: %0.3f ns after clk_core, clk_reg %0.3f ns later, edge %0d, DROPPED %0d in %0d to %0d",
+                 release_count, reg_release_time - release_core_edge_time, first_edge_delay, edge_index,
+                 dropped_read, drops_after_ack, drops_after_request);
+        release_count++;
+      end
+    end
+
+    acks = ack_rises - sweep_start;
+    if (acks != release_count * SWEEP_ACCESSES) begin
+      fail($sformatf("%0d acknowledges for %0d accesses after %0d releases", acks,
+                     release_count * SWEEP_ACCESSES, release_count));
+    end
+  endtask
+
   // register port reset in mid-traffic
   task automatic run_reg_reset();
     logic [31:0] value;
@@ -1228,6 +1387,10 @@ module doa_tb;
     stop_reg_traffic();
     expect_register(ADDR_RESULTS, 32'd5);
     expect_register(ADDR_CTRL, 32'h0000_0001);
+
+    run_release_sweep();
+    expect_register(ADDR_CTRL, 32'h0000_0001);
+    expect_register(ADDR_RESULTS, 32'd5);
   endtask
 
   // core reset at each beat position of a record
