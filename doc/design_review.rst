@@ -295,17 +295,35 @@ failing case and what became of it.
      - fixed in text
      - ``+test=reg_reset``
    * - reset synchronisation
-     - The core-side flops of the register handshake are reset by the
-       register-port reset, synchronised to ``clk_reg`` only, so their release
-       is asynchronous to ``clk_core``.
-     - open
-     - The sign-off does not judge reset-domain crossings, and no test
-       releases ``rst_reg_n`` at every phase of ``clk_core``.
+     - The core-side flops of the register handshake were thought to be
+       released by the register-port reset synchronised to ``clk_reg``, which
+       is asynchronous to ``clk_core``. In the RTL no flop takes a reset from
+       another clock. On the core side the request synchroniser, the
+       acknowledge level and the held read data are reset by
+       ``u_reg_reset_core``, which brings ``rst_reg_n`` into ``clk_core``
+       through its own two flops, and the access flop by the core reset. On
+       the ``clk_reg`` side the request level, the acknowledge synchroniser
+       and the acknowledge and read data flops are reset by ``u_reg_reset``.
+       The held address, data and write enable have no reset on either side.
+     - held
+     - ``+test=reg_reset`` (``rst_reg_n`` released at eight phases of a
+       ``clk_core`` period, seven accesses after each, every one acknowledged
+       once). The sign-off's crossings check, passed in run r14, requires
+       ``rst_reg_n`` to reach only the first stages of its two synchronisers.
+       A missing synchroniser stage does not show in the bench, which has no
+       metastability.
    * - reset synchronisation
      - An access raised on the first ``clk_reg`` edge after ``rst_reg_n``
-       rises might use an address captured a cycle late.
-     - open
-     - Not tested at that edge.
+       rises might use an address captured a cycle late. The register front
+       takes address, data and write enable at every edge where ``reg_req``
+       is high and the request level low. That level is held low until
+       ``u_reg_reset`` has released, so such an access is taken at the second
+       and third edges, both times from the values the master holds, and the
+       request level rises at the third.
+     - held
+     - ``+test=reg_reset`` (first access raised on the first, second and
+       third ``clk_reg`` edge after the release, with a different write left
+       on the bus during the reset)
    * - reset synchronisation
      - Gated register groups might not reset.
      - held

@@ -71,6 +71,134 @@ The netlist run failed the same way, and found ``res_last`` unknown in all 2,577
 samples as well, because synthesis also takes that gate's output as the clock
 gate enable of ``res_last``.
 
+Register port reset run
+-----------------------
+
+The bench run ``+test=reg_reset`` resets the register port while the core keeps
+working. A write in flight when ``rst_reg_n`` falls must take effect in the core
+without an acknowledge, an acknowledge already given must fall with the reset,
+and a read of ID raised on the first ``clk_reg`` edge after the release must
+complete. The run then releases ``rst_reg_n`` at eight phases of a ``clk_core``
+period, an eighth of the period apart and half a step off the edges (0.073 to
+1.102 ns after a rising edge). For every phase the first access is raised on
+the first, second and third ``clk_reg`` edge after the release, which gives 24
+releases, each after a reset of just over four ``clk_reg`` cycles. The interface document
+allows the first of these edges (section "Resets"). Each release is followed by
+seven accesses, back to back:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - access
+     - checked
+   * - write 0 to CTRL
+     - by the next read
+   * - read CTRL
+     - 0x0, so the write took effect
+   * - read ID
+     - 0x444F4101
+   * - write 1 to CTRL
+     - ``reg_rdata`` keeps the ID
+   * - read CTRL
+     - 0x1
+   * - write to DROPPED while records are dropped, ``reg_req`` held four
+       ``clk_reg`` edges past the acknowledge
+     - ``reg_rdata`` keeps 0x1
+   * - read DROPPED once the drops have ended
+     - at least the drops after the acknowledge and at most those after the
+       request
+
+While the port is in reset the bus holds a write of 1 to CTRL with ``reg_req``
+low, so an access taken from the bus at the wrong edge leaves ENABLE high and
+the first read-back fails. Every rise of ``reg_ack`` is counted, and each access
+must see exactly one between its request and the next access, or the end of 12
+idle ``clk_reg`` cycles after the last. Bits 23:16 of every write carry the
+release number, which no register keeps.
+
+Every writable field ends the same when it is written twice, so a repeated
+write shows only on a counter that moves in between. Before the DROPPED write
+the bench queues 160 one-beat records with ``snap_last`` high, each of which is
+dropped, one a core cycle. A write made once leaves between 118 or 119 (the
+drops after the acknowledge) and 151 or 152 (those after the request), and the
+block read 142 or 143 in every release.
+
+The run passes on both revisions and in both simulators. The testbench sets
+its own timescale of 1 ns / 1 ps, so these runs see the sign-off's clock edges
+and print the same release phases and counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - command
+     - result
+     - time of the reg_reset run
+   * - ``make sim`` (revision A, all ten runs in 12.3 s)
+     - BENCH PASS
+     - 0.37 s (0.33 s before the sweep)
+   * - ``make sim-four-state`` (revision A, all ten runs in 42 s)
+     - BENCH PASS
+     - 2.1 s with its compile
+   * - ``make revb-sim`` (revision B, all runs in 17.5 s)
+     - BENCH PASS
+     - 0.64 s
+   * - four-state simulator, reg_reset on ``build/revb/src``
+     - BENCH PASS
+     - 2.2 s with its compile
+   * - ``signoff run signoff/doa.toml --only bench -j 4 --out
+       build/signoff/bench-a``
+     - PASS, 14 of 14 items
+     - 0.41 s (ten runs 10.7 s)
+   * - ``signoff run signoff/doa_revb.toml --only bench -j 4 --out
+       build/signoff/bench-b``
+     - PASS, 16 of 16 items
+     - 0.64 s (twelve runs 17.1 s)
+
+To see the new checks fail, the run was repeated on copies of ``rtl/`` and
+``tb/`` in ``build/faults``, outside the repository, each built with the
+command of ``make sim`` and run with ``+verilator+error+limit+100000`` so that
+it went on past the first error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change in the copy
+     - outcome of ``+test=reg_reset``
+   * - The bench raises the first access one ``clk_reg`` edge early, before
+       the release for the first-edge cases.
+     - 24 errors, all ``first access raised -3.784 ns after the release, not
+       on edge 1`` and the like. The block still acknowledged every access
+       once and took every write, so only the timing check saw it.
+   * - The register front's request level loses its reset, and the held
+       values are taken only out of reset.
+     - 8 errors, one in each first-edge release: ``access 1 to 004 gives
+       reg_rdata 00000001, expected 00000000``. The write of 0 went to the
+       core with the previous access's values, as a read. The run as it was
+       before the sweep passes on this RTL.
+   * - The core starts an access again while the request is high (``start``
+       without ``~ack_level``).
+     - 24 errors, ``DROPPED reads 69 after the write, expected 119 to 152``
+       and the like. Without the DROPPED access every run passed on this RTL.
+   * - The register front raises ``reg_ack`` again and again while the
+       synchronised acknowledge is high.
+     - 2,388 errors. Older checks fail first, and the new ones report
+       ``access 5 to 00c acknowledged 5 times`` and ``313 acknowledges for 168
+       accesses after 24 releases``.
+   * - The core half of the handshake is reset straight from the
+       ``rst_reg_n`` pin, without ``u_reg_reset_core``.
+     - BENCH PASS, and so do the other nine runs.
+
+The last row is a weakness of any zero-delay bench. A reset released without
+a synchroniser is only wrong through metastability and the timing of the
+release, which the simulation does not model. That structure is judged by the
+sign-off's crossings check, which requires the raw ``rst_reg_n`` to reach only
+the first stages of its two synchronisers. The phase sweep therefore shows
+that the handshake keeps to the interface for every order of release, core
+edges and ``clk_reg`` edges that the simulation produces, and nothing about
+metastability.
+
 SLVT share
 ----------
 
