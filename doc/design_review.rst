@@ -304,7 +304,8 @@ failing case and what became of it.
        through its own two flops, and the access flop by the core reset. On
        the ``clk_reg`` side the request level, the acknowledge synchroniser
        and the acknowledge and read data flops are reset by ``u_reg_reset``.
-       The held address, data and write enable have no reset on either side.
+       The held address, data and write enable, and the core's copies of
+       them, have no reset.
      - held
      - ``+test=reg_reset`` (``rst_reg_n`` released at eight phases of a
        ``clk_core`` period, seven accesses after each, every one acknowledged
@@ -318,8 +319,9 @@ failing case and what became of it.
        takes address, data and write enable at every edge where ``reg_req``
        is high and the request level low. That level is held low until
        ``u_reg_reset`` has released, so such an access is taken at the second
-       and third edges, both times from the values the master holds, and the
-       request level rises at the third.
+       and third edges (one edge later each if the synchroniser takes the
+       release late), both times from the values the master holds, and the
+       request level rises at the last of them.
      - held
      - ``+test=reg_reset`` (first access raised on the first, second and
        third ``clk_reg`` edge after the release, with a different write left
