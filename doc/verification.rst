@@ -82,9 +82,9 @@ complete. The run then releases ``rst_reg_n`` at eight phases of a ``clk_core``
 period, an eighth of the period apart and half a step off the edges (0.073 to
 1.102 ns after a rising edge). For every phase the first access is raised on
 the first, second and third ``clk_reg`` edge after the release, which gives 24
-releases, each after a reset of just over four ``clk_reg`` cycles. The interface document
-allows the first of these edges (section "Resets"). Each release is followed by
-seven accesses, back to back:
+releases, each after a reset of just over four ``clk_reg`` cycles. The
+interface document allows the first of these edges (section "Resets"). Each
+release is followed by seven accesses, back to back:
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +114,9 @@ low, so an access taken from the bus at the wrong edge leaves ENABLE high and
 the first read-back fails. Every rise of ``reg_ack`` is counted, and each access
 must see exactly one between its request and the next access, or the end of 12
 idle ``clk_reg`` cycles after the last. Bits 23:16 of every write carry the
-release number, which no register keeps.
+release number, which no register keeps. The interface document does not say
+what ``reg_rdata`` holds for a write made before the first read after a port
+reset, so the first write is not checked there. The RTL gives zero.
 
 Every writable field ends the same when it is written twice, so a repeated
 write shows only on a counter that moves in between. Before the DROPPED write
@@ -125,7 +127,11 @@ block read 142 or 143 in every release.
 
 The run passes on both revisions and in both simulators. The testbench sets
 its own timescale of 1 ns / 1 ps, so these runs see the sign-off's clock edges
-and print the same release phases and counts.
+and print the same release phases and counts. With the sweep in, the
+sign-off's coverage and mutant checks (``--only coverage`` and ``--only
+mutants``) gave what they gave in run r14: lines 99.3% and branches 98.3%, 29
+of 30 mutants caught over all modules and 16 of 20 in control logic, with the
+same survivors. The gate-level runs of the sign-off have not yet run the sweep.
 
 .. list-table::
    :header-rows: 1
