@@ -98,12 +98,15 @@ ci-flow: synth floorplan place check-floorplan early equivalence
 
 # The whole sign-off of both revisions: revision A from synthesis to GDS and
 # views with the project's own checks, then revision B as an ECO on A's routed
-# database with its own checks and views. It runs outside CI. Each sign-off took
+# database with its own checks and views, and last the timing models of both
+# against the two sign-off runs. It runs outside CI. Each sign-off took
 # 52 minutes with ten jobs in runs r14 and r15, most of it in mutants, DRC
 # and gate-level simulation.
 SIGNOFF_JOBS ?= 10
 .PHONY: signoff signoff-a signoff-b
 signoff: signoff-b
+	$(MAKE) port-budgets SLACK_RUN=build/signoff/doa
+	$(MAKE) port-budgets-revb SLACK_RUN_REVB=build/signoff/doa_revb
 
 signoff-a: views check-floorplan check-vt check-reset check-scan
 	signoff run signoff/doa.toml -j $(SIGNOFF_JOBS) --record
