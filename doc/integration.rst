@@ -26,14 +26,14 @@ Revisions
    * - A
      - six full cyclic Jacobi sweeps for every detection
      - run r14, signed off (``SIGNOFF PASS``)
-     - ``make views`` at commit 2490c6d on run r14's database, in
-       ``build/views/a``
+     - ``make views`` at commit c31ac90 on run r14's database, committed in
+       ``handoff/a``
    * - B
      - threshold Jacobi: a rotation whose off-diagonal pivot is below 2^-k of
        the block scale is skipped
      - ECO on run r14's routed database, sign-off run r15 (``SIGNOFF PASS``)
-     - ``make views-revb`` at commit 2490c6d on the ECO database of run r15,
-       in ``build/views/b``
+     - ``make views-revb`` at commit c31ac90 on the ECO database of run r15,
+       committed in ``handoff/b``
 
 Revision B adds the 5-bit threshold k, the field THRESH in CTRL bits 12:8
 (address 0x004, read and write). Its reset value is 0, and with k = 0 no
@@ -371,10 +371,11 @@ Views
 -----
 
 ``make views`` and ``make views-revb`` run one recipe. It takes a routed
-database, its GDS and its final netlist, and writes every view into an output
-folder, along with ``sources.sha256``, the sums of the three inputs. Revision A
-takes ``6_final.odb``, ``6_final.gds`` and ``6_final.v`` of the finishing stage.
-Revision B takes ``build/revb/eco/doa_revb.odb``, ``doa_revb.gds`` and
+database with its DEF, GDS and final netlist, and writes every view into an
+output folder, along with ``sources.sha256``, the sums of the four inputs.
+Revision A takes ``6_final.odb``, ``6_final.def``, ``6_final.gds`` and
+``6_final.v`` of the finishing stage. Revision B takes
+``build/revb/eco/doa_revb.odb``, ``doa_revb.def``, ``doa_revb.gds`` and
 ``doa_revb.v``, which the ECO writes.
 
 .. list-table::
@@ -386,8 +387,9 @@ Revision B takes ``build/revb/eco/doa_revb.odb``, ``doa_revb.gds`` and
    * - GDS
      - ``doa.gds``
      - KLayout's merge of the final DEF with the kit's cell layouts, as the
-       finishing stage (or the ECO) wrote it. The SRAMs stay empty cells of
-       their LEF size, because the kit ships no layout for them.
+       finishing stage (or the ECO) wrote it, with the date records cleared.
+       The SRAMs stay empty cells of their LEF size, because the kit ships no
+       layout for them.
    * - LEF abstract
      - ``doa.lef``
      - Written by the layout tool with every layer in use blocked over the
@@ -410,8 +412,8 @@ Revision B takes ``build/revb/eco/doa_revb.odb``, ``doa_revb.gds`` and
      - The final netlist, without fill, tap and other physical-only cells.
    * - SPEF
      - ``doa_slow.spef``, ``doa_typical.spef``, ``doa_fast.spef``
-     - One extraction of the routed database by the layout tool with the
-       platform's extraction rules. The slow Liberty is read before the
+     - One extraction of the routed DEF by OpenROAD with the platform's
+       extraction rules, as the sign-off extracts. The slow Liberty is read before the
        platform's ``setRC.tcl``, whose via resistances are in the Liberty's
        units, and the script stops if a cut of M1 to M7 has less than 1 Ohm
        (seen to stop at 0.0172 Ohm on V1 with no Liberty given). ASAP7's
@@ -433,7 +435,7 @@ the block or at idle ports, so the model is tighter than the block there.
 Each output of a model has two arcs from its clock, one for the shortest path
 and one for the longest. For example, the rise delays from ``clk_core`` to
 ``res_valid`` at zero clock slew and the smallest load of the tables (2.17 fF)
-are these:
+are these, in the models of ``handoff/`` (commit c31ac90):
 
 .. list-table::
    :header-rows: 1
@@ -444,42 +446,76 @@ are these:
      - shortest, B (r15)
      - longest, B (r15)
    * - slow
-     - 440.5 ps
-     - 600.8 ps
-     - 517.7 ps
-     - 626.8 ps
+     - 441.9 ps
+     - 599.3 ps
+     - 520.0 ps
+     - 624.2 ps
    * - typical
-     - 315.1 ps
-     - 440.1 ps
-     - 366.4 ps
-     - 455.6 ps
+     - 316.9 ps
+     - 439.9 ps
+     - 368.7 ps
+     - 454.7 ps
    * - fast
-     - 244.1 ps
-     - 347.2 ps
-     - 280.1 ps
-     - 358.1 ps
+     - 246.1 ps
+     - 347.8 ps
+     - 282.4 ps
+     - 358.3 ps
 
 In both revisions the longest path to ``res_valid`` starts at the core reset
 synchroniser (``u_core_reset.stage2``), as the sign-off's timing tables of runs
 r14 and r15 show. The SRAMs have typical views only, so every arc that runs
 through an SRAM is an estimate. None of the port arcs does.
 
-Revision A's views were rebuilt at commit 2490c6d by ``make views`` from run
-r14's routed database, and the sums in ``sources.sha256`` give the same GDS as
-the one that the r14 sign-off read. Revision B's views were rebuilt at the same
-commit by ``make views-revb`` from the ECO database of run r15, and the r15 sign-off read that same database (the GDS sums agree). The
-LEF abstracts of the two revisions are byte for byte the same, as the frozen
-outline, pins and grid require.
+Hand-off package
+~~~~~~~~~~~~~~~~
 
-The views' SPEF is not the sign-off's extraction. For revision A it carries
-142.3 pF of wire capacitance, 8.2% more than the 131.5 pF of run r14's own
-extraction of the same layout, and 33.5 MOhm of resistance, 1.8% less than the
-sign-off's 34.1 MOhm (summed over every resistor of the two files). For
-revision B the figures are 142.8 against 132.0 pF and 33.6 against 34.2 MOhm
-(run r15). The resistance agrees since the via fix of the next section, and
-the extra capacitance lies in the two extraction engines. At the slow corner
-the clock reaches the port registers about 2 ps earlier with the views' SPEF
-than with the sign-off's.
+The views that the top reads are committed in ``handoff/a`` (revision A) and
+``handoff/b`` (revision B): the LEF abstract, the five Liberty models, the SDC
+of each mode and ``SHA256SUMS``. ``make handoff`` copies them from the build.
+The netlist, GDS and SPEF are not committed, because the project keeps
+netlists, GDS and SPEF out of the repository. ``make views`` and ``make
+views-revb`` rebuild them, and ``SHA256SUMS`` gives their sums, so a rebuilt
+file can be checked against the one that was handed off. The three SPEF files
+of a revision are one extraction and share one sum.
+
+The committed views were written by ``make views`` and ``make views-revb`` at
+commit c31ac90, from the routed database of run r14 (revision A) and the ECO
+database of run r15 (revision B). The first line of each LEF and Liberty file
+says that ``make views`` wrote it. Each whole sign-off and each release run of
+a revision holds the committed files equal to the ones that its build has just
+made, in the sign-off's rebuilt check: the LEF, the SDC and ``SHA256SUMS``
+byte for byte, and the Liberty models entry by entry within 1% or 0.5 ps.
+Through the sums file, that check also holds the GDS, SPEF and netlist byte
+for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - revision A (r14)
+     - revision B (r15)
+   * - ``doa.gds``
+     - ``3f6aa4217018c0d7...``
+     - ``b3ae739ca6e34255...``
+   * - ``doa_slow.spef`` (also typical and fast)
+     - ``29874f53cff2e5b8...``
+     - ``e8a5f4498be45c48...``
+   * - ``doa.v``
+     - ``5097fdfe936b05f5...``
+     - ``e4efd55cf5337bb9...``
+
+The table gives the first 16 digits of each SHA-256 sum; ``SHA256SUMS`` holds
+them whole. Two builds of one layout made GDS files that differed in their
+date records alone, because the GDS merge writes the time of the run into the
+library and every structure. The views recipe therefore copies the GDS with
+those dates cleared (``scripts/gds_dates.py``), and its sum follows the layout.
+The LEF abstracts of the two revisions are byte for byte the same, as the
+frozen outline, pins and grid require.
+
+The views' SPEF is OpenROAD's extraction of the routed DEF, the same as the
+sign-off's: on run r14's layout both hold 58.43 pF to ground and 73.05 pF of
+coupling. Up to commit 2799a51 it was the layout tool's, with 8% more wire
+capacitance (see Extraction below).
 
 Timing the models against the sign-off
 --------------------------------------
@@ -589,68 +625,79 @@ so that make runs only the comparison::
 Results
 ~~~~~~~
 
-At commit a974f01 both revisions pass in both modes, on the views of commit
-2490c6d (r14 and r15). The differences below are the model's slack minus the
-sign-off's, the most optimistic and the most pessimistic of each mode and
-corner. The earlier method (the script as of commit fdb8646) counted every
-budget from the mean arrival and set no derate, and failed.
+Both revisions pass in both modes. The table gives the model's slack minus the
+sign-off's, the most optimistic and the most pessimistic difference of each
+mode and corner, for three states of the views and the script:
+
+* before: the script as of commit fdb8646 (mean arrival, no derate) on the
+  views of commit 2490c6d, which carried the layout tool's extraction;
+* method: the script of commit a974f01 (reference arrivals, instance derate)
+  on the same views;
+* now: the same script on the views of commit c31ac90 (``handoff/``), whose
+  SPEF is OpenROAD's extraction (see Extraction below).
+
+All three are on the routed databases of runs r14 (revision A) and r15
+(revision B), against those runs' sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - revision, mode, corner
      - before, most optimistic
-     - before, most pessimistic
-     - after, most optimistic
-     - after, most pessimistic
+     - method, most optimistic
+     - now, most optimistic
+     - now, most pessimistic
    * - A (r14), ``func``, slow
      - +28.9 ps, ``res_ready`` hold
-     - -7.2 ps, ``snap_valid`` setup
      - +5.7 ps, ``res_ready`` hold
-     - -30.4 ps, ``snap_valid`` setup
+     - +1.3 ps, ``reg_rdata[25]`` hold
+     - -22.1 ps, ``snap_valid`` setup
    * - A (r14), ``func``, fast
      - +17.3 ps, ``res_ready`` hold
-     - -3.2 ps, ``res_data[51]`` hold
      - +3.8 ps, ``res_ready`` hold
-     - -5.9 ps, ``snap_valid`` setup
+     - +1.0 ps, ``reg_ack`` hold
+     - -1.7 ps, ``snap_valid`` setup
    * - A (r14), ``shift``, slow
      - +28.1 ps, ``scan_in[2]`` hold
-     - +1.4 ps, ``scan_out[7]`` hold
      - +7.3 ps, ``scan_out[2]`` hold
-     - -8.0 ps, ``scan_out[2]`` setup
+     - +1.3 ps, ``scan_in[7]`` hold
+     - -1.0 ps, ``scan_out[0]`` setup
    * - A (r14), ``shift``, fast
      - +16.0 ps, ``scan_in[2]`` hold
-     - 0.0 ps, ``scan_out[7]`` hold
      - +4.5 ps, ``scan_out[7]`` setup
-     - -3.4 ps, ``scan_out[2]`` setup
+     - +0.8 ps, ``scan_out[7]`` hold
+     - -0.4 ps, ``scan_out[0]`` setup
    * - B (r15), ``func``, slow
      - +30.9 ps, ``res_ready`` hold
-     - -6.6 ps, ``res_data[7]`` setup
      - +5.7 ps, ``res_ready`` hold
-     - -30.3 ps, ``snap_valid`` setup
+     - +1.7 ps, ``reg_wdata[12]`` hold
+     - -22.1 ps, ``snap_valid`` setup
    * - B (r15), ``func``, fast
      - +16.6 ps, ``res_ready`` hold
-     - -2.5 ps, ``res_data[51]`` hold
      - +3.8 ps, ``res_ready`` hold
-     - -5.9 ps, ``snap_valid`` setup
+     - +1.0 ps, ``reg_ack`` hold
+     - -1.7 ps, ``snap_valid`` setup
    * - B (r15), ``shift``, slow
      - +30.0 ps, ``scan_in[2]`` hold
-     - +2.1 ps, ``scan_out[3]`` setup
      - +6.0 ps, ``scan_in[7]`` hold
-     - -7.2 ps, ``scan_out[5]`` setup
+     - +1.4 ps, ``scan_out[7]`` hold
+     - -1.0 ps, ``scan_out[0]`` setup
    * - B (r15), ``shift``, fast
      - +15.3 ps, ``scan_in[2]`` hold
-     - +1.5 ps, ``scan_out[4]`` hold
      - +2.5 ps, ``scan_in[2]`` hold
-     - -2.5 ps, ``scan_out[5]`` setup
+     - +0.8 ps, ``scan_out[7]`` hold
+     - -0.4 ps, ``scan_out[0]`` setup
 
 Before, 324 of revision A's 784 comparisons were more than 10 ps optimistic
-(333 of 804 in revision B). Now none is, and the largest optimistic difference
-is 7.3 ps.
+(333 of 804 in revision B). With the reference arrivals and the derate none
+was, and the largest optimistic difference was 7.3 ps. With OpenROAD's
+extraction it is 1.7 ps. For example, at the slow corner of revision A the
+model now gives ``snap_data[11]`` 419.0 ps setup and 99.1 ps hold and
+``res_valid`` 201.2 ps setup, against the sign-off's 418.6, 98.9 and 201.6 ps.
 
-A flat session shows that the wrapper times the model as the layout would be
+A flat session showed that the wrapper times the model as the layout would be
 timed. It loads run r14's database and Liberty as the sign-off's timing script
-does, with the views' SPEF and the functional constraints as the sign-off
+does, with the views' SPEF of commit 2490c6d (the layout tool's extraction) and the functional constraints as the sign-off
 applied them (its ``effective.sdc``), at the slow corner. Its reference arrivals
 are 268.3 and 314.5 ps, about 2 ps earlier than with the sign-off's extraction.
 Moved to the sign-off's arrivals, its figures agree with the wrapper's to
@@ -690,19 +737,20 @@ figures to 0.01 ps. What is left between the wrapper and the sign-off is the
 extraction (below).
 
 The largest pessimistic differences belong to ``snap_valid`` at the slow
-corner (-30.4 ps in revision A). The sign-off's table keeps the worst path of
+corner (-22.1 ps in both revisions now). The sign-off's table keeps the worst path of
 each endpoint only, so a path from an input that fans out can hide behind
 another start point at the same endpoint. The flat session with the sign-off's
 extraction finds 219.0 ps of setup slack from ``snap_valid``, where the table
 gives the port 237.8 ps. The sign-off's per-port figure is 18.8 ps optimistic
-there, and the model (207.4 ps) is on the safe side of both.
+there, and the model is on the safe side of both.
 
 Extraction
 ~~~~~~~~~~
 
-The views' SPEF is the layout tool's extraction, and the sign-off's is
-OpenROAD's ``extract_parasitics``, both with the platform's rules file and the
-same via resistances. On run r14's layout they differ as follows:
+Up to commit 2799a51 the views' SPEF was the layout tool's extraction, while
+the sign-off's is OpenROAD's ``extract_parasitics``, both with the platform's
+rules file and the same via resistances. On run r14's layout they differed as
+follows:
 
 .. list-table::
    :header-rows: 1
@@ -720,7 +768,7 @@ same via resistances. On run r14's layout they differ as follows:
      - 142.3 pF
      - 131.5 pF
 
-Up to commit 2490c6d the views' SPEF also held a thousandth of every via's
+Up to commit 2490c6d the views' SPEF had also held a thousandth of every via's
 resistance, because the view script sourced the platform's ``setRC.tcl``
 before any Liberty was read and took its kilohms as ohms. Since that fix the
 two files' resistance agrees within 2% (33.5 against 34.1 MOhm on r14), and
@@ -740,65 +788,15 @@ part where a wire has a neighbour on its own layer and a layer above it. For
 the middle one of five 10 um M2 wires at minimum spacing under an M3 grid at
 minimum pitch, OpenROAD gives 0.604 fF to ground, which is the rules file's
 figure (0.0302 fF/um a side, ``Metal 2 UNDER 3`` at 0.018 um), and the layout
-tool 0.960 fF. None of its extraction options (``-context_depth``,
-``-cc_model``, ``-coupling_threshold``, ``-exact``) changes this. For an M2
+tool 0.960 fF, whatever its extraction options (tools/README.rst). For an M2
 wire lying over an M1 wire of the same track the layout tool also drops the
 0.88 fF coupling of the rules. The layout tool's extraction is therefore seen
 to give wrong capacitance in the patterns that dense routing is made of, and
-OpenROAD's is the one to use for the views, as the sign-off does. The views
-recipe still runs that step in the layout tool.
-
-To see what the extraction alone does to the comparison, the four models of
-each revision were written again by the views' own model step from the
-sign-off's extraction of the same layout (``parasitics/SS.spef`` of runs r14
-and r15) into ``build/views/a_rcx`` and ``build/views/b_rcx``, and compared in
-the same way. The differences that remain are the model's own:
-
-.. list-table::
-   :header-rows: 1
-
-   * - revision, mode, corner
-     - most optimistic
-     - most pessimistic
-   * - A (r14), ``func``, slow
-     - +1.3 ps, ``reg_rdata[25]`` hold
-     - -22.1 ps, ``snap_valid`` setup
-   * - A (r14), ``func``, fast
-     - +1.0 ps, ``reg_ack`` hold
-     - -1.7 ps, ``snap_valid`` setup
-   * - A (r14), ``shift``, slow
-     - +1.3 ps, ``scan_in[7]`` hold
-     - -1.0 ps, ``scan_out[0]`` setup
-   * - A (r14), ``shift``, fast
-     - +0.8 ps, ``scan_out[7]`` hold
-     - -0.4 ps, ``scan_out[0]`` setup
-   * - B (r15), ``func``, slow
-     - +1.7 ps, ``reg_wdata[12]`` hold
-     - -22.1 ps, ``snap_valid`` setup
-   * - B (r15), ``func``, fast
-     - +1.0 ps, ``reg_ack`` hold
-     - -1.7 ps, ``snap_valid`` setup
-   * - B (r15), ``shift``, slow
-     - +1.4 ps, ``scan_out[7]`` hold
-     - -1.0 ps, ``scan_out[0]`` setup
-   * - B (r15), ``shift``, fast
-     - +0.8 ps, ``scan_out[7]`` hold
-     - -0.4 ps, ``scan_out[0]`` setup
-
-For example, at the slow corner of revision A the model then gives
-``snap_data[11]`` 419.0 ps setup and 99.1 ps hold and ``res_valid`` 201.2 ps
-setup, against the sign-off's 418.6, 98.9 and 201.6 ps. Only ``snap_valid``
-stays apart, for the reason above.
-
-Since commit 9827936 the extraction step of ``flow/views.tcl``
-(``VIEW=parasitics``) reads the layout as DEF when the variables ``DEF`` and
-``LEFS`` are given, because OpenROAD can't read the layout tool's database.
-Run by hand in OpenROAD on run r14's final DEF with the technology, cell and
-SRAM LEFs, it wrote the sign-off's extraction to the last digit (131.5 pF,
-with the same split between ground and coupling). The views recipe has to give
-these variables and run the step in OpenROAD, and the views must be rebuilt,
-before the hand-off SPEF and models are OpenROAD's. Until then the views of
-commit 2490c6d stand, with the differences of the first results table.
+OpenROAD's is the one to use for the views, as the sign-off does. Since commit
+2799a51 the views recipe runs that step in OpenROAD from the routed DEF, with
+the technology, cell and SRAM LEFs. On run r14's layout it writes the
+sign-off's extraction to the last digit (58.43 pF to ground and 73.05 pF of
+coupling), and the views of both revisions were rebuilt with it.
 
 Advice to the top
 ~~~~~~~~~~~~~~~~~
@@ -810,11 +808,10 @@ The top should time the block with its models, and:
   cell or by instance must name the block. The models' check arcs already
   carry the block's derates, so they must not be derated again
   (``-cell_check``).
-* allow 8 ps on the block's port paths. With the derate set, the models are at
-  most 7.3 ps more optimistic than the block's sign-off at any budgeted port
-  (``scan_out[2]`` hold, revision A, ``shift`` mode, slow corner) and at most
-  5.7 ps in the functional mode. Models written from OpenROAD's extraction
-  would need 1.7 ps.
+* allow 2 ps on the block's port paths. With the derate set, the models of
+  commit c31ac90 are at most 1.7 ps more optimistic than the block's sign-off
+  at any budgeted port (``reg_wdata[12]`` hold, revision B, ``func`` mode,
+  slow corner).
 * take the models' figure for ``snap_valid``, not the sign-off's per-port
   slack, which is 18.8 ps optimistic there (r14).
 
@@ -823,10 +820,7 @@ What was not done
 
 The views were not timed at a top level against flat timing, the GDS was not
 checked by DRC or LVS outside the sign-off's own runs on the layout, and no
-typical-corner model of the ``shift`` mode is written. The comparison of the
-models with the sign-off passes on both revisions at commit a974f01, but the
-flat session that it was checked against ran on revision A at the slow corner
-only, and the typical models are not compared. The models' clock-to-output
-arcs still carry no derate, which the top's instance derate covers, and the
-views' SPEF stays the layout tool's extraction, with its extra capacitance,
-until the views recipe runs that step in OpenROAD.
+typical-corner model of the ``shift`` mode is written. The flat session that
+the comparison was checked against ran on revision A at the slow corner only,
+and the typical models are not compared. The models' clock-to-output arcs
+still carry no derate, which the top's instance derate covers.
