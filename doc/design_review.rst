@@ -67,7 +67,10 @@ model's own commands, or the layout checks.
      - high
      - Skip only when k is not zero. A skipped pair keeps its slot with cosine
        1.0 and sine 0.
-     - revision B runs at k = 0, 8 and 31 (open until the revision B work)
+     - revision B's bench runs at k = 0 (revision A's ten runs on the patched
+       RTL), k = 8 (``+test=workload +thresh_k=8``) and k = 31 (``make
+       revb-sim``), and ``+test=threshold``, which changes k in mid-traffic;
+       all pass in the whole sign-off of revision B (runs r15 and r17)
    * - 7
      - One noiseless source at sin(theta) = 0.3. Rounding puts the double root
        on the circle just inside or just outside, so a strict test keeps or drops
@@ -146,8 +149,8 @@ model's own commands, or the layout checks.
        pivot) and forces exact cosine and sine from it. Revision B only adds its
        threshold test to that flag.
      - ``+test=scenes`` (a record with one non-zero channel, in which every
-       pivot is zero), the revision B cell count (open until the revision B
-       work)
+       pivot is zero); the ECO of revision B adds 126 cells and removes 20
+       (own layout checks of runs r15 and r17)
    * - 16
      - Sixteen Durand-Kerner iterations from a fixed circle with a fixed floor
        miss ordinary scenes. In the model's sweep 63 of 983 sources ended more
@@ -247,22 +250,30 @@ failing case and what became of it.
      - The specification does not give the reserved M7 stripes' width, pitch
        and offset, and a stack in every free group could leave no long
        vertical M7 signal wire.
-     - held in layout, open in text
-     - Run r10 routed 6,798 M7 signal segments with zero overflow and none in
-       the 132 stripes (M7 check); the stripes are in the LEF abstract and the
-       integration notes. The specification still does not give them.
+     - fixed in text
+     - The specification (section "Floorplan") now gives the stripes: 0.608 um
+       wide, every 1.920 um from x = 0, 132 over the die height. Run r14
+       routed 8,741 M7 signal segments with zero overflow and none in the
+       stripes (M7 check); the stripes are in the LEF abstract.
    * - grid above M6
      - Spacing between a stack's landing and the SoC's wires in a reserved
        stripe is not covered.
-     - open
-     - Not checked; the top-level DRC of the SoC has to cover it.
+     - held
+     - On run r14's final DEF the 7,540 M7 pieces of the supply stacks
+       (0.16 um wide) lie at least 0.176 um from the nearest reserved stripe,
+       against M7's largest spacing rule of 0.075 um (corner spacing; 0.072 um
+       beside wide metal), so an SoC wire on a reserved track keeps its
+       spacing. This was measured once on the DEF and is not a standing
+       check; the SoC's own DRC covers its wires.
    * - IR at the bumps
      - The block's share of the 3% is not a number, and the bump sites are
        the block's own M9 straps, not the SoC's bump map; a shifted bump map
        can land between straps.
-     - open
-     - The integration notes state 2.24% for the block and 0.76% left to the
-       SoC, and that the bump sites are an assumption the SoC must confirm.
+     - documented
+     - The specification (section "Floorplan") gives the 24 sites of each net
+       with their coordinates as an assumption that the SoC confirms against
+       its bump map. The integration notes state the block's 2.27% and the
+       0.73% left to the SoC (run r14).
    * - identity flag
      - A zero pivot gives exactly c = 65536 and s = 0, and the rotation leaves
        x and y unchanged.
