@@ -399,7 +399,9 @@ after the reset give the reset values.
 edge after it falls until it has risen again and been synchronised,
 ``reg_ack`` and ``reg_rdata`` are low. An access in flight in the core is completed there (a
 write takes effect) but not acknowledged, and the master must start again after
-the reset. The core keeps processing detections.
+the reset. The core keeps processing detections. After the reset ``reg_rdata``
+stays zero until a read is acknowledged, so a write made before the first read
+leaves it at zero.
 
 Because the assertion is synchronised too, the outputs are unknown at power-up
 until the synchronised reset has acted, that is for up to three edges of each

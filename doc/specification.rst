@@ -168,7 +168,8 @@ ASAP7, whose scan flop has no asynchronous reset.
 
 The register handshake is split so that a reset of either side is safe. The
 request synchroniser, the acknowledge level and the held read data on the core
-side are reset only by the register-port reset, and the acknowledge falls only
+side are reset only by the register-port reset, brought into ``clk_core`` by a
+two-flop synchroniser of its own, and the acknowledge falls only
 when the synchronised request is low. A core reset therefore neither loses an
 acknowledge that has been given nor repeats an access. An access that arrives
 during a core reset waits and is made once the core is out of reset.
