@@ -59,6 +59,15 @@ def counts_records():
     imaginary = [-1374, -1759, 275, 559, -2411, -1332, -124, -1634, -1724, -1217, -1031, 952,
                  1190, -1484, -449, 1281, -2164, -58, -150, 785, 1540, -360, -2853, -695]
     records.append(scenes.record(0x2000 + len(records), 2, list(zip(real, imaginary))))
+
+    # K = 3, five channels of a sparse snapshot (scene 3758 of doa_extremes.py at
+    # seed 1). Estimates 4 and 6 saturate at the corner (-64, 64) in iteration 9
+    # and stay there, so their D and Q are zero and both keep their estimates.
+    sparse = [(0, 0)] * 24
+    for index, value in ((1, (24437, -4031)), (6, (-3905, 20782)), (13, (-17568, -3258)),
+                         (17, (20507, 21500)), (23, (1386, 7844))):
+        sparse[index] = value
+    records.append(scenes.record(0x2000 + len(records), 3, sparse))
     return records
 
 
