@@ -72,3 +72,8 @@ check-scan: $(SCAN_NETLIST) $(CELL_MODELS)/models.f
 	  +cycles=$$(cat $(CHECKS)/scan/cycles) > $(CHECKS)/scan/sim.log 2>&1 \
 	  || $(call failed,$(CHECKS)/scan/sim.log,scan shift simulation)
 	$(PYTHON) scripts/scan_chains.py judge --out $(CHECKS)/scan
+
+# equivalence of a unit with a mutant of the sign-off's draw (tools/eqcheck_mutants.mk)
+.PHONY: mutant-equiv
+mutant-equiv:
+	$(MAKE) -f tools/eqcheck_mutants.mk UNIT=$(UNIT)
