@@ -149,6 +149,7 @@ clean:
 
 # own checks of the verification side
 include scripts/checks.mk
+include scripts/proofs.mk
 include tools/checks.mk
 
 # clock tree, routing, ECO, finishing and hand-off views
