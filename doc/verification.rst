@@ -237,78 +237,207 @@ when one fails.
 Mutants
 -------
 
-In the whole sign-off runs r10, r11, r14 and r15, five mutants of the sign-off command's
-draw survive the testbench (13, 90, 97, 99 and 100; 29 of 30 caught over all
-modules and 16 of 20 in control logic). The root finder change before r11
-drew one more, mutant 32 (the fourth place of the selection list keeping its
-old distance when a root is inserted ahead of it), which survived every run
+In the whole sign-off runs r10, r11, r14 and r15, five mutants of the sign-off
+command's draw survive the testbench (13, 90, 97, 99 and 100; 29 of 30 caught
+over all modules and 16 of 20 in control logic). The root finder change before
+r11 drew one more, mutant 32 (the fourth place of the selection list keeping
+its old distance when a root is inserted ahead of it), which survived every run
 until two K = 4 scenes at low SNR were added to the counts run; the second of
-them fails with the mutant on (record 9), and r11's draw catches it. The command could not prove them
-harmless within its time limit, so each was traced through the RTL. All five
-change no output for any input, for the reasons in the table, and remain
-survivors in the command's report. Mutant 108 survived in the draws of runs r08
-and r09; after the reciprocal's zero flags became one packed register (commit
-0e5f2c1) the r10 draw no longer holds it, and its analysis below is kept, since
-no test was found that catches it. Each of the six also passed the ``scenes``
-run with the mutant on.
+them fails with the mutant on (record 9), and r11's draw catches it. The
+command's own proofs of the five do not end within its time limit, so they
+remain survivors in its report.
+
+By the arguments below, none of the five changes an output for the inputs that
+the block's own units give, so no bench scene was sought for them (the earlier
+searches for 13 and 108 found none). Instead each one is compared with its unit
+by a proof where one was found, and otherwise argued from the RTL. A proof
+takes the RTL of a unit and a copy in which ``tests/proofs/mutate.py`` makes
+exactly the change that the sign-off's ``mutants.csv`` gives, and shows that
+both give the same outputs in every cycle, starting with every register at
+zero as the sign-off's own proofs do. Where the argument needs a rule on the
+unit's inputs, a wrapper in ``tests/proofs`` passes inputs that keep the rule
+unchanged and forces the others into it, so a proof through the wrapper is a
+proof under that rule.
+
+The equivalence tool was tried on the units first and decided none of them
+(``make mutant-equiv UNIT=..``; the tools notes list the verdicts in section
+"Mutant units"). It pairs
+the registers of the two designs, and a mutant register that holds another
+value in cycles that nothing reads has no partner, so it ended with no answer
+on 99 and 97. Mutant 13 without its rule is not equivalent, as expected, and
+with the rule's wrapper it again ended with no answer, because the rule reaches
+the mutated test only through two register stages. The model checker
+(SymbiYosys with ABC's PDR, or k-induction with Yices) stands in for these
+proofs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 24 70
+   :widths: 6 24 12 58
 
    * - mutant
      - place
-     - why no output changes
+     - result
+     - proof or argument
    * - 13
      - ``rtl/doa_cfloat_mul.sv:104``, Horner multiplier, bit 9 of ``exp_sum``
        stuck at 1 in the underflow test
-     - The test differs only for ``exp_sum`` from -1024 to -513. A non-zero
-       coefficient has an exponent of at least -47, so h.e is at least -68
-       after adding one. Each product with an estimate (at least 2^-16) lowers
-       h.e by at most 17, over at most 11 zero coefficients, because b_0 to
-       b_10 all zero would make b_12 to b_22 zero too and b_11 (about 24 - 2K)
-       is never zero. With h.e >= -238, N can only underflow when D.e < -294,
-       and then Q underflows too, R is zero and delta is zero whatever N is.
+     - proved under a rule
+     - ``cfloat_mul.sby``, task ``m13``: the multiplier through
+       ``cfloat_mul_ranged.sv`` against its mutant, k-induction at depth 5.
+       Rule: when both operands are non-zero, ``a_exp + b_exp`` is at least
+       -532. The rule is tight, since the same proof fails at -533.
    * - 90
      - ``rtl/doa_lane.sv:401``, lane 0, ``rounded1_fits`` loads in every cycle
+     - argued
      - It is read only by the buffer 1 write in the cycle after
-       ``round_start``, and both versions load the same value on that edge. The
-       lane clock runs from the start of a detection to its end, so no edge is
-       gated off in between.
+       ``round_start``, and both versions load the same value on that edge,
+       given that the lane clock runs in that cycle (rule below).
    * - 97
      - ``rtl/doa_lane.sv:150``, lane 0, ``operand_a2`` loads in every cycle
+     - argued
      - Its multiplier samples it on the next edge, and that product is summed
-       only two cycles after ``op_valid``, so the extra loads are never used.
+       two cycles after ``op_valid``, so the extra loads are never used, given
+       that the lane clock runs in the cycle of ``op_valid`` and the next
+       (rule below).
    * - 99
      - ``rtl/doa_lane_control.sv:165``, lane 1, ``jacobi_mode`` stays 1 when
        projection starts
-     - ``jacobi_mode`` is read only in ``jacobi_mode || project_mode``.
-       ``project_mode`` is set on the same edge and both are cleared together
-       by ``detection_start`` and reset.
+     - proved
+     - ``lane_control.sby``, task ``m99``: lane 1's controller against its
+       mutant, every output, PDR, with no rule on the inputs.
    * - 100
      - ``rtl/doa_lane_control.sv:398``, lane 1, ``op_column`` cleared in every
        cycle without a stream beat
-     - The lane copies ``op_column`` into its tag on the edge after the stream
-       beat, before the clear takes effect. The column is used only by row
-       writes, and these come from stream beats.
+     - controller proved, lane argued
+     - ``lane_control.sby``, task ``m100``: every output of lane 1's
+       controller is equal, and ``op_column`` is equal in every cycle with
+       ``op_valid`` (PDR). ``lane_column.sby`` proves on the lane that
+       ``row_write`` follows a row operation with ``op_valid`` six cycles
+       earlier, and that ``row_column`` is that operation's column. The lane
+       reads ``row_column`` only in the buffer 1 write and the ``column``
+       output, both under ``row_write``. That last step is read from the RTL,
+       not proved.
    * - 108
      - ``rtl/doa_reciprocal.sv:45``, ``empty[10]`` stuck at 0, so a zero Q gives
        R with mantissa -2^23 and exponent 469 instead of zero
-     - Not shown. When D is zero, N and delta are zero with either R. The
+     - argued, out of the draw since r10
+     - When D is zero, N and delta are zero with either R. The
        mutant shows only when Q underflows while D is non-zero (D.e below
        -266), which needs about 15 of the 22 estimates within a few LSB of each
        other but not equal. The lowest D exponent in the 108 records of the
        case files and in 520 searched scenes was -34.
 
-In a search for inputs for 13 and 108, three records were added to
-``scenes.hex``. They are a snapshot with one non-zero channel, in which every
-pivot of every round is zero, two weak sources at K = 4 that end with
-FEW_ROOTS, and a sparse snapshot in which two estimates met at (-64, -64), so
-their D and Q were zero and they kept their estimates. None of them catches a
-mutant, which agrees with the reasoning above. With the floor lowered during
-the iterations (r11), the sparse snapshot no longer drives estimates to the
-corner, and no seed of 8,000 tried gives a zero Q, so the bench no longer
-reaches the branch that keeps an estimate when Q is zero.
+Mutant 108 survived in the draws of runs r08 and r09. After the reciprocal's
+zero flags became one packed register (commit 0e5f2c1) the r10 draw no longer
+holds it, and its analysis is kept, since no test was found that catches it.
+Each of the six also passed the ``scenes`` run with the mutant on.
+
+The rule of mutant 13 holds as follows. In the 22 Horner steps the operands are
+h and the estimate z. A non-zero estimate is at least 2^-16, so its exponent is
+at least -37. A non-zero coefficient has an exponent of at least -47, so h.e is
+at least -68 after adding one, and each product with an estimate lowers h.e by
+at most 17, over at most 11 zero coefficients, because b_0 to b_10 all zero
+would make b_12 to b_22 zero too and b_11 (about 24 - 2K) is never zero. So h.e
+is at least -238 and the sum at least -275. In the last step the operands are h
+and conj(D), and the rule can fail only when D.e is below -294. Then Q = D
+conj(D) underflows to zero, the reciprocal gives R = 0 and delta = N R is zero
+with either N. This reasoning is argued, not proved. ``python3
+model/doa_extremes.py --count 4000 --seed 1`` puts numbers to it. Over the 164
+records of the case files the least h.e + z.e was -65 and the least h.e + D.e
+-67, and over 4,000 searched scenes (random, faint, sparse and few-channel
+snapshots) -126 and -85, with D.e never below -37 where D was non-zero.
+
+The rule of mutants 90 and 97 is that the lane's clock enable ``active`` is
+high in every cycle in which ``op_valid`` is high or was high in one of the
+five cycles before. ``active`` is the sequencer's ``busy``, which rises when
+a detection is taken and falls in state FINISH. The controller issues
+operations only on stream beats of the build states and in the Jacobi and
+projection modes, all inside ``busy``, and PROJECT ends only when all twelve
+lags have been written, after the lane's last result. This is argued, not
+proved. Without the rule both mutants do change the lane: with
+``HOLD_ACTIVE=0`` the bounded check of ``lane.sby`` task ``m97_free`` finds
+``operand_a2`` different in a cycle that reads it, at step 3 (1.5 cycles).
+
+These proof attempts ended without an answer, so 90, 97 and the lane half of
+100 stay argued:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - attempt
+     - outcome
+   * - ``lane.sby`` tasks ``m97`` and ``m90``: k-induction on the lane through
+       ``lane_driven.sv``, every register pair asserted equal
+     - For 97 the base case passed to depth 3, and the induction step had no
+       answer after 11 minutes at depth 3 and after 7 minutes at depth 6, when
+       both were stopped. 90 was not run, for the same reason.
+   * - PDR on the plain miter of the wrapped lane, mutant 97
+     - no answer in 20 minutes
+   * - ABC's ``dprove`` on the same circuit
+     - no answer in 10 minutes
+   * - ``lane_pair.sby``: controller and lane of lane 1 together against
+       mutant 100, PDR
+     - no answer in 20 minutes
+   * - equivalence tool on the wrapped lane (mutant 97) and on lane 1's
+       controller (mutant 99)
+     - no answer (exit 2) after 8 minutes 28 s and after 4 minutes 22 s
+
+Two make targets run the proofs. ``make proofs`` runs the four that pass (13,
+99, the controller's half of 100 and the lane's column path) in 45 s.
+``make proofs-fail`` runs the same jobs on seven inputs that must end with a
+counterexample, and passes only when each one does (21 s):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - input
+     - counterexample
+   * - mutant 13 with the rule removed, and with the bound at -533
+     - outputs differ at step 3
+   * - another change of the same test (``exp_sum < -511``), under the rule
+     - outputs differ at step 3
+   * - mutant 99 replaced by ``project_mode`` also set on ``jacobi_start``
+     - outputs differ at step 1
+   * - mutant 100 replaced by ``op_column`` cleared on stream beats too
+     - ``op_column`` differs with ``op_valid`` at step 1
+   * - mutant 100 with ``op_column`` compared in every cycle
+     - ``op_column`` differs at step 2, so the controller alone is not
+       equivalent and the lane half is needed
+   * - the lane's column path checked against a delay of five cycles
+     - both assertions fail at step 11
+
+``make proofs-open`` runs the undecided lane proofs and fails until they end.
+
+Zero Q
+~~~~~~
+
+When two estimates are equal, or D underflows, Q is zero, and the root finder
+keeps that estimate: the reciprocal gives R = 0 (``rtl/doa_reciprocal.sv``,
+``empty[STAGES]``), so delta is zero. With the floor lowered during the
+iterations (r11), the bench no longer reached this branch, and no seed of
+8,000 tried then gave a zero Q.
+
+``model/doa_extremes.py`` counts the roots with a zero Q in the case files and
+in searched scenes. In 4,000 scenes at seed 1 one gave a zero Q: a K = 3
+snapshot with five non-zero channels (scene 3758), in which estimates 4 and 6
+saturate at the corner (-64, 64) in iteration 9 and stay there, so their D and
+Q are zero in iterations 9 to 15, 14 roots in all. This snapshot is now record
+11 of ``counts.hex`` (tag 0x200B, written by ``python3 model/doa_model.py
+cases``, which leaves the other case files unchanged), so the counts run
+reaches the branch. The scene file is at its limit of 40 records, which is why
+the counts file takes it. A probe bound into the root iteration in a
+Verilator build outside the repository counted 14 zero reciprocals taken into
+delta in the counts run, at slots 4 and 6, and none in the workload, scenes and
+burst runs. Since D is zero there, N is zero too, and the branch's result does
+not show at the outputs, so the scene does not catch mutant 108.
+
+``make sim`` passed all ten runs with the new record, and ``signoff run
+signoff/doa.toml --only bench,coverage -j 4 --out build/signoff/mut-bench``
+passed: bench 10 runs in 73 s (RTL simulation 16.0 s), lines 99.3% (1,904 of
+1,917), branches 98.3% (826 of 840), with the same uncovered list as the
+last whole sign-off of revision A.
 
 Revision B
 ----------
@@ -354,7 +483,7 @@ magnitude test; a case file at k = 17, where pivots of -1 are common, would.
 lines 99.3% (1,914 of 1,927), branches 98.3% (828 of 842), mutants 29 of 30
 over all modules and 16 of 20 in control logic. No mutant fell in revision B's
 lines, and none of its lines is uncovered. The survivors are revision A's, 13,
-90, 97, 99 and 100, argued above.
+90, 97, 99 and 100, whose proofs and arguments are given above.
 
 Revision B layout checks
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -78,8 +78,6 @@ and in the review table of the design review (doc/):
 - The RTL comparison proves all but 1,235 of its 46,904 points in r14 (1,233
   of 46,964 in r15); those (multiplier and accumulator registers) rest on
   20,000 random cycles.
-- The root finder's zero-Q branch is no longer reached by any bench scene
-  since the accuracy change (verification notes, section Mutants).
 - Review findings still open: the register handshake's core-side flops are
   released by the register-port reset without a synchroniser to `clk_core`,
   an access raised on the first `clk_reg` edge after that reset is untested,
@@ -96,8 +94,11 @@ and in the review table of the design review (doc/):
   lengths of chains 1, 2 and 7, so test patterns differ between the revisions
   (integration notes).
 - 80,134 cells against the estimate of 50,000; nothing was padded or cut.
-- Five mutant survivors (13, 90, 97, 99, 100) are argued harmless in the
-  verification notes, not proved.
+- Of the five mutant survivors, 13 (under an argued rule on the exponents)
+  and 99 are proved equal to their units with the model checker
+  (`make proofs`), 100 is proved for the lane controller and argued for the
+  lane, and 90 and 97 are argued; their lane proofs did not end (verification
+  notes, section Mutants).
 
 ## Release 1.0
 
@@ -173,8 +174,9 @@ the placed netlist equal to the RTL, `make synth`, `make floorplan`,
 verification notes in doc/), `make revb-src` and `make revb-synth` build
 revision B's patched sources and netlist under `build/revb`,
 `make port-budgets` and `make port-budgets-revb` compare the timing models with
-the sign-off's port slacks, and `python3 model/doa_model.py cases` regenerates
-the test vectors.
+the sign-off's port slacks, `make proofs` and `make proofs-fail` run the proofs
+of the surviving mutants and their failing inputs (about a minute together),
+and `python3 model/doa_model.py cases` regenerates the test vectors.
 
 ## Where things are
 
