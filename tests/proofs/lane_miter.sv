@@ -1,7 +1,8 @@
 // Rotation lane against its mutant, both behind the active rule of doa_lane_driven
 module lane_miter #(
   parameter int MUTANT = 97,
-  parameter bit HOLD_ACTIVE = 1
+  parameter bit HOLD_ACTIVE = 1,
+  parameter bit REGISTERS = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -90,7 +91,7 @@ module lane_miter #(
   end
 
   // wrapper history against the lane's valid chain
-  always_comb begin
+  if (REGISTERS) always_comb begin
     history1: assert (golden.op_history[0] == golden.u_lane.valid1);
     history2: assert (golden.op_history[1] == golden.u_lane.valid2);
     history3: assert (golden.op_history[2] == golden.u_lane.valid3);
@@ -102,7 +103,7 @@ module lane_miter #(
   // Induction needs every pair besides the outputs, because an output check
   // alone is not inductive. The mutated register is asserted equal only in
   // the cycles that read it.
-  always_comb begin
+  if (REGISTERS) always_comb begin
     clock_enable: assert (golden.u_lane.u_clock_gate.u_icg.enable_latch == mutant.u_lane.u_clock_gate.u_icg.enable_latch);
     history: assert (golden.op_history == mutant.op_history);
     buffer0: assert (golden.u_lane.buffer0 == mutant.u_lane.buffer0);
@@ -144,7 +145,7 @@ module lane_miter #(
   end
 
   // the mutated registers, equal where they are read
-  always_comb begin
+  if (REGISTERS) always_comb begin
     if (MUTANT == 97) begin
       operand_a2: assert (!golden.u_lane.valid1 || golden.u_lane.operand_a2 == mutant.u_lane.operand_a2);
       products2: assert (!golden.u_lane.valid2

@@ -29,6 +29,9 @@ MUTANTS = {
         ("      {rounded1_fits, rounded1_sign, rounded1_top} <= shift_for_rounding(result1[37:0], distance);\n",
          "      {rounded1_fits, rounded1_sign, rounded1_top} <= 22'(shift_for_rounding(result1[37:0], distance) | 22'h200000);\n"),
     ]),
+    "90-reset": ("rtl/doa_lane.sv", "doa_lane", [
+        ("      row_write <= 1'b0;\n", "      row_write <= 1'b1;\n"),
+    ]),
     "97": ("rtl/doa_lane.sv", "doa_lane", [
         ("      operand_a2 <= multiplicand2;\n", ""),
         ("      operand_b4 <= multiplier4;\n    end\n",
