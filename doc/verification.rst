@@ -267,8 +267,8 @@ value in cycles that nothing reads has no partner, so it ended with no answer
 on 99 and 97. Mutant 13 without its rule is not equivalent, as expected, and
 with the rule's wrapper it again ended with no answer, because the rule reaches
 the mutated test only through two register stages. The model checker
-(SymbiYosys with ABC's PDR, or k-induction with Yices) stands in for these
-proofs.
+SymbiYosys (ABC's PDR, or k-induction with Yices) and Yosys's own equivalence
+flow stand in for these proofs.
 
 .. list-table::
    :header-rows: 1
@@ -288,10 +288,13 @@ proofs.
        -532. The rule is tight, since the same proof fails at -533.
    * - 90
      - ``rtl/doa_lane.sv:401``, lane 0, ``rounded1_fits`` loads in every cycle
-     - argued
-     - It is read only by the buffer 1 write in the cycle after
-       ``round_start``, and both versions load the same value on that edge,
-       given that the lane clock runs in that cycle (rule below).
+     - proved under a rule
+     - Yosys's equivalence flow on the lane through ``lane_driven.sv`` (rule
+       below) and ``lane_probed.sv``. ``rounded1_fits`` and ``covariance1`` are
+       left unmatched, and the probe ``fits_read`` (``rounded1_fits`` where
+       ``row_write`` reads it) and the rule's relations of the valid chain are
+       matched. Induction over two steps proves all 5,769 matches, and a
+       bounded run of three steps from zero proves the start.
    * - 97
      - ``rtl/doa_lane.sv:150``, lane 0, ``operand_a2`` loads in every cycle
      - argued
@@ -347,6 +350,13 @@ records of the case files the least h.e + z.e was -65 and the least h.e + D.e
 -67, and over 4,000 searched scenes (random, faint, sparse and few-channel
 snapshots) -126 and -85, with D.e never below -37 where D was non-zero.
 
+The lane gates its clock with a latch, so its equivalence flow runs at half
+cycles (``clk2fflogic``). The induction (``equiv_induct``) proves that the
+matched signals stay equal once they have been equal for two steps, and the
+bounded run covers those first steps. A second bounded check of the same
+start, ``lane.sby`` task ``m90_base``, asserts every register pair and passed
+to depth 4.
+
 The rule of mutants 90 and 97 is that the lane's clock enable ``active`` is
 high in every cycle in which ``op_valid`` is high or was high in one of the
 five cycles before. ``active`` is the sequencer's ``busy``, which rises when
@@ -358,8 +368,8 @@ proved. Without the rule both mutants do change the lane: with
 ``HOLD_ACTIVE=0`` the bounded check of ``lane.sby`` task ``m97_free`` finds
 ``operand_a2`` different in a cycle that reads it, at step 3 (1.5 cycles).
 
-These proof attempts ended without an answer, so 90, 97 and the lane half of
-100 stay argued:
+These proof attempts ended without an answer, so 97 and the lane half of 100
+stay argued:
 
 .. list-table::
    :header-rows: 1
@@ -367,11 +377,17 @@ These proof attempts ended without an answer, so 90, 97 and the lane half of
 
    * - attempt
      - outcome
-   * - ``lane.sby`` tasks ``m97`` and ``m90``: k-induction on the lane through
+   * - ``lane.sby`` task ``m97``: k-induction on the lane through
        ``lane_driven.sv``, every register pair asserted equal
-     - For 97 the base case passed to depth 3, and the induction step had no
-       answer after 11 minutes at depth 3 and after 7 minutes at depth 6, when
-       both were stopped. 90 was not run, for the same reason.
+     - The base case passed to depth 3, and the induction step had no answer
+       after 11 minutes at depth 3 and after 7 minutes at depth 6, when both
+       were stopped.
+   * - the equivalence flow of mutant 90 applied to 97, with ``operand_a2``,
+       the second multiplier's products and their wires unmatched and the
+       probes ``operand_read`` and ``products_read`` matched
+     - no answer in 20 minutes: the step-by-step check proved 5,527 of the
+       5,644 matches, and the induction over the rest, which includes the
+       second multiplier's two copies, did not end
    * - PDR on the plain miter of the wrapped lane, mutant 97
      - no answer in 20 minutes
    * - ABC's ``dprove`` on the same circuit
@@ -383,17 +399,18 @@ These proof attempts ended without an answer, so 90, 97 and the lane half of
        controller (mutant 99)
      - no answer (exit 2) after 8 minutes 28 s and after 4 minutes 22 s
 
-Two make targets run the proofs. ``make proofs`` runs the four that pass (13,
-99, the controller's half of 100 and the lane's column path) in 45 s.
-``make proofs-fail`` runs the same jobs on seven inputs that must end with a
-counterexample, and passes only when each one does (21 s):
+Two make targets run the proofs. ``make proofs`` runs the five that pass (13,
+90, 99, the controller's half of 100 and the lane's column path) in 4 min 7 s.
+``make proofs-fail`` runs the same jobs on ten inputs that must end with a
+counterexample or an unproved match, and passes only when each one does
+(2 min 51 s):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - input
-     - counterexample
+     - result
    * - mutant 13 with the rule removed, and with the bound at -533
      - outputs differ at step 3
    * - another change of the same test (``exp_sum < -511``), under the rule
@@ -407,6 +424,12 @@ counterexample, and passes only when each one does (21 s):
        equivalent and the lane half is needed
    * - the lane's column path checked against a delay of five cycles
      - both assertions fail at step 11
+   * - mutant 90 on the lane with the rule removed (``HOLD_ACTIVE`` 0)
+     - the induction leaves ``fits_read`` unproved
+   * - mutant 90 replaced by ``rounded1_fits`` forced to 1 where it loads
+     - the induction leaves ``fits_read`` unproved
+   * - mutant 90 replaced by ``row_write`` reset to 1, for the bounded start
+     - a difference within three steps
 
 ``make proofs-open`` runs the undecided lane proofs and fails until they end.
 

@@ -94,11 +94,10 @@ and in the review table of the design review (doc/):
   lengths of chains 1, 2 and 7, so test patterns differ between the revisions
   (integration notes).
 - 80,134 cells against the estimate of 50,000; nothing was padded or cut.
-- Of the five mutant survivors, 13 (under an argued rule on the exponents)
-  and 99 are proved equal to their units with the model checker
-  (`make proofs`), 100 is proved for the lane controller and argued for the
-  lane, and 90 and 97 are argued; their lane proofs did not end (verification
-  notes, section Mutants).
+- Of the five mutant survivors, 13 and 90 (each under an argued rule on its
+  unit's inputs) and 99 are proved equal to their units (`make proofs`), 100
+  is proved for the lane controller and argued for the lane, and 97 is argued,
+  since its lane proofs did not end (verification notes, section Mutants).
 
 ## Release 1.0
 
