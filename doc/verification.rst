@@ -372,6 +372,15 @@ when one fails.
      - Run with no Liberty given (``LIBS=""``) on run r11's database: ``V1 has
        0.0172 ohms per cut, the vias would extract without resistance``, exit
        1, and no SPEF written.
+   * - GDS dates in ``scripts/gds_dates.py`` (``make views``)
+     - the GDS is read record by record to its ENDLIB, and at least one
+       BGNLIB or BGNSTR date is cleared
+     - Run on the first 1,000 bytes of run r14's GDS: ``FAIL: ... record of 44
+       bytes at byte 962 does not fit the file``, exit 1.
+   * - SPEF date in ``flow/views.tcl`` (``make views``)
+     - the header of the written SPEF holds ``*DATE ""``
+     - The same lines run in ``tclsh`` on a three-line header without a date
+       line: ``no date line cleared in the header``, exit 1.
 
 Timing models
 -------------

@@ -23,6 +23,13 @@ if {$::env(VIEW) eq "parasitics"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(SPEF)
+
+  # OpenROAD writes the time of the run into the header. The hand-off SPEF
+  # carries none, so that its checksum follows the layout.
+  exec sed -i {1,10s/^\*DATE ".*"$/*DATE ""/} $::env(SPEF)
+  if {[lsearch -exact [split [exec head -n 10 $::env(SPEF)] "\n"] {*DATE ""}] < 0} {
+    error "no date line cleared in the header of $::env(SPEF)"
+  }
   exit
 }
 
