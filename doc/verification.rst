@@ -829,10 +829,14 @@ flag: it passed with the other three in 597 s, of which the damaged copy took
 8 minutes 40 seconds. In the copies the clean checks took from 1 s (reset, on
 the RTL) to 40 or 50 s (floorplan), and about 75 s for the equivalence job.
 
-The port-budget comparison (``make port-budgets``) is not planted. Its last
-run, on run r14's views, failed on the clean build with 291 port, check and
-corner comparisons outside the 10 ps tolerance in the functional mode and 33
-in the shift mode, so no fault can be shown with it yet. Revision A's
+The port-budget comparison (``make port-budgets``) is not planted. It reads a
+whole sign-off run's folder under ``build/signoff``. An entry that damaged
+the slow model's longest ``res_valid`` arc and ran the comparison on the copy
+was tried on run r14's build with ``--only faults``. It stopped on the clean
+copy with ``no sign-off timing table build/signoff/doa/timing/func/SS/sta.tsv``
+although the entry listed that file under ``needs``, so the copy did not hold
+the sign-off run's files, and the entry was dropped. The comparison was seen
+to fail by hand instead (section "Timing models"). Revision A's
 equivalence of the placed netlist (``make equivalence``) runs the same job file
 as revision B's and is not planted again, and neither are revision B's SLVT
 share and M7 reservation, which use the scripts whose faults revision A plants.
