@@ -26,13 +26,13 @@ Revisions
    * - A
      - six full cyclic Jacobi sweeps for every detection
      - run r14, signed off (``SIGNOFF PASS``)
-     - ``make views`` at commit c31ac90 on run r14's database, committed in
+     - ``make views`` at commit e84045a on run r14's database, committed in
        ``handoff/a``
    * - B
      - threshold Jacobi: a rotation whose off-diagonal pivot is below 2^-k of
        the block scale is skipped
      - ECO on run r14's routed database, sign-off run r15 (``SIGNOFF PASS``)
-     - ``make views-revb`` at commit c31ac90 on the ECO database of run r15,
+     - ``make views-revb`` at commit e84045a on the ECO database of run r15,
        committed in ``handoff/b``
 
 Revision B adds the 5-bit threshold k, the field THRESH in CTRL bits 12:8
@@ -435,7 +435,7 @@ the block or at idle ports, so the model is tighter than the block there.
 Each output of a model has two arcs from its clock, one for the shortest path
 and one for the longest. For example, the rise delays from ``clk_core`` to
 ``res_valid`` at zero clock slew and the smallest load of the tables (2.17 fF)
-are these, in the models of ``handoff/`` (commit c31ac90):
+are these, in the models of ``handoff/`` (commit e84045a):
 
 .. list-table::
    :header-rows: 1
@@ -479,27 +479,28 @@ file can be checked against the one that was handed off. The three SPEF files
 of a revision are one extraction and share one sum.
 
 The committed views were written by ``make views`` and ``make views-revb`` at
-commit c31ac90, from the routed database of run r14 (revision A) and the ECO
+commit e84045a, from the routed database of run r14 (revision A) and the ECO
 database of run r15 (revision B). The first line of each LEF and Liberty file
 says that ``make views`` wrote it. Each whole sign-off and each release run of
 a revision holds the committed files equal to the ones that its build has just
 made, in the sign-off's rebuilt check: the LEF, the SDC and ``SHA256SUMS``
 byte for byte, and the Liberty models entry by entry within 1% or 0.5 ps.
 Through the sums file, that check also holds the GDS, SPEF and netlist byte
-for byte.
+for byte. In the release 1.1 build at commit a7f48a9, runs r16 (revision A)
+and r17 (revision B), the check passed 9 of 9 items in each revision.
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - revision A (r14)
-     - revision B (r15)
+     - revision A (r14, r16)
+     - revision B (r15, r17)
    * - ``doa.gds``
      - ``3f6aa4217018c0d7...``
      - ``b3ae739ca6e34255...``
    * - ``doa_slow.spef`` (also typical and fast)
-     - ``29874f53cff2e5b8...``
-     - ``e8a5f4498be45c48...``
+     - ``697723404c8c887d...``
+     - ``5ce8c8c631fcb925...``
    * - ``doa.v``
      - ``5097fdfe936b05f5...``
      - ``e4efd55cf5337bb9...``
@@ -633,8 +634,11 @@ mode and corner, for three states of the views and the script:
   views of commit 2490c6d, which carried the layout tool's extraction;
 * method: the script of commit a974f01 (reference arrivals, instance derate)
   on the same views;
-* now: the same script on the views of commit c31ac90 (``handoff/``), whose
-  SPEF is OpenROAD's extraction (see Extraction below).
+* now: the same script on the views of commit c31ac90, whose SPEF is
+  OpenROAD's extraction (see Extraction below). The committed views of
+  commit e84045a (``handoff/``) differ from them only in the SPEF's date
+  line, and the comparison at the end of ``make signoff`` in runs r16 and r17
+  gave the same figures.
 
 All three are on the routed databases of runs r14 (revision A) and r15
 (revision B), against those runs' sign-off.

@@ -14,11 +14,13 @@ flow has fixed since commit 2a62759. Run r10 is the first layout of the frozen
 RTL and outline. The root finder was changed after freeze, at commit 2b002c9
 and finally d1b5d3b, for its accuracy; run r11 is the layout of that RTL in
 the same outline. Runs r14 (revision A) and r15 (revision B) are the release
-build, with the M6 and M8 strap pairs spaced as trialled in r13.
+1.0 build, with the M6 and M8 strap pairs spaced as trialled in r13, and runs
+r16 and r17 the release 1.1 build of the same layout with the committed
+hand-off views.
 
 ``signoff.csv`` holds the figures of the last whole sign-offs. It is generated:
 ``make signoff`` writes it (``signoff run --record``), and the committed copy is
-that of runs r14 (revision A, ``doa``) and r15 (revision B, ``doa_revb``).
+that of runs r16 (revision A, ``doa``) and r17 (revision B, ``doa_revb``).
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +241,23 @@ that of runs r14 (revision A, ``doa``) and r15 (revision B, ``doa_revb``).
      - 0
      - 14,087 (sign-off, with taps); 126 cells added
      - ``r15-revb.rst``
+   * - r16
+     - release 1.1 build, commit a7f48a9, from an empty build folder
+     - GDS and committed views; whole sign-off, ``SIGNOFF PASS``
+     - +30.2 (sign-off)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 0 in the channels, 1 gcell elsewhere
+     - 0
+     - 14,072 (sign-off, with taps); layout equal to r14's
+     - ``r16-release-1.1.rst``
+   * - r17
+     - revision B ECO on run r16's database, commit a7f48a9
+     - ECO, GDS and committed views; whole sign-off, ``SIGNOFF PASS``
+     - +26.7 (sign-off)
+     - 0
+     - +10.2 (sign-off, FF)
+     - incremental route
+     - 0
+     - 14,087 (sign-off, with taps); 126 cells added
+     - ``r17-revb-1.1.rst``

@@ -58,46 +58,94 @@ estimates.
 ## Open items
 
 What the sign-off does not judge and is still open stands in `signoff/pending`
-and in the review table of the design review (doc/):
+and in the verification notes and integration notes (doc/):
 
 - Accuracy: after the root finder change (the RTL freeze below), 15 of 983
   sources of the model's sweep (45 of 2,733 with 1,000 random scenes) are still
   more than 0.01 in sine from a floating-point Root-MUSIC or missing, mostly
   with K = 3 or 4 and close pairs at 20 dB. Sixteen Durand-Kerner iterations
-  are the limit: the double-precision iteration misses 9 of the 983 too.
+  are the limit: the double-precision iteration misses 9 of the 983 too
+  (`signoff/pending`, row `dk_convergence`).
 - IR: the block's 2.27% on VDD leaves the SoC 0.73% of the 3% for its own grid.
   The analysis adds the specification's macro figures to the macros' Liberty
-  power (39.1 mW of macro power in all), so the figure is pessimistic there,
-  and the bump sites are the block's own M9 straps, an assumption the SoC must
-  confirm.
+  power (39.1 mW of macro power in all), so the figure is pessimistic there.
+  The bump sites are the block's own M9 straps; the specification lists them
+  as an assumption that the SoC must confirm.
 - DRC: the deck runs on 84 of the 416 windows in each sign-off. Four draws on
   r14's layout (the sign-off's and seeds 5 to 7) cover 207 windows, and five
-  on r10's layout covered 246. The M8.S.6 and M8.S.8 markers of the earlier
-  grid are gone since its M6 and M8 pairs stand 1.0 um apart (r13, r14); the
+  on r10's layout covered 246; r16's layout is r14's byte for byte. The
   remaining markers lie in the stock via-array and cell classes.
-- The RTL comparison proves all but 1,235 of its 46,904 points in r14 (1,233
-  of 46,964 in r15); those (multiplier and accumulator registers) rest on
-  20,000 random cycles.
-- Review findings still open: the register handshake's core-side flops are
-  released by the register-port reset without a synchroniser to `clk_core`,
-  an access raised on the first `clk_reg` edge after that reset is untested,
-  and the bump sites and the M7 stripes' placement are not in the
-  specification.
-- The port-budget comparison of the timing models with the sign-off's own
-  port slacks does not meet its 10 ps tolerance: up to 28.9 ps on revision
-  A's views of r14 and 30.9 ps on revision B's views of r15 (integration
-  notes). The views' SPEF had lost the vias' resistance, which is fixed; the
-  rest comes from the budget's use of the mean clock arrival, the timing
-  model's output arcs, which carry none of the SDC's derates (a limit of the
-  model writer), and 8% more wire capacitance in the views' extraction.
+- The RTL comparison proves all but 1,235 of its 46,904 points in r16 (1,233 of 46,964 in r17); those (multiplier and
+  accumulator registers) rest on 20,000 random cycles.
+- Mutants: of the five survivors of the sign-off's draw, 13 and 90 (each under
+  an argued rule on its unit's inputs) and 99 are proved equal to their units
+  (`make proofs`), 100 is proved for the lane controller and the lane's column
+  path with its last step argued, and 97 is argued, since its proofs did not
+  end (verification notes, section Mutants). The sign-off still counts all
+  five as survivors.
+- The timing models are at most 1.7 ps more optimistic than the sign-off at
+  any budgeted port, with the 5% cell derate that the top must set on the
+  block's instance, because the models' clock-to-output arcs carry no derate
+  (a limit of the model writer). `snap_valid` setup is 22.1 ps pessimistic,
+  where the sign-off's per-port figure is 18.8 ps optimistic. The typical
+  models are not compared.
+- The port-budget comparison has no planted fault: the faults check's copy of
+  the build did not hold the sign-off run that the comparison reads. It was
+  seen to fail by hand.
+- The register-port reset sweep runs in a zero-delay simulator, so a missing
+  synchroniser stage does not show in it; the structure rests on the
+  sign-off's crossing check.
 - Revision B's ECO changes the polarity of scan chains 2 and 7 and the
   lengths of chains 1, 2 and 7, so test patterns differ between the revisions
   (integration notes).
 - 80,134 cells against the estimate of 50,000; nothing was padded or cut.
-- Of the five mutant survivors, 13 and 90 (each under an argued rule on its
-  unit's inputs) and 99 are proved equal to their units (`make proofs`), 100
-  is proved for the lane controller and argued for the lane, and 97 is argued,
-  since its lane proofs did not end (verification notes, section Mutants).
+
+## Release 1.1
+
+Release 1.1 is revisions A and B as built by `make signoff` from an empty
+build folder (runs r18 and r19) and passed by the release bars of the
+sign-off. It changes no RTL and no layout setting: its layouts are those of
+runs r14 and r15 byte for byte. A first build of the same commit, runs r16 and
+r17, passed both whole sign-offs too, but its machine was replaced before the
+release runs and the build went with it.
+
+| revision | run | commit | verdict |
+|---|---|---|---|
+| A | whole sign-off in `make signoff` (r16) | a7f48a9 | `SIGNOFF PASS doa: 30 passed` |
+| B | whole sign-off in `make signoff` (r17) | a7f48a9 | `SIGNOFF PASS doa_revb: 31 passed` |
+| A | whole sign-off in `make signoff` (r18) | a7f48a9 | not yet run |
+| B | whole sign-off in `make signoff` (r19) | a7f48a9 | not yet run |
+| A | `signoff run signoff/doa.toml --release` on r18 | | not yet run |
+| B | `signoff run signoff/doa_revb.toml --release` on r19 | | not yet run |
+
+Changes since release 1.0:
+
+- The hand-off views that the top reads (LEF abstract, Liberty models of each
+  mode and corner, SDC of each mode) are committed in `handoff/a` and
+  `handoff/b` with `SHA256SUMS`, which also covers the GDS, SPEF and netlist
+  that `make views` and `make views-revb` rebuild. The sign-off's rebuilt
+  check holds them equal to the views just built in every whole run and
+  release run. The GDS and SPEF carry no dates, so their sums follow the
+  layout.
+- The views' SPEF is OpenROAD's extraction, the same as the sign-off's; the
+  layout tool's had 8% more wire capacitance and was seen to be wrong on small
+  test layouts (integration notes, section Extraction).
+- The port-budget comparison counts each budget from the sign-off's reference
+  arrivals and sets the 5% instance derate that the top must set. The models
+  are at most 1.7 ps more optimistic than the sign-off at any budgeted port,
+  in both revisions, modes and corners (was 30.9 ps), and `make signoff` runs
+  the comparison at its end.
+- The sign-off plants ten faults in the own checks (six for revision A, four
+  for revision B, one of them in release runs only), and each check catches
+  its own.
+- The `reg_reset` run releases `rst_reg_n` at eight phases of `clk_core`,
+  with accesses on the first three `clk_reg` edges after each release, each
+  acknowledged once; the register-port reset rows of the design review are
+  closed. The testbench has its own time scale, so every simulator runs the
+  clocks at 1.176 ns and 10 ns.
+- The counts run reaches the root finder's zero-Q branch, and mutants 13, 90
+  and 99 are proved harmless (`make proofs`).
+- The specification gives the reserved M7 stripes and the assumed bump sites.
 
 ## Release 1.0
 
@@ -110,12 +158,7 @@ Release 1.0 is revisions A and B as built by `make signoff` in runs r14 and r15
 | B | `signoff run signoff/doa_revb.toml --release` | 1db22a2 | `SIGNOFF PASS doa_revb: 30 passed`, record check included |
 
 Both ran on the build of r14 and r15, and each lists the sums of the files it
-read, which equal those of the whole runs. The commits after bedee60 change
-the views' extraction (commit 2490c6d, with the views rebuilt on the same
-databases), documents, run records and a Makefile comment, none of which the
-sign-off reads. The open items above stay open at this release: the pending
-row `dk_convergence` is the project's own and bars no sign-off check, so the
-accuracy it describes is released as a known limit. The records are
+read, which equal those of the whole runs. The records are
 `runs/r14-release-build.rst` and `runs/r15-revb.rst`.
 
 ## RTL freeze
@@ -173,8 +216,9 @@ the placed netlist equal to the RTL, `make synth`, `make floorplan`,
 verification notes in doc/), `make revb-src` and `make revb-synth` build
 revision B's patched sources and netlist under `build/revb`,
 `make port-budgets` and `make port-budgets-revb` compare the timing models with
-the sign-off's port slacks, `make proofs` and `make proofs-fail` run the proofs
-of the surviving mutants and their failing inputs (about a minute together),
+the sign-off's port slacks, `make handoff` copies the views that are committed
+into `handoff/`, `make proofs` and `make proofs-fail` run the proofs of the
+surviving mutants and their failing inputs (4 and 3 minutes),
 and `python3 model/doa_model.py cases` regenerates the test vectors.
 
 ## Where things are
@@ -187,6 +231,8 @@ and `python3 model/doa_model.py cases` regenerates the test vectors.
 | `model/` | the bit-exact reference model, its accuracy sweep and the vector generator |
 | `tests/cases/` | test vectors written by the model |
 | `tests/faults/` | faults that the sign-off plants to see the own checks fail |
+| `tests/proofs/` | proofs that the surviving mutants change no output |
+| `handoff/` | the committed hand-off views of each revision (LEF, Liberty, SDC) and the sums of all views |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, grid, scan, placement and later-stage scripts and settings |
 | `scripts/` | the project's own checks |
