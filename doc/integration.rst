@@ -487,7 +487,8 @@ made, in the sign-off's rebuilt check: the LEF, the SDC and ``SHA256SUMS``
 byte for byte, and the Liberty models entry by entry within 1% or 0.5 ps.
 Through the sums file, that check also holds the GDS, SPEF and netlist byte
 for byte. In the release 1.1 build at commit a7f48a9, runs r16 (revision A)
-and r17 (revision B), the check passed 9 of 9 items in each revision.
+and r17 (revision B), the check passed 9 of 9 items in each revision, and again in runs r18 and r19,
+the same build made on a new machine.
 
 .. list-table::
    :header-rows: 1
@@ -637,8 +638,8 @@ mode and corner, for three states of the views and the script:
 * now: the same script on the views of commit c31ac90, whose SPEF is
   OpenROAD's extraction (see Extraction below). The committed views of
   commit e84045a (``handoff/``) differ from them only in the SPEF's date
-  line, and the comparison at the end of ``make signoff`` in runs r16 and r17
-  gave the same figures.
+  line, and the comparison at the end of ``make signoff`` in runs r16 and r17,
+  and again in r18 and r19, gave the same figures.
 
 All three are on the routed databases of runs r14 (revision A) and r15
 (revision B), against those runs' sign-off.

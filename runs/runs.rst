@@ -16,11 +16,13 @@ and finally d1b5d3b, for its accuracy; run r11 is the layout of that RTL in
 the same outline. Runs r14 (revision A) and r15 (revision B) are the release
 1.0 build, with the M6 and M8 strap pairs spaced as trialled in r13, and runs
 r16 and r17 the release 1.1 build of the same layout with the committed
-hand-off views.
+hand-off views. Runs r18 and r19 rebuilt it on a new machine, whose build the
+release runs of release 1.1 read.
 
 ``signoff.csv`` holds the figures of the last whole sign-offs. It is generated:
 ``make signoff`` writes it (``signoff run --record``), and the committed copy is
-that of runs r16 (revision A, ``doa``) and r17 (revision B, ``doa_revb``).
+that of runs r16 and r18 (revision A, ``doa``) and r17 and r19 (revision B,
+``doa_revb``), which wrote the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +263,23 @@ that of runs r16 (revision A, ``doa``) and r17 (revision B, ``doa_revb``).
      - 0
      - 14,087 (sign-off, with taps); 126 cells added
      - ``r17-revb-1.1.rst``
+   * - r18
+     - release 1.1 build on a new machine, commit a7f48a9, from an empty build folder
+     - GDS and committed views; whole sign-off, ``SIGNOFF PASS``; release run
+     - +30.2 (sign-off)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 0 in the channels, 1 gcell elsewhere
+     - 0
+     - 14,072 (sign-off, with taps); layout equal to r14's
+     - ``r18-release-1.1.rst``
+   * - r19
+     - revision B ECO on run r18's database, commit a7f48a9
+     - ECO, GDS and committed views; whole sign-off, ``SIGNOFF PASS``; release run
+     - +26.7 (sign-off)
+     - 0
+     - +10.2 (sign-off, FF)
+     - incremental route
+     - 0
+     - 14,087 (sign-off, with taps); 126 cells added
+     - ``r19-revb-1.1.rst``

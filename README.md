@@ -113,8 +113,8 @@ release runs and the build went with it.
 |---|---|---|---|
 | A | whole sign-off in `make signoff` (r16) | a7f48a9 | `SIGNOFF PASS doa: 30 passed` |
 | B | whole sign-off in `make signoff` (r17) | a7f48a9 | `SIGNOFF PASS doa_revb: 31 passed` |
-| A | whole sign-off in `make signoff` (r18) | a7f48a9 | not yet run |
-| B | whole sign-off in `make signoff` (r19) | a7f48a9 | not yet run |
+| A | whole sign-off in `make signoff` (r18) | a7f48a9 | `SIGNOFF PASS doa: 30 passed` |
+| B | whole sign-off in `make signoff` (r19) | a7f48a9 | `SIGNOFF PASS doa_revb: 31 passed` |
 | A | `signoff run signoff/doa.toml --release` on r18 | | not yet run |
 | B | `signoff run signoff/doa_revb.toml --release` on r19 | | not yet run |
 
@@ -195,8 +195,8 @@ which runs the sign-off's lock, design, bench, mutant and coverage checks, then
 synthesis, floorplan, placement with scan stitched, the floorplan check, the
 early sign-off and the equivalence proof of the placed netlist. `.ci/run` installs
 what is missing and calls it; from a clean clone with an empty HOME it passed
-in 11 min 52 s at commit 2f6b8c7, with the function checks and the flow side by
-side.
+in 4 min 41 s at commit cb99d5d (11 min 52 s at commit 2f6b8c7 on the machine
+before), with the function checks and the flow side by side.
 
 `make signoff` rebuilds both revisions from committed files and signs them off:
 revision A to GDS and its hand-off views (`make views`) with the own checks and
