@@ -20,14 +20,17 @@ unchanged.
 
 ## Targets and results
 
-Revision A is **signed off** by run r14: `make signoff` rebuilt it from an empty
-build folder and the whole sign-off in both modes ended with
-`SIGNOFF PASS doa: 28 passed`. Revision B is signed off by run r15, the ECO on
-r14's routed database, in the same `make signoff`: `SIGNOFF PASS doa_revb: 29
-passed`, with its frozen check against A. Both ran at commit bedee60; the
-records are `runs/r14-release-build.rst` and `runs/r15-revb.rst`, and the
-accuracy work on the root finder that they build is in `runs/r11-accuracy.rst`. What the sign-off does not judge and is still open stands
-in `signoff/pending` and in the open items below.
+Revision A is **signed off** by run r18, the release 1.1 build: `make signoff`
+rebuilt it from an empty build folder at commit a7f48a9 and the whole
+sign-off in both modes ended with `SIGNOFF PASS doa: 30 passed`. Revision B is
+signed off by run r19, the ECO on r18's routed database, in the same `make
+signoff`: `SIGNOFF PASS doa_revb: 31 passed`, with its frozen check against A.
+Their layouts and figures are those of runs r14 and r15 (release 1.0) byte
+for byte and digit for digit, so the table below cites r14 and r15, where the
+records hold the full analysis; r18 and r19 are in `runs/r18-release-1.1.rst`
+and `runs/r19-revb-1.1.rst`, and the accuracy work on the root finder that
+they build is in `runs/r11-accuracy.rst`. What the sign-off does not judge and
+is still open stands in `signoff/pending` and in the open items below.
 
 | target | specification | revision A (r14) | revision B (r15) |
 |---|---|---|---|
