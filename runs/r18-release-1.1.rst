@@ -62,4 +62,31 @@ Port budgets
 Release run
 -----------
 
-Not made yet.
+``signoff run signoff/doa.toml --release -j 10 --out
+build/signoff/release-doa`` ran on this build at commit cb99d5d (the commits
+after a7f48a9 change run records and documents only), from 14:12 to 14:43
+UTC. Excerpt of its report::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 244 s
+   PASS  drc          3 of 3 items passed, 1654 s
+   PASS  gatesim      20 of 20 items passed, 1761 s
+   PASS  mutants      2 of 2 items passed, 1785 s
+   PASS  faults       6 of 6 items passed, 37 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS doa: 31 passed; not applicable: frozen, antenna, levels
+
+The record check held its figures to ``runs/signoff.csv`` and passed; the
+figures line equals the whole run's. Revision A's configuration has no fault
+that only a release plants, so the faults check planted the same six as the
+whole run.
+
+The port-budget comparison has no planted fault in the configuration. A
+damaged functional slow model of this build (``res_valid``'s
+clock-to-output tables 30 ps later) was tried by hand after the release run
+started: the comparison ended ``port_budgets: FAIL, 1 faults`` with
+``res_valid`` hold 28.5 ps more optimistic than the sign-off (28.3 ps on
+revision B's model), in 1 min 36 s. Made a release-only fault, it would read
+the whole run's folder ``build/signoff/doa``, which a release run leaves in
+place; it was not added, because the release runs had begun without it.

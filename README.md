@@ -92,9 +92,12 @@ and in the verification notes and integration notes (doc/):
   (a limit of the model writer). `snap_valid` setup is 22.1 ps pessimistic,
   where the sign-off's per-port figure is 18.8 ps optimistic. The typical
   models are not compared.
-- The port-budget comparison has no planted fault: the faults check's copy of
-  the build did not hold the sign-off run that the comparison reads. It was
-  seen to fail by hand.
+- The port-budget comparison has no planted fault: in a whole run the faults
+  check's copy of the build does not hold the sign-off run that the comparison
+  reads. It was seen to fail by hand, on a model made 30 ps late at
+  `res_valid` (run r18). A release-only fault could read the whole run's
+  folder, which a release run leaves in place; it is not in the
+  configurations yet.
 - The register-port reset sweep runs in a zero-delay simulator, so a missing
   synchroniser stage does not show in it; the structure rests on the
   sign-off's crossing check.
@@ -118,7 +121,7 @@ release runs and the build went with it.
 | B | whole sign-off in `make signoff` (r17) | a7f48a9 | `SIGNOFF PASS doa_revb: 31 passed` |
 | A | whole sign-off in `make signoff` (r18) | a7f48a9 | `SIGNOFF PASS doa: 30 passed` |
 | B | whole sign-off in `make signoff` (r19) | a7f48a9 | `SIGNOFF PASS doa_revb: 31 passed` |
-| A | `signoff run signoff/doa.toml --release` on r18 | | not yet run |
+| A | `signoff run signoff/doa.toml --release` on r18 | cb99d5d | `SIGNOFF PASS doa: 31 passed`, record check included |
 | B | `signoff run signoff/doa_revb.toml --release` on r19 | | not yet run |
 
 Changes since release 1.0:
