@@ -87,6 +87,6 @@ damaged functional slow model of this build (``res_valid``'s
 clock-to-output tables 30 ps later) was tried by hand after the release run
 started: the comparison ended ``port_budgets: FAIL, 1 faults`` with
 ``res_valid`` hold 28.5 ps more optimistic than the sign-off (28.3 ps on
-revision B's model), in 1 min 36 s. Made a release-only fault, it would read
-the whole run's folder ``build/signoff/doa``, which a release run leaves in
-place; it was not added, because the release runs had begun without it.
+revision B's model), in 1 min 36 s. It was not added to the configuration:
+an entry tried on run r14's build found the sign-off run's files missing from
+the faults check's copy (verification notes), and the release runs had begun.

@@ -58,4 +58,18 @@ Port budgets
 Release run
 -----------
 
-Not made yet.
+``signoff run signoff/doa_revb.toml --release -j 10 --out
+build/signoff/release-doa_revb`` ran on this build at commit 623fd43 (the
+commits after a7f48a9 change run records and documents only), from 15:30 to
+16:11 UTC. Excerpt of its report::
+
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  slack        36 of 36 items passed, 334 s
+   PASS  frozen       6 of 6 items passed, 365 s
+   PASS  drc          3 of 3 items passed, 2006 s
+   PASS  faults       4 of 4 items passed, 355 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS doa_revb: 32 passed; not applicable: antenna, levels
+
+The faults check planted all four of revision B's faults, the release-only
+``result_valid_inverted`` included, and each own check caught its own.

@@ -95,9 +95,9 @@ and in the verification notes and integration notes (doc/):
 - The port-budget comparison has no planted fault: in a whole run the faults
   check's copy of the build does not hold the sign-off run that the comparison
   reads. It was seen to fail by hand, on a model made 30 ps late at
-  `res_valid` (run r18). A release-only fault could read the whole run's
-  folder, which a release run leaves in place; it is not in the
-  configurations yet.
+  `res_valid` (run r18). An entry tried on r14's build found the sign-off
+  run's files missing from the faults check's copy although listed under
+  `needs` (verification notes).
 - The register-port reset sweep runs in a zero-delay simulator, so a missing
   synchroniser stage does not show in it; the structure rests on the
   sign-off's crossing check.
@@ -122,7 +122,7 @@ release runs and the build went with it.
 | A | whole sign-off in `make signoff` (r18) | a7f48a9 | `SIGNOFF PASS doa: 30 passed` |
 | B | whole sign-off in `make signoff` (r19) | a7f48a9 | `SIGNOFF PASS doa_revb: 31 passed` |
 | A | `signoff run signoff/doa.toml --release` on r18 | cb99d5d | `SIGNOFF PASS doa: 31 passed`, record check included |
-| B | `signoff run signoff/doa_revb.toml --release` on r19 | | not yet run |
+| B | `signoff run signoff/doa_revb.toml --release` on r19 | 623fd43 | `SIGNOFF PASS doa_revb: 32 passed`, record check and release-only fault included |
 
 Changes since release 1.0:
 
