@@ -1,7 +1,7 @@
 # Own checks run in the simulator: reset X check and scan shift
 # Included by the Makefile after its own variables (SIM_CMD, RTL_FILES, MACRO_MODELS, SYNTH, RESULTS).
 
-CHECKS := build/checks
+CHECKS := $(BUILD)/checks
 CHECK_TIMEOUT := 900
 CHECK_SIM = timeout $(CHECK_TIMEOUT) $(SIM_CMD) --seed 1 --threads 4 --build-threads 4
 

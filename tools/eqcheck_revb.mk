@@ -15,9 +15,11 @@
 
 include tools/tools.mk
 
+BUILD ?= build
+
 FLOW_HOME ?= /opt/orfs/flow
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-WORK := $(realpath build)/revb/eqcheck
+WORK := $(realpath $(BUILD))/revb/eqcheck
 LIBS := $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \

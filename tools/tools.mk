@@ -13,16 +13,16 @@ SYNTH_SUMMARY = grep -E 'FLOW-040|SEQ-011'
 LAYOUT_TOOL := /usr/local/bin/laypnr
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk DOA_ROOT=$(CURDIR) \
-  WORK_HOME=$(CURDIR)/build/flow FLOW_VARIANT=base \
+  WORK_HOME=$(CURDIR)/$(BUILD)/flow FLOW_VARIANT=base \
   OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(LAYOUT_THREADS) \
-  SYNTH_NETLIST_FILES=$(CURDIR)/build/synth/doa_synth.v
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/synth/doa_synth.v
 LAYOUT_SCRIPT = $(LAYOUT_TOOL) -exit -no_splash
 
 # equivalence: eqcheck, job in tools/eqcheck.yaml
 EQUIV_CMD = eqcheck --config
 EQUIV_REF = gatesyn ref
-EQUIVALENCE = $(MAKE) -f tools/eqcheck.mk
-EQUIVALENCE_REVB = $(MAKE) -f tools/eqcheck_revb.mk
+EQUIVALENCE = $(MAKE) -f tools/eqcheck.mk BUILD=$(BUILD)
+EQUIVALENCE_REVB = $(MAKE) -f tools/eqcheck_revb.mk BUILD=$(BUILD)
 
 # simulation: Poppy, four-state
 SIM_CMD = poppy sim
