@@ -9,6 +9,30 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place equivalence early check-floorplan bumps ci-flow sim sim-four-state clean FORCE
 
+# Speed grade: the released 850 MHz grade builds in build/, the 1 GHz grade
+# (make GRADE=1g ...) in build/1g. The grades share every source; they differ
+# in the core clock's period, which the constraints read from DOA_CORE_PERIOD,
+# and in the settings of flow/grade_1g.mk.
+GRADE ?= 850
+ifeq ($(GRADE),850)
+BUILD := build
+CORE_PERIOD := 1176
+LEVEL := doa
+GRADE_FILES :=
+DESIGN := design.json
+else ifeq ($(GRADE),1g)
+BUILD := build/1g
+CORE_PERIOD := 1000
+LEVEL := doa_1g
+GRADE_FILES := flow/grade_1g.mk flow/floorplan_1g.tcl flow/reset_branch.tcl
+DESIGN := $(BUILD)/design.json
+else
+$(error GRADE is 850 or 1g, not $(GRADE))
+endif
+export DOA_CORE_PERIOD := $(CORE_PERIOD)
+export DOA_GRADE := $(GRADE)
+CORE_PERIOD_NS := $(shell echo "scale=3; $(CORE_PERIOD) / 1000" | bc | sed 's/^\./0./; s/0*$$//; s/\.$$//')
+
 include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -21,9 +45,9 @@ BENCH_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.jso
 MACRO_MODELS := $(wildcard rtl/macros/*.sv)
 SIM_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-STAMPS := build/stamps
-SYNTH := build/synth
-RESULTS := build/flow/results/asap7/doa/base
+STAMPS := $(BUILD)/stamps
+SYNTH := $(BUILD)/synth
+RESULTS := $(BUILD)/flow/results/asap7/doa/base
 FLOOR_DB := $(RESULTS)/2_floorplan.odb
 PLACE_DB := $(RESULTS)/3_6_place_repair_timing.odb
 PLACE_DEF := $(RESULTS)/3_6_place_repair_timing.def
@@ -31,7 +55,7 @@ PLACE_DEF := $(RESULTS)/3_6_place_repair_timing.def
 all: ci-flow
 
 # content stamps
-# $(call stamp,NAME,FILES) defines build/stamps/NAME.sha
+# $(call stamp,NAME,FILES) defines $(BUILD)/stamps/NAME.sha
 define stamp
 $(STAMPS)/$(1).sha: FORCE
 	@mkdir -p $(STAMPS)
@@ -41,8 +65,20 @@ endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(RTL_INCLUDES) tools/synth.tcl constraints/doa_func.sdc))
 $(eval $(call stamp,floorplan,$(SYNTH)/doa_synth.v flow/config.mk flow/floorplan.tcl flow/pins.tcl \
-  flow/tapcell.tcl flow/pdn.tcl flow/pdn_stacks.tcl flow/scan_swap.tcl flow/check_grid.tcl flow/dont_use.tcl constraints/doa_func.sdc))
+  flow/tapcell.tcl flow/pdn.tcl flow/pdn_stacks.tcl flow/scan_swap.tcl flow/check_grid.tcl flow/dont_use.tcl constraints/doa_func.sdc \
+  $(GRADE_FILES)))
 $(eval $(call stamp,place,$(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/channel_density.tcl flow/channel_density_drop.tcl))
+
+# the 1 GHz grade's design file: design.json with its period and defines
+GRADE_DEFINES :=
+$(BUILD)/design.json: design.json scripts/grade_design.py $(GRADE_FILES) | $(STAMPS)
+ifneq ($(DESIGN),design.json)
+	$(PYTHON) scripts/grade_design.py design.json --period-ns $(CORE_PERIOD_NS) $(addprefix --define ,$(GRADE_DEFINES)) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endif
+
+$(STAMPS):
+	mkdir -p $@
 
 # stamps of built inputs wait for them, so that make -j orders the stages
 $(STAMPS)/floorplan.sha: $(SYNTH)/doa_synth.v
@@ -88,8 +124,8 @@ check-floorplan: $(PLACE_DB)
 bumps: $(FLOOR_DB)
 	$(PYTHON) scripts/bump_sites.py $(RESULTS)/2_4_floorplan_pdn.def -o signoff/doa_bumps.toml
 
-early: $(PLACE_DB)
-	signoff run signoff/doa.toml --early $(PLACE_DEF)
+early: $(PLACE_DB) $(DESIGN)
+	signoff run signoff/$(LEVEL).toml --early $(PLACE_DEF)
 
 equivalence: $(PLACE_DB)
 	$(EQUIVALENCE) NETLIST=$(RESULTS)/3_6_place_repair_timing.v RTL_FILES="$(RTL_FILES)"
@@ -105,14 +141,14 @@ ci-flow: synth floorplan place check-floorplan early equivalence
 SIGNOFF_JOBS ?= 10
 .PHONY: signoff signoff-a signoff-b
 signoff: signoff-b
-	$(MAKE) port-budgets SLACK_RUN=build/signoff/doa
-	$(MAKE) port-budgets-revb SLACK_RUN_REVB=build/signoff/doa_revb
+	$(MAKE) port-budgets SLACK_RUN=build/signoff/$(LEVEL)
+	$(MAKE) port-budgets-revb SLACK_RUN_REVB=build/signoff/$(LEVEL)_revb
 
-signoff-a: views check-floorplan check-vt check-reset check-scan
-	signoff run signoff/doa.toml -j $(SIGNOFF_JOBS) --record
+signoff-a: $(DESIGN) views check-floorplan check-vt check-reset check-scan
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --record
 
 signoff-b: signoff-a revb-sim revb-checks views-revb
-	signoff run signoff/doa_revb.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/$(LEVEL)_revb.toml -j $(SIGNOFF_JOBS) --record
 
 # the test command of every landing
 # The sign-off's function checks and the flow run side by side; the checks'
@@ -127,28 +163,28 @@ ci:
 
 # simulation of the bench, file list from design.json
 sim:
-	@mkdir -p build/sim
+	@mkdir -p $(BUILD)/sim
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) -Irtl \
-	  --Mdir build/sim/verilator -v $(SIM_CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES)
+	  --Mdir $(BUILD)/sim/verilator -v $(SIM_CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES)
 	for run in $$($(PYTHON) -c 'import json; print(" ".join(a.replace(" ", "%") for a in json.load(open("design.json"))["bench"]["plusargs"]))'); do \
-	  build/sim/verilator/V$(BENCH_TOP) $${run//%/ } +period_ns=1.176 > build/sim/$${run//[^a-z_=]/}.log; \
-	  grep -E '^(BENCH|FIGURE)' build/sim/$${run//[^a-z_=]/}.log | tail -3; \
-	  grep -q '^BENCH PASS' build/sim/$${run//[^a-z_=]/}.log; \
+	  $(BUILD)/sim/verilator/V$(BENCH_TOP) $${run//%/ } +period_ns=$(CORE_PERIOD_NS) > $(BUILD)/sim/$${run//[^a-z_=]/}.log; \
+	  grep -E '^(BENCH|FIGURE)' $(BUILD)/sim/$${run//[^a-z_=]/}.log | tail -3; \
+	  grep -q '^BENCH PASS' $(BUILD)/sim/$${run//[^a-z_=]/}.log; \
 	done
 
 # the same runs in the four-state simulator
 sim-four-state:
-	@mkdir -p build/sim
-	printf '%s\n' +incdir+rtl -v $(SIM_CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) > build/sim/files.f
+	@mkdir -p $(BUILD)/sim
+	printf '%s\n' +incdir+rtl -v $(SIM_CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BUILD)/sim/files.f
 	for run in $$($(PYTHON) -c 'import json; print(" ".join(a.replace(" ", "%") for a in json.load(open("design.json"))["bench"]["plusargs"]))'); do \
-	  $(call sim_bench,build/sim/files.f,$(BENCH_TOP)) $${run//%/ } +period_ns=1.176 \
-	    > build/sim/four_state_$${run//[^a-z_=]/}.log; \
-	  grep -E '^(BENCH|FIGURE)' build/sim/four_state_$${run//[^a-z_=]/}.log | tail -3; \
-	  grep -q '^BENCH PASS' build/sim/four_state_$${run//[^a-z_=]/}.log; \
+	  $(call sim_bench,$(BUILD)/sim/files.f,$(BENCH_TOP)) $${run//%/ } +period_ns=$(CORE_PERIOD_NS) \
+	    > $(BUILD)/sim/four_state_$${run//[^a-z_=]/}.log; \
+	  grep -E '^(BENCH|FIGURE)' $(BUILD)/sim/four_state_$${run//[^a-z_=]/}.log | tail -3; \
+	  grep -q '^BENCH PASS' $(BUILD)/sim/four_state_$${run//[^a-z_=]/}.log; \
 	done
 
 clean:
-	rm -rf build/stamps build/synth build/flow/results build/flow/logs build/flow/reports build/flow/objects
+	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/flow/results $(BUILD)/flow/logs $(BUILD)/flow/reports $(BUILD)/flow/objects
 
 # own checks of the verification side
 include scripts/checks.mk

@@ -2,7 +2,17 @@
 # Times are in ps and capacitances in fF, the units of the kit's standard-cell Liberty.
 
 # clocks
-create_clock -name clk_core -period 1176 [get_ports clk_core]
+# grade begin
+# The core period is the speed grade's: 1176 ps in the 850 MHz grade, and what
+# DOA_CORE_PERIOD gives where it is set (1000 ps in the 1 GHz grade's flow and
+# sign-off). The hand-off copy of each grade has the number written in.
+if {[info exists ::env(DOA_CORE_PERIOD)]} {
+  set core_period $::env(DOA_CORE_PERIOD)
+} else {
+  set core_period 1176
+}
+# grade end
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -75,13 +85,13 @@ set_output_delay {*}$reg_clock -min 0 $reg_outputs
 
 # crossings, each bounded by one core period
 # The request level enters clk_core through a two-flop synchroniser.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # hold is not checked across the asynchronous request level
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
 # The acknowledge level returns through a two-flop synchroniser, and the read data
 # it qualifies are held in clk_core registers until the request falls.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # hold is not checked across the acknowledge and held read data
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
@@ -91,7 +101,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # Both reset pins are asynchronous and go to their own reset synchronisers only.
 set reset_inputs [get_ports {rst_core_n rst_reg_n}]
-set_max_delay 1176 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # the reset pins have no hold check
 set_false_path -hold -from $reset_inputs
 

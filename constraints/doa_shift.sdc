@@ -40,28 +40,38 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set reg_clock [at_mean_arrival clk_reg]
 
+# grade begin
+# The core period is the speed grade's: 1176 ps in the 850 MHz grade, and what
+# DOA_CORE_PERIOD gives where it is set (1000 ps in the 1 GHz grade's flow and
+# sign-off). The hand-off copy of each grade has the number written in.
+if {[info exists ::env(DOA_CORE_PERIOD)]} {
+  set core_period $::env(DOA_CORE_PERIOD)
+} else {
+  set core_period 1176
+}
+# grade end
 # crossings, each bounded by one core period
 # The request level enters clk_core through a two-flop synchroniser.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # hold is not checked across the asynchronous request level
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
 # The acknowledge level returns through a two-flop synchroniser, and the read data
 # it qualifies are held in clk_core registers until the request falls.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # hold is not checked across the acknowledge and held read data
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # The master holds address, data and write enable from before reg_req rises until
 # reg_ack, and clk_core samples them only behind the synchronised request.
 set held_inputs [get_ports {reg_we reg_addr[*] reg_wdata[*]}]
-set_max_delay 1176 -ignore_clock_latency -from $held_inputs
+set_max_delay $core_period -ignore_clock_latency -from $held_inputs
 # held register port inputs have no hold check
 set_false_path -hold -from $held_inputs
 
 # Both reset pins are asynchronous and go to their own reset synchronisers only.
 set reset_inputs [get_ports {rst_core_n rst_reg_n}]
-set_max_delay 1176 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # the reset pins have no hold check
 set_false_path -hold -from $reset_inputs
 
@@ -70,10 +80,10 @@ set_false_path -hold -from $reset_inputs
 # pins stay live: each keeps a bound of one core period, with no hold check.
 set idle_inputs [get_ports {snap_valid snap_last snap_data[*] res_ready reg_req}]
 set idle_outputs [get_ports {snap_ready res_valid res_last res_data[*] reg_ack reg_rdata[*]}]
-set_max_delay 1176 -ignore_clock_latency -from $idle_inputs
+set_max_delay $core_period -ignore_clock_latency -from $idle_inputs
 # idle stream and port inputs have no hold check in shift
 set_false_path -hold -from $idle_inputs
-set_max_delay 1176 -ignore_clock_latency -to $idle_outputs
+set_max_delay $core_period -ignore_clock_latency -to $idle_outputs
 # idle stream and port outputs have no hold check in shift
 set_false_path -hold -to $idle_outputs
 

@@ -18,7 +18,7 @@
 
 .PHONY: revb-src revb-sim revb-synth revb-cells
 
-REVB := build/revb
+REVB := $(BUILD)/revb
 REVB_SRC := $(REVB)/src
 REVB_SIM := $(REVB)/sim
 REVB_SYNTH := $(REVB)/synth
@@ -36,9 +36,10 @@ REVB_MORE_RUNS := +test=workload%+thresh_k=31
 revb_comma := ,
 revb_space := $() $()
 
-REVB_INPUTS := $(sort $(shell find $(REVB_COPIED) -type f)) $(REVB_PATCH) eco/revb_design.py eco/revb.mk design.json
+REVB_INPUTS := $(sort $(shell find $(REVB_COPIED) -type f)) $(REVB_PATCH) eco/revb_design.py eco/revb.mk $(DESIGN)
 
 $(eval $(call stamp,revb-src,$(REVB_INPUTS)))
+$(STAMPS)/revb-src.sha: $(DESIGN)
 $(eval $(call stamp,revb-synth,$(STAMPS)/revb-src.sha tools/synth.tcl constraints/doa_func.sdc))
 $(STAMPS)/revb-synth.sha: $(STAMPS)/revb-src.sha
 
@@ -54,7 +55,7 @@ $(REVB)/design.json: $(STAMPS)/revb-src.sha
 	mkdir -p $(REVB_SRC)
 	cp -r $(REVB_COPIED) $(REVB_SRC)/
 	patch -p1 -s -N --no-backup-if-mismatch -d $(REVB_SRC) < $(REVB_PATCH)
-	$(PYTHON) eco/revb_design.py design.json $(REVB_SRC) $(subst $(revb_space),$(revb_comma),$(REVB_COPIED)) $(REVB_RUNS) > $@
+	$(PYTHON) eco/revb_design.py $(DESIGN) $(REVB_SRC) $(subst $(revb_space),$(revb_comma),$(REVB_COPIED)) $(REVB_RUNS) > $@
 
 # bench on the patched RTL
 REVB_BENCH := $(REVB_SIM)/verilator/V$(BENCH_TOP)
@@ -73,7 +74,7 @@ revb-sim: $(REVB_BENCH)
 	failed=0; \
 	for run in $(call revb_list,"%".join(a.split()) for a in d["bench"]["plusargs"]) $(REVB_MORE_RUNS); do \
 	  log=$(REVB_SIM)/$${run//[^a-z0-9_=]/}.log; \
-	  $(REVB_BENCH) $${run//%/ } +period_ns=1.176 > $$log 2>&1 || true; \
+	  $(REVB_BENCH) $${run//%/ } +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1 || true; \
 	  grep -E '^(BENCH|FIGURE)' $$log | sed "s|^|$${run//%/ }: |"; \
 	  grep -q '^BENCH PASS' $$log || { echo "$${run//%/ }: no BENCH PASS in $$log"; failed=1; }; \
 	done; \

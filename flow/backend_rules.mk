@@ -4,7 +4,7 @@
 
 .PHONY: cts clock-report grt route eco finish gds picture views views-revb port-budgets port-budgets-revb
 
-ROUTE_HOME := build/route
+ROUTE_HOME := $(BUILD)/route
 ROUTE_RESULTS := $(ROUTE_HOME)/results/asap7/doa/base
 ROUTE_REPORTS := $(ROUTE_HOME)/reports/asap7/doa/base
 ROUTE_LOGS := $(ROUTE_HOME)/logs/asap7/doa/base
@@ -16,6 +16,10 @@ FLOW_SDC ?= constraints/doa_func.sdc
 ORFS_ROUTE = $(ORFS) DESIGN_CONFIG=$(ROUTE_CONFIG) WORK_HOME=$(CURDIR)/$(ROUTE_HOME)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# The specification's clock limits: skew within 5% of the core period (58.8 ps
+# at 850 MHz, 50.0 ps at 1 GHz), insertion delay within 400 ps at SS.
+CLOCK_SKEW_LIMIT := $(shell echo "scale=1; $(CORE_PERIOD) * 5 / 100" | bc)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 MACRO_NAMES := fakeram_256x64 fakeram7_64x256 fakeram7_128x64 fakeram_32x46
 MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -35,7 +39,7 @@ $(eval $(call stamp,eco,$(STAMPS)/route.sha flow/eco.tcl $(FLOW_SDC) constraints
 $(eval $(call stamp,finish,$(STAMPS)/eco.sha flow/final_pre.tcl scripts/clock_report.tcl))
 $(eval $(call stamp,clock,$(STAMPS)/cts.sha scripts/clock_report.tcl))
 $(eval $(call stamp,picture,scripts/layout_image.tcl))
-$(eval $(call stamp,views,$(STAMPS)/finish.sha flow/views.tcl scripts/lef_reserve.py scripts/gds_dates.py $(FLOW_SDC) constraints/doa_shift.sdc))
+$(eval $(call stamp,views,$(STAMPS)/finish.sha flow/views.tcl scripts/lef_reserve.py scripts/gds_dates.py scripts/grade_sdc.py $(FLOW_SDC) constraints/doa_shift.sdc))
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha
@@ -60,9 +64,9 @@ clock-report: $(ROUTE_REPORTS)/clock_fast.txt
 
 $(ROUTE_REPORTS)/clock_fast.txt: $(ROUTE_RESULTS)/4_cts.odb $(STAMPS)/clock.sha
 	DB=$< SDC=$(FLOW_SDC) CORNER=slow LIBS="$(SLOW_LIBS)" RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
-	  SRAM_LEAD=40 SKEW_LIMIT=58.8 INSERTION_LIMIT=400 REPORT=$(ROUTE_REPORTS)/clock_slow.txt $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(ROUTE_LOGS)/clock_slow.log
+	  SRAM_LEAD=40 SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) INSERTION_LIMIT=400 REPORT=$(ROUTE_REPORTS)/clock_slow.txt $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(ROUTE_LOGS)/clock_slow.log
 	DB=$< SDC=$(FLOW_SDC) CORNER=fast LIBS="$(FAST_LIBS)" RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
-	  SRAM_LEAD=40 SKEW_LIMIT=58.8 INSERTION_LIMIT=400 REPORT=$@ $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(ROUTE_LOGS)/clock_fast.log
+	  SRAM_LEAD=40 SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) INSERTION_LIMIT=400 REPORT=$@ $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(ROUTE_LOGS)/clock_fast.log
 
 # global routing, judged by the overflow in the macro channels
 grt: $(ROUTE_RESULTS)/5_1_grt.odb
@@ -104,19 +108,19 @@ $(ROUTE_RESULTS)/6_final.gds: $(STAMPS)/finish.sha $(ROUTE_RESULTS)/5_2_route.de
 	$(PYTHON) scripts/route_checks.py m7 --def $(ROUTE_RESULTS)/6_final.def --lef $(TECH_LEF) \
 	  --blockages $(ROUTE_RESULTS)/5_2_detail.def | tee $(ROUTE_REPORTS)/m7_reserve_final.txt
 	DB=$(ROUTE_RESULTS)/6_final.odb SPEF=$(ROUTE_RESULTS)/6_final.spef SDC=$(FLOW_SDC) CORNER=slow LIBS="$(SLOW_LIBS)" \
-	  RC_TCL=$(PLATFORM_DIR)/setRC.tcl SRAM_LEAD=40 SKEW_LIMIT=58.8 INSERTION_LIMIT=400 REPORT=$(ROUTE_REPORTS)/clock_final_slow.txt \
+	  RC_TCL=$(PLATFORM_DIR)/setRC.tcl SRAM_LEAD=40 SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) INSERTION_LIMIT=400 REPORT=$(ROUTE_REPORTS)/clock_final_slow.txt \
 	  $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(ROUTE_LOGS)/clock_final_slow.log
 	DB=$(ROUTE_RESULTS)/6_final.odb SPEF=$(ROUTE_RESULTS)/6_final.spef SDC=$(FLOW_SDC) CORNER=fast LIBS="$(FAST_LIBS)" \
-	  RC_TCL=$(PLATFORM_DIR)/setRC.tcl SRAM_LEAD=40 SKEW_LIMIT=58.8 INSERTION_LIMIT=400 REPORT=$(ROUTE_REPORTS)/clock_final_fast.txt \
+	  RC_TCL=$(PLATFORM_DIR)/setRC.tcl SRAM_LEAD=40 SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) INSERTION_LIMIT=400 REPORT=$(ROUTE_REPORTS)/clock_final_fast.txt \
 	  $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(ROUTE_LOGS)/clock_final_fast.log
 
 gds: $(ROUTE_RESULTS)/6_final.gds
 
 # layout picture for the README, drawn by OpenROAD from the final DEF
-picture: build/views/layout.png
+picture: $(BUILD)/views/layout.png
 
-build/views/layout.png: $(ROUTE_RESULTS)/6_final.gds $(STAMPS)/picture.sha
-	@mkdir -p build/views
+$(BUILD)/views/layout.png: $(ROUTE_RESULTS)/6_final.gds $(STAMPS)/picture.sha
+	@mkdir -p $(BUILD)/views
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF="$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)" \
 	  DEF=$(ROUTE_RESULTS)/6_final.def IMAGE=$@ openroad -exit -no_splash scripts/layout_image.tcl
@@ -124,10 +128,10 @@ build/views/layout.png: $(ROUTE_RESULTS)/6_final.gds $(STAMPS)/picture.sha
 # Hand-off views of one revision, each from its own routed database, GDS and
 # netlist, by one recipe: revision A from the final stage above, revision B from
 # its ECO on A's database.
-VIEWS := build/views
+VIEWS := $(BUILD)/views
 VIEWS_A := $(VIEWS)/a
 VIEWS_B := $(VIEWS)/b
-REVB_ECO := build/revb/eco
+REVB_ECO := $(BUILD)/revb/eco
 SHIFT_SDC := constraints/doa_shift.sdc
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 TYPICAL_LIBS = $(call corner_libs,TT)
@@ -156,10 +160,10 @@ $(VIEWS_A)/doa.lef $(VIEWS_B)/doa.lef:
 	sha256sum $(VIEW_DB) $(VIEW_DEF) $(VIEW_GDS) $(VIEW_NETLIST) > $(@D)/sources.sha256
 	$(PYTHON) scripts/gds_dates.py $(VIEW_GDS) $(@D)/doa.gds
 	cp $(VIEW_NETLIST) $(@D)/doa.v
-	cp $(FLOW_SDC) $(@D)/doa_func.sdc
-	cp $(SHIFT_SDC) $(@D)/doa_shift.sdc
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(@D)/doa_func_model.sdc
-	grep -v '^set_driving_cell' $(SHIFT_SDC) > $(@D)/doa_shift_model.sdc
+	$(PYTHON) scripts/grade_sdc.py $(FLOW_SDC) $(CORE_PERIOD) > $(@D)/doa_func.sdc
+	$(PYTHON) scripts/grade_sdc.py $(SHIFT_SDC) $(CORE_PERIOD) > $(@D)/doa_shift.sdc
+	grep -v '^set_driving_cell' $(@D)/doa_func.sdc > $(@D)/doa_func_model.sdc
+	grep -v '^set_driving_cell' $(@D)/doa_shift.sdc > $(@D)/doa_shift_model.sdc
 	VIEW=parasitics DEF=$(VIEW_DEF) LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" LIBS="$(SLOW_LIBS)" \
 	  RC_TCL=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(RCX_RULES) SPEF=$(@D)/doa_slow.spef \
 	  openroad -exit -no_splash flow/views.tcl > $(@D)/parasitics.log
@@ -193,23 +197,23 @@ handoff: $(VIEWS_A)/doa.lef $(VIEWS_B)/doa.lef
 
 # Port budgets timed on each revision's slow and fast models, in both modes,
 # against the same ports in the block's own sign-off timing (a slack-only run).
-SLACK_RUN := build/signoff/views-slack
-SLACK_RUN_REVB := build/signoff/revb-slack
-REVB_SIGNOFF ?= signoff/doa_revb.toml
+SLACK_RUN := $(BUILD)/signoff/views-slack
+SLACK_RUN_REVB := $(BUILD)/signoff/revb-slack
+REVB_SIGNOFF ?= signoff/$(LEVEL)_revb.toml
 BUDGET_TOLERANCE_PS := 10
 BLOCK_DERATE := 0.05
 driver_lib = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
 
 # $(call port_budgets,VIEWS,SLACK_RUN) writes VIEWS/budgets_MODE.txt and fails if either mode does
 port_budgets = status=0; for mode in func shift; do \
-    $(PYTHON) scripts/port_budgets.py --mode $$mode --views $(1) --signoff $(2) --limits signoff/doa.limits.toml \
+    $(PYTHON) scripts/port_budgets.py --mode $$mode --views $(1) --signoff $(2) --limits signoff/$(LEVEL).limits.toml \
       --corner slow=SS=$(call driver_lib,SS) --corner fast=FF=$(call driver_lib,FF) \
       --tolerance-ps $(BUDGET_TOLERANCE_PS) --derate $(BLOCK_DERATE) --work $(1)/budgets > $(1)/budgets_$$mode.txt || status=1; \
     tail -1 $(1)/budgets_$$mode.txt; \
   done; exit $$status
 
 $(SLACK_RUN)/report.json: $(ROUTE_RESULTS)/6_final.gds
-	signoff run signoff/doa.toml --only slack -j 2 --out $(SLACK_RUN)
+	signoff run signoff/$(LEVEL).toml --only slack -j 2 --out $(SLACK_RUN)
 
 $(SLACK_RUN_REVB)/report.json: $(REVB_ECO)/doa_revb.def
 	signoff run $(REVB_SIGNOFF) --only slack -j 2 --out $(SLACK_RUN_REVB)
@@ -219,3 +223,17 @@ port-budgets: $(VIEWS_A)/doa.lef $(SLACK_RUN)/report.json scripts/port_budgets.p
 
 port-budgets-revb: $(VIEWS_B)/doa.lef $(SLACK_RUN_REVB)/report.json scripts/port_budgets.py
 	$(call port_budgets,$(VIEWS_B),$(SLACK_RUN_REVB))
+
+# Setup paths of one database at the slow corner, grouped by unit and register
+# stage, for the run records: make paths PATHS_DB=... PATHS_PARASITICS=placement
+PATHS_DB ?= $(ROUTE_RESULTS)/5_1_grt.odb
+PATHS_PARASITICS ?= global_routing
+PATHS_MARGIN ?= 30
+PATHS_REPORT = $(ROUTE_REPORTS)/paths_$(basename $(notdir $(PATHS_DB)))
+.PHONY: paths
+
+paths:
+	@mkdir -p $(ROUTE_REPORTS)
+	DB=$(PATHS_DB) SDC=$(FLOW_SDC) LIBS="$(SLOW_LIBS)" RC_TCL=$(PLATFORM_DIR)/setRC.tcl MARGIN=$(PATHS_MARGIN) \
+	  PARASITICS=$(PATHS_PARASITICS) REPORT=$(PATHS_REPORT).txt $(LAYOUT_SCRIPT) scripts/path_report.tcl > $(PATHS_REPORT).log
+	$(PYTHON) scripts/paths_by_unit.py $(PATHS_REPORT).txt | tee $(PATHS_REPORT)_units.txt

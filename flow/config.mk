@@ -81,3 +81,8 @@ export SKIP_REPORT_METRICS = 1
 
 # clock tree, routing, finishing and views
 include $(DOA_ROOT)/flow/backend.mk
+
+# speed grade: the 1 GHz grade's settings follow the released grade's
+ifeq ($(DOA_GRADE),1g)
+include $(DOA_ROOT)/flow/grade_1g.mk
+endif

@@ -73,6 +73,6 @@ $(REVB_ECO)/layout.png: $(REVB_ECO)/doa_revb.def $(STAMPS)/picture.sha
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF="$(CELL_LEFS) $(MACRO_LEFS)" \
 	  DEF=$< IMAGE=$@ openroad -exit -no_splash scripts/layout_image.tcl
 
-$(REVB_ECO)/layout_ab.png: build/views/layout.png $(REVB_ECO)/layout.png
+$(REVB_ECO)/layout_ab.png: $(BUILD)/views/layout.png $(REVB_ECO)/layout.png
 	montage -font DejaVu-Sans -pointsize 14 -fill white -background black -tile 2x1 -geometry +4+4 \
-	  -label "revision A" build/views/layout.png -label "revision B" $(REVB_ECO)/layout.png $@
+	  -label "revision A" $(BUILD)/views/layout.png -label "revision B" $(REVB_ECO)/layout.png $@

@@ -6,9 +6,12 @@ reset would.
 """
 
 import re
+import sys
 from pathlib import Path
 
-path = Path("build/synth/doa_synth.v")
+# the build folder, build/ of the released grade unless the first argument names another
+root = sys.argv[1] if len(sys.argv) > 1 else "build"
+path = Path(root, "synth/doa_synth.v")
 text = path.read_text()
 
 found = [match.start() for match in re.finditer(r"\sDFF\w+\s+\\u_packer\.full(\$\S*)?\s", text)]

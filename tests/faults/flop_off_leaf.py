@@ -2,9 +2,12 @@
 """Hang one new flop of revision B on the net in front of its leaf buffer, a clock net with no flop."""
 
 import re
+import sys
 from pathlib import Path
 
-path = Path("build/revb/eco/doa_revb.def")
+# the build folder, build/ of the released grade unless the first argument names another
+root = sys.argv[1] if len(sys.argv) > 1 else "build"
+path = Path(root, "revb/eco/doa_revb.def")
 flop = r"u_reg_file.thresh_q\[2\]$_DFF_P_"
 text = path.read_text()
 nets = text.index("\nNETS")

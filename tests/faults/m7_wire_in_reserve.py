@@ -2,10 +2,13 @@
 """Shift one vertical M7 wire of the final DEF onto the middle of the nearest reserved M7 stripe."""
 
 import re
+import sys
 from pathlib import Path
 
-final = Path("build/route/results/asap7/doa/base/6_final.def")
-detail = Path("build/route/results/asap7/doa/base/5_2_detail.def")
+# the build folder, build/ of the released grade unless the first argument names another
+root = sys.argv[1] if len(sys.argv) > 1 else "build"
+final = Path(root, "route/results/asap7/doa/base/6_final.def")
+detail = Path(root, "route/results/asap7/doa/base/5_2_detail.def")
 
 # the reservation, as the router's blockages
 source = detail.read_text()

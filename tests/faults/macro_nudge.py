@@ -2,9 +2,12 @@
 """Move the matrix bank macro u_mat_bank0 one site east in revision B's DEF."""
 
 import re
+import sys
 from pathlib import Path
 
-path = Path("build/revb/eco/doa_revb.def")
+# the build folder, build/ of the released grade unless the first argument names another
+root = sys.argv[1] if len(sys.argv) > 1 else "build"
+path = Path(root, "revb/eco/doa_revb.def")
 text = path.read_text()
 
 site = int(re.search(r"\nROW \S+ \S+ -?\d+ -?\d+ \w+ DO \d+ BY \d+ STEP (\d+) ", text)[1])

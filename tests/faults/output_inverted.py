@@ -8,7 +8,9 @@ import re
 import sys
 from pathlib import Path
 
-path = Path("build/revb/eco/doa_revb.v")
+# the build folder, build/ of the released grade unless the first argument after the port names another
+root = sys.argv[2] if len(sys.argv) > 2 else "build"
+path = Path(root, "revb/eco/doa_revb.v")
 port = sys.argv[1]
 text = path.read_text()
 

@@ -2,9 +2,12 @@
 """Move the snapshot pin snap_data[0] to the east edge of the placed DEF, where the results leave."""
 
 import re
+import sys
 from pathlib import Path
 
-path = Path("build/flow/results/asap7/doa/base/3_6_place_repair_timing.def")
+# the build folder, build/ of the released grade unless the first argument names another
+root = sys.argv[1] if len(sys.argv) > 1 else "build"
+path = Path(root, "flow/results/asap7/doa/base/3_6_place_repair_timing.def")
 text = path.read_text()
 
 # east pins sit at the x of res_data[0]

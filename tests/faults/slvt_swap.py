@@ -2,9 +2,12 @@
 """Turn every LVT cell, and every RVT buffer and inverter, of the placed netlist into its SLVT twin."""
 
 import re
+import sys
 from pathlib import Path
 
-path = Path("build/flow/results/asap7/doa/base/3_6_place_repair_timing.v")
+# the build folder, build/ of the released grade unless the first argument names another
+root = sys.argv[1] if len(sys.argv) > 1 else "build"
+path = Path(root, "flow/results/asap7/doa/base/3_6_place_repair_timing.v")
 cell = re.compile(r"^(\s*)(\w+?)_ASAP7_75t_(L|R)(\s+\S)", re.M)
 
 

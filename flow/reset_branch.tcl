@@ -1,0 +1,57 @@
+# Vicenza-DOA 1 GHz grade: a short branch of the core reset to the port gates
+#
+# res_valid and snap_ready are gated by the core reset synchroniser's output,
+# whose net also feeds the synchronous reset of every core flop. Buffered as
+# one net, the port path runs from the synchroniser through the reset tree to
+# the east and west pins, which the 375 ps share of a res_* path cannot carry
+# at 1 GHz. Before any buffering, the synchroniser's last stage is given a net
+# of its own, core_reset_port_branch, that loads only the two port gates and
+# one buffer, core_reset_tree_root, which drives the old net and so the tree.
+# The branch is dont_touch, so that repair adds no buffer on it; the ECO check
+# of revision B holds that no cell is added to it. The scan stitcher, which
+# runs after placement, may hang the next flop's scan input on it, as it does
+# on any flop's output.
+
+set block [ord::get_db_block]
+set flop [$block findInst {u_core_reset.stage2$_DFF_P_}]
+if {$flop eq "NULL"} {
+  utl::error FLW 970 "reset branch: no u_core_reset.stage2 flop"
+}
+set output [$flop findITerm QN]
+set tree_net [$output getNet]
+
+# the gate that drives each port must read the synchroniser's net
+set gate_pins {}
+foreach port {res_valid snap_ready} {
+  set port_net [[$block findBTerm $port] getNet]
+  set drivers {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+  }
+  if {[llength $drivers] != 1} {
+    utl::error FLW 971 "reset branch: $port has [llength $drivers] drivers"
+  }
+  set gate [lindex $drivers 0]
+  set found {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq $tree_net} { lappend found $iterm }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 972 "reset branch: the gate [$gate getName] of $port reads the reset on [llength $found] pins"
+  }
+  lappend gate_pins [lindex $found 0]
+}
+
+set branch [odb::dbNet_create $block core_reset_port_branch]
+$output disconnect
+$output connect $branch
+foreach iterm $gate_pins {
+  $iterm disconnect
+  $iterm connect $branch
+}
+set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set buffer [odb::dbInst_create $block $master core_reset_tree_root]
+[$buffer findITerm A] connect $branch
+[$buffer findITerm Y] connect $tree_net
+$branch setDoNotTouch 1
+puts "reset branch: [$flop getName] drives [llength $gate_pins] port gates and core_reset_tree_root; [llength [$tree_net getITerms]] pins stay on [$tree_net getName]"

@@ -1,0 +1,143 @@
+# Vicenza-DOA sign-off of the 1 GHz speed grade, revision A: the released
+# block, built with the core clock at 1.0 ns (make GRADE=1g). Sources, modes,
+# macros, inserted scan, crossings and power are those of signoff/doa.toml;
+# what differs is the limits, the design file that make writes with the
+# grade's period and defines, the period given to the constraints, and the
+# build folder.
+include = ["signoff/doa_1g.limits.toml", "signoff/doa_bumps.toml"]
+name = "doa_1g"
+design = "build/1g/design.json"
+patience = 2
+
+[files]
+synth = "build/1g/synth/doa_synth.v"
+def = "build/1g/route/results/asap7/doa/base/6_final.def"
+gds = "build/1g/route/results/asap7/doa/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/doa_func.sdc"]
+vars = { DOA_CORE_PERIOD = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/doa_shift.sdc"]
+vars = { DOA_CORE_PERIOD = "1000" }
+
+# kit macros, with the project's behavioural models
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["rtl/macros/fakeram_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched into eight chains after placement"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_front.req_level", "u_reg_file.ack_level"]
+reason = "request and acknowledge levels of the four-phase handshake, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.held_we", "u_reg_front.held_word", "u_reg_front.held_data", "u_reg_file.core_rdata"]
+reason = "address, data and write enable are taken into clk_reg flops as the request rises and held there, and read data is held until the request falls; each is sampled only behind the synchronised level"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and reach only their two-flop reset synchronisers"
+
+# register port bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "address bits 1:0 select a byte within a word and are ignored; write data bits 31:1 belong to no register field, since the only writable field is ENABLE and the counters clear on any write"
+
+[power]
+mode = "func"
+
+# Planted faults of the own checks, each built into a copy of the project and
+# its build. The layout targets are named with -o, so that make reads the built
+# files of the copy where they lie and never starts the layout flow there.
+[[fault]]
+name = "scan_flop_without_scan_enable"
+build = "python3 tests/faults/scan_enable_cut.py build/1g/flow/results/asap7/doa/base/3_6_place_repair_timing.v u_packer.res_last"
+command = "make GRADE=1g -o build/1g/flow/results/asap7/doa/base/3_6_place_repair_timing.odb check-scan"
+says = "scan_chains: FAIL, 1 faults"
+needs = ["build/1g/flow/results/asap7/doa/base/3_6_place_repair_timing.v"]
+
+[[fault]]
+name = "packer_full_without_reset"
+patch = "tests/faults/packer_full_no_reset.patch"
+command = "make GRADE=1g check-reset-rtl"
+says = "RESET CHECK FAIL"
+
+[[fault]]
+name = "netlist_full_without_reset"
+build = "python3 tests/faults/flop_holds_state.py build/1g"
+command = "make GRADE=1g -o build/1g/synth/doa_synth.v check-reset-netlist"
+says = "RESET CHECK FAIL"
+needs = ["build/1g/synth/doa_synth.v"]
+
+[[fault]]
+name = "snapshot_pin_on_east_edge"
+build = "python3 tests/faults/pin_off_side.py build/1g"
+command = "make GRADE=1g -o build/1g/flow/results/asap7/doa/base/3_6_place_repair_timing.odb check-floorplan"
+says = "snap_data[0] on the east side, not west"
+needs = ["build/1g/flow/results/asap7/doa/base/2_4_floorplan_pdn.def",
+         "build/1g/flow/results/asap7/doa/base/3_6_place_repair_timing.def",
+         "build/1g/synth/doa_synth.v"]
+
+[[fault]]
+name = "m7_wire_in_reservation"
+build = "python3 tests/faults/m7_wire_in_reserve.py build/1g"
+command = "python3 scripts/route_checks.py m7 --def build/1g/route/results/asap7/doa/base/6_final.def --lef ${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7_tech_1x_201209.lef --blockages build/1g/route/results/asap7/doa/base/5_2_detail.def"
+says = "1 inside the reservation"
+needs = ["build/1g/route/results/asap7/doa/base/6_final.def",
+         "build/1g/route/results/asap7/doa/base/5_2_detail.def"]
+
+[[fault]]
+name = "slvt_over_share"
+build = "python3 tests/faults/slvt_swap.py build/1g"
+command = "make GRADE=1g -o build/1g/synth/doa_synth.v -o build/1g/flow/results/asap7/doa/base/3_6_place_repair_timing.odb check-vt"
+says = "of cells, over 28%"
+needs = ["build/1g/synth/doa_synth.v", "build/1g/flow/results/asap7/doa/base/3_6_place_repair_timing.v"]
+
+# hand-off views, committed by make handoff, equal to the ones just built
+[[rebuilt]]
+committed = "handoff/a_1g/*.lib"
+built = "build/1g/views/a/*.lib"
+
+[[rebuilt]]
+committed = "handoff/a_1g/doa.lef"
+built = "build/1g/views/a/doa.lef"
+
+[[rebuilt]]
+committed = "handoff/a_1g/doa_func.sdc"
+built = "build/1g/views/a/doa_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/a_1g/doa_shift.sdc"
+built = "build/1g/views/a/doa_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/a_1g/SHA256SUMS"
+built = "build/1g/views/a/SHA256SUMS"
