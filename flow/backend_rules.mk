@@ -32,7 +32,7 @@ corner_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asa
 SLOW_LIBS = $(call corner_libs,SS)
 FAST_LIBS = $(call corner_libs,FF)
 
-$(eval $(call stamp,cts,$(STAMPS)/place.sha flow/config.mk flow/backend.mk tools/backend.mk \
+$(eval $(call stamp,cts,$(STAMPS)/place.sha flow/config.mk flow/backend.mk tools/backend.mk $(GRADE_FILES) \
   flow/cts_pre.tcl flow/sram_clock.tcl flow/post_cts.tcl))
 $(eval $(call stamp,route,$(STAMPS)/cts.sha flow/route_pre.tcl scripts/route_checks.py))
 $(eval $(call stamp,eco,$(STAMPS)/route.sha flow/eco.tcl $(FLOW_SDC) constraints/doa_shift.sdc))
@@ -229,11 +229,13 @@ port-budgets-revb: $(VIEWS_B)/doa.lef $(SLACK_RUN_REVB)/report.json scripts/port
 PATHS_DB ?= $(ROUTE_RESULTS)/5_1_grt.odb
 PATHS_PARASITICS ?= global_routing
 PATHS_MARGIN ?= 30
+# the endpoints that revision B's patch lengthens: the angle unit's zero flags
+PATHS_ENDPOINTS ?= u_matrix_engine.u_angle_unit.zero*/D
 PATHS_REPORT = $(ROUTE_REPORTS)/paths_$(basename $(notdir $(PATHS_DB)))
 .PHONY: paths
 
 paths:
 	@mkdir -p $(ROUTE_REPORTS)
 	DB=$(PATHS_DB) SDC=$(FLOW_SDC) LIBS="$(SLOW_LIBS)" RC_TCL=$(PLATFORM_DIR)/setRC.tcl MARGIN=$(PATHS_MARGIN) \
-	  PARASITICS=$(PATHS_PARASITICS) REPORT=$(PATHS_REPORT).txt $(LAYOUT_SCRIPT) scripts/path_report.tcl > $(PATHS_REPORT).log
+	  PARASITICS=$(PATHS_PARASITICS) ENDPOINTS="$(PATHS_ENDPOINTS)" REPORT=$(PATHS_REPORT).txt $(LAYOUT_SCRIPT) scripts/path_report.tcl > $(PATHS_REPORT).log
 	$(PYTHON) scripts/paths_by_unit.py $(PATHS_REPORT).txt | tee $(PATHS_REPORT)_units.txt

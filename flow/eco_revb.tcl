@@ -1,7 +1,8 @@
 # Vicenza-DOA revision B, a functional ECO on revision A's routed database
 # Environment: DOA_REVB_FROM, DOA_REVB_SDC, DOA_REVB_MODE, DOA_REVB_TO, and
 # DOA_REVB_PATCH in the session that changes the netlist, DOA_REVB_FINISH in
-# the last one
+# the last one. DOA_REVB_TRIAL runs the ECO on a database that is not routed
+# yet (after the clock tree): timing on placement estimates, and no routing.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -45,8 +46,21 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Timing on extracted wires, through a SPEF that each corner reads
+# Timing on extracted wires, through a SPEF that each corner reads; in a
+# trial, on placement estimates
+set ::revb_trial [info exists ::env(DOA_REVB_TRIAL)]
 proc report_slacks {label} {
+  if {$::revb_trial} {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      puts [format "revb %s: %s corner, setup WNS %.1f ps, hold WNS %.1f ps (placement estimate)" $label $corner \
+        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    }
+    report_tns -max
+    report_tns -min
+    return
+  }
   set spef $::env(RESULTS_DIR)/revb_eco.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -104,7 +118,7 @@ proc touch_inst {inst} {
 set new_insts {}
 set new_registers [dict create]
 if {[info exists ::env(DOA_REVB_PATCH)]} {
-  global_route -start_incremental
+  if {!$::revb_trial} { global_route -start_incremental }
   set freed {}
 
   proc patch_net {reference} {
@@ -535,15 +549,41 @@ proc route_touched {} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     dict set rerouted $name 1
   }
-  utl::info FLW 955 "revb: [dict size $touched] nets routed again"
+  set count [dict size $touched]
   set touched [dict create]
+  if {$::revb_trial} return
+  utl::info FLW 955 "revb: $count nets routed again"
   global_route -end_incremental
   detailed_route {*}$route_args
+}
+
+# setup of the paths through the patch's cells, worst first
+proc report_patch_paths {label} {
+  upvar #0 new_insts new_insts
+  set pins {}
+  foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend pins [get_pins [$iterm getName]] }
+    }
+  }
+  if {![llength $pins]} return
+  set ends [dict create]
+  foreach path [find_timing_paths -path_delay max -through $pins -group_path_count 10000 -endpoint_path_count 1 -sort_by_slack] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {![dict exists $ends $end]} { dict set ends $end [get_property $path slack] }
+  }
+  set count 0
+  dict for {end slack} $ends {
+    if {[incr count] > 10} break
+    puts [format "revb %s: patched endpoint %s setup %.1f ps" $label $end $slack]
+  }
+  puts "revb $label: [dict size $ends] endpoints behind the patch's cells"
 }
 if {[info exists ::env(DOA_REVB_PATCH)]} {
   foreach inst $new_insts { touch_inst $inst }
   route_touched
   report_slacks "$mode mode, netlist changed"
+  report_patch_paths "$mode mode, netlist changed"
 }
 
 # Timing repair
@@ -563,7 +603,7 @@ for {set round 1} {1} {incr round} {
   if {($setup >= 0 && ![llength $misses] && $slew_repaired) || $round > $::env(DOA_ECO_ROUNDS)} break
 
   set before [snapshot]
-  global_route -start_incremental
+  if {!$::revb_trial} { global_route -start_incremental }
   if {!$slew_repaired} {
     repair_design
     set slew_repaired 1
@@ -598,8 +638,9 @@ for {set round 1} {1} {incr round} {
   report_slacks "$mode mode, round $round"
 }
 
-check_antennas -report_file $::env(REPORTS_DIR)/revb_antennas.log
-if {![design_is_routed]} {
+if {[info exists ::env(DOA_REVB_PATCH)]} { report_patch_paths "$mode mode, repaired" }
+if {!$::revb_trial} { check_antennas -report_file $::env(REPORTS_DIR)/revb_antennas.log }
+if {!$::revb_trial && ![design_is_routed]} {
   utl::error FLW 956 "revb: unrouted nets are left"
 }
 

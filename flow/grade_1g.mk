@@ -9,3 +9,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 # The core reset's port gates get a branch of their own before any buffering
 # (flow/reset_branch.tcl), after the scan flop swap.
 export POST_FLOORPLAN_TCL = $(DOA_ROOT)/flow/floorplan_1g.tcl
+export POST_GLOBAL_PLACE_TCL = $(DOA_ROOT)/flow/global_place_1g.tcl
+
+# Each SRAM's clock buffer stands beside the tree net that it taps, not beside
+# the SRAM (flow/sram_clock.tcl): at 1 GHz the taps that keep the SRAM lead lie
+# higher in the tree, where the wire to a buffer beside the SRAM delayed whole
+# subtrees and put the flops 57 ps apart, over the skew limit of 50 ps.
+export DOA_SRAM_BUFFER_AT_TAP = 1

@@ -7,10 +7,10 @@
 # at 1 GHz. Before any buffering, the synchroniser's last stage is given a net
 # of its own, core_reset_port_branch, that loads only the two port gates and
 # one buffer, core_reset_tree_root, which drives the old net and so the tree.
-# The branch is dont_touch, so that repair adds no buffer on it; the ECO check
-# of revision B holds that no cell is added to it. The scan stitcher, which
-# runs after placement, may hang the next flop's scan input on it, as it does
-# on any flop's output.
+# The scan stitcher, after global placement, hangs the next flop's scan input
+# on it, as on any flop's output; then the branch is made dont_touch
+# (flow/global_place_1g.tcl), so that repair adds no buffer on it. The ECO
+# check of revision B holds that no cell is added to it.
 
 set block [ord::get_db_block]
 set flop [$block findInst {u_core_reset.stage2$_DFF_P_}]
@@ -53,5 +53,4 @@ set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set buffer [odb::dbInst_create $block $master core_reset_tree_root]
 [$buffer findITerm A] connect $branch
 [$buffer findITerm Y] connect $tree_net
-$branch setDoNotTouch 1
 puts "reset branch: [$flop getName] drives [llength $gate_pins] port gates and core_reset_tree_root; [llength [$tree_net getITerms]] pins stay on [$tree_net getName]"

@@ -76,3 +76,22 @@ $(REVB_ECO)/layout.png: $(REVB_ECO)/doa_revb.def $(STAMPS)/picture.sha
 $(REVB_ECO)/layout_ab.png: $(BUILD)/views/layout.png $(REVB_ECO)/layout.png
 	montage -font DejaVu-Sans -pointsize 14 -fill white -background black -tile 2x1 -geometry +4+4 \
 	  -label "revision A" $(BUILD)/views/layout.png -label "revision B" $(REVB_ECO)/layout.png $@
+
+# ECO trial: the same cones and ECO session on a database after the clock tree,
+# timed on placement estimates and not routed, to size the margin that
+# revision A keeps on the endpoints that the patch lengthens.
+REVB_TRIAL := $(BUILD)/revb/trial
+REVB_TRIAL_DB ?= $(ROUTE_RESULTS)/4_cts.odb
+.PHONY: revb-eco-trial
+
+revb-eco-trial: $(REVB_NETLIST)
+	rm -rf $(REVB_TRIAL) $(ROUTE_HOME)/results/asap7/doa/revb_trial $(ROUTE_HOME)/logs/asap7/doa/revb_trial
+	mkdir -p $(REVB_TRIAL) $(ROUTE_HOME)/results/asap7/doa/revb_trial $(ROUTE_HOME)/logs/asap7/doa/revb_trial
+	DB=$(REVB_TRIAL_DB) VERILOG=$(REVB_TRIAL)/base.v $(LAYOUT_SCRIPT) flow/write_def.tcl > /dev/null
+	$(PYTHON) scripts/eco_cones.py --new $(REVB_NETLIST) --routed $(REVB_TRIAL)/base.v \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(CELL_LIBERTY) --prefix eco_revb \
+	  -o $(REVB_TRIAL)/cones.txt | tee $(REVB_TRIAL)/cones.log
+	$(ORFS_ROUTE) FLOW_VARIANT=revb_trial run RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=revb_trial \
+	  DOA_REVB_MODE=func DOA_REVB_TRIAL=1 DOA_REVB_FROM=$(abspath $(REVB_TRIAL_DB)) DOA_REVB_SDC=$(abspath $(FLOW_SDC)) \
+	  DOA_REVB_PATCH=$(CURDIR)/$(REVB_TRIAL)/cones.txt DOA_REVB_TO=$(CURDIR)/$(REVB_TRIAL)/revb_trial.odb
+	grep -E '^revb |^scan:' $(ROUTE_HOME)/logs/asap7/doa/revb_trial/revb_trial.log | tee $(REVB_TRIAL)/summary.txt

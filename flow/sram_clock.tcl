@@ -122,8 +122,27 @@ foreach entry $::sram_clock_pins {
     lappend ranked [list [expr {$excess + $distance / 1000.0}] $net $distance]
   }
   set kept ""
-  foreach candidate [lsort -real -index 0 $ranked] {
-    lassign $candidate cost net distance
+  # Trials in order of cost, each with the buffer beside the SRAM. Where
+  # DOA_SRAM_BUFFER_AT_TAP is set, every tap is first tried with the buffer
+  # beside the tap's driver instead, so that the tree net takes one input pin
+  # and no long wire, since a tap high in the tree would else delay every flop
+  # below it; the buffer goes beside the SRAM only where no tap keeps the lead
+  # that way.
+  set trials {}
+  set sorted [lsort -real -index 0 $ranked]
+  if {[info exists ::env(DOA_SRAM_BUFFER_AT_TAP)]} {
+    foreach candidate $sorted { lappend trials [list tap {*}$candidate] }
+  }
+  foreach candidate $sorted { lappend trials [list sram {*}$candidate] }
+  set sram_location [list [expr {$x + $side * 2000}] $y]
+  foreach trial $trials {
+    lassign $trial where cost net distance
+    if {$where eq "tap"} {
+      lassign [pin_location [$net getFirstOutput]] tap_x tap_y
+      $buffer setLocation [expr {$tap_x + 1000}] $tap_y
+    } else {
+      $buffer setLocation {*}$sram_location
+    }
     $buffer_input connect $net
     estimate_parasitics -placement
     set lead [expr {[earliest_input_flop $inst_name $fast_corner] - [rise_arrival [get_pins $inst_name/clk] $fast_corner]}]
@@ -135,8 +154,9 @@ foreach entry $::sram_clock_pins {
   }
   if {$kept eq ""} { error "no tree net within reach leads the input flops of $inst_name by $lead_goal ps" }
   set_dont_touch [get_cells [$buffer getName]]
-  puts [format "sram clock %s from %s, %.1f um away, lead %.1f ps at %s" \
-    $inst_name [$kept getName] [expr {$distance / 1000.0}] $lead $fast_corner]
+  puts [format "sram clock %s from %s, %.1f um away, lead %.1f ps at %s%s" \
+    $inst_name [$kept getName] [expr {$distance / 1000.0}] $lead $fast_corner \
+    [expr {$where eq "tap" ? ", buffer beside the tap" : ""}]]
 }
 
 estimate_parasitics -placement

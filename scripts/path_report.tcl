@@ -2,7 +2,8 @@
 # closure records: every clk_core endpoint within MARGIN ps of failing, and the
 # slack of each port path. scripts/paths_by_unit.py groups the endpoints.
 # Environment: DB, SDC, LIBS, RC_TCL, REPORT, MARGIN (ps); PARASITICS is
-# placement or global_routing (estimates), or a SPEF file.
+# placement or global_routing (estimates), or a SPEF file. ENDPOINTS (optional)
+# names register patterns whose worst setup slack is reported as well.
 
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(DB)
@@ -45,5 +46,22 @@ foreach port [concat [all_inputs] [all_outputs]] {
   if {![llength $paths]} continue
   set path [lindex $paths 0]
   puts $report "port [format %.1f [get_property $path slack]] $name from [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+}
+if {[info exists ::env(ENDPOINTS)]} {
+  puts $report ""
+  puts $report "named endpoints"
+  foreach pattern $::env(ENDPOINTS) {
+    set pins [get_pins -quiet $pattern]
+    if {![llength $pins]} {
+      puts $report "named $pattern none"
+      continue
+    }
+    set paths [find_timing_paths -path_delay max -to $pins -group_path_count 1]
+    if {![llength $paths]} {
+      puts $report "named $pattern unconstrained"
+      continue
+    }
+    puts $report "named $pattern [format %.1f [get_property [lindex $paths 0] slack]] at [get_full_name [get_property [lindex $paths 0] endpoint]]"
+  }
 }
 close $report

@@ -40,6 +40,7 @@ def main():
     stages = defaultdict(list)
     header = []
     ports = []
+    named = []
     section = None
     for line in open(args.report):
         line = line.rstrip("\n")
@@ -49,6 +50,9 @@ def main():
             continue
         if line == "ports":
             section = "ports"
+            continue
+        if line == "named endpoints":
+            section = "named"
             continue
         if not line:
             continue
@@ -66,6 +70,11 @@ def main():
                 unit, stage = split(end)
             units[unit].append(slack)
             stages[(unit, stage)].append((slack, start))
+        elif section == "named":
+            if not line.startswith("named "):
+                print(f"cannot read: {line}", file=sys.stderr)
+                return 1
+            named.append(line)
         else:
             if not line.startswith("port "):
                 print(f"cannot read: {line}", file=sys.stderr)
@@ -87,6 +96,11 @@ def main():
     print("ports, worst first")
     for line in sorted(ports, key=lambda text: float(text.split()[1]))[:12]:
         print(line)
+    if named:
+        print()
+        print("named endpoints")
+        for line in named:
+            print(line)
     return 0
 
 
