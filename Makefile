@@ -24,7 +24,7 @@ else ifeq ($(GRADE),1g)
 BUILD := build/1g
 CORE_PERIOD := 1000
 LEVEL := doa_1g
-GRADE_FILES := flow/grade_1g.mk flow/floorplan_1g.tcl flow/reset_branch.tcl
+GRADE_FILES := flow/grade_1g.mk flow/floorplan_1g.tcl flow/reset_branch.tcl flow/global_place_1g.tcl
 DESIGN := $(BUILD)/design.json
 else
 $(error GRADE is 850 or 1g, not $(GRADE))
@@ -141,13 +141,11 @@ ci-flow: synth floorplan place check-floorplan early equivalence
 SIGNOFF_JOBS ?= 10
 .PHONY: signoff signoff-a signoff-b
 signoff: signoff-b
-	$(MAKE) port-budgets SLACK_RUN=build/signoff/$(LEVEL)
-	$(MAKE) port-budgets-revb SLACK_RUN_REVB=build/signoff/$(LEVEL)_revb
 
-signoff-a: $(DESIGN) views check-floorplan check-vt check-reset check-scan
+signoff-a: $(DESIGN) views check-floorplan check-vt check-reset check-scan port-budgets
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --record
 
-signoff-b: signoff-a revb-sim revb-checks views-revb
+signoff-b: signoff-a revb-sim revb-checks views-revb port-budgets-revb
 	signoff run signoff/$(LEVEL)_revb.toml -j $(SIGNOFF_JOBS) --record
 
 # the test command of every landing

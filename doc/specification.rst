@@ -606,6 +606,48 @@ SRAM lead, after the tree and on the final database.
 The design is flat, so the sign-off timing of the block is already its flat
 timing.
 
+Speed grade: 1 GHz
+~~~~~~~~~~~~~~~~~~
+
+The block has a second speed grade with ``clk_core`` at 1,000 ps at the same
+slow corner (SS, 0.63 V, 100 C); ``clk_reg`` stays at 10 ns, and both clocks
+run at 100 MHz in scan shift. At the ceiling of 10,000 cycles a detection then
+takes 10 us, or 5,000 detections per 50 ms frame. The grade has the same RTL,
+outline, pins, bump sites, memories and M7 reservation as the 850 MHz grade,
+and the 850 MHz grade stays as released. Its budget is derived as above:
+
+- Logic a stage: 1,000 ps less 35 ps of setup uncertainty, 5% on-chip
+  variation (about 50 ps on a full-period path) and a scan flop's clock to
+  output and setup leave about 825 ps, against about 1,000 ps at 850 MHz. The
+  pipeline cut of the 850 MHz grade is kept; synthesis at 1,000 ps and repair
+  with SLVT by slack make the near-critical paths about 15% faster (the trial
+  of run r20 found no unit that needed a register stage).
+- Ports: the budgets outside the block stay the same in absolute time, 470 ps
+  at the ``snap_*`` pins and 590 ps at the ``res_*`` pins, since the
+  neighbours' clock to output and the wire to the tracker do not shrink with
+  the period, and 4.5 ns at the ``reg_*`` pins on ``clk_reg``. The block's share
+  of a port path is the period less the outside budget and the uncertainty:
+  495 ps at the snapshot inputs and ``snap_ready`` (671 ps at 850 MHz), and
+  375 ps at the result outputs and ``res_ready`` (551 ps). The core reset
+  synchroniser's output therefore reaches the gates of ``res_valid`` and
+  ``snap_ready`` by a short branch of its own, built before the reset net is
+  buffered, which no later cell may load.
+- Crossings and asynchronous inputs keep a bound of one core period,
+  1,000 ps, in both modes.
+- Hold keeps 8 ps of uncertainty and the SRAM clock lead of at least 40 ps at
+  the fast corner.
+- The clock tree keeps the skew between the flops of each clock within 5% of
+  the period, 50 ps, at both corners, and the latest flop's insertion delay
+  within 400 ps at SS.
+- SLVT stays at or below 28% of the cells of the final netlist, revision B's
+  cells included; unlike the 850 MHz grade, repair may choose SLVT by slack.
+- The memories' dynamic power scales with their access rate by 1.176, and the
+  static drop stays within 3% of VDD.
+- Revision B's ECO on this grade may swap threshold voltages in its timing
+  repair, which adds and moves no cell, and revision A's layout keeps its
+  margin on the angle unit's zero flags, the endpoints that the patch
+  lengthens (about 68 ps in the trial of run r20).
+
 Revision B
 ----------
 

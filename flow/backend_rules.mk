@@ -190,15 +190,22 @@ HANDOFF_LIBS := doa_func_slow.lib doa_func_typical.lib doa_func_fast.lib doa_shi
 HANDOFF_FILES := doa.lef $(HANDOFF_LIBS) doa_func.sdc doa_shift.sdc SHA256SUMS
 .PHONY: handoff
 
+# The 850 MHz grade's views go to handoff/a and handoff/b, the 1 GHz grade's to
+# handoff/a_1g and handoff/b_1g.
+HANDOFF_SUFFIX := $(if $(filter 1g,$(GRADE)),_1g,)
+
 handoff: $(VIEWS_A)/doa.lef $(VIEWS_B)/doa.lef
-	mkdir -p $(HANDOFF)/a $(HANDOFF)/b
-	cp $(addprefix $(VIEWS_A)/,$(HANDOFF_FILES)) $(HANDOFF)/a/
-	cp $(addprefix $(VIEWS_B)/,$(HANDOFF_FILES)) $(HANDOFF)/b/
+	mkdir -p $(HANDOFF)/a$(HANDOFF_SUFFIX) $(HANDOFF)/b$(HANDOFF_SUFFIX)
+	cp $(addprefix $(VIEWS_A)/,$(HANDOFF_FILES)) $(HANDOFF)/a$(HANDOFF_SUFFIX)/
+	cp $(addprefix $(VIEWS_B)/,$(HANDOFF_FILES)) $(HANDOFF)/b$(HANDOFF_SUFFIX)/
 
 # Port budgets timed on each revision's slow and fast models, in both modes,
-# against the same ports in the block's own sign-off timing (a slack-only run).
-SLACK_RUN := $(BUILD)/signoff/views-slack
-SLACK_RUN_REVB := $(BUILD)/signoff/revb-slack
+# against the same ports in the block's own sign-off timing: a slack-only run
+# of the sign-off that the build keeps in a folder of its own. The whole run
+# empties its own folder when it starts, so the comparison, and its planted
+# fault in the whole run, read this copy instead.
+SLACK_RUN := $(BUILD)/signoff/$(LEVEL)-ports
+SLACK_RUN_REVB := $(BUILD)/signoff/$(LEVEL)_revb-ports
 REVB_SIGNOFF ?= signoff/$(LEVEL)_revb.toml
 BUDGET_TOLERANCE_PS := 10
 BLOCK_DERATE := 0.05
@@ -212,10 +219,10 @@ port_budgets = status=0; for mode in func shift; do \
     tail -1 $(1)/budgets_$$mode.txt; \
   done; exit $$status
 
-$(SLACK_RUN)/report.json: $(ROUTE_RESULTS)/6_final.gds
+$(SLACK_RUN)/report.json: $(ROUTE_RESULTS)/6_final.gds $(DESIGN)
 	signoff run signoff/$(LEVEL).toml --only slack -j 2 --out $(SLACK_RUN)
 
-$(SLACK_RUN_REVB)/report.json: $(REVB_ECO)/doa_revb.def
+$(SLACK_RUN_REVB)/report.json: $(REVB_ECO)/doa_revb.def $(REVB)/design.json
 	signoff run $(REVB_SIGNOFF) --only slack -j 2 --out $(SLACK_RUN_REVB)
 
 port-budgets: $(VIEWS_A)/doa.lef $(SLACK_RUN)/report.json scripts/port_budgets.py

@@ -609,7 +609,12 @@ for {set round 1} {1} {incr round} {
     set slew_repaired 1
   }
   if {$setup < 0} {
-    repair_timing -setup -sequence {size buffer} -skip_pin_swap -skip_gate_cloning -skip_vt_swap
+    if {[info exists ::env(DOA_REVB_VT_SWAP)]} {
+      # the 1 GHz grade: a threshold swap adds and moves no cell
+      repair_timing -setup -sequence {size buffer vt_swap} -skip_pin_swap -skip_gate_cloning
+    } else {
+      repair_timing -setup -sequence {size buffer} -skip_pin_swap -skip_gate_cloning -skip_vt_swap
+    }
   }
   foreach path $misses {
     insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [get_property $path endpoint] \

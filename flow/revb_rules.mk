@@ -3,12 +3,16 @@
 # revision B's layout) and eco/revb.mk, whose rules give the patched RTL
 # (REVB_SRC) and its synthesis netlist.
 
-.PHONY: revb-eco revb-checks revb-check-frozen revb-check-leaves revb-check-scan revb-check-equiv revb-picture
+.PHONY: revb-eco revb-checks revb-check-frozen revb-check-leaves revb-check-scan revb-check-equiv revb-picture \
+  revb-check-branch
 
 REVB_NETLIST := $(REVB_SYNTH)/doa_synth.v
 REVB_RESULTS := $(ROUTE_HOME)/results/asap7/doa/revb
 REVB_LOGS := $(ROUTE_HOME)/logs/asap7/doa/revb
-ORFS_REVB = $(ORFS_ROUTE) FLOW_VARIANT=revb
+# The 1 GHz grade's ECO may swap threshold voltages in its timing repair,
+# which adds and moves no cell, since it has no useful skew to spend.
+REVB_GRADE_ARGS := $(if $(filter 1g,$(GRADE)),DOA_REVB_VT_SWAP=1,)
+ORFS_REVB = $(ORFS_ROUTE) FLOW_VARIANT=revb $(REVB_GRADE_ARGS)
 
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_LIBERTY := $(filter $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_%,$(call corner_libs,SS))
@@ -44,7 +48,7 @@ $(REVB_ECO)/doa_revb.gds: $(STAMPS)/revb-eco.sha $(ROUTE_RESULTS)/6_final.gds
 $(REVB_ECO)/doa_revb.def $(REVB_ECO)/doa_revb.v $(REVB_ECO)/doa_revb.odb: $(REVB_ECO)/doa_revb.gds
 
 # own checks
-revb-checks: revb-check-frozen revb-check-leaves revb-check-scan revb-check-equiv
+revb-checks: revb-check-frozen revb-check-leaves revb-check-scan revb-check-equiv $(if $(filter 1g,$(GRADE)),revb-check-branch,)
 
 revb-check-frozen: $(REVB_ECO)/doa_revb.def
 	$(PYTHON) scripts/eco_layout_checks.py frozen --before $(ROUTE_RESULTS)/6_final.def --after $< \
@@ -55,6 +59,11 @@ revb-check-leaves: $(REVB_ECO)/doa_revb.def
 	$(PYTHON) scripts/eco_layout_checks.py leaves --before $(ROUTE_RESULTS)/6_final.def --after $< \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --expect $$(grep -c '^register' $(REVB_ECO)/cones.txt) \
 	  | tee $(REVB_ECO)/leaves.txt
+
+# the 1 GHz grade's reset branch to the port gates keeps its pins: no ECO cell loads it
+revb-check-branch: $(REVB_ECO)/doa_revb.def
+	$(PYTHON) scripts/eco_layout_checks.py branch --before $(ROUTE_RESULTS)/6_final.def --after $< \
+	  --net core_reset_port_branch | tee $(REVB_ECO)/branch.txt
 
 # scan shift through every chain of revision B, with the chain record of the ECO's log
 revb-check-scan: $(REVB_ECO)/doa_revb.v
@@ -91,7 +100,7 @@ revb-eco-trial: $(REVB_NETLIST)
 	$(PYTHON) scripts/eco_cones.py --new $(REVB_NETLIST) --routed $(REVB_TRIAL)/base.v \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(CELL_LIBERTY) --prefix eco_revb \
 	  -o $(REVB_TRIAL)/cones.txt | tee $(REVB_TRIAL)/cones.log
-	$(ORFS_ROUTE) FLOW_VARIANT=revb_trial run RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=revb_trial \
+	$(ORFS_ROUTE) FLOW_VARIANT=revb_trial $(REVB_GRADE_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/eco_revb.tcl RUN_LOG_NAME_STEM=revb_trial \
 	  DOA_REVB_MODE=func DOA_REVB_TRIAL=1 DOA_REVB_FROM=$(abspath $(REVB_TRIAL_DB)) DOA_REVB_SDC=$(abspath $(FLOW_SDC)) \
 	  DOA_REVB_PATCH=$(CURDIR)/$(REVB_TRIAL)/cones.txt DOA_REVB_TO=$(CURDIR)/$(REVB_TRIAL)/revb_trial.odb
 	grep -E '^revb |^scan:' $(ROUTE_HOME)/logs/asap7/doa/revb_trial/revb_trial.log | tee $(REVB_TRIAL)/summary.txt

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Layout checks of a functional ECO: what must stay as it was, and where new flops take their clock."""
+"""Layout checks of a functional ECO: what must stay as it was, where new flops take their clock, and
+that no cell is added to a net that must keep its loads (the 1 GHz grade's reset branch to the port gates)."""
 
 import argparse
 import re
@@ -219,9 +220,39 @@ def leaves(args):
     return 0
 
 
+def branch(args):
+    before = Def(args.before)
+    after = Def(args.after)
+    if args.net not in before.nets:
+        print(f"  {args.before} has no net {args.net}")
+        print(f"eco_layout_checks: FAIL, no net {args.net} at the start", file=sys.stderr)
+        return 1
+    if args.net not in after.nets:
+        print(f"  {args.after} has no net {args.net}")
+        print(f"eco_layout_checks: FAIL, no net {args.net} after the ECO", file=sys.stderr)
+        return 1
+    old = set(tuple(pin) for pin in before.nets[args.net]["pins"])
+    new = set(tuple(pin) for pin in after.nets[args.net]["pins"])
+    for instance, pin in sorted(old):
+        print(f"  start: {instance}/{pin}")
+    faults = [f"{instance}/{pin} added" for instance, pin in sorted(new - old)]
+    faults += [f"{instance}/{pin} removed" for instance, pin in sorted(old - new)]
+    for fault in faults:
+        print(f"  {fault}")
+    if faults:
+        print(f"eco_layout_checks: FAIL, {len(faults)} pins of {args.net} changed by the ECO", file=sys.stderr)
+        return 1
+    print(f"eco_layout_checks: pass, {args.net} keeps its {len(old)} pins")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
+    branch_command = commands.add_parser("branch")
+    branch_command.add_argument("--before", required=True, help="DEF of the start")
+    branch_command.add_argument("--after", required=True, help="DEF after the ECO")
+    branch_command.add_argument("--net", required=True, help="net whose pins must stay as they were")
     for name in ("frozen", "leaves"):
         command = commands.add_parser(name)
         command.add_argument("--before", required=True, help="DEF of the start")
@@ -233,7 +264,7 @@ def main():
         else:
             command.add_argument("--expect", type=int, help="count of new flops that the patch adds")
     args = parser.parse_args()
-    return frozen(args) if args.command == "frozen" else leaves(args)
+    return {"frozen": frozen, "leaves": leaves, "branch": branch}[args.command](args)
 
 
 if __name__ == "__main__":

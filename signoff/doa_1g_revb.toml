@@ -115,6 +115,14 @@ command = "make GRADE=1g -o build/1g/revb/eco/doa_revb.gds revb-check-leaves"
 says = "new flops off the existing leaves"
 needs = ["build/1g/route/results/asap7/doa/base/6_final.def", "build/1g/revb/eco/doa_revb.def"]
 
+# The 1 GHz grade's reset branch to the port gates must keep its pins.
+[[fault]]
+name = "cell_on_reset_branch"
+build = "python3 tests/faults/branch_load.py build/1g"
+command = "make GRADE=1g -o build/1g/revb/eco/doa_revb.gds revb-check-branch"
+says = "pins of core_reset_port_branch changed by the ECO"
+needs = ["build/1g/route/results/asap7/doa/base/6_final.def", "build/1g/revb/eco/doa_revb.def"]
+
 # revb-check-scan calls make again, which would not see -o, so its recipe is
 # given here as it runs.
 [[fault]]
