@@ -7,10 +7,12 @@
 # at 1 GHz. Before any buffering, the synchroniser's last stage is given a net
 # of its own, core_reset_port_branch, that loads only the two port gates and
 # one buffer, core_reset_tree_root, which drives the old net and so the tree.
-# The scan stitcher, after global placement, hangs the next flop's scan input
-# on it, as on any flop's output; then the branch is made dont_touch
-# (flow/global_place_1g.tcl), so that repair adds no buffer on it. The ECO
-# check of revision B holds that no cell is added to it.
+# Branch and tree root are dont_touch from here on: global placement first
+# removes every buffer that it may (so the tree root would go and the branch
+# take the whole tree again), and its timing-driven passes and all later
+# repair would buffer the branch. Only the scan stitcher, after global
+# placement, may reach it, which flow/global_place_1g.tcl allows and mends.
+# The ECO check of revision B holds that no cell is added to it.
 
 set block [ord::get_db_block]
 set flop [$block findInst {u_core_reset.stage2$_DFF_P_}]
@@ -53,4 +55,6 @@ set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set buffer [odb::dbInst_create $block $master core_reset_tree_root]
 [$buffer findITerm A] connect $branch
 [$buffer findITerm Y] connect $tree_net
+$buffer setDoNotTouch 1
+$branch setDoNotTouch 1
 puts "reset branch: [$flop getName] drives [llength $gate_pins] port gates and core_reset_tree_root; [llength [$tree_net getITerms]] pins stay on [$tree_net getName]"
