@@ -24,7 +24,7 @@ else ifeq ($(GRADE),1g)
 BUILD := build/1g
 CORE_PERIOD := 1000
 LEVEL := doa_1g
-GRADE_FILES := flow/grade_1g.mk flow/floorplan_1g.tcl flow/reset_branch.tcl flow/global_place_1g.tcl
+GRADE_FILES := flow/grade_1g.mk flow/floorplan_1g.tcl flow/pins_released.tcl flow/reset_branch.tcl flow/global_place_1g.tcl handoff/a/doa.lef
 DESIGN := $(BUILD)/design.json
 else
 $(error GRADE is 850 or 1g, not $(GRADE))
@@ -142,7 +142,7 @@ SIGNOFF_JOBS ?= 10
 .PHONY: signoff signoff-a signoff-b
 signoff: signoff-b
 
-signoff-a: $(DESIGN) views check-floorplan check-vt check-reset check-scan port-budgets
+signoff-a: $(DESIGN) views check-floorplan check-vt check-vt-final check-reset check-scan port-budgets
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --record
 
 signoff-b: signoff-a revb-sim revb-checks views-revb port-budgets-revb

@@ -151,8 +151,21 @@ $(VIEWS_B)/doa.lef: VIEW_NETLIST = $(REVB_ECO)/doa_revb.v
 $(VIEWS_B)/doa.lef: VIEW_DEF = $(REVB_ECO)/doa_revb.def
 $(VIEWS_B)/doa.lef: $(STAMPS)/views.sha $(REVB_ECO)/doa_revb.odb $(REVB_ECO)/doa_revb.gds $(REVB_ECO)/doa_revb.v
 
+# Parasitics of the views. The kit has one set of extraction rules, which the
+# sign-off reads for its slow corner (maximum RC) and its fast corner (minimum
+# RC) alike, so one extraction serves every corner. The 850 MHz grade's views
+# carry it under three corner names, as released; the 1 GHz grade's carry it
+# once, under a name that says so (integration notes).
+ifeq ($(GRADE),1g)
+VIEW_SPEF_FILES := doa_rc_all_corners.spef
+view_spef = doa_rc_all_corners.spef
+else
+VIEW_SPEF_FILES := doa_slow.spef doa_typical.spef doa_fast.spef
+view_spef = doa_$(1).spef
+endif
+
 # $(call timing_model,MODE,CORNER,LIBS) writes doa_MODE_CORNER.lib into the target's folder
-timing_model = VIEW=model DB=$(VIEW_DB) SDC=$(@D)/doa_$(1)_model.sdc SPEF=$(@D)/doa_$(2).spef LIBS="$(3)" \
+timing_model = VIEW=model DB=$(VIEW_DB) SDC=$(@D)/doa_$(1)_model.sdc SPEF=$(@D)/$(call view_spef,$(2)) LIBS="$(3)" \
   LIBRARY=doa_$(1)_$(2) MODEL=$(@D)/doa_$(1)_$(2).lib $(LAYOUT_SCRIPT) flow/views.tcl > $(@D)/model_$(1)_$(2).log
 
 $(VIEWS_A)/doa.lef $(VIEWS_B)/doa.lef:
@@ -165,10 +178,9 @@ $(VIEWS_A)/doa.lef $(VIEWS_B)/doa.lef:
 	grep -v '^set_driving_cell' $(@D)/doa_func.sdc > $(@D)/doa_func_model.sdc
 	grep -v '^set_driving_cell' $(@D)/doa_shift.sdc > $(@D)/doa_shift_model.sdc
 	VIEW=parasitics DEF=$(VIEW_DEF) LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" LIBS="$(SLOW_LIBS)" \
-	  RC_TCL=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(RCX_RULES) SPEF=$(@D)/doa_slow.spef \
+	  RC_TCL=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(RCX_RULES) SPEF=$(@D)/$(firstword $(VIEW_SPEF_FILES)) \
 	  openroad -exit -no_splash flow/views.tcl > $(@D)/parasitics.log
-	ln -f $(@D)/doa_slow.spef $(@D)/doa_typical.spef
-	ln -f $(@D)/doa_slow.spef $(@D)/doa_fast.spef
+	for spef in $(wordlist 2,3,$(VIEW_SPEF_FILES)); do ln -f $(@D)/$(firstword $(VIEW_SPEF_FILES)) $(@D)/$$spef; done
 	$(call timing_model,func,slow,$(SLOW_LIBS))
 	$(call timing_model,func,typical,$(TYPICAL_LIBS))
 	$(call timing_model,func,fast,$(FAST_LIBS))
@@ -178,7 +190,7 @@ $(VIEWS_A)/doa.lef $(VIEWS_B)/doa.lef:
 	$(PYTHON) scripts/lef_reserve.py $(@D)/doa_full.lef --stripes $(@D)/m7_reserve.txt -o $(@D)/doa.lef.new
 	sed -i '1s|^#.*$$|# LEF abstract of the doa block, written by make views|' $(@D)/doa.lef.new
 	sed -i '1s|^/\*.*\*/$$|/* Timing model of the doa block, written by make views */|' $(@D)/doa_*.lib
-	cd $(@D) && sha256sum doa.gds doa.v doa_slow.spef doa_typical.spef doa_fast.spef doa.lef.new \
+	cd $(@D) && sha256sum doa.gds doa.v $(VIEW_SPEF_FILES) doa.lef.new \
 	  $(HANDOFF_LIBS) doa_func.sdc doa_shift.sdc | sed 's/doa\.lef\.new$$/doa.lef/' > SHA256SUMS
 	mv $(@D)/doa.lef.new $@
 
@@ -194,9 +206,15 @@ HANDOFF_FILES := doa.lef $(HANDOFF_LIBS) doa_func.sdc doa_shift.sdc SHA256SUMS
 # handoff/a_1g and handoff/b_1g.
 HANDOFF_SUFFIX := $(if $(filter 1g,$(GRADE)),_1g,)
 
-handoff: $(VIEWS_A)/doa.lef $(VIEWS_B)/doa.lef
-	mkdir -p $(HANDOFF)/a$(HANDOFF_SUFFIX) $(HANDOFF)/b$(HANDOFF_SUFFIX)
+.PHONY: handoff-a handoff-b
+handoff: handoff-a handoff-b
+
+handoff-a: $(VIEWS_A)/doa.lef
+	mkdir -p $(HANDOFF)/a$(HANDOFF_SUFFIX)
 	cp $(addprefix $(VIEWS_A)/,$(HANDOFF_FILES)) $(HANDOFF)/a$(HANDOFF_SUFFIX)/
+
+handoff-b: $(VIEWS_B)/doa.lef
+	mkdir -p $(HANDOFF)/b$(HANDOFF_SUFFIX)
 	cp $(addprefix $(VIEWS_B)/,$(HANDOFF_FILES)) $(HANDOFF)/b$(HANDOFF_SUFFIX)/
 
 # Port budgets timed on each revision's slow and fast models, in both modes,
@@ -220,10 +238,10 @@ port_budgets = status=0; for mode in func shift; do \
   done; exit $$status
 
 $(SLACK_RUN)/report.json: $(ROUTE_RESULTS)/6_final.gds $(DESIGN)
-	signoff run signoff/$(LEVEL).toml --only slack -j 2 --out $(SLACK_RUN)
+	signoff run signoff/$(LEVEL).toml --only slack -j $(SIGNOFF_JOBS) --out $(SLACK_RUN)
 
 $(SLACK_RUN_REVB)/report.json: $(REVB_ECO)/doa_revb.def $(REVB)/design.json
-	signoff run $(REVB_SIGNOFF) --only slack -j 2 --out $(SLACK_RUN_REVB)
+	signoff run $(REVB_SIGNOFF) --only slack -j $(SIGNOFF_JOBS) --out $(SLACK_RUN_REVB)
 
 port-budgets: $(VIEWS_A)/doa.lef $(SLACK_RUN)/report.json scripts/port_budgets.py
 	$(call port_budgets,$(VIEWS_A),$(SLACK_RUN))

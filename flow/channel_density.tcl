@@ -27,6 +27,17 @@ foreach inst [$block getInsts] {
   set high_y [expr {max($high_y, [$box yMax])}]
 }
 
+# The 1 GHz grade extends the cap past the ends of the bank columns by
+# DOA_CHANNEL_MOUTH um: there its lane channel's cells, held back by the cap,
+# gathered at the south mouth (runs r22 and r23: the tightest gcells of the
+# die at x 119 to 131 um, y 20 to 35 um, two of them over capacity in r23).
+set column_low_y $low_y
+set column_high_y $high_y
+if {[info exists ::env(DOA_CHANNEL_MOUTH)]} {
+  set mouth [ord::microns_to_dbu $::env(DOA_CHANNEL_MOUTH)]
+  set low_y [expr {max([[$block getCoreArea] yMin], $low_y - $mouth)}]
+  set high_y [expr {min([[$block getCoreArea] yMax], $high_y + $mouth)}]
+}
 set blockage [odb::dbBlockage_create $block $west_x $low_y $east_x $high_y]
 $blockage setMaxDensity $::env(DOA_CHANNEL_DENSITY)
 utl::info FLW 930 "lane channel capped at $::env(DOA_CHANNEL_DENSITY)% for global placement"
@@ -51,7 +62,7 @@ foreach {lower upper side} {u_mat_bank0 u_mat_bank1 east u_mat_bank2 u_mat_bank3
 # West pin wall
 # The west column's pins face the channel, and in the rebuilds after the root
 # finder change the router ran one track short at gcells within 16 um of them.
-set wall [odb::dbBlockage_create $block $west_x $low_y \
-  [expr {$west_x + [ord::microns_to_dbu $::env(DOA_WALL_WIDTH)]}] $high_y]
+set wall [odb::dbBlockage_create $block $west_x $column_low_y \
+  [expr {$west_x + [ord::microns_to_dbu $::env(DOA_WALL_WIDTH)]}] $column_high_y]
 $wall setMaxDensity $::env(DOA_WALL_DENSITY)
 utl::info FLW 931 "west pin wall capped at $::env(DOA_WALL_DENSITY)% over $::env(DOA_WALL_WIDTH) um"

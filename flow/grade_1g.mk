@@ -16,3 +16,8 @@ export POST_GLOBAL_PLACE_TCL = $(DOA_ROOT)/flow/global_place_1g.tcl
 # higher in the tree, where the wire to a buffer beside the SRAM delayed whole
 # subtrees and put the flops 57 ps apart, over the skew limit of 50 ps.
 export DOA_SRAM_BUFFER_AT_TAP = 1
+
+# The lane channel's density cap reaches 14 um past the ends of the bank
+# columns (flow/channel_density.tcl), over the channel's south mouth, where
+# global route ran out of tracks in run r23.
+export DOA_CHANNEL_MOUTH = 14

@@ -4,7 +4,7 @@
 # (REVB_SRC) and its synthesis netlist.
 
 .PHONY: revb-eco revb-checks revb-check-frozen revb-check-leaves revb-check-scan revb-check-equiv revb-picture \
-  revb-check-branch
+  revb-check-branch revb-check-vt
 
 REVB_NETLIST := $(REVB_SYNTH)/doa_synth.v
 REVB_RESULTS := $(ROUTE_HOME)/results/asap7/doa/revb
@@ -48,7 +48,12 @@ $(REVB_ECO)/doa_revb.gds: $(STAMPS)/revb-eco.sha $(ROUTE_RESULTS)/6_final.gds
 $(REVB_ECO)/doa_revb.def $(REVB_ECO)/doa_revb.v $(REVB_ECO)/doa_revb.odb: $(REVB_ECO)/doa_revb.gds
 
 # own checks
-revb-checks: revb-check-frozen revb-check-leaves revb-check-scan revb-check-equiv $(if $(filter 1g,$(GRADE)),revb-check-branch,)
+revb-checks: revb-check-frozen revb-check-leaves revb-check-scan revb-check-equiv revb-check-vt \
+  $(if $(filter 1g,$(GRADE)),revb-check-branch,)
+
+# SLVT share of revision B's routed netlist, the ECO's cells included
+revb-check-vt: $(REVB_ECO)/doa_revb.v
+	$(PYTHON) scripts/vt_share.py --max-slvt 28 $<
 
 revb-check-frozen: $(REVB_ECO)/doa_revb.def
 	$(PYTHON) scripts/eco_layout_checks.py frozen --before $(ROUTE_RESULTS)/6_final.def --after $< \

@@ -9,3 +9,11 @@ $(RESULTS)/3_6_place_repair_timing.v: $(PLACE_DB)
 
 check-vt: $(VT_NETLISTS)
 	for netlist in $(VT_NETLISTS); do $(PYTHON) scripts/vt_share.py --max-slvt 28 $$netlist; done
+
+# SLVT share of a final netlist: revision A's routed netlist, or revision B's
+# after its ECO (make check-vt-final VT_FINAL=...)
+VT_FINAL ?= $(BUILD)/route/results/asap7/doa/base/6_final.v
+.PHONY: check-vt-final
+
+check-vt-final: $(VT_FINAL)
+	$(PYTHON) scripts/vt_share.py --max-slvt 28 $(VT_FINAL)
