@@ -596,6 +596,59 @@ if {[info exists ::env(DOA_REVB_PATCH)]} {
 # the 320 ps slew limit.
 set hold_margin $::env(DOA_ECO_HOLD_MARGIN)
 set slew_repaired 0
+
+# Loads that the patch hangs on revision A's nets. The cones reuse A's inner
+# nets after a proof, and on the 1 GHz layout two of them took 17 and 16 new
+# loads (an OA21x2 and an INVx1, at 166 and 314 ps of slew), which put the
+# angle unit's zero flag 325 ps late; repair set that one end apart as out of
+# reach and changed nothing. Where DOA_REVB_SPLIT_LOADS is set, a net of A
+# that takes at least that many new loads gets a buffer in front of them, so
+# that A's own loads keep their timing and the new ones a sharp edge.
+proc split_patch_loads {threshold} {
+  upvar #0 new_insts new_insts
+  set loads [dict create]
+  foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+      if {[string match eco_revb* [$net getName]]} continue
+      dict lappend loads [$net getName] [get_pins [$iterm getName]]
+    }
+  }
+  set split 0
+  dict for {name pins} $loads {
+    if {[llength $pins] < $threshold} continue
+    insert_buffer -buffer_cell $::env(DOA_REVB_SPLIT_BUFFER) -load_pins $pins \
+      -buffer_name eco_revb_split -net_name eco_revb_split
+    puts "revb: [llength $pins] new loads of $name behind a buffer of their own"
+    incr split
+  }
+  return $split
+}
+
+# Threshold swaps along the worst path, for an end that repair set apart:
+# each cell of the path that has an SLVT twin takes it, which adds and moves
+# no cell (DOA_REVB_VT_SWAP).
+proc swap_path_vt {} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 20 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL"} continue
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} continue
+      if {[string match SDF* $base] || [string match DFF* $base] || [string match ICG* $base]} continue
+      set twin [$db findMaster ${base}_ASAP7_75t_SL]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
 for {set round 1} {1} {incr round} {
   set setup [worst_slack -max]
   set misses [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]
@@ -605,6 +658,9 @@ for {set round 1} {1} {incr round} {
   set before [snapshot]
   if {!$::revb_trial} { global_route -start_incremental }
   if {!$slew_repaired} {
+    if {[info exists ::env(DOA_REVB_SPLIT_LOADS)]} {
+      split_patch_loads $::env(DOA_REVB_SPLIT_LOADS)
+    }
     repair_design
     set slew_repaired 1
   }
@@ -612,6 +668,10 @@ for {set round 1} {1} {incr round} {
     if {[info exists ::env(DOA_REVB_VT_SWAP)]} {
       # the 1 GHz grade: a threshold swap adds and moves no cell
       repair_timing -setup -sequence {size buffer vt_swap} -skip_pin_swap -skip_gate_cloning
+      estimate_parasitics -placement
+      if {[worst_slack -max] < 0} {
+        puts "revb: [swap_path_vt] cells of the late paths swapped to SLVT"
+      }
     } else {
       repair_timing -setup -sequence {size buffer} -skip_pin_swap -skip_gate_cloning -skip_vt_swap
     }

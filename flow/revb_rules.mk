@@ -10,8 +10,10 @@ REVB_NETLIST := $(REVB_SYNTH)/doa_synth.v
 REVB_RESULTS := $(ROUTE_HOME)/results/asap7/doa/revb
 REVB_LOGS := $(ROUTE_HOME)/logs/asap7/doa/revb
 # The 1 GHz grade's ECO may swap threshold voltages in its timing repair,
-# which adds and moves no cell, since it has no useful skew to spend.
-REVB_GRADE_ARGS := $(if $(filter 1g,$(GRADE)),DOA_REVB_VT_SWAP=1,)
+# which adds and moves no cell, since it has no useful skew to spend, and puts
+# a buffer in front of the new loads of any net of revision A that takes eight
+# or more of them (flow/eco_revb.tcl).
+REVB_GRADE_ARGS := $(if $(filter 1g,$(GRADE)),DOA_REVB_VT_SWAP=1 DOA_REVB_SPLIT_LOADS=8 DOA_REVB_SPLIT_BUFFER=BUFx4_ASAP7_75t_R,)
 ORFS_REVB = $(ORFS_ROUTE) FLOW_VARIANT=revb $(REVB_GRADE_ARGS)
 
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
