@@ -132,15 +132,21 @@ equivalence: $(PLACE_DB)
 
 ci-flow: synth floorplan place check-floorplan early equivalence
 
-# The whole sign-off of both revisions: revision A from synthesis to GDS and
-# views with the project's own checks, then revision B as an ECO on A's routed
-# database with its own checks and views, and last the timing models of both
-# against the two sign-off runs. It runs outside CI. Each sign-off took
-# 52 minutes with ten jobs in runs r14 and r15, most of it in mutants, DRC
-# and gate-level simulation.
+# The whole sign-off of both revisions of a grade: revision A from synthesis to
+# GDS and views with the project's own checks and the timing models against a
+# slack-only sign-off run, then its whole sign-off; revision B as an ECO on A's
+# routed database with its own checks, views and models, then its whole
+# sign-off. It runs outside CI; most of each whole run is mutants, DRC and
+# gate-level simulation.
 SIGNOFF_JOBS ?= 10
 .PHONY: signoff signoff-a signoff-b
+# make signoff builds and signs off all four levels: the 850 MHz grade's doa and
+# doa_revb, then the 1 GHz grade's doa_1g and doa_1g_revb (make GRADE=1g
+# signoff does the 1 GHz grade alone).
 signoff: signoff-b
+ifeq ($(GRADE),850)
+	$(MAKE) GRADE=1g signoff-b
+endif
 
 signoff-a: $(DESIGN) views check-floorplan check-vt check-vt-final check-reset check-scan port-budgets
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --record

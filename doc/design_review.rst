@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 readers who had no part in it and worked concrete cases through it. A second
 reading of the plan and the requirements added cases 10 to 15, and the reference
-model's accuracy sweep found case 16. Each row gives the
+model's accuracy sweep found case 16. Cases 17 to 20 belong to the 1 GHz speed
+grade and have a section of their own at the end. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Test names are runs of the testbench (``+test=NAME``), the
 model's own commands, or the layout checks.
@@ -382,3 +383,77 @@ failing case and what became of it.
      - fixed in text
      - The interface and specification now state the exponent rule and the
        order by squared magnitude.
+
+Speed grade: 1 GHz
+------------------
+
+The plan's section on the 1 GHz speed grade and its limits were read once
+more, against the budgets, at mode changes and for revision B on the new base,
+with the released layout's figures cut by the 176 ps of period as the failing
+cases; those cases were estimates, not runs. Cases 17 to 20 are its four
+findings. The runs that cover them are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - Revision B on a 1 GHz base closed to a few ps: at 850 MHz the patch
+       lengthened the pivot-read path to the angle unit's zero flags by 14 to
+       66 ps and used 126 of its 150 cells, and at 1 GHz the ECO has no useful
+       skew and the channel room is taken by hold buffers.
+     - high
+     - Revision A keeps a margin on the zero flags, sized by running the ECO
+       on the grade's database after the clock tree; A's SLVT share and
+       channel leave room for B; B's repair may swap threshold voltages.
+     - The ECO trial on run r20's tree database (``make GRADE=1g
+       revb-eco-trial``: the sized patch costs the zero flags about 68 ps,
+       against +107.5 ps that A keeps there), A's zero flags in each routed
+       run (``make paths``: +121.1 ps in r24), and revision B's ECO in run
+       r25 with its disturbance figures and whole sign-off. The routed ECO
+       found more than the trial: two nets of A took 17 and 16 new loads, and
+       the ECO now buffers such loads and swaps the late path's cells to SLVT
+       (specification, section Timing).
+   * - 18
+     - ``res_valid`` and ``snap_ready`` are gated by the core reset
+       synchroniser's output, whose buffered net also resets all 15,005 core
+       flops; at 1 GHz ``res_valid`` would keep about 25.6 ps at its budget,
+       3.7 ps in revision B.
+     - high
+     - A branch of the synchroniser's output to the two port gates, built
+       before the reset net is buffered and kept dont_touch, that no ECO cell
+       may load.
+     - Run r20 without the branch: ``res_valid`` +21.9 ps at global route,
+       from the synchroniser. With it (runs r22 and r24) the port paths start
+       at the packer's flops; the sign-off's port slack in both revisions
+       (runs r24 and r25), and ``make GRADE=1g revb-check-branch``, which
+       holds the branch's four pins after the ECO and catches a planted extra
+       load (fault ``cell_on_reset_branch``).
+   * - 19
+     - IR at 1 GHz: dynamic power scales by 1.176 and the static drop of
+       2.27% becomes about 2.6 to 2.7% before SLVT leakage and hold buffers;
+       the locked memory figures were those of 850 MHz.
+     - high
+     - The locked memory figures are scaled by 1.176; the block's M5, M6 and
+       M8 straps may be strengthened if the analysis asks for it.
+     - The static IR check in the whole sign-off of both revisions (runs r24
+       and r25), with the locked 1 GHz memory figures; the integration notes
+       give the share left to the SoC.
+   * - 20
+     - Retiming chosen only after SLVT, sizing and skew: 825 ps of logic a
+       stage remain, SLVT gains about 15% of cell delay, and a late RTL change
+       would rebuild the 850 MHz grade.
+     - high
+     - A trial of the unchanged RTL at 1.0 ns with SLVT open, through the
+       clock tree, reports misses by unit first; stages would sit under a
+       parameter whose default gives the released netlist.
+     - Run r20's report by unit and stage: no unit missed by more than repair
+       recovered (29.5 ps before repair at the tree), so no stage was added
+       and the grade builds the released RTL; the bench, coverage and mutants
+       run on the grade's design file in its whole sign-off.
+

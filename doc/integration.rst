@@ -55,6 +55,57 @@ power. Revision A's figures below come from run r14 and revision B's from run
 r15, each from that run's whole sign-off and the project's own checks in the
 same build.
 
+Speed grades
+------------
+
+The block comes in two speed grades with one outline, one pin list and one
+abstract: the released 850 MHz grade (``clk_core`` at 1,176 ps) and the
+1 GHz grade (1,000 ps) at the same slow corner. Both build the same RTL; the
+1 GHz grade differs in its layout (SLVT open to repair, a reset branch to the
+port gates, its own clock tree and placement), so its timing models and
+netlists are its own. The LEF abstracts of all four layouts are byte for byte
+the released one (runs r24 and r25 against ``handoff/a/doa.lef``), and the
+bump sites and M7 reservation are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade, revision
+     - level
+     - views
+   * - 850 MHz, A
+     - ``doa``
+     - ``handoff/a``
+   * - 850 MHz, B
+     - ``doa_revb``
+     - ``handoff/b``
+   * - 1 GHz, A
+     - ``doa_1g``
+     - ``handoff/a_1g``
+   * - 1 GHz, B
+     - ``doa_1g_revb``
+     - ``handoff/b_1g``
+
+Each folder holds the LEF abstract, the Liberty models of each mode and corner,
+the SDC of each mode and ``SHA256SUMS``. The SDC of a grade has its core period
+written in (1176 or 1000 ps in ``create_clock`` and in every ``set_max_delay``
+of a crossing); the project's constraint files read it from
+``DOA_CORE_PERIOD``, and ``scripts/grade_sdc.py`` writes each grade's copy, which
+for the 850 MHz grade is the released file byte for byte. The port budgets are
+the same in absolute time in both grades. ``make GRADE=1g views`` and
+``make GRADE=1g views-revb`` rebuild the 1 GHz grade's netlist, GDS and
+parasitics, whose sums stand in its ``SHA256SUMS``.
+
+Parasitics. ASAP7's extraction rules hold one process corner, and the
+sign-off extracts once and times its slow corner (maximum RC) and its fast
+corner (minimum RC) on that same extraction: its run folder holds one
+extraction script and the corners' SPEF files are copies of one file (seen in
+the slack-only run ``build/1g/signoff/doa_1g-ports``). The 1 GHz grade's views
+therefore carry one file, ``doa_rc_all_corners.spef``, for every corner, and
+the top applies no scaling to it. The 850 MHz grade's views carry the same one
+extraction under three corner names, ``doa_slow.spef``, ``doa_typical.spef``
+and ``doa_fast.spef``, which share one sum; they are not three extractions.
+
 Ports and budgets
 -----------------
 

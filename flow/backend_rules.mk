@@ -240,7 +240,7 @@ port_budgets = status=0; for mode in func shift; do \
 $(SLACK_RUN)/report.json: $(ROUTE_RESULTS)/6_final.gds $(DESIGN)
 	signoff run signoff/$(LEVEL).toml --only slack -j $(SIGNOFF_JOBS) --out $(SLACK_RUN)
 
-$(SLACK_RUN_REVB)/report.json: $(REVB_ECO)/doa_revb.def $(REVB)/design.json
+$(SLACK_RUN_REVB)/report.json: $(REVB_ECO)/doa_revb.def $(BUILD)/revb/design.json
 	signoff run $(REVB_SIGNOFF) --only slack -j $(SIGNOFF_JOBS) --out $(SLACK_RUN_REVB)
 
 port-budgets: $(VIEWS_A)/doa.lef $(SLACK_RUN)/report.json scripts/port_budgets.py
