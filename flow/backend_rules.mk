@@ -224,6 +224,12 @@ handoff-b: $(VIEWS_B)/doa.lef
 # fault in the whole run, read this copy instead.
 SLACK_RUN := $(BUILD)/signoff/$(LEVEL)-ports
 SLACK_RUN_REVB := $(BUILD)/signoff/$(LEVEL)_revb-ports
+# The sign-off's faults check leaves its own run folders out of the project
+# copy in which it plants a fault (seen in run r24: the comparison, clean,
+# failed there), so the comparison reads a copy of the slack-only run that the
+# build keeps as plain files, hard-linked.
+PORTS_COPY := $(BUILD)/ports/$(LEVEL)
+PORTS_COPY_REVB := $(BUILD)/ports/$(LEVEL)_revb
 REVB_SIGNOFF ?= signoff/$(LEVEL)_revb.toml
 BUDGET_TOLERANCE_PS := 10
 BLOCK_DERATE := 0.05
@@ -243,11 +249,21 @@ $(SLACK_RUN)/report.json: $(ROUTE_RESULTS)/6_final.gds $(DESIGN)
 $(SLACK_RUN_REVB)/report.json: $(REVB_ECO)/doa_revb.def $(BUILD)/revb/design.json
 	signoff run $(REVB_SIGNOFF) --only slack -j $(SIGNOFF_JOBS) --out $(SLACK_RUN_REVB)
 
-port-budgets: $(VIEWS_A)/doa.lef $(SLACK_RUN)/report.json scripts/port_budgets.py
-	$(call port_budgets,$(VIEWS_A),$(SLACK_RUN))
+$(PORTS_COPY)/report.json: $(SLACK_RUN)/report.json
+	rm -rf $(@D) && mkdir -p $(dir $(@D))
+	cp -al $(SLACK_RUN) $(@D)
+	rm -f $(@D)/.signoff
 
-port-budgets-revb: $(VIEWS_B)/doa.lef $(SLACK_RUN_REVB)/report.json scripts/port_budgets.py
-	$(call port_budgets,$(VIEWS_B),$(SLACK_RUN_REVB))
+$(PORTS_COPY_REVB)/report.json: $(SLACK_RUN_REVB)/report.json
+	rm -rf $(@D) && mkdir -p $(dir $(@D))
+	cp -al $(SLACK_RUN_REVB) $(@D)
+	rm -f $(@D)/.signoff
+
+port-budgets: $(VIEWS_A)/doa.lef $(PORTS_COPY)/report.json scripts/port_budgets.py
+	$(call port_budgets,$(VIEWS_A),$(PORTS_COPY))
+
+port-budgets-revb: $(VIEWS_B)/doa.lef $(PORTS_COPY_REVB)/report.json scripts/port_budgets.py
+	$(call port_budgets,$(VIEWS_B),$(PORTS_COPY_REVB))
 
 # Setup paths of one database at the slow corner, grouped by unit and register
 # stage, for the run records: make paths PATHS_DB=... PATHS_PARASITICS=placement

@@ -15,6 +15,22 @@ doa,setup_slack_ns,0.030177
 doa,synth_cells,80124
 doa,timed_endpoints,64770
 doa,wire_length_um,741732
+doa_1g,bench_cycles_per_detection,8442
+doa_1g,bench_engine_cycles,8542
+doa_1g,bench_root_cycles,8508
+doa_1g,cell_area_um2,14171.5
+doa_1g,core_area_um2,39035
+doa_1g,die_area_um2,39925.2
+doa_1g,excepted_endpoints,612
+doa_1g,exceptions,22
+doa_1g,hold_slack_ns,0.010566
+doa_1g,max_delays_ns,1
+doa_1g,period_ns,1
+doa_1g,power_mw,82.3455
+doa_1g,setup_slack_ns,0.023293
+doa_1g,synth_cells,82146
+doa_1g,timed_endpoints,64770
+doa_1g,wire_length_um,741578
 doa_revb,bench_cycles_per_detection,8442
 doa_revb,bench_engine_cycles,8542
 doa_revb,bench_root_cycles,8508

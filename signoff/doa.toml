@@ -113,17 +113,17 @@ command = "make -o build/synth/doa_synth.v -o build/flow/results/asap7/doa/base/
 says = "of cells, over 28%"
 needs = ["build/synth/doa_synth.v", "build/flow/results/asap7/doa/base/3_6_place_repair_timing.v"]
 
-# The port-budget comparison reads the slack-only run that the build keeps
-# (build/signoff/doa-ports), made before the whole run; a model whose res_valid arcs are
+# The port-budget comparison reads the build's copy (build/ports/doa) of a
+# slack-only run made before the whole run; a model whose res_valid arcs are
 # 30 ps late reads hold there 30 ps better than the sign-off.
 [[fault]]
 name = "model_output_late"
 build = "python3 tests/faults/model_arc_late.py build/views/a res_valid 30"
-command = "make -o build/views/a/doa.lef -o build/signoff/doa-ports/report.json port-budgets"
+command = "make -o build/views/a/doa.lef -o build/ports/doa/report.json port-budgets"
 says = "port_budgets: FAIL"
-needs = ["build/views/a/*", "build/signoff/doa-ports/report.json", "build/signoff/doa-ports/timing/*/*/*",
-         "build/signoff/doa-ports/layout/final.odb", "build/signoff/doa-ports/parasitics/*.spef",
-         "build/signoff/doa-ports/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/*"]
+needs = ["build/views/a/*", "build/ports/doa/report.json", "build/ports/doa/timing/*/*/*",
+         "build/ports/doa/layout/final.odb", "build/ports/doa/parasitics/*.spef",
+         "build/ports/doa/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/*"]
 
 # hand-off views, committed by make handoff, equal to the ones just built
 [[rebuilt]]

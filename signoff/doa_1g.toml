@@ -121,17 +121,17 @@ command = "make GRADE=1g -o build/1g/synth/doa_synth.v -o build/1g/flow/results/
 says = "of cells, over 28%"
 needs = ["build/1g/synth/doa_synth.v", "build/1g/flow/results/asap7/doa/base/3_6_place_repair_timing.v"]
 
-# The port-budget comparison reads the slack-only run that the build keeps
-# (build/1g/signoff/doa_1g-ports), made before the whole run; a model whose res_valid arcs are
+# The port-budget comparison reads the build's copy (build/1g/ports/doa_1g) of a
+# slack-only run made before the whole run; a model whose res_valid arcs are
 # 30 ps late reads hold there 30 ps better than the sign-off.
 [[fault]]
 name = "model_output_late"
 build = "python3 tests/faults/model_arc_late.py build/1g/views/a res_valid 30"
-command = "make GRADE=1g -o build/1g/views/a/doa.lef -o build/1g/signoff/doa_1g-ports/report.json port-budgets"
+command = "make GRADE=1g -o build/1g/views/a/doa.lef -o build/1g/ports/doa_1g/report.json port-budgets"
 says = "port_budgets: FAIL"
-needs = ["build/1g/views/a/*", "build/1g/signoff/doa_1g-ports/report.json", "build/1g/signoff/doa_1g-ports/timing/*/*/*",
-         "build/1g/signoff/doa_1g-ports/layout/final.odb", "build/1g/signoff/doa_1g-ports/parasitics/*.spef",
-         "build/1g/signoff/doa_1g-ports/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/*"]
+needs = ["build/1g/views/a/*", "build/1g/ports/doa_1g/report.json", "build/1g/ports/doa_1g/timing/*/*/*",
+         "build/1g/ports/doa_1g/layout/final.odb", "build/1g/ports/doa_1g/parasitics/*.spef",
+         "build/1g/ports/doa_1g/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/*"]
 
 # hand-off views, committed by make handoff, equal to the ones just built
 [[rebuilt]]

@@ -11,8 +11,8 @@ path = Path(root, "flow/results/asap7/doa/base/3_6_place_repair_timing.def")
 text = path.read_text()
 
 # east pins sit at the x of res_data[0]
-east = re.search(r"\n\s*- res_data\[0\] \+ NET .*?\+ PLACED \( (\d+) (-?\d+) \) (\w+) ;", text, re.S)
-pin = re.search(r"(\n\s*- snap_data\[0\] \+ NET .*?\+ PLACED \( )(\d+) (-?\d+)( \) \w+ ;)", text, re.S)
+east = re.search(r"\n\s*- res_data\[0\] \+ NET .*?\+ (?:PLACED|FIXED) \( (\d+) (-?\d+) \) (\w+) ;", text, re.S)
+pin = re.search(r"(\n\s*- snap_data\[0\] \+ NET .*?\+ (?:PLACED|FIXED) \( )(\d+) (-?\d+)( \) \w+ ;)", text, re.S)
 if not east or not pin:
     raise SystemExit(f"no res_data[0] or snap_data[0] pin in {path}")
 

@@ -1,0 +1,67 @@
+r24: doa_1g, the 1 GHz grade's revision A, to sign-off
+=====================================================
+
+``make GRADE=1g gds`` at commit 2253133, with the fix that run r23 asked for:
+the lane channel's density cap reaches 14 um past both ends of the bank
+columns. Everything else as in r23: the released RTL, ``clk_core`` at 1,000 ps,
+SLVT open to repair, the released pin places, the reset branch to the port
+gates, and the SRAM clock buffers beside their taps. GDS in about 25 minutes
+with four layout threads.
+
+Layout
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - synthesis
+     - 82,156 cells, 15,055 registers; SLVT 1.5%
+   * - placement
+     - SLVT 6.5% of the placed netlist
+   * - clock tree
+     - 35 endpoints missed setup before the tree's repair, none after;
+       ``clk_core`` skew 29.1 ps (slow) and 27.2 ps (fast), limit 50 ps
+   * - global route
+     - no overflow in any of the nine macro channels; one track short on one
+       gcell edge elsewhere after the router's last pass; tightest area 119% at
+       (60.4, 75.2) um, west of the lane channel, with 2.5% of the die above
+       100%; setup WNS +17.9 ps after repair
+   * - detailed route
+     - no violation
+   * - timing ECO
+     - setup WNS +44.2 ps on its own extraction; 447 hold buffers in two
+       rounds (435 endpoints under the 10 ps margin at the start)
+   * - final
+     - ``clk_core`` skew 39.2 ps (slow) and 19.8 ps (fast), insertion at most
+       328.2 ps at SS; no M7 wire in the reservation (7,598 segments); SLVT
+       9.0% of the final netlist
+
+The LEF abstract of this layout (``make GRADE=1g views``) is the released
+abstract ``handoff/a/doa.lef`` byte for byte: the outline, pins, power pins and
+M7 reservation of the 850 MHz grade. The reset branch kept its four pins.
+
+Own checks (``make GRADE=1g signoff-a``, before the whole run): floorplan check
+pass, SLVT 1.5%, 6.5% and 9.0% (synthesis, placement, final) against 28%,
+reset X check pass on RTL and netlist, scan shift through all eight chains
+pass (4,308 cycles), and the port-budget comparison pass in both modes and
+corners against the slack-only sign-off run that the build keeps
+(``build/1g/signoff/doa_1g-ports``: setup +23.3 ps, hold +10.6 ps)::
+
+   func slow: most optimistic +1.8 ps (reg_req setup), most pessimistic -7.2 ps (snap_valid hold)
+   func fast: most optimistic +1.3 ps (reg_ack hold), most pessimistic -1.7 ps (snap_valid setup)
+   shift slow: most optimistic +1.8 ps (scan_out[7] hold), most pessimistic -0.9 ps (scan_out[3] setup)
+   shift fast: most optimistic +1.3 ps (scan_out[7] hold), most pessimistic -0.6 ps (scan_out[7] setup)
+
+The same comparison on r22's models failed as it should with a model whose
+``res_valid`` arcs were made 30 ps late by ``tests/faults/model_arc_late.py``
+(28.5 ps more optimistic than the sign-off at the slow corner, 28.4 ps at the
+fast one), run by hand; the whole run plants that fault itself.
+
+Picture: ``r24-layout.png`` (macros, pins and clock nets).
+
+Whole sign-off
+--------------
+
+(filled in below when the run has ended)

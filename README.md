@@ -7,7 +7,8 @@ range-Doppler processor, builds a forward-backward smoothed covariance over
 Root-MUSIC polynomial from the noise subspace and roots it with sixteen
 Durand-Kerner iterations. Up to four angle sines go to the tracker. The block is
 flat, runs at 850 MHz in ASAP7 with ten SRAM macros, and has a 100 MHz register
-port.
+port. A second speed grade runs the same RTL at 1 GHz in the same outline and
+pins (levels `doa_1g` and `doa_1g_revb`, built by `make GRADE=1g`).
 
 There are two revisions on one layout. Revision A is the block as specified.
 Revision B adds the threshold Jacobi method: a 5-bit field k in bits 12:8 of
@@ -238,7 +239,7 @@ and `python3 model/doa_model.py cases` regenerates the test vectors.
 | `tests/cases/` | test vectors written by the model |
 | `tests/faults/` | faults that the sign-off plants to see the own checks fail |
 | `tests/proofs/` | proofs that the surviving mutants change no output |
-| `handoff/` | the committed hand-off views of each revision (LEF, Liberty, SDC) and the sums of all views |
+| `handoff/` | the committed hand-off views of each revision and grade (LEF, Liberty, SDC) and the sums of all views: `a` and `b` at 850 MHz, `a_1g` and `b_1g` at 1 GHz |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, grid, scan, placement and later-stage scripts and settings |
 | `scripts/` | the project's own checks |
