@@ -820,6 +820,15 @@ tree that they run in, so they must not be run by hand in a working tree.
      - the output buffer of ``res_valid`` in B's routed netlist turned into an
        inverter (release runs only)
      - ``revision B: routed netlist and RTL differ``
+   * - ``make port-budgets`` (both grades)
+     - every ``cell_rise`` and ``cell_fall`` value of ``res_valid``'s arcs in
+       the functional models made 30 ps late
+     - ``port_budgets: FAIL`` (hold 28.5 ps more optimistic than the
+       sign-off)
+   * - ``make GRADE=1g revb-check-branch``
+     - a scan input of a new flop hung on ``core_reset_port_branch`` in B's
+       DEF
+     - ``pins of core_reset_port_branch changed by the ECO``
 
 Both configurations ran with ``--only faults -j 4`` on the builds of runs r14
 and r15. Revision A's six entries passed in three runs of 87 to 109 s, and
@@ -829,14 +838,28 @@ flag: it passed with the other three in 597 s, of which the damaged copy took
 8 minutes 40 seconds. In the copies the clean checks took from 1 s (reset, on
 the RTL) to 40 or 50 s (floorplan), and about 75 s for the equivalence job.
 
-The port-budget comparison (``make port-budgets``) is not planted. It reads a
-whole sign-off run's folder under ``build/signoff``. An entry that damaged
-the slow model's longest ``res_valid`` arc and ran the comparison on the copy
-was tried on run r14's build with ``--only faults``. It stopped on the clean
-copy with ``no sign-off timing table build/signoff/doa/timing/func/SS/sta.tsv``
-although the entry listed that file under ``needs``, so the copy did not hold
-the sign-off run's files, and the entry was dropped. The comparison was seen
-to fail by hand instead (section "Timing models"). Revision A's
+The port-budget comparison (``make port-budgets``) was not planted up to
+release 1.1. It read a whole sign-off run's folder under ``build/signoff``, and
+an entry tried on run r14's build stopped on the clean copy with ``no sign-off
+timing table build/signoff/doa/timing/func/SS/sta.tsv`` although the entry
+listed that file under ``needs``. The same happened in the first whole run of
+``doa_1g`` (run r24), where the comparison read a slack-only run under
+``build/1g/signoff``: the faults check leaves the sign-off's own run folders
+(those that hold its ``.signoff`` marker) out of the project copy. Since
+commit 7d1ac63 the build keeps a hard-linked copy of the slack-only run as
+plain files (``build/ports/LEVEL``, ``build/1g/ports/LEVEL``), the comparison
+reads that, and the entry ``model_output_late`` of ``signoff/doa.toml`` and
+``signoff/doa_1g.toml`` makes every ``cell_rise`` and ``cell_fall`` value of
+``res_valid``'s arcs 30 ps late in the functional models
+(``tests/faults/model_arc_late.py``). In a faults-only run of ``doa_1g`` on
+run r24 it passed with the other six entries (7 of 7, 636 s with four jobs);
+by hand on run r22's models the comparison said the model's ``res_valid``
+hold was 28.5 ps (slow) and 28.4 ps (fast) more optimistic than the
+sign-off. The same run caught the pin fault only after
+``tests/faults/pin_off_side.py`` also read fixed pins: the 1 GHz grade places
+its pins from the released abstract as fixed. ``signoff/doa_1g_revb.toml``
+adds ``cell_on_reset_branch``, one more input pin on the reset branch to the
+port gates, which ``make GRADE=1g revb-check-branch`` must refuse. Revision A's
 equivalence of the placed netlist (``make equivalence``) runs the same job file
 as revision B's and is not planted again, and neither are revision B's SLVT
 share and M7 reservation, which use the scripts whose faults revision A plants.

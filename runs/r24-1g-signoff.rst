@@ -64,4 +64,47 @@ Picture: ``r24-layout.png`` (macros, pins and clock nets).
 Whole sign-off
 --------------
 
-(filled in below when the run has ended)
+``make GRADE=1g signoff-a`` at commit 6673205 ran ``signoff run
+signoff/doa_1g.toml -j 10 --record`` (about 50 minutes)::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 3 s
+   PASS  bench        14 of 14 items passed, 177 s
+   PASS  coverage     3 of 3 items passed, 198 s
+   PASS  equiv        6 of 6 items passed, 377 s
+   PASS  slack        36 of 36 items passed, 693 s
+   PASS  lvs          7 of 7 items passed, 715 s
+   PASS  rtl          7 of 7 items passed, 2426 s
+   PASS  gatesim      20 of 20 items passed, 2707 s
+   PASS  drc          3 of 3 items passed, 2823 s
+           note: the deck ran on 84 of the die's 416 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2906 s
+   PASS  ir           2 of 2 items passed, 2956 s
+   ERROR faults       5 of 7 items passed, 38 s
+           error model_output_late: the command fails without the fault
+           error snapshot_pin_on_east_edge: the fault's build failed, which is no catch
+   SIGNOFF FAIL doa_1g (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, levels, record
+
+Every other check passed: setup +23.3 ps (SS), hold +10.6 ps (FF), clock skew
+38.7 ps, static IR drop 2.60% against 3%, power 82.3 mW (69.7 mW at 850 MHz),
+no DRC marker outside the stock classes (59,894 stock markers in 14 rules),
+coverage 99.3% of lines and 98.3% of branches, mutants 29 of 30 and 16 of 20,
+bench cycles 8,442 a detection (root finder 8,508), 81,916 logic cells.
+
+The two faults failed to plant, not to be caught:
+
+- ``model_output_late``: the comparison failed on the clean copy. The
+  faults check leaves the sign-off's own run folders out of its project copy,
+  and the comparison read the slack-only run ``build/1g/signoff/doa_1g-ports``
+  (the same cause as in release 1.1, where it read the whole run's folder).
+  Fix (commit 7d1ac63): the build keeps a hard-linked copy as plain files,
+  ``build/1g/ports/doa_1g``, and the comparison and the entry read that.
+- ``snapshot_pin_on_east_edge``: ``tests/faults/pin_off_side.py`` looked for
+  ``+ PLACED`` pins, and this grade's pins are ``+ FIXED`` since they are
+  placed from the released abstract. Fix: it reads both.
+
+``signoff run signoff/doa_1g.toml --only faults -j 4 --out
+build/signoff/doa_1g-faults`` at commit 7d1ac63 then gave ``PASS faults 7 of
+7 items passed, 636 s`` (``SIGNOFF PARTIAL``). ``runs/signoff.csv`` holds the
+16 figures that this run recorded. The whole run is to be repeated for
+``SIGNOFF PASS``.

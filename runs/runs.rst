@@ -17,12 +17,16 @@ the same outline. Runs r14 (revision A) and r15 (revision B) are the release
 1.0 build, with the M6 and M8 strap pairs spaced as trialled in r13, and runs
 r16 and r17 the release 1.1 build of the same layout with the committed
 hand-off views. Runs r18 and r19 rebuilt it on a new machine, whose build the
-release runs of release 1.1 read.
+release runs of release 1.1 read. Runs r20 to r25 are the 1 GHz speed grade
+(``make GRADE=1g``, build folder ``build/1g``): r20 the trial of the unchanged
+RTL, r21 to r23 the layout fixes that it and they asked for, r24 revision A
+(``doa_1g``) and r25 revision B (``doa_1g_revb``).
 
 ``signoff.csv`` holds the figures of the last whole sign-offs. It is generated:
 ``make signoff`` writes it (``signoff run --record``), and the committed copy is
 that of runs r16 and r18 (revision A, ``doa``) and r17 and r19 (revision B,
-``doa_revb``), which wrote the same figures.
+``doa_revb``), which wrote the same figures, and of runs r24 (``doa_1g``) and
+r25 (``doa_1g_revb``) for the 1 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +287,63 @@ that of runs r16 and r18 (revision A, ``doa``) and r17 and r19 (revision B,
      - 0
      - 14,087 (sign-off, with taps); 126 cells added
      - ``r19-revb-1.1.rst``
+   * - r20
+     - 1 GHz trial of the unchanged RTL, commit 33583da without the reset branch
+     - synthesis to global route; ECO trial on the tree database
+     - +16.5 (global route, after repair)
+     - 0
+     - +10.0 (global route, after repair)
+     - 0 in the channels and elsewhere
+     - not routed
+     - (not counted)
+     - ``r20-1g-trial.rst``
+   * - r21
+     - 1 GHz, reset branch and SRAM clock buffers at their taps
+     - detailed route; the timing ECO stopped (RSZ-3017 on the branch)
+     - +56.5 (ECO's extraction)
+     - 0
+     - (ECO stopped)
+     - 0 in the channels
+     - 0
+     - (not counted)
+     - ``r21-1g-route.rst``
+   * - r22
+     - 1 GHz, branch dont_touch from the floorplan
+     - GDS; views, own checks and a slack-only sign-off; pins not the released ones
+     - +20.7 (flow SPEF); +25.8 (slack-only sign-off)
+     - 0
+     - +7.9 (slack-only sign-off)
+     - 0 in the channels
+     - 0
+     - (not counted)
+     - ``r22-1g-routed.rst``
+   * - r23
+     - 1 GHz, released pin places
+     - global route; stopped by the channel check
+     - (not reached)
+     - (not reached)
+     - (not reached)
+     - 2 gcells in the lower lane channel
+     - not routed
+     - (not counted)
+     - ``r22-1g-routed.rst``
+   * - r24
+     - 1 GHz revision A (``doa_1g``), channel cap over the mouths, commit 2253133
+     - GDS and committed views; whole sign-off: 29 passed, faults failed (fixed, faults-only run 7 of 7)
+     - +23.3 (sign-off)
+     - 0
+     - +10.6 (sign-off, FF)
+     - 0 in the channels
+     - 0
+     - 14,171 (sign-off, with taps)
+     - ``r24-1g-signoff.rst``
+   * - r25
+     - 1 GHz revision B (``doa_1g_revb``) ECO on r24's database, commit 6673205
+     - ECO, GDS and committed views; whole sign-off
+     - (record)
+     - (record)
+     - (record)
+     - incremental route
+     - (record)
+     - 134 cells added
+     - ``r25-1g-revb.rst``

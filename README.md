@@ -33,26 +33,36 @@ and `runs/r19-revb-1.1.rst`, and the accuracy work on the root finder that
 they build is in `runs/r11-accuracy.rst`. What the sign-off does not judge and
 is still open stands in `signoff/pending` and in the open items below.
 
-| target | specification | revision A (r14) | revision B (r15) |
-|---|---|---|---|
-| angles bit-exact with the model | every result | 10 of 10 bench runs on the RTL, 20 of 20 gate-level runs | 12 of 12 bench runs on the patched RTL (k = 0, 8, 31 and a write during traffic), 24 of 24 gate-level runs |
-| angle accuracy against floating-point Root-MUSIC | (aim: every source within 0.01 in sine) | 15 of 983 sweep sources off or missing; every K = 1 and K = 2 group within 0.01 at the 95th percentile (model sweep) | the same at k = 0 |
-| matrix-engine rate | at most 10,000 cycles a detection | 8,442 cycles a detection | 8,442 cycles a detection (8,441 at k = 8) |
-| root finder | under 9,000 cycles | 8,508 cycles | 8,508 cycles |
-| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | setup WNS +30.2 ps | setup WNS +26.7 ps |
-| hold, 8 ps uncertainty | no violation, both modes | +10.2 ps (FF) | +10.2 ps (FF) |
-| port budgets | 470 ps in, 590 ps out, 4.5 ns register port | met in both modes | met in both modes |
-| SLVT share | at most 28% of cells | 0.9% after synthesis, 0.2% after placement | unchanged cells, ECO cells without SLVT |
-| outline and utilisation | 1.6:1, 52% at the start | core 250.18 x 156.06 um (1.603:1), 52.0% | the same outline (frozen check) |
-| pin sides | snapshots west, results east, register port north | as required | unchanged (frozen check) |
-| signal layers, M7 reservation | M1 to M7, a third of M7 free | 1,320 of 3,943 M7 tracks reserved, none of 8,741 M7 wire segments on them | none of 8,841 M7 wire segments in the reservation (M7 check) |
-| static IR drop | 3% per rail, fed at the M9 bump sites | 2.27% VDD, 1.98% VSS | 2.27% VDD, 1.98% VSS |
-| macro-channel overflow | zero at global route | zero in all nine channels (1 gcell elsewhere) | ECO routed incrementally |
-| ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree unchanged | | 126 cells added, 20 removed, 0 moved, 0 resized, 267 nets with changed wiring; macros, pins, grid and clock tree unchanged, 20 new flops on existing leaves (frozen check and own layout checks) |
-| DRC and LVS | no class beyond a stock block's | pass | pass |
-| coverage | 90% lines and branches | 99.3% lines, 98.3% branches | 99.3% lines, 98.3% branches |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
-| cell count (estimate) | about 50,000 | 80,134 after synthesis | 80,514 after synthesis of the patched RTL; 126 added in layout |
+| target | specification | revision A (r14) | revision B (r15) | 1 GHz A (r24) | 1 GHz B (r25) |
+|---|---|---|---| --- | --- |
+| angles bit-exact with the model | every result | 10 of 10 bench runs on the RTL, 20 of 20 gate-level runs | 12 of 12 bench runs on the patched RTL (k = 0, 8, 31 and a write during traffic), 24 of 24 gate-level runs | bench check 14 of 14 items (the 10 runs at 1.0 ns among them), 20 of 20 gate-level runs | B1 |
+| angle accuracy against floating-point Root-MUSIC | (aim: every source within 0.01 in sine) | 15 of 983 sweep sources off or missing; every K = 1 and K = 2 group within 0.01 at the 95th percentile (model sweep) | the same at k = 0 | the same RTL and model as at 850 MHz | the same at k = 0 |
+| matrix-engine rate | at most 10,000 cycles a detection | 8,442 cycles a detection | 8,442 cycles a detection (8,441 at k = 8) | 8,442 cycles a detection (8.44 us at 1 GHz) | B3 |
+| root finder | under 9,000 cycles | 8,508 cycles | 8,508 cycles | 8,508 cycles | B4 |
+| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | setup WNS +30.2 ps | setup WNS +26.7 ps | 1.0 ns: setup WNS +23.3 ps | B5 |
+| hold, 8 ps uncertainty | no violation, both modes | +10.2 ps (FF) | +10.2 ps (FF) | +10.6 ps (FF) | B6 |
+| port budgets | 470 ps in, 590 ps out, 4.5 ns register port | met in both modes | met in both modes | met in both modes; models within 1.8 ps of the sign-off | B7 |
+| SLVT share | at most 28% of cells | 0.9% after synthesis, 0.2% after placement | unchanged cells, ECO cells without SLVT | 1.5% after synthesis, 6.5% after placement, 9.0% final | 9.0% final, with the ECO's cells |
+| outline and utilisation | 1.6:1, 52% at the start | core 250.18 x 156.06 um (1.603:1), 52.0% | the same outline (frozen check) | the released outline; LEF abstract equal to the released one | the same (frozen check) |
+| pin sides | snapshots west, results east, register port north | as required | unchanged (frozen check) | the released pin places (LEF abstract equal) | unchanged (frozen check) |
+| signal layers, M7 reservation | M1 to M7, a third of M7 free | 1,320 of 3,943 M7 tracks reserved, none of 8,741 M7 wire segments on them | none of 8,841 M7 wire segments in the reservation (M7 check) | none of 7,598 M7 wire segments in the reservation | B13 |
+| static IR drop | 3% per rail, fed at the M9 bump sites | 2.27% VDD, 1.98% VSS | 2.27% VDD, 1.98% VSS | 2.60% (locked memory figures scaled by 1.176) | B14 |
+| macro-channel overflow | zero at global route | zero in all nine channels (1 gcell elsewhere) | ECO routed incrementally | zero in all nine channels | ECO routed incrementally |
+| ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree unchanged | | 126 cells added, 20 removed, 0 moved, 0 resized, 267 nets with changed wiring; macros, pins, grid and clock tree unchanged, 20 new flops on existing leaves (frozen check and own layout checks) |  | 134 cells added, 17 removed, 0 moved, 12 resized (VT swaps), 414 nets routed again; reset branch kept its 4 pins |
+| DRC and LVS | no class beyond a stock block's | pass | pass | pass | B17 |
+| coverage | 90% lines and branches | 99.3% lines, 98.3% branches | 99.3% lines, 98.3% branches | 99.3% lines, 98.3% branches | B18 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | B19 |
+| cell count (estimate) | about 50,000 | 80,134 after synthesis | 80,514 after synthesis of the patched RTL; 126 added in layout | 82,146 after synthesis at 1.0 ns | B20 |
+
+The 1 GHz grade (levels `doa_1g` and `doa_1g_revb`) builds the same RTL with
+`clk_core` at 1.0 ns; its limits are the locked 1 GHz limits, which keep the
+port budgets in absolute time and scale the memories' power by 1.176. Run r24
+is its revision A and r25 its revision B, an ECO on r24's routed database.
+r24's whole sign-off passed every check but the planted faults, where two of
+its seven faults could not be planted (the port-budget fault read a sign-off
+run folder that the faults check leaves out of its copy, and the pin fault
+looked for placed, not fixed, pins); after the fix a faults-only run passed 7
+of 7, and the whole run has still to be repeated (open items).
 
 Each figure comes from the whole sign-off of its run unless the table names
 another check; the run records are in `runs/`. The figures on paths and power
@@ -63,6 +73,29 @@ estimates.
 
 What the sign-off does not judge and is still open stands in `signoff/pending`
 and in the verification notes and integration notes (doc/):
+
+- 1 GHz grade: `doa_1g` has no `SIGNOFF PASS` yet. Its whole run on r24
+  failed only the faults check, on two faults that could not be planted (see
+  above); a faults-only run after the fix passed 7 of 7, but the whole run
+  must be repeated. `doa_1g_revb`'s whole run on r25 is in its record.
+- Release 1.2 is not made: the release runs of the four configurations, the
+  `make signoff` of all four levels from an empty build folder with its time,
+  and CI from a clean clone after these changes have not been run.
+- The 850 MHz grade was not rebuilt on this machine after the changes for the
+  1 GHz grade (the constraints read the period from `DOA_CORE_PERIOD`, the
+  build folder became a variable, and the SRAM clock, channel cap and ECO
+  scripts gained steps that only the 1 GHz grade's settings switch on). That
+  its layouts, figures and committed views stay those of r18 and r19 is
+  argued from those switches, and shown only for the hand-off SDC, which
+  `scripts/grade_sdc.py` writes equal to the released files byte for byte.
+- The port-budget comparison now has its planted fault
+  (`model_output_late`, in `signoff/doa.toml` and `signoff/doa_1g.toml`),
+  caught in the faults-only run of `doa_1g`; it has not yet run in a whole
+  run of either grade.
+- IR at 1 GHz: 2.60% in r24 leaves the SoC 0.40% of the 3%, with the same
+  pessimism in the macro figures as at 850 MHz.
+- 1 GHz timing: the RTL comparison of r24 proves all but 1,203 of 46,904
+  points, which rest on 20,000 random cycles.
 
 - Accuracy: after the root finder change (the RTL freeze below), 15 of 983
   sources of the model's sweep (45 of 2,733 with 1,000 random scenes) are still
@@ -93,12 +126,10 @@ and in the verification notes and integration notes (doc/):
   (a limit of the model writer). `snap_valid` setup is 22.1 ps pessimistic,
   where the sign-off's per-port figure is 18.8 ps optimistic. The typical
   models are not compared.
-- The port-budget comparison has no planted fault: in a whole run the faults
-  check's copy of the build does not hold the sign-off run that the comparison
-  reads. It was seen to fail by hand, on a model made 30 ps late at
-  `res_valid` (run r18). An entry tried on r14's build found the sign-off
-  run's files missing from the faults check's copy although listed under
-  `needs` (verification notes).
+- Why the port-budget fault found no files in release 1.1: the faults check
+  leaves the sign-off's own run folders out of the project copy in which it
+  plants a fault, so `needs` could not bring the slack run's files in. The
+  comparison now reads a plain copy that the build keeps (`build/ports/`).
 - The register-port reset sweep runs in a zero-delay simulator, so a missing
   synchroniser stage does not show in it; the structure rests on the
   sign-off's crossing check.
@@ -106,6 +137,36 @@ and in the verification notes and integration notes (doc/):
   lengths of chains 1, 2 and 7, so test patterns differ between the revisions
   (integration notes).
 - 80,134 cells against the estimate of 50,000; nothing was padded or cut.
+
+## Release 1.2 (in progress)
+
+Release 1.2 adds the 1 GHz speed grade, with the 850 MHz grade kept as
+released. Done so far, on this machine's build:
+
+| level | run | commit | verdict |
+|---|---|---|---|
+| `doa_1g` | whole sign-off on r24 | 6673205 | `SIGNOFF FAIL doa_1g: 29 passed; failed: faults` (two faults could not be planted; fixed in 7d1ac63) |
+| `doa_1g` | faults only, on r24 | 7d1ac63 | `PASS faults 7 of 7` (`SIGNOFF PARTIAL`) |
+| `doa_1g_revb` | whole sign-off on r25 | 44112e6 | see `runs/r25-1g-revb.rst` |
+
+What changed since release 1.1:
+
+- `make GRADE=1g` builds the 1 GHz grade in `build/1g` from the same sources;
+  the constraints read the core period from `DOA_CORE_PERIOD`, and the grade's
+  settings are in `flow/grade_1g.mk`. `make signoff` builds and signs off all
+  four levels.
+- The 1 GHz layout: SLVT open to repair, the pins placed as in the released
+  abstract, a reset branch to the `res_valid` and `snap_ready` gates built
+  before buffering, the SRAM clock buffers beside their taps, and the lane
+  channel's density cap over the channel's mouths. Revision B's ECO on it
+  buffers the new loads of heavily loaded reused nets and may swap threshold
+  voltages.
+- Views of the 1 GHz grade in `handoff/a_1g` and `handoff/b_1g`, with one
+  SPEF for all corners (integration notes, section Speed grades).
+- The port-budget comparison reads a copy of a slack-only sign-off run that the
+  build keeps, and has its planted fault.
+- The specification's timing section derives the 1 GHz budget, and the design
+  review gives cases 17 to 20 with their runs.
 
 ## Release 1.1
 
@@ -205,16 +266,22 @@ what is missing and calls it; from a clean clone with an empty HOME it passed
 in 4 min 41 s at commit cb99d5d (11 min 52 s at commit 2f6b8c7 on the machine
 before), with the function checks and the flow side by side.
 
-`make signoff` rebuilds both revisions from committed files and signs them off:
-revision A to GDS and its hand-off views (`make views`) with the own checks and
-the whole sign-off of `signoff/doa.toml`, then revision B as an ECO on A's
-routed database (`make revb-eco`) with its bench runs (`make revb-sim`), its own
-layout checks (`make revb-checks`), its views (`make views-revb`) and the whole
-sign-off of `signoff/doa_revb.toml`. Both write their figures to
-`runs/signoff.csv`. Each sign-off runs ten jobs side by side (`SIGNOFF_JOBS`)
-and took 52 minutes each in runs r14 and r15; A's synthesis, layout, views and
-own checks took 17 minutes before it, and B's ECO, bench runs, checks and views
-13 minutes, so the whole command took 2 h 14 min. `make bumps` rewrites the IR analysis's bump sites from
+`make signoff` rebuilds both revisions of both speed grades from committed
+files and signs them off, the 850 MHz grade first and then, with `GRADE=1g`,
+the 1 GHz grade in `build/1g` (`make GRADE=1g TARGET` runs any target below
+for the 1 GHz grade). For each grade it runs
+revision A to GDS and its hand-off views (`make views`) with the own checks,
+the port-budget comparison against a slack-only sign-off run, and the whole
+sign-off of `signoff/doa.toml` (`signoff/doa_1g.toml`), then revision B as an
+ECO on A's routed database (`make revb-eco`) with its bench runs (`make
+revb-sim`), its own layout checks (`make revb-checks`), its views (`make
+views-revb`), its port budgets and the whole sign-off of
+`signoff/doa_revb.toml` (`signoff/doa_1g_revb.toml`). All write their figures
+to `runs/signoff.csv`. Each sign-off runs ten jobs side by side
+(`SIGNOFF_JOBS`). On this machine the 1 GHz grade's layout took about 25
+minutes to GDS with four layout threads and its whole sign-off about 50
+minutes (run r24); the time of the whole command for four levels has not been
+measured yet. In release 1.1, for the 850 MHz grade alone, it took 1 h 16 min. `make bumps` rewrites the IR analysis's bump sites from
 the floorplan. Other targets: `make sim` and `make sim-four-state` run the
 bench in Verilator and in the four-state simulator, `make equivalence` proves
 the placed netlist equal to the RTL, `make synth`, `make floorplan`,
