@@ -31,7 +31,7 @@ $(error GRADE is 850 or 1g, not $(GRADE))
 endif
 export DOA_CORE_PERIOD := $(CORE_PERIOD)
 export DOA_GRADE := $(GRADE)
-CORE_PERIOD_NS := $(shell echo "scale=3; $(CORE_PERIOD) / 1000" | bc | sed 's/^\./0./; s/0*$$//; s/\.$$//')
+CORE_PERIOD_NS := $(shell python3 -c 'print(f"{$(CORE_PERIOD) / 1000:g}")')
 
 include tools/tools.mk
 

@@ -19,7 +19,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # The specification's clock limits: skew within 5% of the core period (58.8 ps
 # at 850 MHz, 50.0 ps at 1 GHz), insertion delay within 400 ps at SS.
-CLOCK_SKEW_LIMIT := $(shell echo "scale=1; $(CORE_PERIOD) * 5 / 100" | bc)
+CLOCK_SKEW_LIMIT := $(shell python3 -c 'print(f"{$(CORE_PERIOD) * 5 / 100:.1f}")')
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 MACRO_NAMES := fakeram_256x64 fakeram7_64x256 fakeram7_128x64 fakeram_32x46
 MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
