@@ -71,4 +71,31 @@ byte. The port-budget comparison against the slack-only run of
 Whole sign-off
 --------------
 
-(filled in below when the run has ended)
+``signoff run signoff/doa_1g_revb.toml -j 10 --record`` at commit 44112e6, the
+command of ``make GRADE=1g signoff-b`` without make's own rerun of revision
+A's whole sign-off, after ``make GRADE=1g revb-sim revb-checks views-revb
+port-budgets-revb`` (about 55 minutes)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 2 s
+   PASS  frozen       6 of 6 items passed, 567 s
+   PASS  lvs          7 of 7 items passed, 786 s
+   PASS  equiv        6 of 6 items passed, 2716 s
+   PASS  gatesim      24 of 24 items passed, 2880 s
+   PASS  drc          3 of 3 items passed, 3147 s
+           note: the deck ran on 84 of the die's 416 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 3183 s
+   PASS  rtl          7 of 7 items passed, 3221 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 46 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS doa_1g_revb: 31 passed; not applicable: antenna, levels, record
+
+Figures: setup +21.0 ps (SS), hold +10.6 ps (FF), clock skew 38.7 ps, static
+IR drop 2.60%, power 82.4 mW, coverage 99.3% of lines and 98.3% of branches,
+mutants 29 of 30 and 16 of 20 (the survivors 13, 90, 97, 99 and 100 of the
+850 MHz grade), 8,442 cycles a detection at k = 0 and 8,441 at k = 8, root
+finder 8,508, 83,382 cells after synthesis of the patched RTL at 1.0 ns. The
+RTL comparison proves all but 1,221 of 46,964 points, which rest on 20,000
+random cycles. The faults check planted the four entries that are not
+release-only, ``cell_on_reset_branch`` among them, and each was caught.

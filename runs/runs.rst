@@ -339,11 +339,11 @@ r25 (``doa_1g_revb``) for the 1 GHz grade.
      - ``r24-1g-signoff.rst``
    * - r25
      - 1 GHz revision B (``doa_1g_revb``) ECO on r24's database, commit 6673205
-     - ECO, GDS and committed views; whole sign-off
-     - (record)
-     - (record)
-     - (record)
+     - ECO, GDS and committed views; whole sign-off, ``SIGNOFF PASS``
+     - +21.0 (sign-off)
+     - 0
+     - +10.6 (sign-off, FF)
      - incremental route
-     - (record)
-     - 134 cells added
+     - 0
+     - 14,188 (sign-off, with taps); 134 cells added
      - ``r25-1g-revb.rst``

@@ -31,6 +31,22 @@ doa_1g,setup_slack_ns,0.023293
 doa_1g,synth_cells,82146
 doa_1g,timed_endpoints,64770
 doa_1g,wire_length_um,741578
+doa_1g_revb,bench_cycles_per_detection,8442
+doa_1g_revb,bench_engine_cycles,8542
+doa_1g_revb,bench_root_cycles,8508
+doa_1g_revb,cell_area_um2,14187.6
+doa_1g_revb,core_area_um2,39035
+doa_1g_revb,die_area_um2,39925.2
+doa_1g_revb,excepted_endpoints,642
+doa_1g_revb,exceptions,22
+doa_1g_revb,hold_slack_ns,0.010568
+doa_1g_revb,max_delays_ns,1
+doa_1g_revb,period_ns,1
+doa_1g_revb,power_mw,82.3649
+doa_1g_revb,setup_slack_ns,0.020996
+doa_1g_revb,synth_cells,83382
+doa_1g_revb,timed_endpoints,64850
+doa_1g_revb,wire_length_um,746395
 doa_revb,bench_cycles_per_detection,8442
 doa_revb,bench_engine_cycles,8542
 doa_revb,bench_root_cycles,8508

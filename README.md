@@ -35,24 +35,24 @@ is still open stands in `signoff/pending` and in the open items below.
 
 | target | specification | revision A (r14) | revision B (r15) | 1 GHz A (r24) | 1 GHz B (r25) |
 |---|---|---|---| --- | --- |
-| angles bit-exact with the model | every result | 10 of 10 bench runs on the RTL, 20 of 20 gate-level runs | 12 of 12 bench runs on the patched RTL (k = 0, 8, 31 and a write during traffic), 24 of 24 gate-level runs | bench check 14 of 14 items (the 10 runs at 1.0 ns among them), 20 of 20 gate-level runs | B1 |
+| angles bit-exact with the model | every result | 10 of 10 bench runs on the RTL, 20 of 20 gate-level runs | 12 of 12 bench runs on the patched RTL (k = 0, 8, 31 and a write during traffic), 24 of 24 gate-level runs | bench check 14 of 14 items (the 10 runs at 1.0 ns among them), 20 of 20 gate-level runs | bench check 16 of 16 items on the patched RTL, 24 of 24 gate-level runs |
 | angle accuracy against floating-point Root-MUSIC | (aim: every source within 0.01 in sine) | 15 of 983 sweep sources off or missing; every K = 1 and K = 2 group within 0.01 at the 95th percentile (model sweep) | the same at k = 0 | the same RTL and model as at 850 MHz | the same at k = 0 |
-| matrix-engine rate | at most 10,000 cycles a detection | 8,442 cycles a detection | 8,442 cycles a detection (8,441 at k = 8) | 8,442 cycles a detection (8.44 us at 1 GHz) | B3 |
-| root finder | under 9,000 cycles | 8,508 cycles | 8,508 cycles | 8,508 cycles | B4 |
-| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | setup WNS +30.2 ps | setup WNS +26.7 ps | 1.0 ns: setup WNS +23.3 ps | B5 |
-| hold, 8 ps uncertainty | no violation, both modes | +10.2 ps (FF) | +10.2 ps (FF) | +10.6 ps (FF) | B6 |
-| port budgets | 470 ps in, 590 ps out, 4.5 ns register port | met in both modes | met in both modes | met in both modes; models within 1.8 ps of the sign-off | B7 |
+| matrix-engine rate | at most 10,000 cycles a detection | 8,442 cycles a detection | 8,442 cycles a detection (8,441 at k = 8) | 8,442 cycles a detection (8.44 us at 1 GHz) | 8,442 cycles a detection (8,441 at k = 8) |
+| root finder | under 9,000 cycles | 8,508 cycles | 8,508 cycles | 8,508 cycles | 8,508 cycles |
+| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | setup WNS +30.2 ps | setup WNS +26.7 ps | 1.0 ns: setup WNS +23.3 ps | setup WNS +21.0 ps |
+| hold, 8 ps uncertainty | no violation, both modes | +10.2 ps (FF) | +10.2 ps (FF) | +10.6 ps (FF) | +10.6 ps (FF) |
+| port budgets | 470 ps in, 590 ps out, 4.5 ns register port | met in both modes | met in both modes | met in both modes; models within 1.8 ps of the sign-off | met in both modes; models within 1.8 ps of the sign-off |
 | SLVT share | at most 28% of cells | 0.9% after synthesis, 0.2% after placement | unchanged cells, ECO cells without SLVT | 1.5% after synthesis, 6.5% after placement, 9.0% final | 9.0% final, with the ECO's cells |
 | outline and utilisation | 1.6:1, 52% at the start | core 250.18 x 156.06 um (1.603:1), 52.0% | the same outline (frozen check) | the released outline; LEF abstract equal to the released one | the same (frozen check) |
 | pin sides | snapshots west, results east, register port north | as required | unchanged (frozen check) | the released pin places (LEF abstract equal) | unchanged (frozen check) |
-| signal layers, M7 reservation | M1 to M7, a third of M7 free | 1,320 of 3,943 M7 tracks reserved, none of 8,741 M7 wire segments on them | none of 8,841 M7 wire segments in the reservation (M7 check) | none of 7,598 M7 wire segments in the reservation | B13 |
-| static IR drop | 3% per rail, fed at the M9 bump sites | 2.27% VDD, 1.98% VSS | 2.27% VDD, 1.98% VSS | 2.60% (locked memory figures scaled by 1.176) | B14 |
+| signal layers, M7 reservation | M1 to M7, a third of M7 free | 1,320 of 3,943 M7 tracks reserved, none of 8,741 M7 wire segments on them | none of 8,841 M7 wire segments in the reservation (M7 check) | none of 7,598 M7 wire segments in the reservation | M7 reservation unchanged (frozen check) |
+| static IR drop | 3% per rail, fed at the M9 bump sites | 2.27% VDD, 1.98% VSS | 2.27% VDD, 1.98% VSS | 2.60% (locked memory figures scaled by 1.176) | 2.60% |
 | macro-channel overflow | zero at global route | zero in all nine channels (1 gcell elsewhere) | ECO routed incrementally | zero in all nine channels | ECO routed incrementally |
 | ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree unchanged | | 126 cells added, 20 removed, 0 moved, 0 resized, 267 nets with changed wiring; macros, pins, grid and clock tree unchanged, 20 new flops on existing leaves (frozen check and own layout checks) |  | 134 cells added, 17 removed, 0 moved, 12 resized (VT swaps), 414 nets routed again; reset branch kept its 4 pins |
-| DRC and LVS | no class beyond a stock block's | pass | pass | pass | B17 |
-| coverage | 90% lines and branches | 99.3% lines, 98.3% branches | 99.3% lines, 98.3% branches | 99.3% lines, 98.3% branches | B18 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | B19 |
-| cell count (estimate) | about 50,000 | 80,134 after synthesis | 80,514 after synthesis of the patched RTL; 126 added in layout | 82,146 after synthesis at 1.0 ns | B20 |
+| DRC and LVS | no class beyond a stock block's | pass | pass | pass | pass |
+| coverage | 90% lines and branches | 99.3% lines, 98.3% branches | 99.3% lines, 98.3% branches | 99.3% lines, 98.3% branches | 99.3% lines, 98.3% branches |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
+| cell count (estimate) | about 50,000 | 80,134 after synthesis | 80,514 after synthesis of the patched RTL; 126 added in layout | 82,146 after synthesis at 1.0 ns | 83,382 after synthesis of the patched RTL at 1.0 ns; 134 added in layout |
 
 The 1 GHz grade (levels `doa_1g` and `doa_1g_revb`) builds the same RTL with
 `clk_core` at 1.0 ns; its limits are the locked 1 GHz limits, which keep the
@@ -62,7 +62,9 @@ r24's whole sign-off passed every check but the planted faults, where two of
 its seven faults could not be planted (the port-budget fault read a sign-off
 run folder that the faults check leaves out of its copy, and the pin fault
 looked for placed, not fixed, pins); after the fix a faults-only run passed 7
-of 7, and the whole run has still to be repeated (open items).
+of 7, and the whole run has still to be repeated (open items). Run r25, the
+ECO on r24's routed database, is signed off: `SIGNOFF PASS doa_1g_revb: 31
+passed`, with its frozen check against r24.
 
 Each figure comes from the whole sign-off of its run unless the table names
 another check; the run records are in `runs/`. The figures on paths and power
@@ -77,7 +79,8 @@ and in the verification notes and integration notes (doc/):
 - 1 GHz grade: `doa_1g` has no `SIGNOFF PASS` yet. Its whole run on r24
   failed only the faults check, on two faults that could not be planted (see
   above); a faults-only run after the fix passed 7 of 7, but the whole run
-  must be repeated. `doa_1g_revb`'s whole run on r25 is in its record.
+  must be repeated. `doa_1g_revb` is signed off by run r25 (`SIGNOFF PASS
+  doa_1g_revb: 31 passed`).
 - Release 1.2 is not made: the release runs of the four configurations, the
   `make signoff` of all four levels from an empty build folder with its time,
   and CI from a clean clone after these changes have not been run.
@@ -94,8 +97,8 @@ and in the verification notes and integration notes (doc/):
   run of either grade.
 - IR at 1 GHz: 2.60% in r24 leaves the SoC 0.40% of the 3%, with the same
   pessimism in the macro figures as at 850 MHz.
-- 1 GHz timing: the RTL comparison of r24 proves all but 1,203 of 46,904
-  points, which rest on 20,000 random cycles.
+- 1 GHz timing: the RTL comparison proves all but 1,203 of 46,904 points in
+  r24 (1,221 of 46,964 in r25), which rest on 20,000 random cycles.
 
 - Accuracy: after the root finder change (the RTL freeze below), 15 of 983
   sources of the model's sweep (45 of 2,733 with 1,000 random scenes) are still
@@ -147,7 +150,7 @@ released. Done so far, on this machine's build:
 |---|---|---|---|
 | `doa_1g` | whole sign-off on r24 | 6673205 | `SIGNOFF FAIL doa_1g: 29 passed; failed: faults` (two faults could not be planted; fixed in 7d1ac63) |
 | `doa_1g` | faults only, on r24 | 7d1ac63 | `PASS faults 7 of 7` (`SIGNOFF PARTIAL`) |
-| `doa_1g_revb` | whole sign-off on r25 | 44112e6 | see `runs/r25-1g-revb.rst` |
+| `doa_1g_revb` | whole sign-off on r25 | 44112e6 | `SIGNOFF PASS doa_1g_revb: 31 passed` |
 
 What changed since release 1.1:
 
