@@ -266,8 +266,10 @@ which runs the sign-off's lock, design, bench, mutant and coverage checks, then
 synthesis, floorplan, placement with scan stitched, the floorplan check, the
 early sign-off and the equivalence proof of the placed netlist. `.ci/run` installs
 what is missing and calls it; from a clean clone with an empty HOME it passed
-in 4 min 41 s at commit cb99d5d (11 min 52 s at commit 2f6b8c7 on the machine
-before), with the function checks and the flow side by side.
+in 11 min 42 s at commit 5000b28 (4 min 41 s at commit cb99d5d, 11 min 52 s at
+commit 2f6b8c7 on the machine before), with the function checks and the flow
+side by side. CI builds the 850 MHz grade only; its synthesis at 5000b28 gave
+80,134 cells, as in release 1.1.
 
 `make signoff` rebuilds both revisions of both speed grades from committed
 files and signs them off, the 850 MHz grade first and then, with `GRADE=1g`,
