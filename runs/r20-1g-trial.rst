@@ -28,7 +28,7 @@ Results by stage
      - setup WNS after repair (ps)
      - hold buffers
      - SLVT share
-   * - synthesis (gatesyn's estimate)
+   * - synthesis (the synthesis tool's estimate)
      - -7.8
      - 2 (reset synchroniser to ``snap_ready`` and ``res_valid``)
      - (not repaired)

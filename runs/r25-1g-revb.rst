@@ -48,7 +48,7 @@ shift mode changed nothing. The disturbance, as the frozen check counts it::
    eco_layout_checks: pass, 20 new flops, each on an existing clock leaf net
    eco_layout_checks: pass, core_reset_port_branch keeps its 4 pins
    scan_chains: pass, 8 chains shift 4312 cycles
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   equivalence job: Verdict: EQUIVALENT (exit 0)
    vt_share: pass, SLVT is 9.0% of cells, at most 28%
 
 The twelve resized cells are the threshold swaps that stood at the end (a
