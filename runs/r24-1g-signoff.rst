@@ -106,5 +106,15 @@ The two faults failed to plant, not to be caught:
 ``signoff run signoff/doa_1g.toml --only faults -j 4 --out
 build/signoff/doa_1g-faults`` at commit 7d1ac63 then gave ``PASS faults 7 of
 7 items passed, 636 s`` (``SIGNOFF PARTIAL``). ``runs/signoff.csv`` holds the
-16 figures that this run recorded. The whole run is to be repeated for
-``SIGNOFF PASS``.
+16 figures that this run recorded.
+
+The whole run was then repeated at commit 175b349 on the same build
+(``signoff run signoff/doa_1g.toml -j 10 --record``, about 65 minutes)::
+
+   PASS  faults       7 of 7 items passed, 642 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS doa_1g: 30 passed; not applicable: frozen, antenna, levels, record
+
+with the same figures to the last digit (setup +23.3 ps, hold +10.6 ps, IR
+2.60%, power 82.3 mW), so ``runs/signoff.csv`` is unchanged. Revision A of the
+1 GHz grade is signed off by this run.

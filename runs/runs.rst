@@ -329,7 +329,7 @@ r25 (``doa_1g_revb``) for the 1 GHz grade.
      - ``r22-1g-routed.rst``
    * - r24
      - 1 GHz revision A (``doa_1g``), channel cap over the mouths, commit 2253133
-     - GDS and committed views; whole sign-off: 29 passed, faults failed (fixed, faults-only run 7 of 7)
+     - GDS and committed views; whole sign-off 29 passed with faults failed, then after the fix ``SIGNOFF PASS``
      - +23.3 (sign-off)
      - 0
      - +10.6 (sign-off, FF)

@@ -58,13 +58,13 @@ The 1 GHz grade (levels `doa_1g` and `doa_1g_revb`) builds the same RTL with
 `clk_core` at 1.0 ns; its limits are the locked 1 GHz limits, which keep the
 port budgets in absolute time and scale the memories' power by 1.176. Run r24
 is its revision A and r25 its revision B, an ECO on r24's routed database.
-r24's whole sign-off passed every check but the planted faults, where two of
-its seven faults could not be planted (the port-budget fault read a sign-off
-run folder that the faults check leaves out of its copy, and the pin fault
-looked for placed, not fixed, pins); after the fix a faults-only run passed 7
-of 7, and the whole run has still to be repeated (open items). Run r25, the
-ECO on r24's routed database, is signed off: `SIGNOFF PASS doa_1g_revb: 31
-passed`, with its frozen check against r24.
+r24's first whole sign-off passed every check but the planted faults, where
+two of its seven faults could not be planted (the port-budget fault read a
+sign-off run folder that the faults check leaves out of its copy, and the pin
+fault looked for placed, not fixed, pins); after the fix the whole run on the
+same build ended `SIGNOFF PASS doa_1g: 30 passed`. Run r25, the ECO on r24's
+routed database, is signed off: `SIGNOFF PASS doa_1g_revb: 31 passed`, with
+its frozen check against r24.
 
 Each figure comes from the whole sign-off of its run unless the table names
 another check; the run records are in `runs/`. The figures on paths and power
@@ -76,11 +76,6 @@ estimates.
 What the sign-off does not judge and is still open stands in `signoff/pending`
 and in the verification notes and integration notes (doc/):
 
-- 1 GHz grade: `doa_1g` has no `SIGNOFF PASS` yet. Its whole run on r24
-  failed only the faults check, on two faults that could not be planted (see
-  above); a faults-only run after the fix passed 7 of 7, but the whole run
-  must be repeated. `doa_1g_revb` is signed off by run r25 (`SIGNOFF PASS
-  doa_1g_revb: 31 passed`).
 - Release 1.2 is not made: the release runs of the four configurations, the
   `make signoff` of all four levels from an empty build folder with its time,
   and CI from a clean clone after these changes have not been run.
@@ -93,8 +88,8 @@ and in the verification notes and integration notes (doc/):
   `scripts/grade_sdc.py` writes equal to the released files byte for byte.
 - The port-budget comparison now has its planted fault
   (`model_output_late`, in `signoff/doa.toml` and `signoff/doa_1g.toml`),
-  caught in the faults-only run of `doa_1g`; it has not yet run in a whole
-  run of either grade.
+  caught in the whole run of `doa_1g`; it has not yet run in a whole run of
+  the 850 MHz grade.
 - IR at 1 GHz: 2.60% in r24 leaves the SoC 0.40% of the 3%, with the same
   pessimism in the macro figures as at 850 MHz.
 - 1 GHz timing: the RTL comparison proves all but 1,203 of 46,904 points in
@@ -150,6 +145,7 @@ released. Done so far, on this machine's build:
 |---|---|---|---|
 | `doa_1g` | whole sign-off on r24 | 6673205 | `SIGNOFF FAIL doa_1g: 29 passed; failed: faults` (two faults could not be planted; fixed in 7d1ac63) |
 | `doa_1g` | faults only, on r24 | 7d1ac63 | `PASS faults 7 of 7` (`SIGNOFF PARTIAL`) |
+| `doa_1g` | whole sign-off on r24, repeated | 175b349 | `SIGNOFF PASS doa_1g: 30 passed` |
 | `doa_1g_revb` | whole sign-off on r25 | 44112e6 | `SIGNOFF PASS doa_1g_revb: 31 passed` |
 
 What changed since release 1.1:
