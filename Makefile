@@ -139,6 +139,9 @@ ci-flow: synth floorplan place check-floorplan early equivalence
 # sign-off. It runs outside CI; most of each whole run is mutants, DRC and
 # gate-level simulation.
 SIGNOFF_JOBS ?= 10
+# make signoff SIGNOFF_FLAGS=--release makes the four sign-off runs release
+# runs (the release bars, and the faults that only a release plants).
+SIGNOFF_FLAGS ?= --record
 .PHONY: signoff signoff-a signoff-b
 # make signoff builds and signs off all four levels: the 850 MHz grade's doa and
 # doa_revb, then the 1 GHz grade's doa_1g and doa_1g_revb (make GRADE=1g
@@ -149,10 +152,10 @@ ifeq ($(GRADE),850)
 endif
 
 signoff-a: $(DESIGN) views check-floorplan check-vt check-vt-final check-reset check-scan port-budgets
-	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-b: signoff-a revb-sim revb-checks views-revb port-budgets-revb
-	signoff run signoff/$(LEVEL)_revb.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/$(LEVEL)_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # the test command of every landing
 # The sign-off's function checks and the flow run side by side; the checks'

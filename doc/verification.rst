@@ -852,7 +852,9 @@ reads that, and the entry ``model_output_late`` of ``signoff/doa.toml`` and
 ``signoff/doa_1g.toml`` makes every ``cell_rise`` and ``cell_fall`` value of
 ``res_valid``'s arcs 30 ps late in the functional models
 (``tests/faults/model_arc_late.py``). In a faults-only run of ``doa_1g`` on
-run r24 it passed with the other six entries (7 of 7, 636 s with four jobs);
+run r24 it passed with the other six entries (7 of 7, 636 s with four jobs),
+and so it did in the whole runs of ``doa_1g`` on r24 and of ``doa`` in
+``make signoff`` from an empty build folder (run r26, 7 of 7 in 559 s);
 by hand on run r22's models the comparison said the model's ``res_valid``
 hold was 28.5 ps (slow) and 28.4 ps (fast) more optimistic than the
 sign-off. The same run caught the pin fault only after
