@@ -5,7 +5,10 @@ r26: release 1.2 build, revision A of the 850 MHz grade
 sign-off jobs and four layout threads. At this commit the target builds and
 signs off all four levels in one command: ``doa`` (this record), ``doa_revb``
 (r27), then ``make GRADE=1g signoff-b`` for ``doa_1g`` (r28) and
-``doa_1g_revb`` (r29). The command began at 01:28 UTC.
+``doa_1g_revb``. The command began at 01:28 UTC. A machine stop cut it off
+during ``doa_1g``'s whole sign-off (r28), so it never reached ``doa_1g_revb``
+and its time for four levels was not measured; runs r29 to r32 are the
+command made again from an empty build folder.
 
 This is the first build of the 850 MHz grade since the 1 GHz grade's changes
 (the constraints read the period from ``DOA_CORE_PERIOD``, the build folder is

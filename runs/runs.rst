@@ -20,7 +20,11 @@ hand-off views. Runs r18 and r19 rebuilt it on a new machine, whose build the
 release runs of release 1.1 read. Runs r20 to r25 are the 1 GHz speed grade
 (``make GRADE=1g``, build folder ``build/1g``): r20 the trial of the unchanged
 RTL, r21 to r23 the layout fixes that it and they asked for, r24 revision A
-(``doa_1g``) and r25 revision B (``doa_1g_revb``).
+(``doa_1g``) and r25 revision B (``doa_1g_revb``). Runs r26 to r28 are a
+``make signoff`` of all four levels from an empty build folder that a machine
+stop cut off in its third level, and runs r29 to r32 the release 1.2 build,
+the same command again from an empty build folder on the next machine, whose
+four sign-off runs were release runs.
 
 ``signoff.csv`` holds the figures of the last whole sign-offs. It is generated:
 ``make signoff`` writes it (``signoff run --record``), and the committed copy is
@@ -347,3 +351,33 @@ r25 (``doa_1g_revb``) for the 1 GHz grade.
      - 0
      - 14,188 (sign-off, with taps); 134 cells added
      - ``r25-1g-revb.rst``
+   * - r26
+     - release 1.2 build, 850 MHz revision A, commit df663f2, from an empty build folder
+     - GDS and committed views; whole sign-off, ``SIGNOFF PASS``
+     - +30.2 (sign-off)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 0 in the channels, 1 gcell elsewhere
+     - 0
+     - 14,072 (sign-off, with taps); layout equal to r14's
+     - ``r26-release-1.2.rst``
+   * - r27
+     - 850 MHz revision B ECO on run r26's database, commit df663f2
+     - ECO, GDS and committed views; whole sign-off, ``SIGNOFF PASS``
+     - +26.7 (sign-off)
+     - 0
+     - +10.2 (sign-off, FF)
+     - incremental route
+     - 0
+     - 14,087 (sign-off, with taps); 126 cells added; layout equal to r15's
+     - ``r27-revb-1.2.rst``
+   * - r28
+     - 1 GHz revision A in the same ``make signoff``, commit df663f2
+     - GDS, views, own checks and port budgets; whole sign-off cut off by a machine stop, no verdict
+     - (no verdict)
+     - (no verdict)
+     - (no verdict)
+     - 0 in the channels
+     - 0
+     - layout equal to r24's
+     - ``r28-1g-release-1.2.rst``
