@@ -83,5 +83,5 @@ planted the same seven entries as r26's whole run, the port-budget fault
 configuration has no fault that only a release plants.
 
 Against release 1.1's release run of ``doa`` (31 passed) the count is the
-same; the lock check has three items, as since r24, and the faults check
-seven.
+same; the lock check has three items here (two then), and the faults check
+seven (six then).

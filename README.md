@@ -79,17 +79,6 @@ and in the verification notes and integration notes (doc/):
 - Release 1.2 is not made: the release runs of the four configurations, the
   `make signoff` of all four levels from an empty build folder with its time,
   and CI from a clean clone after these changes have not been run.
-- The 850 MHz grade was not rebuilt on this machine after the changes for the
-  1 GHz grade (the constraints read the period from `DOA_CORE_PERIOD`, the
-  build folder became a variable, and the SRAM clock, channel cap and ECO
-  scripts gained steps that only the 1 GHz grade's settings switch on). That
-  its layouts, figures and committed views stay those of r18 and r19 is
-  argued from those switches, and shown only for the hand-off SDC, which
-  `scripts/grade_sdc.py` writes equal to the released files byte for byte.
-- The port-budget comparison now has its planted fault
-  (`model_output_late`, in `signoff/doa.toml` and `signoff/doa_1g.toml`),
-  caught in the whole run of `doa_1g`; it has not yet run in a whole run of
-  the 850 MHz grade.
 - IR at 1 GHz: 2.60% in r24 leaves the SoC 0.40% of the 3%, with the same
   pessimism in the macro figures as at 850 MHz.
 - 1 GHz timing: the RTL comparison proves all but 1,203 of 46,904 points in
@@ -277,12 +266,14 @@ sign-off of `signoff/doa.toml` (`signoff/doa_1g.toml`), then revision B as an
 ECO on A's routed database (`make revb-eco`) with its bench runs (`make
 revb-sim`), its own layout checks (`make revb-checks`), its views (`make
 views-revb`), its port budgets and the whole sign-off of
-`signoff/doa_revb.toml` (`signoff/doa_1g_revb.toml`). All write their figures
-to `runs/signoff.csv`. Each sign-off runs ten jobs side by side
-(`SIGNOFF_JOBS`). On this machine the 1 GHz grade's layout took about 25
-minutes to GDS with four layout threads and its whole sign-off about 50
-minutes (run r24); the time of the whole command for four levels has not been
-measured yet. In release 1.1, for the 850 MHz grade alone, it took 1 h 16 min. `make bumps` rewrites the IR analysis's bump sites from
+`signoff/doa_revb.toml` (`signoff/doa_1g_revb.toml`). The sign-off runs are
+whole runs that write their figures to `runs/signoff.csv` (`signoff run
+--record`); `make signoff SIGNOFF_FLAGS=--release` makes them release runs
+instead, which hold the figures to that file. Each sign-off runs ten jobs side
+by side unless `SIGNOFF_JOBS` says otherwise. In runs r26 and r28, with four
+layout threads, synthesis to GDS took 8 min 25 s for the 850 MHz grade and
+about 9 min for the 1 GHz grade, and each whole sign-off about an hour with
+ten jobs. MAKE-SIGNOFF-TIME `make bumps` rewrites the IR analysis's bump sites from
 the floorplan. Other targets: `make sim` and `make sim-four-state` run the
 bench in Verilator and in the four-state simulator, `make equivalence` proves
 the placed netlist equal to the RTL, `make synth`, `make floorplan`,
