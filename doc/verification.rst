@@ -133,7 +133,9 @@ and print the same release phases and counts. With the sweep in, the
 sign-off's coverage and mutant checks (``--only coverage`` and ``--only
 mutants``) gave what they gave in run r14: lines 99.3% and branches 98.3%, 29
 of 30 mutants caught over all modules and 16 of 20 in control logic, with the
-same survivors. The gate-level runs of the sign-off have not yet run the sweep.
+same survivors. The sign-off's gate-level runs include the sweep: in release
+run r29 the ``reg_reset`` run passed on the synthesised and on the final
+netlist, each from the four initial states that the gate-level check draws.
 
 .. list-table::
    :header-rows: 1
