@@ -30,7 +30,8 @@ four sign-off runs were release runs.
 ``make signoff`` writes it (``signoff run --record``), and the committed copy is
 that of runs r16 and r18 (revision A, ``doa``) and r17 and r19 (revision B,
 ``doa_revb``), which wrote the same figures, and of runs r24 (``doa_1g``) and
-r25 (``doa_1g_revb``) for the 1 GHz grade.
+r25 (``doa_1g_revb``) for the 1 GHz grade. The release runs r29 to r32 held
+their figures to it (record check) and did not write it.
 
 .. list-table::
    :header-rows: 1
@@ -381,3 +382,43 @@ r25 (``doa_1g_revb``) for the 1 GHz grade.
      - 0
      - layout equal to r24's
      - ``r28-1g-release-1.2.rst``
+   * - r29
+     - release 1.2 build, 850 MHz revision A, commit 763f7d2, from an empty build folder on a new machine
+     - GDS and committed views; release run, ``SIGNOFF PASS``
+     - +30.2 (sign-off)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 0 in the channels, 1 gcell elsewhere
+     - 0
+     - 14,072 (sign-off, with taps); layout equal to r14's
+     - ``r29-release-1.2.rst``
+   * - r30
+     - 850 MHz revision B ECO on run r29's database, commit 763f7d2
+     - ECO, GDS and committed views; release run, ``SIGNOFF PASS``
+     - +26.7 (sign-off)
+     - 0
+     - +10.2 (sign-off, FF)
+     - incremental route
+     - 0
+     - 14,087 (sign-off, with taps); 126 cells added; layout equal to r15's
+     - ``r30-revb-1.2.rst``
+   * - r31
+     - 1 GHz revision A in the same ``make signoff``, commit 763f7d2
+     - GDS and committed views; release run, ``SIGNOFF PASS``
+     - +23.3 (sign-off)
+     - 0
+     - +10.6 (sign-off, FF)
+     - 0 in the channels
+     - 0
+     - 14,171 (sign-off, with taps); layout equal to r24's
+     - ``r31-1g-release-1.2.rst``
+   * - r32
+     - 1 GHz revision B ECO on run r31's database, commit 763f7d2
+     - ECO, GDS and committed views; release run, ``SIGNOFF PASS``
+     - +21.0 (sign-off)
+     - 0
+     - +10.6 (sign-off, FF)
+     - incremental route
+     - 0
+     - 14,188 (sign-off, with taps); 134 cells added; netlist equal to r25's
+     - ``r32-1g-revb-1.2.rst``

@@ -21,17 +21,17 @@ unchanged.
 
 ## Targets and results
 
-Revision A is **signed off** by run r18, the release 1.1 build: `make signoff`
-rebuilt it from an empty build folder at commit a7f48a9 and the whole
-sign-off in both modes ended with `SIGNOFF PASS doa: 30 passed`. Revision B is
-signed off by run r19, the ECO on r18's routed database, in the same `make
-signoff`: `SIGNOFF PASS doa_revb: 31 passed`, with its frozen check against A.
+Revision A is **signed off** by run r29, the release 1.2 build: `make
+signoff` rebuilt all four levels from an empty build folder at commit 763f7d2,
+and revision A's release run ended `SIGNOFF PASS doa: 31 passed`. Revision B
+is signed off by run r30, the ECO on r29's routed database, in the same
+command: `SIGNOFF PASS doa_revb: 32 passed`, with its frozen check against A.
 Their layouts and figures are those of runs r14 and r15 (release 1.0) byte
-for byte and digit for digit, so the table below cites r14 and r15, where the
-records hold the full analysis; r18 and r19 are in `runs/r18-release-1.1.rst`
-and `runs/r19-revb-1.1.rst`, and the accuracy work on the root finder that
-they build is in `runs/r11-accuracy.rst`. What the sign-off does not judge and
-is still open stands in `signoff/pending` and in the open items below.
+for byte and digit for digit, as they were in release 1.1's runs r18 and r19,
+so the table below cites r14 and r15, where the records hold the full
+analysis; the accuracy work on the root finder that they build is in
+`runs/r11-accuracy.rst`. What the sign-off does not judge and is still open
+stands in `signoff/pending` and in the open items below.
 
 | target | specification | revision A (r14) | revision B (r15) | 1 GHz A (r24) | 1 GHz B (r25) |
 |---|---|---|---| --- | --- |
@@ -64,7 +64,10 @@ sign-off run folder that the faults check leaves out of its copy, and the pin
 fault looked for placed, not fixed, pins); after the fix the whole run on the
 same build ended `SIGNOFF PASS doa_1g: 30 passed`. Run r25, the ECO on r24's
 routed database, is signed off: `SIGNOFF PASS doa_1g_revb: 31 passed`, with
-its frozen check against r24.
+its frozen check against r24. Release 1.2's build rebuilt both from an empty
+build folder as runs r31 and r32, with r24's layout byte for byte and r25's
+netlist, and their release runs ended `SIGNOFF PASS doa_1g: 31 passed` and
+`SIGNOFF PASS doa_1g_revb: 32 passed`, with the figures of r24 and r25.
 
 Each figure comes from the whole sign-off of its run unless the table names
 another check; the run records are in `runs/`. The figures on paths and power
@@ -76,9 +79,6 @@ estimates.
 What the sign-off does not judge and is still open stands in `signoff/pending`
 and in the verification notes and integration notes (doc/):
 
-- Release 1.2 is not made: the release runs of the four configurations, the
-  `make signoff` of all four levels from an empty build folder with its time,
-  and CI from a clean clone after these changes have not been run.
 - IR at 1 GHz: 2.60% in r24 leaves the SoC 0.40% of the 3%, with the same
   pessimism in the macro figures as at 850 MHz.
 - 1 GHz timing: the RTL comparison proves all but 1,203 of 46,904 points in
@@ -113,10 +113,6 @@ and in the verification notes and integration notes (doc/):
   (a limit of the model writer). `snap_valid` setup is 22.1 ps pessimistic,
   where the sign-off's per-port figure is 18.8 ps optimistic. The typical
   models are not compared.
-- Why the port-budget fault found no files in release 1.1: the faults check
-  leaves the sign-off's own run folders out of the project copy in which it
-  plants a fault, so `needs` could not bring the slack run's files in. The
-  comparison now reads a plain copy that the build keeps (`build/ports/`).
 - The register-port reset sweep runs in a zero-delay simulator, so a missing
   synchroniser stage does not show in it; the structure rests on the
   sign-off's crossing check.
@@ -125,10 +121,27 @@ and in the verification notes and integration notes (doc/):
   (integration notes).
 - 80,134 cells against the estimate of 50,000; nothing was padded or cut.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.2 adds the 1 GHz speed grade, with the 850 MHz grade kept as
-released. Done so far, on this machine's build:
+Release 1.2 adds the 1 GHz speed grade of both revisions (`doa_1g` and
+`doa_1g_revb`), on the released outline, pins, bump sites and M7
+reservation, and keeps the 850 MHz grade as released. It is the four levels
+as built by one command, `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=12`, from an empty build folder at commit 763f7d2 (runs r29 to
+r32), whose four sign-off runs are the release runs. The later commits change
+run records and documents only. The command ran 6 h 4 min on a machine of
+15 cores with four layout threads (05:49:42 to 11:53:57 UTC, from the log of
+the command); about 4 h of that were the four release runs.
+
+| level | run | commit | verdict |
+|---|---|---|---|
+| `doa` | release run in `make signoff` (r29) | 763f7d2 | `SIGNOFF PASS doa: 31 passed`, record check included |
+| `doa_revb` | release run in `make signoff` (r30) | 763f7d2 | `SIGNOFF PASS doa_revb: 32 passed`, record check and release-only fault included |
+| `doa_1g` | release run in `make signoff` (r31) | 763f7d2 | `SIGNOFF PASS doa_1g: 31 passed`, record check included |
+| `doa_1g_revb` | release run in `make signoff` (r32) | 763f7d2 | `SIGNOFF PASS doa_1g_revb: 32 passed`, record check and release-only fault included |
+
+The whole sign-offs that came before it, on the builds of the 1 GHz work and
+of a first `make signoff` of all four levels:
 
 | level | run | commit | verdict |
 |---|---|---|---|
@@ -136,13 +149,17 @@ released. Done so far, on this machine's build:
 | `doa_1g` | faults only, on r24 | 7d1ac63 | `PASS faults 7 of 7` (`SIGNOFF PARTIAL`) |
 | `doa_1g` | whole sign-off on r24, repeated | 175b349 | `SIGNOFF PASS doa_1g: 30 passed` |
 | `doa_1g_revb` | whole sign-off on r25 | 44112e6 | `SIGNOFF PASS doa_1g_revb: 31 passed` |
+| `doa` | whole sign-off in `make signoff` (r26) | df663f2 | `SIGNOFF PASS doa: 30 passed` |
+| `doa_revb` | whole sign-off in `make signoff` (r27) | df663f2 | `SIGNOFF PASS doa_revb: 31 passed` |
+| `doa_1g` | whole sign-off in `make signoff` (r28) | df663f2 | none: a machine stop cut the run off before its verdict |
 
 What changed since release 1.1:
 
 - `make GRADE=1g` builds the 1 GHz grade in `build/1g` from the same sources;
   the constraints read the core period from `DOA_CORE_PERIOD`, and the grade's
   settings are in `flow/grade_1g.mk`. `make signoff` builds and signs off all
-  four levels.
+  four levels, and `SIGNOFF_FLAGS=--release` makes its sign-off runs release
+  runs.
 - The 1 GHz layout: SLVT open to repair, the pins placed as in the released
   abstract, a reset branch to the `res_valid` and `snap_ready` gates built
   before buffering, the SRAM clock buffers beside their taps, and the lane
@@ -151,8 +168,16 @@ What changed since release 1.1:
   voltages.
 - Views of the 1 GHz grade in `handoff/a_1g` and `handoff/b_1g`, with one
   SPEF for all corners (integration notes, section Speed grades).
-- The port-budget comparison reads a copy of a slack-only sign-off run that the
-  build keeps, and has its planted fault.
+- The port-budget comparison reads a copy of a slack-only sign-off run that
+  the build keeps (`build/ports/`), and the sign-off plants a fault in it
+  (`model_output_late`, in `signoff/doa.toml` and `signoff/doa_1g.toml`),
+  caught in every whole run and release run since r24. In release 1.1 that
+  fault could not be planted: the faults check leaves the sign-off's own run
+  folders out of the project copy in which it plants a fault, so `needs`
+  could not bring the slack run's files in.
+- The 850 MHz grade was rebuilt after these changes (runs r26, r27, r29 and
+  r30): its layouts, figures and committed views are release 1.1's byte for
+  byte and digit for digit.
 - The specification's timing section derives the 1 GHz budget, and the design
   review gives cases 17 to 20 with their runs.
 
@@ -250,10 +275,11 @@ The test command is
 which runs the sign-off's lock, design, bench, mutant and coverage checks, then
 synthesis, floorplan, placement with scan stitched, the floorplan check, the
 early sign-off and the equivalence proof of the placed netlist. `.ci/run` installs
-what is missing and calls it; from a clean clone with an empty HOME it passed
-in 11 min 42 s at commit 5000b28 (4 min 41 s at commit cb99d5d, 11 min 52 s at
-commit 2f6b8c7 on the machine before), with the function checks and the flow
-side by side. CI builds the 850 MHz grade only; its synthesis at 5000b28 gave
+what is missing and calls it. The landing CI of commit df663f2 passed in 14
+min 14 s (854 s); from a clean clone with an empty HOME it passed in 11 min
+42 s at commit 5000b28 (4 min 41 s at commit
+cb99d5d, 11 min 52 s at commit 2f6b8c7 on the machine before), with the
+function checks and the flow side by side. CI builds the 850 MHz grade only; its synthesis at 5000b28 gave
 80,134 cells, as in release 1.1.
 
 `make signoff` rebuilds both revisions of both speed grades from committed
@@ -273,7 +299,10 @@ instead, which hold the figures to that file. Each sign-off runs ten jobs side
 by side unless `SIGNOFF_JOBS` says otherwise. In runs r26 and r28, with four
 layout threads, synthesis to GDS took 8 min 25 s for the 850 MHz grade and
 about 9 min for the 1 GHz grade, and each whole sign-off about an hour with
-ten jobs. MAKE-SIGNOFF-TIME `make bumps` rewrites the IR analysis's bump sites from
+ten jobs. `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12` of all four
+levels from an empty build folder took 6 h 4 min (runs r29 to r32). In
+release 1.1, for the 850 MHz grade alone, it took 1 h 16 min on another
+machine. `make bumps` rewrites the IR analysis's bump sites from
 the floorplan. Other targets: `make sim` and `make sim-four-state` run the
 bench in Verilator and in the four-state simulator, `make equivalence` proves
 the placed netlist equal to the RTL, `make synth`, `make floorplan`,
