@@ -14,6 +14,14 @@ START_PHASE = 0.2
 TOL_CIRCLE = 2**30
 TOL_INSIDE = 2**28
 TOL_MERGE = 2**26
+TOL_STEP = 2**10
+
+# Offsets of the starting estimates from even spacing, in steps of 2 pi / 22.
+# An even circle is mirror-symmetric, and a source on one of its mirror lines
+# keeps the estimates at its double root from ever separating.
+START_OFFSETS = (-0.035, -0.070, 0.030, -0.086, 0.007, -0.027, -0.088, 0.001,
+                 -0.093, -0.013, -0.086, -0.082, -0.015, 0.065, -0.075, -0.055,
+                 0.025, 0.090, 0.015, -0.021, 0.095, -0.091)
 
 SIZE = 12
 SUBARRAYS = 13
@@ -66,7 +74,7 @@ def start_table(radius=None, phase=None):
     phase = START_PHASE if phase is None else phase
     table = []
     for i in range(DEGREE):
-        angle = 2 * math.pi * i / DEGREE + phase
+        angle = 2 * math.pi * (i + START_OFFSETS[i]) / DEGREE + phase
         table.append((math.floor(radius * math.cos(angle) * 2**16 + 0.5),
                       math.floor(radius * math.sin(angle) * 2**16 + 0.5)))
     return table
@@ -365,7 +373,12 @@ def dk_step(i, z, bf, B, floored):
     return (sat(zr - dr, 23), sat(zi - di, 23)), detail
 
 
+def settled(step):
+    return all(abs(part) <= TOL_STEP for part in step)
+
+
 def roots(b, trace=None):
+    """Final estimates, whether each one settled in the last pass, and the floor flag."""
     bf = [cf_norm(re, im, -26) for re, im in b]
     z = list(START)
     for iteration in range(ITERATIONS):
@@ -376,7 +389,9 @@ def roots(b, trace=None):
         if trace is not None:
             trace(iteration, {"z": z, "floor": floored,
                               "details": [detail for _, detail in steps]})
-    return z, floor_flag
+    # a skipped correction (Q zero) counts as a zero step
+    settle = [settled(detail.get("step", (0, 0))) for _, detail in steps]
+    return z, settle, floor_flag
 
 
 # root selection and angle sines
@@ -393,10 +408,10 @@ def candidate(root):
     return 2**32 - TOL_CIRCLE <= magnitude(root) <= 2**32 + TOL_INSIDE
 
 
-def select(z, K):
+def select(z, K, settle):
     kept = []
     for index, root in enumerate(z):
-        if not candidate(root):
+        if not settle[index] or not candidate(root):
             continue
         if any((root[0] - z[k][0]) ** 2 + (root[1] - z[k][1]) ** 2 <= TOL_MERGE
                for k in kept):
@@ -517,8 +532,10 @@ def detect(beats, thresh_k=0, log=None):
             emit(f"it{iteration:02d}.z[{i}].re", zr, 23)
             emit(f"it{iteration:02d}.z[{i}].im", zi, 23)
 
-    z, floor_flag = roots(coefs, roots_trace if log is not None else None)
-    chosen, few = select(z, count)
+    z, settle, floor_flag = roots(coefs, roots_trace if log is not None else None)
+    for i, flag in enumerate(settle):
+        emit(f"settled[{i}]", int(flag), 1)
+    chosen, few = select(z, count, settle)
     sines = [sine(zr, zi) for zr, zi in chosen]
     for g, (zr, zi) in enumerate(chosen):
         emit(f"chosen[{g}].re", zr, 23)
@@ -610,6 +627,7 @@ def constants_text():
         f"localparam logic [31:0] TOL_CIRCLE = 32'd{TOL_CIRCLE};",
         f"localparam logic [31:0] TOL_INSIDE = 32'd{TOL_INSIDE};",
         f"localparam logic [31:0] TOL_MERGE = 32'd{TOL_MERGE};",
+        f"localparam logic [29:0] TOL_STEP = 30'd{TOL_STEP};",
         "",
         "// Tables are flat vectors because Yosys reads no parameter arrays.",
         "// Entry i of NAME is NAME[NAME_W*i +: NAME_W].",

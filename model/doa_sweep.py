@@ -149,8 +149,8 @@ def run_roots(job):
     set_constants(constants)
     model.ITERATIONS = iterations
     K = len(scene["truth"])
-    z, floor_flag = model.roots(scene["coefs"])
-    chosen, few = model.select(z, K)
+    z, settle, floor_flag = model.roots(scene["coefs"])
+    chosen, few = model.select(z, K, settle)
     sines = [model.sine(zr, zi) / 32768 for zr, zi in chosen]
     largest_root = max(math.hypot(zr, zi) for zr, zi in z) / 65536
     saturated = any(abs(part) >= 2**22 - 1 for root in z for part in root)

@@ -8,6 +8,7 @@ localparam int FLOOR_STEP = 2;
 localparam logic [31:0] TOL_CIRCLE = 32'd1073741824;
 localparam logic [31:0] TOL_INSIDE = 32'd268435456;
 localparam logic [31:0] TOL_MERGE = 32'd67108864;
+localparam logic [29:0] TOL_STEP = 30'd1024;
 
 // Tables are flat vectors because Yosys reads no parameter arrays.
 // Entry i of NAME is NAME[NAME_W*i +: NAME_W].
@@ -63,53 +64,53 @@ localparam logic [379:0] ATANPI = {
 // starting root estimates, Q6.16
 localparam int START_RE_W = 23;
 localparam logic [505:0] START_RE = {
-  23'h011dac,
-  23'h010b31,
-  23'h00e311,
-  23'h00a88c,
-  23'h006060,
-  23'h001064,
-  23'h7fbf15,
-  23'h7f7308,
-  23'h7f3266,
-  23'h7f026d,
-  23'h7ee6ff,
-  23'h7ee254,
-  23'h7ef4cf,
-  23'h7f1cef,
-  23'h7f5774,
-  23'h7f9fa0,
-  23'h7fef9c,
-  23'h0040eb,
-  23'h008cf8,
-  23'h00cd9a,
-  23'h00fd93,
-  23'h011901
+  23'h011cf0,
+  23'h010dea,
+  23'h00e204,
+  23'h00a98a,
+  23'h006748,
+  23'h00126f,
+  23'h7fbab4,
+  23'h7f6db7,
+  23'h7f3625,
+  23'h7f01db,
+  23'h7ee5bd,
+  23'h7ee305,
+  23'h7ef532,
+  23'h7f21a9,
+  23'h7f5763,
+  23'h7fa671,
+  23'h7ff1d1,
+  23'h00405c,
+  23'h00930f,
+  23'h00cbe1,
+  23'h010033,
+  23'h01198f
 };
 
 localparam int START_IM_W = 23;
 localparam logic [505:0] START_IM = {
-  23'h7fe77d,
-  23'h7f97ff,
-  23'h7f50ef,
-  23'h7f180d,
-  23'h7ef1f6,
-  23'h7ee1c0,
-  23'h7ee8ba,
-  23'h7f0654,
-  23'h7f3828,
-  23'h7f7a2d,
-  23'h7fc70a,
-  23'h001883,
-  23'h006801,
-  23'h00af11,
-  23'h00e7f3,
-  23'h010e0a,
-  23'h011e40,
-  23'h011746,
-  23'h00f9ac,
-  23'h00c7d8,
-  23'h0085d3,
-  23'h0038f6
+  23'h7fe012,
+  23'h7f9f49,
+  23'h7f4f93,
+  23'h7f18c7,
+  23'h7ef487,
+  23'h7ee1e0,
+  23'h7ee9c8,
+  23'h7f0968,
+  23'h7f3460,
+  23'h7f7b44,
+  23'h7fcda2,
+  23'h001f85,
+  23'h0068fe,
+  23'h00b509,
+  23'h00e7e6,
+  23'h011060,
+  23'h011e5e,
+  23'h011767,
+  23'h00f622,
+  23'h00c999,
+  23'h0080ba,
+  23'h003627
 };
 

@@ -1,10 +1,10 @@
 // Root finder: takes a full coefficient page, roots the degree-22 polynomial
-// with 16 Durand-Kerner iterations, selects up to K roots and hands their angle
-// sines to the packer. The load reads the descriptor and the coefficients for
-// the leading-coefficient floor while a preload pass writes the starting
-// circle. Each iteration then takes 518 cycles, 23 rounds of 22 roots and 12
-// cycles for the last updates to reach memory, after which selection and the
-// sines need about 200 more.
+// with 16 Durand-Kerner iterations, selects up to K of the roots that settled
+// in the last iteration and hands their angle sines to the packer. The load
+// reads the descriptor and the coefficients for the leading-coefficient floor
+// while a preload pass writes the starting circle. Each iteration then takes
+// 518 cycles, 23 rounds of 22 roots and 12 cycles for the last updates to
+// reach memory, after which selection and the sines need about 200 more.
 module doa_root_finder (
   input  logic             clk,
   input  logic             rst_n,
@@ -295,6 +295,8 @@ module doa_root_finder (
   // iteration datapath
   logic [21:0]        near_flags;
   logic [21:0]        circle_flags;
+  logic [21:0]        settled_flags;
+  logic               new_settled;
   logic [1:0]         iteration_ce;
   logic [1:0]         iteration_we;
   logic [4:0]         iteration_addr [2];
@@ -310,7 +312,8 @@ module doa_root_finder (
 
   doa_root_iteration #(
     .START_RE (START_RE),
-    .START_IM (START_IM)
+    .START_IM (START_IM),
+    .TOL_STEP (TOL_STEP)
   ) u_iteration (
     .clk           (iteration_clk),
     .rst_n         (rst_n),
@@ -337,7 +340,8 @@ module doa_root_finder (
     .new_valid     (new_valid),
     .new_slot      (new_slot),
     .new_re        (new_re),
-    .new_im        (new_im)
+    .new_im        (new_im),
+    .new_settled   (new_settled)
   );
 
   // sum of squares, shared by the radius tests and the selection
@@ -359,16 +363,19 @@ module doa_root_finder (
     .sum    (square_sum)
   );
 
-  // radius flags of each new estimate
+  // radius and settled flags of each new estimate
   logic [2:0] flag_valid;
   logic [4:0] flag_slot [3];
+  logic [2:0] flag_settled;
 
   always_ff @(posedge finish_clk) begin
     flag_valid <= {flag_valid[1:0], new_valid && sequencing};
     flag_slot[0] <= new_slot;
     flag_slot[1] <= flag_slot[0];
     flag_slot[2] <= flag_slot[1];
+    flag_settled <= {flag_settled[1:0], new_settled};
     if (flag_valid[2]) begin
+      settled_flags[flag_slot[2]] <= flag_settled[2];
       near_flags[flag_slot[2]] <= !square_beyond && (square_sum < 35'h4_0000_0000);
       circle_flags[flag_slot[2]] <= !square_beyond && (square_sum >= 35'h1_0000_0000 - 35'(TOL_CIRCLE)) &&
                                     (square_sum <= 35'h1_0000_0000 + 35'(TOL_INSIDE));
@@ -418,7 +425,7 @@ module doa_root_finder (
     .rst_n         (rst_n),
     .start         (select_start),
     .count         (count),
-    .circle_flags  (circle_flags),
+    .circle_flags  (circle_flags & settled_flags),
     .read_en       (select_read),
     .read_addr     (select_addr),
     .read_re       (final_re),

@@ -6,7 +6,8 @@
 // root memory while the new ones are written to the other.
 module doa_root_iteration #(
   parameter logic [505:0] START_RE = '0,
-  parameter logic [505:0] START_IM = '0
+  parameter logic [505:0] START_IM = '0,
+  parameter logic [29:0]  TOL_STEP = '0
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -37,7 +38,8 @@ module doa_root_iteration #(
   output logic               new_valid,
   output logic [4:0]         new_slot,
   output logic signed [22:0] new_re,
-  output logic signed [22:0] new_im
+  output logic signed [22:0] new_im,
+  output logic               new_settled
 );
 
   localparam int DEPTH = 13;
@@ -498,10 +500,22 @@ module doa_root_iteration #(
     end
   end
 
+  // settled: both parts of the step within TOL_STEP
+  localparam logic signed [29:0] STEP_LIMIT = TOL_STEP;
+
+  logic new_z_settled;
+
+  always_ff @(posedge clk) begin
+    new_z_settled <= !preload[11] &&
+                     (step_re >= -STEP_LIMIT) && (step_re <= STEP_LIMIT) &&
+                     (step_im >= -STEP_LIMIT) && (step_im <= STEP_LIMIT);
+  end
+
   assign mem_wdata = {new_z_re, new_z_im};
   assign new_valid = update_write;
   assign new_slot = slot[12];
   assign new_re = new_z_re;
   assign new_im = new_z_im;
+  assign new_settled = new_z_settled;
 
 endmodule
