@@ -202,6 +202,8 @@ Completed records wait in a queue of 512 beats, which holds 39 whole records.
 than 510 beats, counting the beats of the record in progress. A source that
 bursts 39 records back to back is therefore never stalled, and the 40th record
 stalls on its fourth beat (beat 3) until the block has taken a record out of the queue.
+The beats of a record dropped for an early ``snap_last`` still count in the
+cycle after its last beat moves, so ``snap_ready`` can be low for that cycle.
 Records are processed strictly in arrival order, one result record for each
 queued record.
 
@@ -268,15 +270,19 @@ no root was found.
      - reserved
      - zero
 
-Back-pressure on ``res_ready`` stalls the block. Once the result buffer and the
-internal pages are full, the snapshot queue fills and ``snap_ready`` falls.
+Back-pressure on ``res_ready`` stalls the block. Up to six records are held
+between the queue and the result port: both matrix pages, both coefficient
+pages, the root finder and the result buffer. Once these are full, the snapshot
+queue fills and ``snap_ready`` falls.
 
 Register port
 -------------
 
 The register port is a four-phase handshake on ``clk_reg``. The master drives
 ``reg_addr``, ``reg_we`` and ``reg_wdata`` and then raises ``reg_req``, holding
-all four until ``reg_ack`` is high. It then lowers ``reg_req``, and ``reg_ack``
+all four until ``reg_ack`` is high. The lines are taken at the first edge that
+sees the request high, so they may change with the edge that raises
+``reg_req``. It then lowers ``reg_req``, and ``reg_ack``
 falls after it. A new request may be raised once ``reg_ack`` is low. For a read,
 ``reg_rdata`` is valid from the edge where ``reg_ack`` rises until ``reg_req``
 falls. A write leaves ``reg_rdata`` at the data of the last read. Each access is acknowledged exactly once.
@@ -333,13 +339,17 @@ is synchronised back.
      - RW
      - 0x00000000
      - bits 15:0 the longest time in core cycles that the matrix engine has
-       spent on one detection, held at 0xFFFF. A write of any value clears it.
+       spent on one detection, from taking the detection until its
+       coefficients are written, waits for a free coefficient page included,
+       held at 0xFFFF. A write of any value clears it.
    * - 0x01C
      - ROOTS_MAX
      - RW
      - 0x00000000
      - bits 15:0 the longest time in core cycles that the root finder has spent
-       on one detection, held at 0xFFFF. A write of any value clears it.
+       on one detection, from taking the detection until its result enters the
+       result buffer, waits for the result port included, held at 0xFFFF. A
+       write of any value clears it.
 
 Every other address reads as zero and ignores writes, and is acknowledged as
 usual.
@@ -399,7 +409,8 @@ after the reset give the reset values.
 edge after it falls until it has risen again and been synchronised,
 ``reg_ack`` and ``reg_rdata`` are low. An access in flight in the core is completed there (a
 write takes effect) but not acknowledged, and the master must start again after
-the reset. The core keeps processing detections. After the reset ``reg_rdata``
+the reset. A request still high when the reset ends is taken as a new access.
+The core keeps processing detections. After the reset ``reg_rdata``
 stays zero until a read is acknowledged, so a write made before the first read
 leaves it at zero.
 

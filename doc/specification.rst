@@ -21,7 +21,9 @@ Data flow
 ---------
 
 A detection moves west to east through four stages, each handing over through a
-memory, so that up to four detections are in flight.
+memory. Up to six records are held between the snapshot queue and the result
+port: two in the matrix pages, two in the coefficient pages, one in the root
+finder and one in the result buffer.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +52,10 @@ memory, so that up to four detections are in flight.
        angle sines, and the result packer
 
 Each stage takes the next detection as soon as it has finished the last one and
-its output page is free. The slowest stage sets the rate.
+its output page is free, except the matrix engine. It takes the next full
+matrix page as soon as it has finished the last detection, and waits with it
+for a free coefficient page after the eigenvalue sort, before the projector.
+The slowest stage sets the rate.
 
 Memories
 ~~~~~~~~
