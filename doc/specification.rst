@@ -402,8 +402,11 @@ set when B'_15, the floor of the last iteration, differs from B.
 
 The 22 starting estimates are fixed points on a circle,
 ``z_i = (floor(START_RADIUS cos(phi_i) 2^16 + 1/2), floor(START_RADIUS
-sin(phi_i) 2^16 + 1/2))`` with ``phi_i = 2 pi i / 22 + START_PHASE``, given as a
-table. Each of the 16 iterations computes all 22 new
+sin(phi_i) 2^16 + 1/2))`` with ``phi_i = 2 pi (i + u_i) / 22 + START_PHASE``,
+given as a table. The offsets u_i (START_OFFSETS) are fixed, irregular and
+under a tenth of a step. An evenly spaced circle would be mirror-symmetric about
+44 radial lines, and for a source on one of them the iteration keeps that
+symmetry, so the two estimates at its near-double root never separate. Each of the 16 iterations computes all 22 new
 estimates from the old ones. For root i with old estimate z_i:
 
 1. Horner: ``h = B`` if ``zr^2 + zi^2 < 4 * 2^32`` (the estimate is within radius
@@ -418,7 +421,9 @@ estimates from the old ones. For root i with old estimate z_i:
 4. Update: delta is turned to Q6.16 by ``t = delta.e + 16``: each part is
    ``sat(delta.m << t, 30)`` for t >= 0 or ``rnd(delta.m, -t)``
    for t < 0 (0 where -t > 40). The new estimate is ``sat(z_i - delta, 23)`` for
-   each part.
+   each part. The estimate has settled when both parts of this step lie within
+   +/-TOL_STEP (a kept estimate has a zero step). Only the flag of the last
+   iteration is used.
 
 The near-root rule uses the true leading coefficient in Horner, so estimates near
 the circle settle on the roots of the true polynomial. Because the product starts
@@ -439,8 +444,11 @@ Root selection and angle sines
 
 After the last iteration, for each root ``m_i = zr^2 + zi^2`` (units of 2^-32)
 and its distance from the circle ``c_i = |m_i - 2^32|``. A root is a candidate
-when ``2^32 - TOL_CIRCLE <= m_i <= 2^32 + TOL_INSIDE``, that is inside the
-circle or at most about 3% outside it. The candidates are taken in index order,
+when it settled in the last iteration and
+``2^32 - TOL_CIRCLE <= m_i <= 2^32 + TOL_INSIDE``, that is inside the circle or
+at most about 3% outside it. An estimate that is still moving can lie near the
+circle after the last pass by chance, and its angle says nothing about a
+source, so it is never taken. The candidates are taken in index order,
 and one is dropped when an earlier kept root lies within
 ``(zr_a - zr_b)^2 + (zi_a - zi_b)^2 <= TOL_MERGE``. Of the kept roots, the K with
 the smallest c are chosen, smallest first and equal values by lower index. Fewer
@@ -453,9 +461,14 @@ them and could pick a noise root. The small tolerance outside keeps them, and
 ranking by distance takes whichever is closer. Both roots of one pair can only
 be candidates when the inner one lies at radius 0.970 or more (its mirror is
 then within 1.031), and they are then at most 0.061 apart, within the merge
-distance, so one source never takes two places. Note that the merge keeps the
-root of lower index, which is not always the one nearer the circle, and that
-the sine comes from that root's angle.
+distance. Note that the merge keeps the root of lower index, which is not
+always the one nearer the circle, and that the sine comes from that root's
+angle. A noise-free source gives an exact double root, and the fixed-point
+iteration can leave its two estimates split along the circle, up to about
+0.014 in sine either side of the source (a single source at -0.7435 sent with
+K = 2 gives -0.7299). One source can still take two places when a settled
+noise root lies near a source but outside the merge distance. The model notes
+give how often both happen.
 
 The angle sine is arg(z)/pi, from a vectoring CORDIC in units of pi 2^-20: with
 ``X = zr << 6``, ``Y = zi << 6``, ``Z = 0``; if zr < 0 then X and Y are
@@ -493,6 +506,14 @@ Constants
    * - TOL_MERGE
      - 2^26
      - merge distance, 0.125
+   * - TOL_STEP
+     - 2^10
+     - settled estimate, last step within 1/64 in each part
+   * - START_OFFSETS
+     - -0.035, -0.070, 0.030, -0.086, 0.007, -0.027, -0.088, 0.001, -0.093,
+       -0.013, -0.086, -0.082, -0.015, 0.065, -0.075, -0.055, 0.025, 0.090,
+       0.015, -0.021, 0.095, -0.091
+     - offsets u_0 to u_21 of the starting estimates, in steps of 2 pi / 22
 
 The model's accuracy sweep chose these values (its notes give the figures). In
 the last pass the floor exponent is ``E_max - 10``, so status FLOOR is set when

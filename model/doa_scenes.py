@@ -10,14 +10,15 @@ def quantise(value):
     return max(-32768, min(32767, math.floor(value + 0.5)))
 
 
-def snapshot(sines, amplitudes, snr_db, rng, noise_amplitude=None):
+def snapshot(sines, amplitudes, snr_db, rng, noise_amplitude=None, phases=None):
     """Plane waves with random phases plus complex Gaussian noise, 24 channels.
 
     The noise power is set from the weakest source and snr_db, unless
     noise_amplitude (the noise standard deviation of one part) is given.
-    snr_db None means no noise.
+    snr_db None means no noise. phases, if given, replaces the random phases.
     """
-    phases = [rng.uniform(-math.pi, math.pi) for _ in sines]
+    if phases is None:
+        phases = [rng.uniform(-math.pi, math.pi) for _ in sines]
     if noise_amplitude is not None:
         sigma = noise_amplitude
     elif snr_db is None:

@@ -13,6 +13,8 @@ import doa_model as model
 import doa_scenes as scenes
 
 WORKERS = 4
+LIMIT = 0.01
+TWICE = 0.05
 
 
 # floating-point reference, which keeps the textbook rule: the K roots inside
@@ -63,37 +65,65 @@ def float_sines(C, K, tol_inside=REFERENCE_INSIDE, tol_merge=REFERENCE_MERGE):
 
 # scene sets
 
-def scene_set(count=300):
-    """(group, true sines, channels) for the accuracy sweep."""
+def scene_set(count=4000):
+    """(group, true sines, channels, K) for the accuracy sweep."""
     items = []
     rng = random.Random(4242)
+    bands = (None, (10.0, 20.0), (20.0, 30.0), (30.0, 40.0))
     for n in range(count):
         K = 1 + n % 4
-        sines, amplitudes, snr = scenes.random_scene(K, rng)
-        band = "10-20" if snr < 20 else "20-30" if snr < 30 else "30-40"
-        items.append((f"K={K} {band} dB", sines,
-                      scenes.snapshot(sines, amplitudes, snr, rng)))
+        band = bands[(n // 4) % 4]
+        if band is None:
+            sines, amplitudes, _ = scenes.random_scene(K, rng)
+            items.append((f"K={K} noise-free", sines,
+                          scenes.snapshot(sines, amplitudes, None, rng), K))
+        else:
+            sines, amplitudes, snr = scenes.random_scene(K, rng, *band)
+            items.append((f"K={K} {band[0]:.0f}-{band[1]:.0f} dB", sines,
+                          scenes.snapshot(sines, amplitudes, snr, rng), K))
+
+    # single sources on the mirror lines of an even starting circle
+    for i in range(model.DEGREE):
+        sine_value = (0.2 + 2 * math.pi * i / model.DEGREE) / math.pi
+        sine_value = (sine_value + 1) % 2 - 1
+        for amplitude in (1000.0, 5000.0, 20000.0):
+            items.append(("start sines", [sine_value],
+                          scenes.snapshot([sine_value], [amplitude], None, rng, phases=[0.0]), 1))
+
+    for _ in range(count // 4):
+        sines = scenes.random_sines(2, rng, separation=0.25)
+        items.append(("pair 0.25+ noise-free", sines,
+                      scenes.snapshot(sines, [8000.0, 8000.0], None, rng), 2))
+    for _ in range(count // 8):
+        centre = rng.uniform(-0.03, 0.03)
+        spacing = rng.uniform(0.97, 1.03)
+        sines = [centre - spacing / 2, centre + spacing / 2]
+        items.append(("pair +-0.5 30-40 dB", sines,
+                      scenes.snapshot(sines, [8000.0, 8000.0], rng.uniform(30.0, 40.0), rng), 2))
+    for _ in range(count // 4):
+        sines = [rng.uniform(-0.9, 0.9)]
+        items.append(("single as K=2", sines, scenes.snapshot(sines, [16000.0], None, rng), 2))
 
     rng = random.Random(4343)
     for n in range(8):
         snr = None if n < 2 else 40.0
-        items.append(("strong single", [0.0], scenes.snapshot([0.0], [32000.0], snr, rng)))
+        items.append(("strong single", [0.0], scenes.snapshot([0.0], [32000.0], snr, rng), 1))
 
     pairs = [(0.0, 0.20 + 0.03 * n) for n in range(5)] + [(-0.5, 0.5)]
     for sines in pairs:
-        items.append(("pair noiseless", list(sines),
-                      scenes.snapshot(list(sines), [8000.0, 8000.0], None, rng)))
+        items.append(("pair noise-free", list(sines),
+                      scenes.snapshot(list(sines), [8000.0, 8000.0], None, rng), 2))
         for snr in (20.0, 40.0):
             for _ in range(4):
                 items.append((f"pair {snr:.0f} dB", list(sines),
-                              scenes.snapshot(list(sines), [8000.0, 8000.0], snr, rng)))
+                              scenes.snapshot(list(sines), [8000.0, 8000.0], snr, rng), 2))
 
     for k in range(-57, 58):
         items.append(("single k/64", [k / 64],
-                      scenes.snapshot([k / 64], [16000.0], None, rng)))
+                      scenes.snapshot([k / 64], [16000.0], None, rng), 1))
 
     for channels in doa_cases.trace_edge_scenes():
-        items.append(("trace edge", [0.1], channels))
+        items.append(("trace edge", [0.1], channels, 1))
     return items
 
 
@@ -119,8 +149,7 @@ def largest_rotated(A0):
 
 
 def prepare(item):
-    group, truth, channels = item
-    K = len(truth)
+    group, truth, channels, K = item
     a, b = model.subarray_vectors(channels)
     C = model.covariance(a, b)
     A0, _, _ = model.normalise(C)
@@ -130,7 +159,7 @@ def prepare(item):
         A, W = model.jacobi(A0)
         largest = None
     coefs = model.coefficients(W, model.signal_rows(A, K))
-    return {"group": group, "truth": truth, "C": C, "coefs": coefs,
+    return {"group": group, "truth": truth, "K": K, "C": C, "coefs": coefs,
             "float": float_sines(C, K), "largest": largest}
 
 
@@ -148,7 +177,7 @@ def run_roots(job):
     scene, constants, iterations = job
     set_constants(constants)
     model.ITERATIONS = iterations
-    K = len(scene["truth"])
+    K = scene["K"]
     z, settle, floor_flag = model.roots(scene["coefs"])
     chosen, few = model.select(z, K, settle)
     sines = [model.sine(zr, zi) / 32768 for zr, zi in chosen]
@@ -172,6 +201,9 @@ def matched_errors(estimates, reference):
     """Per-source sine errors after the best assignment; None for a missing source."""
     if not estimates:
         return [None] * len(reference)
+    if len(estimates) > len(reference):
+        # more outputs than sources: each source takes its best output
+        return [min(abs(value - source) for value in estimates) for source in reference]
     best = None
     for chosen in itertools.permutations(range(len(reference)), len(estimates)):
         errors = [abs(estimates[n] - reference[k]) for n, k in enumerate(chosen)]
@@ -198,6 +230,11 @@ def percentile(values, fraction):
     return ordered[min(len(ordered) - 1, int(fraction * len(ordered)))]
 
 
+def twice(estimates, truth):
+    """True when two outputs lie within TWICE of one true source."""
+    return any(sum(abs(value - source) <= TWICE for value in estimates) >= 2 for source in truth)
+
+
 def summary_rows(prepared, results):
     groups = {}
     for scene, result in zip(prepared, results):
@@ -206,7 +243,7 @@ def summary_rows(prepared, results):
     for name in sorted(groups, key=group_order):
         members = groups[name]
         to_float, to_truth, float_truth, deg_truth = [], [], [], []
-        missed = floored = 0
+        missed = floored = off = doubled = 0
         for scene, result in members:
             versus_float = matched_errors(result["sines"], result["float"])
             versus_truth = matched_errors(result["sines"], scene["truth"])
@@ -217,8 +254,10 @@ def summary_rows(prepared, results):
             deg_truth += [e for e in degree_errors(result["sines"], scene["truth"])
                           if e is not None]
             missed += sum(e is None for e in versus_truth)
+            off += sum(e is None or e > LIMIT for e in versus_truth)
+            doubled += twice(result["sines"], scene["truth"])
             floored += result["floor"]
-        rows.append((name, len(members), missed, floored,
+        rows.append((name, len(members), missed, off, doubled, floored,
                      percentile(to_float, 0.5), percentile(to_float, 0.95), max(to_float, default=0),
                      percentile(to_truth, 0.5), percentile(to_truth, 0.95), max(to_truth, default=0),
                      percentile(deg_truth, 0.95), percentile(float_truth, 0.95)))
@@ -234,15 +273,15 @@ def group_order(name):
 def print_summary(rows):
     print("sine errors of the fixed-point model against the floating-point reference "
           "and against the true sines")
-    header = ("group", "scenes", "missed", "floor", "fl med", "fl 95%", "fl max",
+    header = ("group", "scenes", "missed", "off", "twice", "floor", "fl med", "fl 95%", "fl max",
               "tr med", "tr 95%", "tr max", "deg 95%", "ref 95%")
-    print(f"{header[0]:<16}" + "".join(f"{h:>9}" for h in header[1:]))
+    print(f"{header[0]:<22}" + "".join(f"{h:>8}" for h in header[1:]))
     for row in rows:
-        print(f"{row[0]:<16}{row[1]:>9}{row[2]:>9}{row[3]:>9}"
-              + "".join(f"{v:>9.4f}" for v in row[4:]))
+        print(f"{row[0]:<22}" + "".join(f"{v:>8}" for v in row[1:6])
+              + "".join(f"{v:>8.4f}" for v in row[6:]))
 
 
-def sweep(constants=None, count=300, iterations=model.ITERATIONS):
+def sweep(constants=None, count=4000, iterations=model.ITERATIONS):
     items = scene_set(count)
     with Pool(WORKERS) as pool:
         prepared = pool.map(prepare, items, chunksize=4)
@@ -261,13 +300,28 @@ def report(prepared, results):
     print(f"largest final |z| {far:.2f}, scenes with a saturated estimate {saturated}")
 
     # sources off the reference
+    # scenes sent with more sources than they hold are left out, since the
+    # reference then names a noise root too
     total = 0
     off_reference = 0
-    for result in results:
+    for scene, result in zip(prepared, results):
+        if scene["K"] != len(scene["truth"]):
+            continue
         for error in matched_errors(result["sines"], result["float"]):
             total += 1
-            off_reference += error is None or error > 0.01
+            off_reference += error is None or error > LIMIT
     print(f"sources more than 0.01 from the reference or missing: {off_reference} of {total}")
+    off_truth = sum(e is None or e > LIMIT
+                    for scene, result in zip(prepared, results)
+                    for e in matched_errors(result["sines"], scene["truth"]))
+    missing = sum(e is None
+                  for scene, result in zip(prepared, results)
+                  for e in matched_errors(result["sines"], scene["truth"]))
+    doubled = sum(twice(result["sines"], scene["truth"])
+                  for scene, result in zip(prepared, results))
+    sources = sum(len(scene["truth"]) for scene in prepared)
+    print(f"sources more than 0.01 from the true sine or missing: {off_truth} of {sources} "
+          f"({missing} missing), scenes with one source twice: {doubled} of {len(prepared)}")
 
     # single noiseless sources
     singles = [(s, r) for s, r in zip(prepared, results) if s["group"] == "single k/64"]
@@ -425,7 +479,7 @@ def main(argv):
     if command == "selftest":
         return selftest()
     constants = None
-    count = 300
+    count = 4000
     iterations = model.ITERATIONS
     for option in argv[1:]:
         if option.startswith("--constants="):
@@ -434,6 +488,9 @@ def main(argv):
             count = int(option.split("=", 1)[1])
         elif option.startswith("--iterations="):
             iterations = int(option.split("=", 1)[1])
+        elif option.startswith("--workers="):
+            global WORKERS
+            WORKERS = int(option.split("=", 1)[1])
     if constants is not None:
         set_constants(constants)
     print(f"FLOOR_SHIFT {model.FLOOR_SHIFT}, START {model.START[0]} to {model.START[-1]}, "
