@@ -7,7 +7,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place equivalence early check-floorplan bumps ci-flow sim sim-four-state clean FORCE
+.PHONY: all synth floorplan place equivalence early check-floorplan bumps ci-flow sim sim-truth sim-four-state clean FORCE
 
 # Speed grade: the released 850 MHz grade builds in build/, the 1 GHz grade
 # (make GRADE=1g ...) in build/1g. The grades share every source; they differ
@@ -178,6 +178,18 @@ sim:
 	  grep -E '^(BENCH|FIGURE)' $(BUILD)/sim/$${run//[^a-z_=]/}.log | tail -3; \
 	  grep -q '^BENCH PASS' $(BUILD)/sim/$${run//[^a-z_=]/}.log; \
 	done
+
+# angle sines against the true sines of noiseless scenes, outside CI
+TRUTH_BENCH := tb/doa_truth_tb.sv
+TRUTH_CASES := tests/cases/truth.mem
+
+sim-truth:
+	@mkdir -p $(BUILD)/sim
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module doa_truth_tb -Irtl \
+	  --Mdir $(BUILD)/sim/truth -v $(SIM_CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(TRUTH_BENCH)
+	$(BUILD)/sim/truth/Vdoa_truth_tb +cases=$(TRUTH_CASES) +period_ns=$(CORE_PERIOD_NS) > $(BUILD)/sim/truth.log
+	grep -E '^TRUTH' $(BUILD)/sim/truth.log
+	grep -q '^TRUTH PASS' $(BUILD)/sim/truth.log
 
 # the same runs in the four-state simulator
 sim-four-state:
