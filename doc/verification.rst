@@ -209,6 +209,20 @@ that the handshake keeps to the interface for every order of release, core
 edges and ``clk_reg`` edges that the simulation produces, and nothing about
 metastability.
 
+Truth run
+---------
+
+The testbench ``tb/doa_truth_tb.sv`` checks the angles against the true sines
+of 69 noise-free scenes rather than against the model. It requires every true
+source to have an output within 0.01 in sine and no two outputs to have the
+same nearest source, and it is run with ``make sim-truth``, outside CI and the
+sign-off. At commit fe665b9 (the root finder of 004ba73) it gives ``TRUTH FAIL
+1 of 69: C``, a single source at -0.7435 with K = 2 that is reported at -0.7299
+with FEW_ROOTS. The other 68 are within 0.0036, and the four-state simulator
+gives the same lines. On the root finder before 004ba73 (commit 9494f3e) it
+gives ``TRUTH FAIL 11 of 69``, with +0.8601 for a source at -0.8454 and the
+source of scene C reported twice (-0.6934 and -0.7446).
+
 SLVT share
 ----------
 
