@@ -21,3 +21,9 @@ export DOA_SRAM_BUFFER_AT_TAP = 1
 # columns (flow/channel_density.tcl), over the channel's south mouth, where
 # global route ran out of tracks in run r23.
 export DOA_CHANNEL_MOUTH = 14
+
+# With the settled-root flags in the root finder (80,557 cells at synthesis),
+# the lane channel at a 64% cap ran one vertical track over on eight gcells at
+# x 126 to 133 um, y 73 to 78 um, under the seam of the bank columns (run r34),
+# so the 1 GHz grade caps it at 60%.
+export DOA_CHANNEL_DENSITY = 60
