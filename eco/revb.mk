@@ -67,9 +67,14 @@ $(REVB_BENCH): $(REVB)/design.json
 	  -v $(SIM_CELL_MODELS) $(MACRO_MODELS) $(call revb_list,d["files"] + d["bench"]["files"]) \
 	  > $(REVB_SIM)/build.log 2>&1 || (tail -20 $(REVB_SIM)/build.log; exit 1)
 
-# Every run must pass. The workload runs print their figures, and one with a
-# threshold must not take more cycles per detection than the one without: a
-# skipped rotation still takes its slot.
+# Every run must pass. The workload runs print their figures. With a threshold
+# the matrix engine must not take more cycles than without, since a skipped
+# rotation still takes its slot, and the rate must stay within the
+# specification's 10,000 cycles a detection. The rate itself can move a few
+# cycles either way, because root selection takes longer the more settled
+# roots lie near the circle.
+RATE_LIMIT := 10000
+
 revb-sim: $(REVB_BENCH)
 	failed=0; \
 	for run in $(call revb_list,"%".join(a.split()) for a in d["bench"]["plusargs"]) $(REVB_MORE_RUNS); do \
@@ -78,14 +83,18 @@ revb-sim: $(REVB_BENCH)
 	  grep -E '^(BENCH|FIGURE)' $$log | sed "s|^|$${run//%/ }: |"; \
 	  grep -q '^BENCH PASS' $$log || { echo "$${run//%/ }: no BENCH PASS in $$log"; failed=1; }; \
 	done; \
-	base=$$(awk '$$2 == "cycles_per_detection" {print $$3}' $(REVB_SIM)/test=workload.log); \
+	base=$$(awk '$$2 == "engine_cycles" {print $$3}' $(REVB_SIM)/test=workload.log); \
 	for log in $(REVB_SIM)/test=workloadthresh_k=*.log; do \
 	  for figure in cycles_per_detection engine_cycles root_cycles; do \
 	    grep -q "^FIGURE $$figure " $$log || { echo "$$log prints no FIGURE $$figure"; failed=1; }; \
 	  done; \
-	  value=$$(awk '$$2 == "cycles_per_detection" {print $$3}' $$log); \
+	  value=$$(awk '$$2 == "engine_cycles" {print $$3}' $$log); \
 	  if [ -z "$$base" ] || [ -z "$$value" ] || [ "$$value" -gt "$$base" ]; then \
-	    echo "$$log: $${value:-no} cycles per detection against $${base:-no} at k = 0"; failed=1; \
+	    echo "$$log: $${value:-no} matrix engine cycles against $${base:-no} at k = 0"; failed=1; \
+	  fi; \
+	  rate=$$(awk '$$2 == "cycles_per_detection" {print $$3}' $$log); \
+	  if [ -z "$$rate" ] || [ "$$rate" -gt $(RATE_LIMIT) ]; then \
+	    echo "$$log: $${rate:-no} cycles per detection, limit $(RATE_LIMIT)"; failed=1; \
 	  fi; \
 	done; \
 	exit $$failed
