@@ -136,8 +136,9 @@ ci-flow: synth floorplan place check-floorplan early equivalence
 # GDS and views with the project's own checks and the timing models against a
 # slack-only sign-off run, then its whole sign-off; revision B as an ECO on A's
 # routed database with its own checks, views and models, then its whole
-# sign-off. It runs outside CI; most of each whole run is mutants, DRC and
-# gate-level simulation.
+# sign-off. Revision A's global route is also measured at the platform's layer
+# adjustment (make grt-platform), which lists its overflow and passes. It runs
+# outside CI; most of each whole run is mutants, DRC and gate-level simulation.
 SIGNOFF_JOBS ?= 10
 # make signoff SIGNOFF_FLAGS=--release makes the four sign-off runs release
 # runs (the release bars, and the faults that only a release plants).
@@ -151,7 +152,7 @@ ifeq ($(GRADE),850)
 	$(MAKE) GRADE=1g signoff-b
 endif
 
-signoff-a: $(DESIGN) views check-floorplan check-vt check-vt-final check-reset check-scan port-budgets
+signoff-a: $(DESIGN) views check-floorplan check-vt check-vt-final check-reset check-scan port-budgets grt-platform
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-b: signoff-a revb-sim revb-checks views-revb port-budgets-revb

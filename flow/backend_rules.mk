@@ -2,7 +2,7 @@
 # Included by the Makefile after tools/tools.mk. The stages run in their own
 # work folder, from a copy of the placed database.
 
-.PHONY: cts clock-report grt route eco finish gds picture views views-revb port-budgets port-budgets-revb
+.PHONY: cts clock-report grt grt-platform route eco finish gds picture views views-revb port-budgets port-budgets-revb
 
 ROUTE_HOME := $(BUILD)/route
 ROUTE_RESULTS := $(ROUTE_HOME)/results/asap7/doa/base
@@ -35,6 +35,7 @@ FAST_LIBS = $(call corner_libs,FF)
 $(eval $(call stamp,cts,$(STAMPS)/place.sha flow/config.mk flow/backend.mk tools/backend.mk $(GRADE_FILES) \
   flow/cts_pre.tcl flow/sram_clock.tcl flow/post_cts.tcl))
 $(eval $(call stamp,route,$(STAMPS)/cts.sha flow/route_pre.tcl scripts/route_checks.py))
+$(eval $(call stamp,grt_platform,$(STAMPS)/cts.sha flow/route_pre.tcl flow/route_platform.tcl scripts/route_checks.py scripts/grt_overflow.py))
 $(eval $(call stamp,eco,$(STAMPS)/route.sha flow/eco.tcl $(FLOW_SDC) constraints/doa_shift.sdc))
 $(eval $(call stamp,finish,$(STAMPS)/eco.sha flow/final_pre.tcl scripts/clock_report.tcl))
 $(eval $(call stamp,clock,$(STAMPS)/cts.sha scripts/clock_report.tcl))
@@ -43,6 +44,7 @@ $(eval $(call stamp,views,$(STAMPS)/finish.sha flow/views.tcl scripts/lef_reserv
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha
+$(STAMPS)/grt_platform.sha: $(STAMPS)/cts.sha
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha
 $(STAMPS)/finish.sha: $(STAMPS)/eco.sha
 $(STAMPS)/views.sha: $(STAMPS)/finish.sha
@@ -78,6 +80,36 @@ $(ROUTE_RESULTS)/5_1_grt.odb: $(STAMPS)/route.sha $(ROUTE_RESULTS)/4_cts.odb $(R
 	$(PYTHON) scripts/route_checks.py channels --def $(ROUTE_RESULTS)/5_1_grt.def --lef $(MACRO_LEFS) \
 	  --congestion $(ROUTE_REPORTS)/congestion.rpt $(ROUTE_REPORTS)/congestion_post_recover_power.rpt \
 	  | tee $(ROUTE_REPORTS)/channels.txt
+
+# The same global route at the platform's layer adjustment, in a work folder
+# of its own, for the record: its overflow is listed beside the flow's, and
+# does not stop the build.
+GRT_PLATFORM := $(BUILD)/grt_platform
+GRT_PLATFORM_RESULTS := $(GRT_PLATFORM)/results/asap7/doa/base
+GRT_PLATFORM_REPORTS := $(GRT_PLATFORM)/reports/asap7/doa/base
+GRT_PLATFORM_LOGS := $(GRT_PLATFORM)/logs/asap7/doa/base
+FLOW_ADJUSTMENT := $(lastword $(shell grep '^set_global_routing_layer_adjustment M2-M7 ' flow/route_pre.tcl))
+ORFS_GRT_PLATFORM = $(ORFS) DESIGN_CONFIG=$(ROUTE_CONFIG) WORK_HOME=$(CURDIR)/$(GRT_PLATFORM) \
+  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_platform.tcl
+
+grt-platform: $(GRT_PLATFORM)/overflow.txt
+
+# The channel check fails on any overflow, which is only a figure here;
+# grt_overflow.py fails where the check or the router's table can't be read.
+$(GRT_PLATFORM)/overflow.txt: $(STAMPS)/grt_platform.sha $(ROUTE_RESULTS)/5_1_grt.odb
+	rm -rf $(GRT_PLATFORM)
+	mkdir -p $(GRT_PLATFORM_RESULTS)
+	cp $(ROUTE_RESULTS)/4_cts.odb $(ROUTE_RESULTS)/4_cts.sdc $(GRT_PLATFORM_RESULTS)/
+	$(ORFS_GRT_PLATFORM) do-5_1_grt > $(GRT_PLATFORM)/grt.log 2>&1 || (tail -20 $(GRT_PLATFORM)/grt.log; exit 1)
+	grep -qx 'set_global_routing_layer_adjustment M2-M7 0.25' $(GRT_PLATFORM_LOGS)/5_1_grt.log
+	$(PYTHON) scripts/route_checks.py channels --def $(ROUTE_RESULTS)/4_cts.def --lef $(MACRO_LEFS) \
+	  --congestion $(GRT_PLATFORM_REPORTS)/congestion.rpt $(GRT_PLATFORM_REPORTS)/congestion_post_recover_power.rpt \
+	  > $(GRT_PLATFORM_REPORTS)/channels.txt || true
+	$(PYTHON) scripts/grt_overflow.py --database $(ROUTE_RESULTS)/4_cts.odb \
+	  --setting $(FLOW_ADJUSTMENT) $(ROUTE_LOGS)/5_1_grt.log $(ROUTE_REPORTS)/channels.txt \
+	  --setting 0.25 $(GRT_PLATFORM_LOGS)/5_1_grt.log $(GRT_PLATFORM_REPORTS)/channels.txt > $@.new
+	mv $@.new $@
+	cat $@
 
 # detailed routing, with antenna repair and its check
 route: $(ROUTE_RESULTS)/5_2_detail.odb
