@@ -1,4 +1,4 @@
-rNN: global route at the platform's layer adjustment
+r36: global route at the platform's layer adjustment
 ====================================================
 
 The flow globally routes with a layer adjustment of 0.10 on M2 to M7
@@ -83,7 +83,7 @@ The router's table of the 850 MHz full route at 0.25::
 Where the overflow is
 ---------------------
 
-.. image:: draft-grt-platform.png
+.. image:: r36-platform-grt.png
 
 Congested gcells of the full route at 0.25 (orange one track, red two, dark
 red three or more) over the macros (grey) and the macro channels (blue), for
@@ -94,7 +94,7 @@ is drawn from the DEF and the congestion reports by
 At 850 MHz almost all of it lies below the lane channel, in the rows between
 the south ends of the two bank columns (x 97 to 145 um, y 3 to 32 um): 257 of
 the 290 tracks, 237 of them on horizontal edges, with the tightest gcells at
-y 15 to 25 um (upper panel of ``draft-grt-platform.png``). The channel's
+y 15 to 25 um (upper panel of ``r36-platform-grt.png``). The channel's
 density cap ends at the ends of the columns at this grade, and the lane cells
 that it holds back gather there. That strip holds 58% cell area, against 34%
 and 35% in the two capped halves of the channel. It is the place where the
