@@ -2,7 +2,8 @@
 # Included by the Makefile after tools/tools.mk. The stages run in their own
 # work folder, from a copy of the placed database.
 
-.PHONY: cts clock-report grt route eco finish gds picture views views-revb port-budgets port-budgets-revb
+.PHONY: cts clock-report grt route eco finish gds picture views views-revb port-budgets port-budgets-revb \
+  check-handoff-sdc check-handoff-sdc-revb
 
 ROUTE_HOME := $(BUILD)/route
 ROUTE_RESULTS := $(ROUTE_HOME)/results/asap7/doa/base
@@ -39,7 +40,7 @@ $(eval $(call stamp,eco,$(STAMPS)/route.sha flow/eco.tcl $(FLOW_SDC) constraints
 $(eval $(call stamp,finish,$(STAMPS)/eco.sha flow/final_pre.tcl scripts/clock_report.tcl))
 $(eval $(call stamp,clock,$(STAMPS)/cts.sha scripts/clock_report.tcl))
 $(eval $(call stamp,picture,scripts/layout_image.tcl))
-$(eval $(call stamp,views,$(STAMPS)/finish.sha flow/views.tcl scripts/lef_reserve.py scripts/gds_dates.py scripts/grade_sdc.py $(FLOW_SDC) constraints/doa_shift.sdc))
+$(eval $(call stamp,views,$(STAMPS)/finish.sha flow/views.tcl scripts/lef_reserve.py scripts/gds_dates.py scripts/grade_sdc.py scripts/handoff_sdc.py $(FLOW_SDC) constraints/doa_shift.sdc))
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha
@@ -143,12 +144,14 @@ $(VIEWS_A)/doa.lef: VIEW_DB = $(ROUTE_RESULTS)/6_final.odb
 $(VIEWS_A)/doa.lef: VIEW_GDS = $(ROUTE_RESULTS)/6_final.gds
 $(VIEWS_A)/doa.lef: VIEW_NETLIST = $(ROUTE_RESULTS)/6_final.v
 $(VIEWS_A)/doa.lef: VIEW_DEF = $(ROUTE_RESULTS)/6_final.def
+$(VIEWS_A)/doa.lef: VIEW_LABEL = revision A, $(GRADE_LABEL)
 $(VIEWS_A)/doa.lef: $(STAMPS)/views.sha $(ROUTE_RESULTS)/6_final.gds
 
 $(VIEWS_B)/doa.lef: VIEW_DB = $(REVB_ECO)/doa_revb.odb
 $(VIEWS_B)/doa.lef: VIEW_GDS = $(REVB_ECO)/doa_revb.gds
 $(VIEWS_B)/doa.lef: VIEW_NETLIST = $(REVB_ECO)/doa_revb.v
 $(VIEWS_B)/doa.lef: VIEW_DEF = $(REVB_ECO)/doa_revb.def
+$(VIEWS_B)/doa.lef: VIEW_LABEL = revision B, $(GRADE_LABEL)
 $(VIEWS_B)/doa.lef: $(STAMPS)/views.sha $(REVB_ECO)/doa_revb.odb $(REVB_ECO)/doa_revb.gds $(REVB_ECO)/doa_revb.v
 
 # Parasitics of the views. The kit has one set of extraction rules, which the
@@ -164,8 +167,25 @@ VIEW_SPEF_FILES := doa_slow.spef doa_typical.spef doa_fast.spef
 view_spef = doa_$(1).spef
 endif
 
-# $(call timing_model,MODE,CORNER,LIBS) writes doa_MODE_CORNER.lib into the target's folder
-timing_model = VIEW=model DB=$(VIEW_DB) SDC=$(@D)/doa_$(1)_model.sdc SPEF=$(@D)/$(call view_spef,$(2)) LIBS="$(3)" \
+# Hand-off constraints, one file for each mode and corner that the sign-off
+# times. The project's SDC takes each budget's reference register from the
+# sign-off's at_mean_arrival, which gives one only in a session with the tree
+# built, and gives another register at each corner. The script runs that
+# session on this layout, one mode and corner at a time, and writes the
+# registers and the period into the copies, which then source nothing.
+GRADE_LABEL := $(if $(filter 1g,$(GRADE)),1 GHz grade,850 MHz grade)
+HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,slow typical fast,doa_$(mode)_$(corner).sdc))
+SDC_JOBS ?= 6
+# $(call handoff_sdc_args,VIEWS,DEF): the layout, the views' parasitics, each corner's Liberty and each mode's SDC
+handoff_sdc_args = --def $(2) --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+  --corner slow $(1)/$(call view_spef,slow) "$(SLOW_LIBS)" \
+  --corner typical $(1)/$(call view_spef,typical) "$(TYPICAL_LIBS)" \
+  --corner fast $(1)/$(call view_spef,fast) "$(FAST_LIBS)" \
+  --mode func $(FLOW_SDC) --mode shift $(SHIFT_SDC) --period $(CORE_PERIOD) --jobs $(SDC_JOBS)
+
+# $(call timing_model,MODE,CORNER,LIBS) writes doa_MODE_CORNER.lib into the target's folder, from the
+# hand-off SDC of that mode and corner without its driving cells
+timing_model = VIEW=model DB=$(VIEW_DB) SDC=$(@D)/sdc/doa_$(1)_$(2).model.sdc SPEF=$(@D)/$(call view_spef,$(2)) LIBS="$(3)" \
   LIBRARY=doa_$(1)_$(2) MODEL=$(@D)/doa_$(1)_$(2).lib $(LAYOUT_SCRIPT) flow/views.tcl > $(@D)/model_$(1)_$(2).log
 
 $(VIEWS_A)/doa.lef $(VIEWS_B)/doa.lef:
@@ -173,14 +193,13 @@ $(VIEWS_A)/doa.lef $(VIEWS_B)/doa.lef:
 	sha256sum $(VIEW_DB) $(VIEW_DEF) $(VIEW_GDS) $(VIEW_NETLIST) > $(@D)/sources.sha256
 	$(PYTHON) scripts/gds_dates.py $(VIEW_GDS) $(@D)/doa.gds
 	cp $(VIEW_NETLIST) $(@D)/doa.v
-	$(PYTHON) scripts/grade_sdc.py $(FLOW_SDC) $(CORE_PERIOD) > $(@D)/doa_func.sdc
-	$(PYTHON) scripts/grade_sdc.py $(SHIFT_SDC) $(CORE_PERIOD) > $(@D)/doa_shift.sdc
-	grep -v '^set_driving_cell' $(@D)/doa_func.sdc > $(@D)/doa_func_model.sdc
-	grep -v '^set_driving_cell' $(@D)/doa_shift.sdc > $(@D)/doa_shift_model.sdc
 	VIEW=parasitics DEF=$(VIEW_DEF) LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" LIBS="$(SLOW_LIBS)" \
 	  RC_TCL=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(RCX_RULES) SPEF=$(@D)/$(firstword $(VIEW_SPEF_FILES)) \
 	  openroad -exit -no_splash flow/views.tcl > $(@D)/parasitics.log
 	for spef in $(wordlist 2,3,$(VIEW_SPEF_FILES)); do ln -f $(@D)/$(firstword $(VIEW_SPEF_FILES)) $(@D)/$$spef; done
+	$(PYTHON) scripts/handoff_sdc.py resolve $(call handoff_sdc_args,$(@D),$(VIEW_DEF)) \
+	  --out $(@D) --label "$(VIEW_LABEL)" | tee $(@D)/sdc.log
+	for sdc in $(basename $(HANDOFF_SDCS)); do grep -v '^set_driving_cell' $(@D)/$$sdc.sdc > $(@D)/sdc/$$sdc.model.sdc; done
 	$(call timing_model,func,slow,$(SLOW_LIBS))
 	$(call timing_model,func,typical,$(TYPICAL_LIBS))
 	$(call timing_model,func,fast,$(FAST_LIBS))
@@ -191,7 +210,7 @@ $(VIEWS_A)/doa.lef $(VIEWS_B)/doa.lef:
 	sed -i '1s|^#.*$$|# LEF abstract of the doa block, written by make views|' $(@D)/doa.lef.new
 	sed -i '1s|^/\*.*\*/$$|/* Timing model of the doa block, written by make views */|' $(@D)/doa_*.lib
 	cd $(@D) && sha256sum doa.gds doa.v $(VIEW_SPEF_FILES) doa.lef.new \
-	  $(HANDOFF_LIBS) doa_func.sdc doa_shift.sdc | sed 's/doa\.lef\.new$$/doa.lef/' > SHA256SUMS
+	  $(HANDOFF_LIBS) $(HANDOFF_SDCS) | sed 's/doa\.lef\.new$$/doa.lef/' > SHA256SUMS
 	mv $(@D)/doa.lef.new $@
 
 # The hand-off package that is committed: LEF, Liberty, SDC and the sums, which
@@ -199,11 +218,12 @@ $(VIEWS_A)/doa.lef $(VIEWS_B)/doa.lef:
 # make views-revb and stay out of the repository.
 HANDOFF := handoff
 HANDOFF_LIBS := doa_func_slow.lib doa_func_typical.lib doa_func_fast.lib doa_shift_slow.lib doa_shift_fast.lib
-HANDOFF_FILES := doa.lef $(HANDOFF_LIBS) doa_func.sdc doa_shift.sdc SHA256SUMS
+HANDOFF_FILES := doa.lef $(HANDOFF_LIBS) $(HANDOFF_SDCS) SHA256SUMS
 .PHONY: handoff
 
 # The 850 MHz grade's views go to handoff/a and handoff/b, the 1 GHz grade's to
-# handoff/a_1g and handoff/b_1g.
+# handoff/a_1g and handoff/b_1g. The SDCs there are removed first, so that no
+# older file (doa_func.sdc and doa_shift.sdc up to release 1.2) stays behind.
 HANDOFF_SUFFIX := $(if $(filter 1g,$(GRADE)),_1g,)
 
 .PHONY: handoff-a handoff-b
@@ -211,11 +231,31 @@ handoff: handoff-a handoff-b
 
 handoff-a: $(VIEWS_A)/doa.lef
 	mkdir -p $(HANDOFF)/a$(HANDOFF_SUFFIX)
+	rm -f $(HANDOFF)/a$(HANDOFF_SUFFIX)/*.sdc
 	cp $(addprefix $(VIEWS_A)/,$(HANDOFF_FILES)) $(HANDOFF)/a$(HANDOFF_SUFFIX)/
 
 handoff-b: $(VIEWS_B)/doa.lef
 	mkdir -p $(HANDOFF)/b$(HANDOFF_SUFFIX)
+	rm -f $(HANDOFF)/b$(HANDOFF_SUFFIX)/*.sdc
 	cp $(addprefix $(VIEWS_B)/,$(HANDOFF_FILES)) $(HANDOFF)/b$(HANDOFF_SUFFIX)/
+
+# The hand-off SDCs of each revision, each read alone in OpenSTA with its
+# corner's Liberty and the views' netlist and SPEF, against the project's SDC
+# read the sign-off's way on the same layout. Both sessions read the clock gates
+# as the sign-off does. HANDOFF_SDC_ONLY=func_slow limits the check to some
+# modes and corners, and HANDOFF_SDC_SIGNOFF=build/ports/doa compares with that
+# sign-off run's own constraints too.
+HANDOFF_SDC_ONLY ?=
+HANDOFF_SDC_SIGNOFF ?=
+check_handoff_sdc = $(PYTHON) scripts/handoff_sdc.py check $(call handoff_sdc_args,$(1),$(2)) --views $(1) \
+  --work $(1)/check_sdc $(if $(HANDOFF_SDC_ONLY),--only $(HANDOFF_SDC_ONLY)) \
+  $(if $(HANDOFF_SDC_SIGNOFF),--signoff $(HANDOFF_SDC_SIGNOFF)) | tee $(1)/check_sdc.txt
+
+check-handoff-sdc: $(VIEWS_A)/doa.lef scripts/handoff_sdc.py
+	$(call check_handoff_sdc,$(VIEWS_A),$(ROUTE_RESULTS)/6_final.def)
+
+check-handoff-sdc-revb: $(VIEWS_B)/doa.lef scripts/handoff_sdc.py
+	$(call check_handoff_sdc,$(VIEWS_B),$(REVB_ECO)/doa_revb.def)
 
 # Port budgets timed on each revision's slow and fast models, in both modes,
 # against the same ports in the block's own sign-off timing: a slack-only run

@@ -38,7 +38,6 @@ if {$::env(VIEW) eq "parasitics"} {
 if {$::env(VIEW) eq "model"} {
   foreach lib $::env(LIBS) { read_liberty $lib }
   read_db $::env(DB)
-  set ::clock_tree_built 1
   read_sdc $::env(SDC)
   read_spef $::env(SPEF)
   set_propagated_clock [all_clocks]
