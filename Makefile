@@ -151,10 +151,14 @@ ifeq ($(GRADE),850)
 	$(MAKE) GRADE=1g signoff-b
 endif
 
+# The hand-off SDC checks run after the port budgets, so that they can also
+# compare with the slack-only sign-off run that those keep.
 signoff-a: $(DESIGN) views check-floorplan check-vt check-vt-final check-reset check-scan port-budgets
+	$(MAKE) --no-print-directory check-handoff-sdc HANDOFF_SDC_SIGNOFF=$(PORTS_COPY)
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-b: signoff-a revb-sim revb-checks views-revb port-budgets-revb
+	$(MAKE) --no-print-directory check-handoff-sdc-revb HANDOFF_SDC_SIGNOFF=$(PORTS_COPY_REVB)
 	signoff run signoff/$(LEVEL)_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # the test command of every landing

@@ -125,6 +125,16 @@ needs = ["build/views/a/*", "build/ports/doa/report.json", "build/ports/doa/timi
          "build/ports/doa/layout/final.odb", "build/ports/doa/parasitics/*.spef",
          "build/ports/doa/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/*"]
 
+# The hand-off SDC check reads each copy alone and against the project's SDC
+# read the sign-off's way; a copy whose clk_core budgets count from another
+# corner's reference register must fail it.
+[[fault]]
+name = "handoff_sdc_other_corners_register"
+build = "python3 tests/faults/handoff_sdc_fault.py build/views/a func_slow reference clk_core"
+command = "make -o build/views/a/doa.lef check-handoff-sdc HANDOFF_SDC_ONLY=func_slow"
+says = "whose budgets differ from the sign-off's way"
+needs = ["build/views/a/*", "build/route/results/asap7/doa/base/6_final.def"]
+
 # hand-off views, committed by make handoff, equal to the ones just built
 [[rebuilt]]
 committed = "handoff/a/*.lib"
@@ -135,12 +145,8 @@ committed = "handoff/a/doa.lef"
 built = "build/views/a/doa.lef"
 
 [[rebuilt]]
-committed = "handoff/a/doa_func.sdc"
-built = "build/views/a/doa_func.sdc"
-
-[[rebuilt]]
-committed = "handoff/a/doa_shift.sdc"
-built = "build/views/a/doa_shift.sdc"
+committed = "handoff/a/*.sdc"
+built = "build/views/a/*.sdc"
 
 [[rebuilt]]
 committed = "handoff/a/SHA256SUMS"

@@ -133,6 +133,16 @@ needs = ["build/1g/views/a/*", "build/1g/ports/doa_1g/report.json", "build/1g/po
          "build/1g/ports/doa_1g/layout/final.odb", "build/1g/ports/doa_1g/parasitics/*.spef",
          "build/1g/ports/doa_1g/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/*"]
 
+# The hand-off SDC check reads each copy alone and against the project's SDC
+# read the sign-off's way; a copy whose clk_core budgets count from another
+# corner's reference register must fail it.
+[[fault]]
+name = "handoff_sdc_other_corners_register"
+build = "python3 tests/faults/handoff_sdc_fault.py build/1g/views/a func_slow reference clk_core"
+command = "make GRADE=1g -o build/1g/views/a/doa.lef check-handoff-sdc HANDOFF_SDC_ONLY=func_slow"
+says = "whose budgets differ from the sign-off's way"
+needs = ["build/1g/views/a/*", "build/1g/route/results/asap7/doa/base/6_final.def"]
+
 # hand-off views, committed by make handoff, equal to the ones just built
 [[rebuilt]]
 committed = "handoff/a_1g/*.lib"
@@ -143,12 +153,8 @@ committed = "handoff/a_1g/doa.lef"
 built = "build/1g/views/a/doa.lef"
 
 [[rebuilt]]
-committed = "handoff/a_1g/doa_func.sdc"
-built = "build/1g/views/a/doa_func.sdc"
-
-[[rebuilt]]
-committed = "handoff/a_1g/doa_shift.sdc"
-built = "build/1g/views/a/doa_shift.sdc"
+committed = "handoff/a_1g/*.sdc"
+built = "build/1g/views/a/*.sdc"
 
 [[rebuilt]]
 committed = "handoff/a_1g/SHA256SUMS"

@@ -142,6 +142,15 @@ command = "make GRADE=1g -o build/1g/revb/eco/doa_revb.gds -o build/1g/revb/synt
 says = "revision B: routed netlist and RTL differ"
 needs = ["build/1g/revb/eco/doa_revb.v", "build/1g/revb/synth/doa_synth.v", "build/1g/revb/synth/hints/*"]
 
+# A hand-off SDC that sources the sign-off's SDC procedures again, as up to
+# release 1.2, gives its budgets no reference register in a plain session.
+[[fault]]
+name = "handoff_sdc_sourcing_procedures"
+build = "python3 tests/faults/handoff_sdc_fault.py build/1g/views/b shift_fast source"
+command = "make GRADE=1g -o build/1g/views/b/doa.lef check-handoff-sdc-revb HANDOFF_SDC_ONLY=shift_fast"
+says = "whose budgets differ from the sign-off's way"
+needs = ["build/1g/views/b/*", "build/1g/revb/eco/doa_revb.def"]
+
 # hand-off views, committed by make handoff, equal to the ones just built
 [[rebuilt]]
 committed = "handoff/b_1g/*.lib"
@@ -152,12 +161,8 @@ committed = "handoff/b_1g/doa.lef"
 built = "build/1g/views/b/doa.lef"
 
 [[rebuilt]]
-committed = "handoff/b_1g/doa_func.sdc"
-built = "build/1g/views/b/doa_func.sdc"
-
-[[rebuilt]]
-committed = "handoff/b_1g/doa_shift.sdc"
-built = "build/1g/views/b/doa_shift.sdc"
+committed = "handoff/b_1g/*.sdc"
+built = "build/1g/views/b/*.sdc"
 
 [[rebuilt]]
 committed = "handoff/b_1g/SHA256SUMS"

@@ -133,6 +133,15 @@ command = "make -o build/revb/eco/doa_revb.gds -o build/revb/synth/doa_synth.v -
 says = "revision B: routed netlist and RTL differ"
 needs = ["build/revb/eco/doa_revb.v", "build/revb/synth/doa_synth.v", "build/revb/synth/hints/*"]
 
+# A hand-off SDC that sources the sign-off's SDC procedures again, as up to
+# release 1.2, gives its budgets no reference register in a plain session.
+[[fault]]
+name = "handoff_sdc_sourcing_procedures"
+build = "python3 tests/faults/handoff_sdc_fault.py build/views/b shift_fast source"
+command = "make -o build/views/b/doa.lef check-handoff-sdc-revb HANDOFF_SDC_ONLY=shift_fast"
+says = "whose budgets differ from the sign-off's way"
+needs = ["build/views/b/*", "build/revb/eco/doa_revb.def"]
+
 # hand-off views, committed by make handoff, equal to the ones just built
 [[rebuilt]]
 committed = "handoff/b/*.lib"
@@ -143,12 +152,8 @@ committed = "handoff/b/doa.lef"
 built = "build/views/b/doa.lef"
 
 [[rebuilt]]
-committed = "handoff/b/doa_func.sdc"
-built = "build/views/b/doa_func.sdc"
-
-[[rebuilt]]
-committed = "handoff/b/doa_shift.sdc"
-built = "build/views/b/doa_shift.sdc"
+committed = "handoff/b/*.sdc"
+built = "build/views/b/*.sdc"
 
 [[rebuilt]]
 committed = "handoff/b/SHA256SUMS"
