@@ -86,12 +86,12 @@ bump sites and M7 reservation are the same.
      - ``doa_1g_revb``
      - ``handoff/b_1g``
 
-Each folder holds the LEF abstract, the Liberty models of each mode and corner,
-the SDC of each mode and ``SHA256SUMS``. The SDC of a grade has its core period
+Each folder holds the LEF abstract, the Liberty models and the SDC of each mode
+and corner, and ``SHA256SUMS``. The SDC of a grade has its core period
 written in (1176 or 1000 ps in ``create_clock`` and in every ``set_max_delay``
-of a crossing); the project's constraint files read it from
-``DOA_CORE_PERIOD``, and ``scripts/grade_sdc.py`` writes each grade's copy, which
-for the 850 MHz grade is the released file byte for byte. The port budgets are
+of a crossing). The project's constraint files read it from
+``DOA_CORE_PERIOD``, and ``scripts/grade_sdc.py`` writes each grade's copy
+(see Views below). The port budgets are
 the same in absolute time in both grades. ``make GRADE=1g views`` and
 ``make GRADE=1g views-revb`` rebuild the 1 GHz grade's netlist, GDS and
 parasitics, whose sums stand in its ``SHA256SUMS``.
@@ -452,7 +452,7 @@ Revision A takes ``6_final.odb``, ``6_final.def``, ``6_final.gds`` and
      - ``doa_func_slow.lib``, ``doa_func_typical.lib``, ``doa_func_fast.lib``
      - One timing model per corner (SS 0.63 V 100 C, TT 0.70 V 25 C, FF
        0.77 V 0 C), each written in a session that loads only that corner's
-       Liberty, reads the SPEF and the functional SDC without its
+       Liberty, reads the SPEF and the functional SDC of that corner without its
        ``set_driving_cell`` lines, propagates the clocks and sets their source
        latency to zero.
    * - Liberty, shift mode
@@ -471,9 +471,47 @@ Revision A takes ``6_final.odb``, ``6_final.def``, ``6_final.gds`` and
        rules hold a single process corner, so every corner's RC is the same
        and the three files are links to that one extraction.
    * - SDC
-     - ``doa_func.sdc``, ``doa_shift.sdc``
-     - The committed constraints of each mode. The model's own copies without
-       the driving cells are ``doa_func_model.sdc`` and ``doa_shift_model.sdc``.
+     - ``doa_func_slow.sdc``, ``doa_func_typical.sdc``, ``doa_func_fast.sdc``,
+       ``doa_shift_slow.sdc``, ``doa_shift_typical.sdc``, ``doa_shift_fast.sdc``
+     - The committed constraints of each mode, with the core period and the
+       budgets' reference registers of this layout and corner written in. The
+       models read copies without the driving cells (``sdc/`` in the output
+       folder).
+
+Every port budget counts from the clock's arrival at one register, the one
+nearest the mean arrival, and that register differs between corners. For
+``clk_core`` on revision A's layout of release 1.2 it is
+``u_front_end.window_i[14][1]`` at the slow corner,
+``u_reg_file.roots_max[10]`` at the typical one and
+``u_packer.sent_status[4]`` at the fast one. Each mode therefore has one SDC for
+each corner, named like its timing model, and the top must read the file of the
+corner that it times. The files propagate the clocks, source nothing and read no
+environment variable. Up to release 1.2 the hand-off had one SDC per mode,
+which sourced the sign-off's SDC procedures (``/opt/signoff/sdc.tcl``). A timer
+without them stopped at that line and applied no budget, and a timer with them
+counted every budget from the clock port unless our own scripts had set
+``::clock_tree_built``, about 293 ps early at the slow corner.
+
+The recipe finds the registers by reading the project's SDC as the sign-off's
+timing does, in one OpenROAD session for each mode and corner on the routed DEF
+and the views' SPEF. ``make check-handoff-sdc`` (``check-handoff-sdc-revb`` for
+revision B, with ``GRADE=1g`` for the 1 GHz grade) reads each hand-off SDC
+alone in OpenSTA with the netlist and SPEF of the views, and compares the
+constraints that the timer then holds, and each constrained port's setup and
+hold slack, with that sign-off reading. It fails on any warning or error while
+reading, and on any difference in a port's clock, reference pin, value or
+flags. In ``make signoff`` it also compares with the slack-only sign-off run
+that the port-budget comparison keeps. On revision A's layout of release 1.2
+all six files gave the sign-off's constraints line for line, and the timing
+models were byte for byte those written from the former SDC.
+
+Both sessions read the kit's clock-gate Liberty as the sign-off does, without
+the condition on the enabled ``CLK`` to ``GCLK`` fall arc. With the kit's files
+unchanged, OpenSTA times the ``shift`` mode differently from the sign-off. It
+chose other reference registers at every corner (for ``clk_core`` at the slow
+corner ``u_matrix_engine.u_angle_store.tag[17]`` in place of
+``u_front_end.window_i[14][1]``), so the top's test timing should read those
+cells the same way.
 
 Writing a model with both corners loaded gives the fast model the slow
 clock-to-output, and a driving cell on the clock port is counted into every arc
@@ -521,8 +559,8 @@ Hand-off package
 ~~~~~~~~~~~~~~~~
 
 The views that the top reads are committed in ``handoff/a`` (revision A) and
-``handoff/b`` (revision B): the LEF abstract, the five Liberty models, the SDC
-of each mode and ``SHA256SUMS``. ``make handoff`` copies them from the build.
+``handoff/b`` (revision B): the LEF abstract, the five Liberty models, the six
+SDC files and ``SHA256SUMS``. ``make handoff`` copies them from the build.
 The netlist, GDS and SPEF are not committed, because the project keeps
 netlists, GDS and SPEF out of the repository. ``make views`` and ``make
 views-revb`` rebuild them, and ``SHA256SUMS`` gives their sums, so a rebuilt
@@ -534,7 +572,7 @@ commit e84045a, from the routed database of run r14 (revision A) and the ECO
 database of run r15 (revision B). The first line of each LEF and Liberty file
 says that ``make views`` wrote it. Each whole sign-off and each release run of
 a revision holds the committed files equal to the ones that its build has just
-made, in the sign-off's rebuilt check: the LEF, the SDC and ``SHA256SUMS``
+made, in the sign-off's rebuilt check: the LEF, the SDC files and ``SHA256SUMS``
 byte for byte, and the Liberty models entry by entry within 1% or 0.5 ps.
 Through the sums file, that check also holds the GDS, SPEF and netlist byte
 for byte. In the release 1.1 build at commit a7f48a9, runs r16 (revision A)
