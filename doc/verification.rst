@@ -359,7 +359,22 @@ when one fails.
      - On the first rebuild of run r08: one track of overflow in the lane
        channel, ``1 of 9 macro channels overflow``, exit 1. Again on four
        attempts of run r11 (r11a to r11d), with one to four congested gcells
-       in the lane channel.
+       in the lane channel, and on run r34 (eight gcells). Note that the
+       router writes a congestion report only where gcells overflow, so the
+       check passes when it finds no report at all. ``make grt-platform``,
+       which ``make signoff`` runs, holds that case against the router's own
+       total.
+   * - ``scripts/grt_overflow.py`` (``make grt-platform``)
+     - lists the global-route overflow of the tree database at the flow's
+       layer adjustment of 0.10 and at the platform's 0.25 (M2 to M7), by
+       layer, on the die and in each macro channel, in
+       ``build/grt_platform/overflow.txt``. Overflow at 0.25 is a figure, not
+       a failure. It fails when the router's log, its table or the channel
+       check cannot be read, or when the channel check read no congestion
+       report of a route that overflowed
+     - Exit 1 on each of four bad inputs: a router log cut short, an empty
+       channel-check output, a channel check that read no report of a route
+       with overflow, and a missing file.
    * - ``scripts/route_checks.py m7``
      - no M7 wire of the block lies in a reserved M7 stripe, after detailed
        route and on the final DEF
@@ -446,6 +461,32 @@ and exited 1::
 
 With the unchanged model the same run gives -2.3 ps for the setup of
 ``res_valid`` and +5.7 ps as its most optimistic figure.
+
+``make check-handoff-sdc`` and ``make check-handoff-sdc-revb``
+(``scripts/handoff_sdc.py check``) read each of the six hand-off SDC files
+alone in OpenSTA, with the corner's Liberty, the hand-off netlist and the
+views' SPEF and nothing of the sign-off's files. They fail on any warning or
+error while reading, on any ``source``, environment read or call of the
+sign-off's SDC procedures in the file, and on any difference from the
+project's SDC read the way the sign-off reads it: each port's delays (clock,
+edge, reference pin, minimum and maximum, value), every other constraint, and
+each constrained port's setup and hold slack within 0.05 ps. ``make signoff``
+runs them after the port budgets, also against the slack-only sign-off run's
+own reading of the SDC. On the views of revision A with the ``clk_core``
+reference register of another corner written into ``doa_func_slow.sdc`` the
+check names 148 ports whose budgets differ and 268 port slacks that differ by
+up to 1.649 ps, exit 1. With the ``source`` line restored in
+``doa_shift_fast.sdc`` it names the file as sourcing a file and calling the
+helper, 17 ports and two other constraints, exit 1. Both are planted faults
+of the sign-off (below).
+
+The sign-off reads the kit's sequential Liberty with one condition taken off
+the clock gates' CLK to GCLK arc, and the script makes the same edit, copied
+from the sign-off's run folders. If the sign-off changed it, the comparison
+with the slack-only run in ``make signoff`` would show it, but a check run
+alone would not. An integrator who times the shift mode in OpenSTA with the
+kit's Liberty as it is gets other reference registers (integration notes,
+section Views).
 
 Mutants
 -------
@@ -704,9 +745,13 @@ In the registers run, CTRL bits 12:8 read back as written (0x1F, 0x15, 0x0A)
 where revision A expects zero; revision A's other runs are unchanged and pass
 at k = 0. ``make revb-sim`` builds the bench on the patched RTL, runs the twelve
 and also the workload at k = 31, and fails if a workload run with a threshold
-takes more cycles per detection than the one without. The figures (cycles per
-detection, root, engine) were 8,442, 8,508 and 8,542 at k = 0 and k = 31, and
-8,441, 8,508 and 8,542 at k = 8.
+takes more matrix-engine cycles than the one without, or more than 10,000
+cycles per detection. The rate itself is not compared between k values,
+because root selection takes longer the more settled roots lie near the
+circle, so it moves a few cycles with the data. In the build of run r37 the
+figures (cycles per detection, root, engine) were 8,437, 8,508 and 8,542 at
+k = 0 and k = 31, and 8,441, 8,508 and 8,542 at k = 8. With the rate limit
+set to 8,440 the check failed on the k = 8 run, exit 1.
 
 A copy whose angle unit read k from CTRL for every pivot, instead of the copy
 taken with the detection, failed the threshold run at record 1, the detection
@@ -841,6 +886,14 @@ tree that they run in, so they must not be run by hand in a working tree.
        the functional models made 30 ps late
      - ``port_budgets: FAIL`` (hold 28.5 ps more optimistic than the
        sign-off)
+   * - ``make check-handoff-sdc`` (revision A, both grades)
+     - the ``clk_core`` reference register of ``doa_func_slow.sdc`` replaced
+       by another corner's
+     - ``whose budgets differ from the sign-off's way``
+   * - ``make check-handoff-sdc-revb`` (revision B, both grades)
+     - the ``source`` line of the sign-off's SDC procedures restored in
+       ``doa_shift_fast.sdc``
+     - ``whose budgets differ from the sign-off's way``
    * - ``make GRADE=1g revb-check-branch``
      - a scan input of a new flop hung on ``core_reset_port_branch`` in B's
        DEF
