@@ -8,7 +8,7 @@ the south edge. The ports' behaviour is in the Vicenza-DOA interface document
 and the design in the Vicenza-DOA specification.
 
 We deliver the block in two revisions with one outline, one pin list and one
-abstract. Revision A is the signed-off design. Revision B is a functional ECO
+abstract. Revision A is the base design. Revision B is a functional ECO
 on A's routed database that is waiting for the OEM's approval of its angle
 accuracy. The top can take either, and with the reset value of the new field
 revision B behaves exactly as revision A.
@@ -25,15 +25,17 @@ Revisions
      - views
    * - A
      - six full cyclic Jacobi sweeps for every detection
-     - run r14, signed off (``SIGNOFF PASS``)
-     - ``make views`` at commit e84045a on run r14's database, committed in
-       ``handoff/a``
+     - run r33, whole sign-off ``SIGNOFF FAIL`` on the faults check alone
+       (see below)
+     - ``make views`` on run r33's database, committed in ``handoff/a``
+       (commit 20473f3)
    * - B
      - threshold Jacobi: a rotation whose off-diagonal pivot is below 2^-k of
        the block scale is skipped
-     - ECO on run r14's routed database, sign-off run r15 (``SIGNOFF PASS``)
-     - ``make views-revb`` at commit e84045a on the ECO database of run r15,
-       committed in ``handoff/b``
+     - ECO on run r33's routed database, run r37, slack-only sign-off passed,
+       whole sign-off not ended
+     - ``make views-revb`` on the ECO database of run r37, committed in
+       ``handoff/b`` (commit 3ddd682)
 
 Revision B adds the 5-bit threshold k, the field THRESH in CTRL bits 12:8
 (address 0x004, read and write). Its reset value is 0, and with k = 0 no
@@ -46,26 +48,55 @@ detection from which a newly written k applies in the interface document
 
 The ECO keeps the macros, pins, power grid and clock tree of revision A. It
 adds at most 150 cells and moves at most 400, and its new flops join existing
-clock leaves and scan chains. On run r14's database it adds 126 cells, removes
-20, and moves and resizes none, and its 20 new flops sit on existing clock leaf
-nets, as the ECO's layout checks of run r15 count them. The top therefore sees
+clock leaves and scan chains. On run r33's database it adds 126 cells, removes
+17, moves 3 and resizes none, and its 20 new flops sit on existing clock leaf
+nets, as the ECO's layout checks of run r37 count them. The top therefore sees
 the same LEF abstract, bump sites and clock ports in both revisions. What
 changes is timing at the ports, the scan chain lengths and polarities, and
-power. Revision A's figures below come from run r14 and revision B's from run
-r15, each from that run's whole sign-off and the project's own checks in the
-same build.
+power. Revision A's figures below come from run r33 and revision B's from run
+r37, each from that run's sign-off and the project's own checks in the same
+build.
+
+Run r33's whole sign-off passed all 29 checks of the design and its views (the
+rebuilt check 13 of 13 items) but ended ``SIGNOFF FAIL``. Of the eight faults
+that it plants to see the project's checks fail, one (a hand-off SDC that
+counts the slow corner's budgets from the fast corner's reference register) was
+caught by the hand-off SDC check, but not with the message that the sign-off's
+fault list expects. Revision A of run r33 is therefore not signed off until a
+sign-off of it passes. Run r37's whole sign-off had not ended, so its power, IR
+and rebuilt figures are not given here, and revision B's column of the power
+table is run r15's, of the previous layout.
 
 Speed grades
 ------------
 
-The block comes in two speed grades with one outline, one pin list and one
-abstract: the released 850 MHz grade (``clk_core`` at 1,176 ps) and the
-1 GHz grade (1,000 ps) at the same slow corner. Both build the same RTL; the
-1 GHz grade differs in its layout (SLVT open to repair, a reset branch to the
-port gates, its own clock tree and placement), so its timing models and
-netlists are its own. The LEF abstracts of all four layouts are byte for byte
-the released one (runs r24 and r25 against ``handoff/a/doa.lef``), and the
-bump sites and M7 reservation are the same.
+The block comes in two speed grades with one outline and one pin list: the
+850 MHz grade (``clk_core`` at 1,176 ps) and the 1 GHz grade (1,000 ps) at the
+same slow corner. The 1 GHz grade differs in its layout (SLVT open to repair, a
+reset branch to the port gates, its own clock tree and placement), so its
+timing models and netlists are its own. The bump sites and M7 reservation are
+the same in both grades.
+
+The 1 GHz grade has not been laid out again since the root finder was mended
+(uneven starting estimates, angles only from estimates that settled). Its views
+in ``handoff/a_1g`` and ``handoff/b_1g`` are still those of release 1.2, from
+the layouts of runs r24 and r25 as release 1.2 built them again (runs r31 and
+r32). They therefore model the root finder before the mend, and they carry
+release 1.2's LEF abstract and its two SDC files, ``doa_func.sdc`` and
+``doa_shift.sdc``, which source the sign-off's SDC procedures (see Views
+below). A new 1 GHz layout of the mended design (run r35) exists, but it is
+not signed off and its views are not committed. Both 1 GHz levels are to be
+laid out and signed off again.
+
+The LEF abstract of the 850 MHz grade, one file for both revisions, is not
+release 1.2's. It keeps that abstract's outline, pin names, layers and edges,
+supply pins and obstructions, but the pin placement of run r33 puts 159 of the
+234 signal pins at other places along their edges. These are all 67 pins of
+the west edge (``snap_*``, up to 10.7 um away), all 67 of the east edge
+(``res_*``, up to 23.9 um), 21 register-port and reset pins of the north edge
+and four ``scan_out`` pins (up to 0.7 um). The 1 GHz views still carry release
+1.2's abstract, so the two grades no longer share one abstract, and a top laid
+out for release 1.2 must move its connections to the 850 MHz grade's new pins.
 
 .. list-table::
    :header-rows: 1
@@ -86,15 +117,17 @@ bump sites and M7 reservation are the same.
      - ``doa_1g_revb``
      - ``handoff/b_1g``
 
-Each folder holds the LEF abstract, the Liberty models and the SDC of each mode
-and corner, and ``SHA256SUMS``. The SDC of a grade has its core period
-written in (1176 or 1000 ps in ``create_clock`` and in every ``set_max_delay``
-of a crossing). The project's constraint files read it from
+Each folder holds the LEF abstract, the Liberty models, the SDC and
+``SHA256SUMS``. The 850 MHz folders have one SDC for each mode and corner, the
+1 GHz folders release 1.2's one SDC for each mode. The SDC of a grade has its
+core period written in (1176 or 1000 ps in ``create_clock`` and in every
+``set_max_delay`` of a crossing). The project's constraint files read it from
 ``DOA_CORE_PERIOD``, and ``scripts/grade_sdc.py`` writes each grade's copy
-(see Views below). The port budgets are
-the same in absolute time in both grades. ``make GRADE=1g views`` and
-``make GRADE=1g views-revb`` rebuild the 1 GHz grade's netlist, GDS and
-parasitics, whose sums stand in its ``SHA256SUMS``.
+(see Views below). The port budgets are the same in absolute time in both
+grades. ``make GRADE=1g views`` and ``make GRADE=1g views-revb`` write the
+1 GHz grade's netlist, GDS and parasitics. The sums in the 1 GHz folders are
+release 1.2's, so these files built from the present design will not match
+them.
 
 Parasitics. ASAP7's extraction rules hold one process corner, and the
 sign-off extracts once and times its slow corner (maximum RC) and its fast
@@ -149,10 +182,10 @@ period or 30 ps of that mean.
 
 The mean clock arrival is the block's own insertion delay, and the top needs it
 to turn a budget into a delay at the block's pin. The figures below are the
-sign-off's own, in the whole sign-off runs r14 (revision A) and r15 (revision
-B). For example, at the slow corner a snapshot bit of revision A may arrive at
-the ``snap_data`` pin up to 293.4 + 470 = 763.4 ps after the ``clk_core`` edge
-at the block's clock pin.
+sign-off's own, in runs r33 (revision A) and r37 (revision B). For example, at
+the slow corner a snapshot bit of revision A may arrive at the ``snap_data``
+pin up to 310.8 + 470 = 780.8 ps after the ``clk_core`` edge at the block's
+clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -161,22 +194,22 @@ at the block's clock pin.
      - slow (SS)
      - typical (TT)
      - fast (FF)
-   * - ``clk_core``, revision A (r14)
-     - 293.4 ps
-     - 217.3 ps
-     - 174.8 ps
-   * - ``clk_reg``, revision A (r14)
-     - 87.8 ps
-     - 59.6 ps
-     - 44.3 ps
-   * - ``clk_core``, revision B (r15)
-     - 293.5 ps
-     - 217.4 ps
-     - 174.8 ps
-   * - ``clk_reg``, revision B (r15)
-     - 88.1 ps
-     - 59.8 ps
-     - 44.5 ps
+   * - ``clk_core``, revision A (r33)
+     - 310.8 ps
+     - 232.1 ps
+     - 188.0 ps
+   * - ``clk_reg``, revision A (r33)
+     - 102.9 ps
+     - 71.4 ps
+     - 54.5 ps
+   * - ``clk_core``, revision B (r37)
+     - 310.9 ps
+     - 232.2 ps
+     - 188.0 ps
+   * - ``clk_reg``, revision B (r37)
+     - 103.4 ps
+     - 71.8 ps
+     - 54.8 ps
 
 With the budgets counted from these arrivals, the sign-off leaves the slack
 below at the ports, worst port of each group, setup at the slow corner and hold
@@ -188,63 +221,59 @@ timing views.
    :header-rows: 1
 
    * - ports, mode
-     - setup, A (r14)
-     - hold, A (r14)
-     - setup, B (r15)
-     - hold, B (r15)
+     - setup, A (r33)
+     - hold, A (r33)
+     - setup, B (r37)
+     - hold, B (r37)
    * - ``snap_*`` inputs, ``func``
-     - 237.8 ps
-     - 26.8 ps
-     - 235.8 ps
-     - 27.4 ps
+     - 307.6 ps
+     - 17.8 ps
+     - 307.6 ps
+     - 16.8 ps
    * - ``res_ready``, ``func``
-     - 189.8 ps
-     - 35.9 ps
-     - 187.4 ps
-     - 36.3 ps
+     - 240.6 ps
+     - 24.9 ps
+     - 240.4 ps
+     - 24.0 ps
    * - ``res_*`` outputs, ``func``
-     - 201.6 ps
-     - 57.7 ps
-     - 179.7 ps
-     - 57.0 ps
+     - 165.9 ps
+     - 59.8 ps
+     - 142.4 ps
+     - 60.8 ps
    * - ``snap_ready``, ``func``
-     - 333.1 ps
-     - 71.6 ps
-     - 335.3 ps
-     - 71.0 ps
+     - 245.2 ps
+     - 73.0 ps
+     - 228.2 ps
+     - 74.0 ps
    * - ``reg_*`` inputs, ``func``
-     - 4,987.5 ps
-     - 15.2 ps
-     - 4,987.9 ps
-     - 11.2 ps
+     - 5,002.7 ps
+     - 11.1 ps
+     - 5,003.3 ps
+     - 11.0 ps
    * - ``reg_*`` outputs, ``func``
-     - 4,800.0 ps
-     - 53.3 ps
-     - 4,799.0 ps
-     - 53.2 ps
+     - 4,865.5 ps
+     - 54.4 ps
+     - 4,863.2 ps
+     - 54.3 ps
    * - ``scan_in``, ``shift``
-     - 4,907.4 ps
-     - 19.5 ps
-     - 4,908.2 ps
-     - 20.1 ps
+     - 4,920.3 ps
+     - 11.4 ps
+     - 4,919.4 ps
+     - 20.3 ps
    * - ``scan_out``, ``shift``
-     - 4,927.9 ps
-     - 116.9 ps
-     - 4,888.0 ps
-     - 124.4 ps
+     - 4,909.0 ps
+     - 129.4 ps
+     - 4,880.6 ps
+     - 131.7 ps
 
 The register port and the scan ports have their 4.5 ns budgets almost untouched
 on setup, so the small hold slack of the register port's inputs and of
-``scan_in`` is the figure to watch there. The ECO takes 21.9 ps from the setup
-slack of ``res_valid`` at the slow corner (179.7 against 201.6 ps), on the same
-path from the core reset synchroniser (``u_core_reset.stage2``). A flat timing
-session on run r15's layout (made as for revision A below) finds that path
-23.9 ps slower, and a later reference register gives 2.1 ps back. Of the
-23.9 ps, 10.8 ps lie at the inverter ``rebuffer6907``, whose net now also
-drives a new gate of the ECO (``eco_revb_cell_187``), and 6.2 ps at the output
-buffer. The rest was not taken apart. The ECO also takes 39.9 ps from
-``scan_out[7]``, because the new flop ``u_reg_front.held_thresh[4]`` now ends
-chain 7.
+``scan_in`` is the figure to watch there. The ECO takes 23.5 ps from the setup
+slack of ``res_valid`` at the slow corner (142.4 against 165.9 ps), on the
+same path from the core reset synchroniser (``u_core_reset.stage2``). It also
+takes 17.0 ps from ``snap_ready`` and 28.4 ps from ``scan_out[7]``, whose
+chain now ends at the new flop ``u_reg_front.held_thresh[2]``. These losses
+were not taken apart on run r37's layout.
 
 Clocks and resets
 -----------------
@@ -264,62 +293,62 @@ are disabled. ASAP7's scan flop has only an inverting output, so a chain
 delivers the complement of what was shifted in when its count of flops and
 inverters is odd. The lengths and polarities below are those that the scan
 shift check traced and then saw at ``scan_out``, on the placed netlist of run
-r14 for revision A and on the ECO netlist in run r15 for revision B. Revision
-B's 20 new flops join chain 1 (ten of them) and chains 2 and 7 (five each).
-That turns the polarity of chains 2 and 7, so the SoC's test patterns differ
-between the revisions.
+r33 for revision A and on the ECO netlist of run r37 for revision B. Revision
+B's 20 new flops join chains 1, 2, 3 and 7, five in each. That turns the
+polarity of those four chains, so the SoC's test patterns differ between the
+revisions.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - clock
-     - flops, A (r14)
-     - ``scan_out``, A (r14)
-     - flops, B (r15)
-     - ``scan_out``, B (r15)
+     - flops, A (r33)
+     - ``scan_out``, A (r33)
+     - flops, B (r37)
+     - ``scan_out``, B (r37)
    * - 0
      - ``clk_core``
-     - 2,143
-     - inverted
-     - 2,143
-     - inverted
+     - 2,146
+     - as shifted in
+     - 2,146
+     - as shifted in
    * - 1
      - ``clk_core``
-     - 2,143
+     - 2,147
      - inverted
-     - 2,153
-     - inverted
+     - 2,152
+     - as shifted in
    * - 2
      - ``clk_core``
-     - 2,145
+     - 2,149
      - inverted
-     - 2,150
+     - 2,154
      - as shifted in
    * - 3
      - ``clk_core``
-     - 2,144
+     - 2,148
      - as shifted in
-     - 2,144
-     - as shifted in
+     - 2,153
+     - inverted
    * - 4
      - ``clk_core``
-     - 2,143
+     - 2,147
      - inverted
-     - 2,143
+     - 2,147
      - inverted
    * - 5
      - ``clk_core``
-     - 2,143
+     - 2,147
      - inverted
-     - 2,143
+     - 2,147
      - inverted
    * - 6
      - ``clk_core``
-     - 2,144
-     - as shifted in
-     - 2,144
-     - as shifted in
+     - 2,147
+     - inverted
+     - 2,147
+     - inverted
    * - 7
      - ``clk_reg``
      - 50
@@ -327,8 +356,8 @@ between the revisions.
      - 55
      - inverted
 
-A full load takes 2,145 shift cycles in revision A (21.45 us at 100 MHz) and
-2,153 in revision B (21.53 us). For the SoC's test timing we hand over the
+A full load takes 2,149 shift cycles in revision A (21.49 us at 100 MHz) and
+2,154 in revision B (21.54 us). For the SoC's test timing we hand over the
 ``shift`` mode's own SDC and timing models at the slow and fast corners, in
 which ``scan_in`` and ``scan_out`` carry the 4.5 ns budget against the clock of
 their chain. ``scan_en`` is held by case analysis in both signed-off modes, so
@@ -361,34 +390,34 @@ and must stay within it together.
    :header-rows: 1
 
    * - figure
-     - revision A (run r14)
-     - revision B (run r15)
+     - revision A (run r33)
+     - revision B (run r15, previous layout)
    * - power of the ``workload`` run, typical corner
-     - 69.7 mW (estimate)
+     - 70.2 mW (estimate)
      - 69.7 mW (estimate)
    * - of which in the ten macros, as the IR analysis takes it
      - 39.1 mW (estimate)
      - 39.1 mW (estimate)
    * - of which in the clock network
-     - 7.1 mW
+     - 7.3 mW
      - 7.1 mW
    * - of which in flops
      - 12.2 mW
      - 12.2 mW
    * - of which in other logic
-     - 11.3 mW
+     - 11.5 mW
      - 11.3 mW
    * - leakage, within the above
      - 1.3 mW (estimate), 1.29 mW of it in the macros
      - 1.3 mW (estimate), 1.29 mW of it in the macros
    * - static drop on VDD
-     - 2.27% (15.9 mV) at ``u_root0``, an estimate
+     - 2.22% (15.6 mV) at ``u_root1``, an estimate
      - 2.27% (15.9 mV) at ``u_root0``, an estimate
    * - static drop on VSS
-     - 1.98% (13.8 mV) at ``u_root0``, an estimate
+     - 1.97% (13.8 mV) at ``u_root0``, an estimate
      - 1.98% (13.8 mV) at ``u_root0``, an estimate
    * - share of the 3% left to the SoC
-     - 0.73% of VDD
+     - 0.78% of VDD
      - 0.73% of VDD
 
 The power, macro, leakage and drop figures are estimates, because the SRAMs
@@ -396,16 +425,17 @@ have typical-only Liberty views and no other power data. Note how the
 sign-off's power and IR checks take macro power: the specification's figures
 (2.0 mW for each 256x64 and 64x256 memory, 1.0 mW for each 128x64 and 0.4 mW
 for each 32x46, 14.8 mW together) are added to the power that the macros' own
-Liberty views give, not put in its place. In run r14 the Liberty views give the
+Liberty views give, not put in its place. In run r33 the Liberty views give the
 ten macros 24.3 mW (2.42 to 2.45 mW each, almost all internal power), so the
 analysis carries 24.3 + 14.8 = 39.1 mW of macro power. Without the views' own
-share the block would draw about 45.4 mW. Run r15 gives the same 24.3 mW and
-45.4 mW for revision B. The worst point of both rails lies at the root memory
-``u_root0`` in both revisions, which the analysis loads with 2.83 mW against
-the specification's 0.4 mW. The drops are therefore conservative, but by how
-much was not computed, since that needs an IR run with the views' macro power
-taken out. Until such a run exists, the SoC should plan with 2.27% and 0.73%
-for either revision.
+share the block would draw about 45.9 mW. Run r15 gave the same 24.3 mW of the
+views' own macro power on the previous layout. The worst point of each rail
+lies at a root memory (``u_root1`` for VDD and ``u_root0`` for VSS in revision
+A), which the analysis loads with about 2.8 mW against the specification's 0.4
+mW. The drops are therefore conservative, but by how much was not computed,
+since that needs an IR run with the views' macro power taken out. Until such a
+run exists, the SoC should plan with 2.22% and 0.78% for revision A and 2.27%
+and 0.73% for revision B.
 
 Routing reservation
 -------------------
@@ -480,17 +510,18 @@ Revision A takes ``6_final.odb``, ``6_final.def``, ``6_final.gds`` and
 
 Every port budget counts from the clock's arrival at one register, the one
 nearest the mean arrival, and that register differs between corners. For
-``clk_core`` on revision A's layout of release 1.2 it is
-``u_front_end.window_i[14][1]`` at the slow corner,
-``u_reg_file.roots_max[10]`` at the typical one and
-``u_packer.sent_status[4]`` at the fast one. Each mode therefore has one SDC for
-each corner, named like its timing model, and the top must read the file of the
-corner that it times. The files propagate the clocks, source nothing and read no
-environment variable. Up to release 1.2 the hand-off had one SDC per mode,
-which sourced the sign-off's SDC procedures (``/opt/signoff/sdc.tcl``). A timer
-without them stopped at that line and applied no budget, and a timer with them
-counted every budget from the clock port unless our own scripts had set
-``::clock_tree_built``, about 293 ps early at the slow corner.
+``clk_core`` on revision A's layout (run r33) it is
+``u_front_end.window_q[14][13]`` at the slow corner,
+``u_root_finder.count[0]`` at the typical one and
+``u_front_end.window_q[5][12]`` at the fast one. Each mode therefore has one
+SDC for each corner, named like its timing model, and the top must read the
+file of the corner that it times. The files propagate the clocks, source
+nothing and read no environment variable. The 1 GHz views of release 1.2 still
+have one SDC per mode, which sources the sign-off's SDC procedures
+(``/opt/signoff/sdc.tcl``). A timer without them stops at that line and
+applies no budget, and a timer with them counts every budget from the clock
+port unless our own scripts have set ``::clock_tree_built``, so the budgets
+start early by the whole insertion delay.
 
 The recipe finds the registers by reading the project's SDC as the sign-off's
 timing does, in one OpenROAD session for each mode and corner on the routed DEF
@@ -501,17 +532,20 @@ constraints that the timer then holds, and each constrained port's setup and
 hold slack, with that sign-off reading. It fails on any warning or error while
 reading, and on any difference in a port's clock, reference pin, value or
 flags. In ``make signoff`` it also compares with the slack-only sign-off run
-that the port-budget comparison keeps. On revision A's layout of release 1.2
-all six files gave the sign-off's constraints line for line, and the timing
-models were byte for byte those written from the former SDC.
+that the port-budget comparison keeps. On runs r33 and r37 all six files of
+each revision gave the sign-off's constraints line for line (229 constrained
+ports in the ``func`` mode and 17 in the ``shift`` mode, and 262 other
+constraints) and every port's slack to within 0.001 ps, against both the
+sign-off reading and the slack-only run.
 
 Both sessions read the kit's clock-gate Liberty as the sign-off does, without
 the condition on the enabled ``CLK`` to ``GCLK`` fall arc. With the kit's files
-unchanged, OpenSTA times the ``shift`` mode differently from the sign-off. It
-chose other reference registers at every corner (for ``clk_core`` at the slow
-corner ``u_matrix_engine.u_angle_store.tag[17]`` in place of
-``u_front_end.window_i[14][1]``), so the top's test timing should read those
-cells the same way.
+unchanged, OpenSTA times the ``shift`` mode differently from the sign-off. On
+revision A's layout of release 1.2 it chose other reference registers at every
+corner (for ``clk_core`` at the slow corner
+``u_matrix_engine.u_angle_store.tag[17]`` in place of the sign-off's
+register), so the top's test timing should read those cells the same way. This
+was not tried again on run r33's layout.
 
 Writing a model with both corners loaded gives the fast model the slow
 clock-to-output, and a driving cell on the clock port is counted into every arc
@@ -523,36 +557,37 @@ the block or at idle ports, so the model is tighter than the block there.
 
 Each output of a model has two arcs from its clock, one for the shortest path
 and one for the longest. For example, the rise delays from ``clk_core`` to
-``res_valid`` at zero clock slew and the smallest load of the tables (2.17 fF)
-are these, in the models of ``handoff/`` (commit e84045a):
+``res_valid`` at zero clock slew and the smallest load of the tables
+(0.81 fF) are these, in the models of ``handoff/a`` (commit 20473f3) and
+``handoff/b`` (commit 3ddd682):
 
 .. list-table::
    :header-rows: 1
 
    * - model
-     - shortest, A (r14)
-     - longest, A (r14)
-     - shortest, B (r15)
-     - longest, B (r15)
+     - shortest, A (r33)
+     - longest, A (r33)
+     - shortest, B (r37)
+     - longest, B (r37)
    * - slow
-     - 441.9 ps
-     - 599.3 ps
-     - 520.0 ps
-     - 624.2 ps
+     - 432.8 ps
+     - 661.7 ps
+     - 512.9 ps
+     - 678.5 ps
    * - typical
-     - 316.9 ps
-     - 439.9 ps
-     - 368.7 ps
-     - 454.7 ps
+     - 317.9 ps
+     - 482.5 ps
+     - 370.6 ps
+     - 493.9 ps
    * - fast
-     - 246.1 ps
-     - 347.8 ps
-     - 282.4 ps
-     - 358.3 ps
+     - 252.5 ps
+     - 380.6 ps
+     - 288.2 ps
+     - 388.6 ps
 
 In both revisions the longest path to ``res_valid`` starts at the core reset
 synchroniser (``u_core_reset.stage2``), as the sign-off's timing tables of runs
-r14 and r15 show. The SRAMs have typical views only, so every arc that runs
+r33 and r37 show. The SRAMs have typical views only, so every arc that runs
 through an SRAM is an estimate. None of the port arcs does.
 
 Hand-off package
@@ -567,33 +602,32 @@ views-revb`` rebuild them, and ``SHA256SUMS`` gives their sums, so a rebuilt
 file can be checked against the one that was handed off. The three SPEF files
 of a revision are one extraction and share one sum.
 
-The committed views were written by ``make views`` and ``make views-revb`` at
-commit e84045a, from the routed database of run r14 (revision A) and the ECO
-database of run r15 (revision B). The first line of each LEF and Liberty file
-says that ``make views`` wrote it. Each whole sign-off and each release run of
-a revision holds the committed files equal to the ones that its build has just
-made, in the sign-off's rebuilt check: the LEF, the SDC files and ``SHA256SUMS``
-byte for byte, and the Liberty models entry by entry within 1% or 0.5 ps.
-Through the sums file, that check also holds the GDS, SPEF and netlist byte
-for byte. In the release 1.1 build at commit a7f48a9, runs r16 (revision A)
-and r17 (revision B), the check passed 9 of 9 items in each revision, and again in runs r18 and r19,
-the same build made on a new machine.
+The committed views were written by ``make views`` and ``make views-revb`` from
+the routed database of run r33 (revision A, commit 20473f3) and the ECO
+database of run r37 (revision B, commit 3ddd682). The first line of each LEF
+and Liberty file says that ``make views`` wrote it. Each whole sign-off and
+each release run of a revision holds the committed files equal to the ones that
+its build has just made, in the sign-off's rebuilt check: the LEF, the SDC
+files and ``SHA256SUMS`` byte for byte, and the Liberty models entry by entry
+within 1% or 0.5 ps. Through the sums file, that check also holds the GDS, SPEF
+and netlist byte for byte. In run r33's whole sign-off the check passed 13 of
+13 items (the LEF, five Liberty models, six SDC files and ``SHA256SUMS``).
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - revision A (r14, r16)
-     - revision B (r15, r17)
+     - revision A (r33)
+     - revision B (r37)
    * - ``doa.gds``
-     - ``3f6aa4217018c0d7...``
-     - ``b3ae739ca6e34255...``
+     - ``3b649392794456a1...``
+     - ``e39742575fe7ff1a...``
    * - ``doa_slow.spef`` (also typical and fast)
-     - ``697723404c8c887d...``
-     - ``5ce8c8c631fcb925...``
+     - ``dd60b895181eba1d...``
+     - ``21bb053928585345...``
    * - ``doa.v``
-     - ``5097fdfe936b05f5...``
-     - ``e4efd55cf5337bb9...``
+     - ``193f62576351b034...``
+     - ``f7e577ca59b7ff1b...``
 
 The table gives the first 16 digits of each SHA-256 sum; ``SHA256SUMS`` holds
 them whole. Two builds of one layout made GDS files that differed in their
@@ -601,12 +635,13 @@ date records alone, because the GDS merge writes the time of the run into the
 library and every structure. The views recipe therefore copies the GDS with
 those dates cleared (``scripts/gds_dates.py``), and its sum follows the layout.
 The LEF abstracts of the two revisions are byte for byte the same, as the
-frozen outline, pins and grid require.
+frozen outline, pins and grid require (see Speed grades above for how it
+differs from release 1.2's).
 
 The views' SPEF is OpenROAD's extraction of the routed DEF, the same as the
-sign-off's: on run r14's layout both hold 58.43 pF to ground and 73.05 pF of
-coupling. Up to commit 2799a51 it was the layout tool's, with 8% more wire
-capacitance (see Extraction below).
+sign-off's: on run r33's layout both hold 59.79 pF to ground and 71.15 pF of
+coupling (see Extraction below for why the layout tool's extraction is not
+used).
 
 Timing the models against the sign-off
 --------------------------------------
@@ -630,7 +665,7 @@ stops if their mean differs from the table's by more than 0.1 ps. The late
 arrival is added to every ``-max`` budget and the early one to every ``-min``
 budget, because the model's arcs start at the clock pin. Each of these
 sessions reads the whole layout and takes about two and a half minutes, and the
-two corners of a mode run side by side. The sign-off runs r14 and r15 give
+two corners of a mode run side by side. The sign-off runs r33 and r37 give
 these arrivals:
 
 .. list-table::
@@ -640,43 +675,42 @@ these arrivals:
      - reference register
      - early
      - late
-   * - ``clk_core``, slow, r14
-     - ``u_front_end.window_i[14][1]``
-     - 270.2 ps
-     - 316.6 ps
-   * - ``clk_core``, fast, r14
-     - ``u_packer.sent_status[4]``
-     - 161.3 ps
-     - 188.2 ps
-   * - ``clk_reg``, slow, r14
-     - ``u_reg_front.rdata_q[16]``
-     - 75.5 ps
-     - 99.7 ps
-   * - ``clk_reg``, fast, r14
-     - ``u_reg_front.rdata_q[2]``
-     - 39.1 ps
+   * - ``clk_core``, slow, r33
+     - ``u_front_end.window_q[14][13]``
+     - 286.6 ps
+     - 334.9 ps
+   * - ``clk_core``, fast, r33
+     - ``u_front_end.window_q[5][12]``
+     - 174.4 ps
+     - 201.6 ps
+   * - ``clk_reg``, slow, r33
+     - ``u_reg_front.rdata_q[10]``
+     - 91.3 ps
+     - 114.5 ps
+   * - ``clk_reg``, fast, r33
+     - ``u_reg_front.rdata_q[30]``
+     - 49.3 ps
+     - 59.7 ps
+   * - ``clk_core``, slow, r37
+     - ``u_front_end.window_i[16][1]``
+     - 286.7 ps
+     - 335.0 ps
+   * - ``clk_core``, fast, r37
+     - ``u_matrix_engine.g_lane[1].u_lane.rounded2_top[19]``
+     - 173.4 ps
+     - 202.6 ps
+   * - ``clk_reg``, slow, r37
+     - ``u_reg_reset.stage2``
+     - 92.9 ps
+     - 113.8 ps
+   * - ``clk_reg``, fast, r37
+     - ``u_reg_front.rdata_q[27]``
      - 49.5 ps
-   * - ``clk_core``, slow, r15
-     - ``u_root_finder.u_iteration.h_delay[7][49]``
-     - 268.3 ps
-     - 318.7 ps
-   * - ``clk_core``, fast, r15
-     - ``u_front_end.window_q[7][5]``
-     - 162.0 ps
-     - 187.7 ps
-   * - ``clk_reg``, slow, r15
-     - ``u_reg_reset.stage1``
-     - 77.9 ps
-     - 98.9 ps
-   * - ``clk_reg``, fast, r15
-     - ``u_reg_front.held_data``
-     - 39.2 ps
-     - 49.7 ps
+     - 60.1 ps
 
-The earlier method moved every budget by the mean of the two. That gave the
-model half the spread (23.2 ps for ``clk_core`` at the slow corner of r14) of
-extra slack on setup and hold at every input, and took as much from every
-output.
+Moving every budget by the mean of the two instead would give the model half
+the spread (24.2 ps for ``clk_core`` at the slow corner of r33) of extra slack
+on setup and hold at every input, and take as much from every output.
 
 The model's clock-to-output arcs carry no derate. The layout tool's
 ``write_timing_model`` applies the SDC's derates to the check arcs only, and it
@@ -686,11 +720,12 @@ on the model's instance, as the top must (see the advice below)::
    set_timing_derate -cell_delay -late 1.05 [get_cells block]
    set_timing_derate -cell_delay -early 0.95 [get_cells block]
 
-It reaches the clock-to-output arcs and nothing else. On revision A's slow
-functional model (r14 views) the longest path to ``res_valid`` grows from 636.8
-to 668.4 ps, against 668.0 ps in a flat session, and the shortest shrinks from
+It reaches the clock-to-output arcs and nothing else. This was measured on the
+previous layout (run r14) and not again on run r33. On revision A's slow
+functional model the longest path to ``res_valid`` grew from 636.8 to
+668.4 ps, against 668.0 ps in a flat session, and the shortest shrank from
 460.8 to 437.9 ps. The setup and hold paths of ``snap_data[11]``, which end on
-check arcs, keep their figures to the last digit.
+check arcs, kept their figures to the last digit.
 
 A port fails where the model's setup or hold slack is more than 10 ps above the
 sign-off's, where only one side has a path, or where the model lacks the port.
@@ -701,12 +736,12 @@ prints the most optimistic and the most pessimistic difference of each mode and
 corner. Ports without any path on either side (the unused register address and
 data bits) are listed and pass.
 
-The make targets would make a slack-only sign-off run for the comparison. The
-script reads nothing of that run but the slack check in its ``report.json``
-and the timing folders under ``timing/``, which a whole sign-off run writes in
-the same form, so for runs r14 and r15 the targets were pointed at the whole
-runs' folders. The views and the runs were taken as they stand (make's ``-o``),
-so that make runs only the comparison::
+The make targets make a slack-only sign-off run for the comparison, and
+``make signoff`` keeps it. The script reads nothing of that run but the slack
+check in its ``report.json`` and the timing folders under ``timing/``, which a
+whole sign-off run writes in the same form, so the targets can also be pointed
+at a whole run's folders. With the views and the run taken as they stand
+(make's ``-o``), make runs only the comparison::
 
    make -o build/views/a/doa.lef -o build/signoff/doa/report.json \
      port-budgets SLACK_RUN=build/signoff/doa
@@ -718,133 +753,72 @@ Results
 
 Both revisions pass in both modes. The table gives the model's slack minus the
 sign-off's, the most optimistic and the most pessimistic difference of each
-mode and corner, for three states of the views and the script:
-
-* before: the script as of commit fdb8646 (mean arrival, no derate) on the
-  views of commit 2490c6d, which carried the layout tool's extraction;
-* method: the script of commit a974f01 (reference arrivals, instance derate)
-  on the same views;
-* now: the same script on the views of commit c31ac90, whose SPEF is
-  OpenROAD's extraction (see Extraction below). The committed views of
-  commit e84045a (``handoff/``) differ from them only in the SPEF's date
-  line, and the comparison at the end of ``make signoff`` in runs r16 and r17,
-  and again in r18 and r19, gave the same figures.
-
-All three are on the routed databases of runs r14 (revision A) and r15
-(revision B), against those runs' sign-off.
+mode and corner, for the committed views (``handoff/a`` and ``handoff/b``)
+against the slack-only sign-off runs of r33 and r37.
 
 .. list-table::
    :header-rows: 1
 
    * - revision, mode, corner
-     - before, most optimistic
-     - method, most optimistic
-     - now, most optimistic
-     - now, most pessimistic
-   * - A (r14), ``func``, slow
-     - +28.9 ps, ``res_ready`` hold
-     - +5.7 ps, ``res_ready`` hold
-     - +1.3 ps, ``reg_rdata[25]`` hold
-     - -22.1 ps, ``snap_valid`` setup
-   * - A (r14), ``func``, fast
-     - +17.3 ps, ``res_ready`` hold
-     - +3.8 ps, ``res_ready`` hold
-     - +1.0 ps, ``reg_ack`` hold
-     - -1.7 ps, ``snap_valid`` setup
-   * - A (r14), ``shift``, slow
-     - +28.1 ps, ``scan_in[2]`` hold
-     - +7.3 ps, ``scan_out[2]`` hold
-     - +1.3 ps, ``scan_in[7]`` hold
-     - -1.0 ps, ``scan_out[0]`` setup
-   * - A (r14), ``shift``, fast
-     - +16.0 ps, ``scan_in[2]`` hold
-     - +4.5 ps, ``scan_out[7]`` setup
-     - +0.8 ps, ``scan_out[7]`` hold
-     - -0.4 ps, ``scan_out[0]`` setup
-   * - B (r15), ``func``, slow
-     - +30.9 ps, ``res_ready`` hold
-     - +5.7 ps, ``res_ready`` hold
-     - +1.7 ps, ``reg_wdata[12]`` hold
-     - -22.1 ps, ``snap_valid`` setup
-   * - B (r15), ``func``, fast
-     - +16.6 ps, ``res_ready`` hold
-     - +3.8 ps, ``res_ready`` hold
-     - +1.0 ps, ``reg_ack`` hold
-     - -1.7 ps, ``snap_valid`` setup
-   * - B (r15), ``shift``, slow
-     - +30.0 ps, ``scan_in[2]`` hold
-     - +6.0 ps, ``scan_in[7]`` hold
-     - +1.4 ps, ``scan_out[7]`` hold
-     - -1.0 ps, ``scan_out[0]`` setup
-   * - B (r15), ``shift``, fast
-     - +15.3 ps, ``scan_in[2]`` hold
-     - +2.5 ps, ``scan_in[2]`` hold
-     - +0.8 ps, ``scan_out[7]`` hold
-     - -0.4 ps, ``scan_out[0]`` setup
+     - most optimistic
+     - most pessimistic
+   * - A (r33), ``func``, slow
+     - +1.4 ps, ``reg_rdata[22]`` hold
+     - -33.1 ps, ``snap_valid`` setup
+   * - A (r33), ``func``, fast
+     - +1.1 ps, ``reg_ack`` hold
+     - -2.6 ps, ``res_ready`` hold
+   * - A (r33), ``shift``, slow
+     - +1.5 ps, ``scan_in[7]`` setup
+     - -0.9 ps, ``scan_out[2]`` setup
+   * - A (r33), ``shift``, fast
+     - +1.0 ps, ``scan_out[7]`` hold
+     - -0.5 ps, ``scan_out[1]`` setup
+   * - B (r37), ``func``, slow
+     - +1.6 ps, ``reg_wdata[9]`` hold
+     - -33.1 ps, ``snap_valid`` setup
+   * - B (r37), ``func``, fast
+     - +1.1 ps, ``reg_ack`` hold
+     - -2.6 ps, ``res_ready`` hold
+   * - B (r37), ``shift``, slow
+     - +1.6 ps, ``scan_in[7]`` setup
+     - -0.9 ps, ``scan_out[2]`` setup
+   * - B (r37), ``shift``, fast
+     - +1.1 ps, ``scan_out[7]`` hold
+     - -0.5 ps, ``scan_out[1]`` setup
 
-Before, 324 of revision A's 784 comparisons were more than 10 ps optimistic
-(333 of 804 in revision B). With the reference arrivals and the derate none
-was, and the largest optimistic difference was 7.3 ps. With OpenROAD's
-extraction it is 1.7 ps. For example, at the slow corner of revision A the
-model now gives ``snap_data[11]`` 419.0 ps setup and 99.1 ps hold and
-``res_valid`` 201.2 ps setup, against the sign-off's 418.6, 98.9 and 201.6 ps.
+None of revision A's 784 comparisons and none of revision B's 804 is more than
+10 ps optimistic, and the largest optimistic difference is 1.6 ps. For example,
+at the slow corner of revision A the model gives ``snap_data[11]`` 449.1 ps
+setup and 64.2 ps hold and ``res_valid`` 165.8 ps setup, against the sign-off's
+448.7, 63.9 and 165.9 ps.
 
 A flat session showed that the wrapper times the model as the layout would be
-timed. It loads run r14's database and Liberty as the sign-off's timing script
-does, with the views' SPEF of commit 2490c6d (the layout tool's extraction) and the functional constraints as the sign-off
-applied them (its ``effective.sdc``), at the slow corner. Its reference arrivals
-are 268.3 and 314.5 ps, about 2 ps earlier than with the sign-off's extraction.
-Moved to the sign-off's arrivals, its figures agree with the wrapper's to
-0.3 ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - path, slow corner
-     - flat, views' SPEF
-     - same, moved to the sign-off's arrivals
-     - wrapper (model)
-     - sign-off (r14)
-   * - ``snap_data[11]`` setup
-     - 417.5 ps
-     - 415.4 ps
-     - 415.7 ps
-     - 418.6 ps
-   * - ``snap_data[11]`` hold
-     - 100.8 ps
-     - 102.7 ps
-     - 103.0 ps
-     - 98.9 ps
-   * - ``res_valid`` setup
-     - 197.4 ps
-     - 199.5 ps
-     - 199.2 ps
-     - 201.6 ps
-   * - ``res_valid`` hold
-     - 161.6 ps
-     - 159.7 ps
-     - 159.7 ps
-     - 160.7 ps
-
-With the sign-off's own extraction the same session gives the sign-off's
-figures to 0.01 ps. What is left between the wrapper and the sign-off is the
-extraction (below).
+timed. It was made on the previous layout (run r14) and not again on run r33.
+It loaded run r14's database and Liberty as the sign-off's timing script does,
+with the functional constraints as the sign-off applied them (its
+``effective.sdc``), at the slow corner. Moved to the sign-off's reference
+arrivals, its figures for ``snap_data[11]`` and ``res_valid`` agreed with the
+wrapper's to 0.3 ps, and with the sign-off's own extraction it gave the
+sign-off's figures to 0.01 ps. What is left between the wrapper and the
+sign-off is the extraction of the views (below).
 
 The largest pessimistic differences belong to ``snap_valid`` at the slow
-corner (-22.1 ps in both revisions now). The sign-off's table keeps the worst path of
-each endpoint only, so a path from an input that fans out can hide behind
-another start point at the same endpoint. The flat session with the sign-off's
-extraction finds 219.0 ps of setup slack from ``snap_valid``, where the table
-gives the port 237.8 ps. The sign-off's per-port figure is 18.8 ps optimistic
-there, and the model is on the safe side of both.
+corner (-33.1 ps in both revisions). The sign-off's table keeps the
+worst path of each endpoint only, so a path from an input that fans out can
+hide behind another start point at the same endpoint. On run r14's layout the
+flat session with the sign-off's extraction found 219.0 ps of setup slack from
+``snap_valid``, where the table gave the port 237.8 ps, so the sign-off's
+per-port figure was 18.8 ps optimistic there and the model on the safe side of
+both. The same comparison was not made on run r33.
 
 Extraction
 ~~~~~~~~~~
 
-Up to commit 2799a51 the views' SPEF was the layout tool's extraction, while
-the sign-off's is OpenROAD's ``extract_parasitics``, both with the platform's
-rules file and the same via resistances. On run r14's layout they differed as
-follows:
+The sign-off extracts with OpenROAD's ``extract_parasitics``, and the views
+recipe does the same. The layout tool has an extraction of its own, with the
+platform's rules file and the same via resistances, which we do not use. On
+the previous layout (run r14) the two differed as follows:
 
 .. list-table::
    :header-rows: 1
@@ -862,11 +836,8 @@ follows:
      - 142.3 pF
      - 131.5 pF
 
-Up to commit 2490c6d the views' SPEF had also held a thousandth of every via's
-resistance, because the view script sourced the platform's ``setRC.tcl``
-before any Liberty was read and took its kilohms as ohms. Since that fix the
-two files' resistance agrees within 2% (33.5 against 34.1 MOhm on r14), and
-the capacitance is the difference left.
+Their resistance agreed within 2% (33.5 against 34.1 MOhm), so the
+capacitance is the difference.
 
 Short nets gain most (17% on nets under 0.5 fF, 5% on nets over 10 fF). A
 least-squares fit of each net's capacitance to its wire length on each layer
@@ -886,11 +857,10 @@ tool 0.960 fF, whatever its extraction options (tools/README.rst). For an M2
 wire lying over an M1 wire of the same track the layout tool also drops the
 0.88 fF coupling of the rules. The layout tool's extraction is therefore seen
 to give wrong capacitance in the patterns that dense routing is made of, and
-OpenROAD's is the one to use for the views, as the sign-off does. Since commit
-2799a51 the views recipe runs that step in OpenROAD from the routed DEF, with
-the technology, cell and SRAM LEFs. On run r14's layout it writes the
-sign-off's extraction to the last digit (58.43 pF to ground and 73.05 pF of
-coupling), and the views of both revisions were rebuilt with it.
+OpenROAD's is the one to use for the views, as the sign-off does. The views
+recipe runs that step in OpenROAD from the routed DEF, with the technology,
+cell and SRAM LEFs, and on run r33's layout it writes the sign-off's
+extraction (59.79 pF to ground and 71.15 pF of coupling in both).
 
 Advice to the top
 ~~~~~~~~~~~~~~~~~
@@ -902,19 +872,24 @@ The top should time the block with its models, and:
   cell or by instance must name the block. The models' check arcs already
   carry the block's derates, so they must not be derated again
   (``-cell_check``).
-* allow 2 ps on the block's port paths. With the derate set, the models of
-  commit c31ac90 are at most 1.7 ps more optimistic than the block's sign-off
-  at any budgeted port (``reg_wdata[12]`` hold, revision B, ``func`` mode,
-  slow corner).
+* allow 2 ps on the block's port paths. With the derate set, the committed
+  models are at most 1.6 ps more optimistic than the block's sign-off at
+  any budgeted port (revision B at the slow
+  corner, ``reg_wdata[9]`` hold in the ``func`` mode and ``scan_in[7]`` setup
+  in the ``shift`` mode).
 * take the models' figure for ``snap_valid``, not the sign-off's per-port
-  slack, which is 18.8 ps optimistic there (r14).
+  slack, which was 18.8 ps optimistic there on the previous layout (run r14).
 
 What was not done
 -----------------
 
 The views were not timed at a top level against flat timing, the GDS was not
 checked by DRC or LVS outside the sign-off's own runs on the layout, and no
-typical-corner model of the ``shift`` mode is written. The flat session that
-the comparison was checked against ran on revision A at the slow corner only,
-and the typical models are not compared. The models' clock-to-output arcs
-still carry no derate, which the top's instance derate covers.
+typical-corner model of the ``shift`` mode is written. The flat sessions that
+the comparison was checked against (the wrapper against flat timing, the
+instance derate, ``snap_valid``) and the comparison of the two extractions ran
+on the previous layout (run r14), on revision A at the slow corner only, and
+were not repeated on run r33. The typical models are not compared. The models'
+clock-to-output arcs still carry no derate, which the top's instance derate
+covers. The 1 GHz grade has not been laid out and signed off with the mended
+root finder (see Speed grades).
