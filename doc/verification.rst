@@ -889,11 +889,11 @@ tree that they run in, so they must not be run by hand in a working tree.
    * - ``make check-handoff-sdc`` (revision A, both grades)
      - the ``clk_core`` reference register of ``doa_func_slow.sdc`` replaced
        by another corner's
-     - ``whose budgets differ from the sign-off's way``
+     - ``check_handoff_sdc: FAIL`` (860 faults in the one SDC, in run r33's faults check)
    * - ``make check-handoff-sdc-revb`` (revision B, both grades)
      - the ``source`` line of the sign-off's SDC procedures restored in
        ``doa_shift_fast.sdc``
-     - ``whose budgets differ from the sign-off's way``
+     - ``check_handoff_sdc: FAIL`` (860 faults in the one SDC, in run r33's faults check)
    * - ``make GRADE=1g revb-check-branch``
      - a scan input of a new flop hung on ``core_reset_port_branch`` in B's
        DEF

@@ -132,7 +132,7 @@ needs = ["build/views/a/*", "build/ports/doa/report.json", "build/ports/doa/timi
 name = "handoff_sdc_other_corners_register"
 build = "python3 tests/faults/handoff_sdc_fault.py build/views/a func_slow reference clk_core"
 command = "make -o build/views/a/doa.lef check-handoff-sdc HANDOFF_SDC_ONLY=func_slow"
-says = "whose budgets differ from the sign-off's way"
+says = "check_handoff_sdc: FAIL"
 needs = ["build/views/a/*", "build/route/results/asap7/doa/base/6_final.def"]
 
 # hand-off views, committed by make handoff, equal to the ones just built

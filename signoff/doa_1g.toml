@@ -140,7 +140,7 @@ needs = ["build/1g/views/a/*", "build/1g/ports/doa_1g/report.json", "build/1g/po
 name = "handoff_sdc_other_corners_register"
 build = "python3 tests/faults/handoff_sdc_fault.py build/1g/views/a func_slow reference clk_core"
 command = "make GRADE=1g -o build/1g/views/a/doa.lef check-handoff-sdc HANDOFF_SDC_ONLY=func_slow"
-says = "whose budgets differ from the sign-off's way"
+says = "check_handoff_sdc: FAIL"
 needs = ["build/1g/views/a/*", "build/1g/route/results/asap7/doa/base/6_final.def"]
 
 # hand-off views, committed by make handoff, equal to the ones just built

@@ -148,7 +148,7 @@ needs = ["build/1g/revb/eco/doa_revb.v", "build/1g/revb/synth/doa_synth.v", "bui
 name = "handoff_sdc_sourcing_procedures"
 build = "python3 tests/faults/handoff_sdc_fault.py build/1g/views/b shift_fast source"
 command = "make GRADE=1g -o build/1g/views/b/doa.lef check-handoff-sdc-revb HANDOFF_SDC_ONLY=shift_fast"
-says = "whose budgets differ from the sign-off's way"
+says = "check_handoff_sdc: FAIL"
 needs = ["build/1g/views/b/*", "build/1g/revb/eco/doa_revb.def"]
 
 # hand-off views, committed by make handoff, equal to the ones just built

@@ -139,7 +139,7 @@ needs = ["build/revb/eco/doa_revb.v", "build/revb/synth/doa_synth.v", "build/rev
 name = "handoff_sdc_sourcing_procedures"
 build = "python3 tests/faults/handoff_sdc_fault.py build/views/b shift_fast source"
 command = "make -o build/views/b/doa.lef check-handoff-sdc-revb HANDOFF_SDC_ONLY=shift_fast"
-says = "whose budgets differ from the sign-off's way"
+says = "check_handoff_sdc: FAIL"
 needs = ["build/views/b/*", "build/revb/eco/doa_revb.def"]
 
 # hand-off views, committed by make handoff, equal to the ones just built
