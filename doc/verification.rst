@@ -472,13 +472,12 @@ project's SDC read the way the sign-off reads it: each port's delays (clock,
 edge, reference pin, minimum and maximum, value), every other constraint, and
 each constrained port's setup and hold slack within 0.05 ps. ``make signoff``
 runs them after the port budgets, also against the slack-only sign-off run's
-own reading of the SDC. On the views of revision A with the ``clk_core``
-reference register of another corner written into ``doa_func_slow.sdc`` the
-check names 148 ports whose budgets differ and 268 port slacks that differ by
-up to 1.649 ps, exit 1. With the ``source`` line restored in
-``doa_shift_fast.sdc`` it names the file as sourcing a file and calling the
-helper, 17 ports and two other constraints, exit 1. Both are planted faults
-of the sign-off (below).
+own reading of the SDC. On the views of run r33 with the ``clk_core``
+reference register of another corner written into ``doa_func_slow.sdc``, the
+planted fault of revision A (below), the check listed each differing delay
+and ended ``check_handoff_sdc: FAIL, 860 faults in 1 modes and corners``,
+exit 1. Revision B's planted fault restores the ``source`` line in
+``doa_shift_fast.sdc``.
 
 The sign-off reads the kit's sequential Liberty with one condition taken off
 the clock gates' CLK to GCLK arc, and the script makes the same edit, copied
@@ -893,7 +892,7 @@ tree that they run in, so they must not be run by hand in a working tree.
    * - ``make check-handoff-sdc-revb`` (revision B, both grades)
      - the ``source`` line of the sign-off's SDC procedures restored in
        ``doa_shift_fast.sdc``
-     - ``check_handoff_sdc: FAIL`` (860 faults in the one SDC, in run r33's faults check)
+     - ``check_handoff_sdc: FAIL``
    * - ``make GRADE=1g revb-check-branch``
      - a scan input of a new flop hung on ``core_reset_port_branch`` in B's
        DEF

@@ -1,20 +1,20 @@
 name,figure,value
-doa,bench_cycles_per_detection,8442
+doa,bench_cycles_per_detection,8437
 doa,bench_engine_cycles,8542
 doa,bench_root_cycles,8508
-doa,cell_area_um2,14072.1
+doa,cell_area_um2,14135.8
 doa,core_area_um2,39035
 doa,die_area_um2,39925.2
 doa,excepted_endpoints,612
 doa,exceptions,22
-doa,hold_slack_ns,0.010244
+doa,hold_slack_ns,0.010459
 doa,max_delays_ns,1.176
 doa,period_ns,1.176
-doa,power_mw,69.6521
-doa,setup_slack_ns,0.030177
-doa,synth_cells,80124
-doa,timed_endpoints,64770
-doa,wire_length_um,741732
+doa,power_mw,70.156
+doa,setup_slack_ns,0.033097
+doa,synth_cells,80547
+doa,timed_endpoints,64874
+doa,wire_length_um,750638
 doa_1g,bench_cycles_per_detection,8442
 doa_1g,bench_engine_cycles,8542
 doa_1g,bench_root_cycles,8508
