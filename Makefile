@@ -24,7 +24,7 @@ else ifeq ($(GRADE),1g)
 BUILD := build/1g
 CORE_PERIOD := 1000
 LEVEL := doa_1g
-GRADE_FILES := flow/grade_1g.mk flow/floorplan_1g.tcl flow/pins_released.tcl flow/reset_branch.tcl flow/global_place_1g.tcl handoff/a/doa.lef
+GRADE_FILES := flow/grade_1g.mk flow/floorplan_1g.tcl flow/reset_branch.tcl flow/global_place_1g.tcl
 DESIGN := $(BUILD)/design.json
 else
 $(error GRADE is 850 or 1g, not $(GRADE))
@@ -64,7 +64,7 @@ $(STAMPS)/$(1).sha: FORCE
 endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) $(RTL_INCLUDES) tools/synth.tcl constraints/doa_func.sdc))
-$(eval $(call stamp,floorplan,$(SYNTH)/doa_synth.v flow/config.mk flow/floorplan.tcl flow/pins.tcl \
+$(eval $(call stamp,floorplan,$(SYNTH)/doa_synth.v flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pins_released.tcl flow/released_pins.lef \
   flow/tapcell.tcl flow/pdn.tcl flow/pdn_stacks.tcl flow/scan_swap.tcl flow/check_grid.tcl flow/dont_use.tcl constraints/doa_func.sdc \
   $(GRADE_FILES)))
 $(eval $(call stamp,place,$(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/channel_density.tcl flow/channel_density_drop.tcl))

@@ -162,7 +162,10 @@ foreach first $macros {
 }
 
 # pins
+# The placer's places follow the netlist, so they are replaced by the released
+# ones.
 source [file join [file dirname [info script]] pins.tcl]
+source [file join [file dirname [info script]] pins_released.tcl]
 
 # M7 reservation
 # A third of the M7 tracks stays free for the SoC's radar-cube bus: in every

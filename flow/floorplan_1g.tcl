@@ -1,6 +1,4 @@
-# Vicenza-DOA 1 GHz grade after the floorplan: the pins where the released
-# grade has them, the released grade's scan flop swap, then the reset branch
-# to the port gates
-source $::env(DOA_ROOT)/flow/pins_released.tcl
+# Vicenza-DOA 1 GHz grade after the floorplan: the released grade's scan flop
+# swap, then the reset branch to the port gates
 source $::env(DOA_ROOT)/flow/scan_swap.tcl
 source $::env(DOA_ROOT)/flow/reset_branch.tcl

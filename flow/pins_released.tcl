@@ -1,10 +1,11 @@
-# Vicenza-DOA 1 GHz grade: every signal pin where the released 850 MHz grade
-# has it, so that the SoC's floorplan is the same for either grade. The places
-# are read from the released LEF abstract (handoff/a/doa.lef), after the pin
-# placer of flow/pins.tcl has run on this grade's netlist; a pin that the LEF
-# lacks, or a LEF pin that the block lacks, stops the flow.
+# Vicenza-DOA released pins: every signal pin where the released block has it,
+# so that the SoC's floorplan stays the same for either grade and any later
+# netlist. The places are read from the pin sections of the released LEF
+# abstract (flow/released_pins.lef), after the pin placer of flow/pins.tcl has
+# run on this netlist; a pin that the file lacks, or a pin of the file that
+# the block lacks, stops the flow.
 
-set lef_path $::env(DOA_ROOT)/handoff/a/doa.lef
+set lef_path $::env(DOA_ROOT)/flow/released_pins.lef
 set channel [open $lef_path]
 set pin ""
 set layer ""
