@@ -33,7 +33,7 @@ Revisions
      - threshold Jacobi: a rotation whose off-diagonal pivot is below 2^-k of
        the block scale is skipped
      - ECO on run r33's routed database, run r37, slack-only sign-off passed,
-       whole sign-off not ended
+       no whole sign-off (see below)
      - ``make views-revb`` on the ECO database of run r37, committed in
        ``handoff/b`` (commit 3ddd682)
 
@@ -62,10 +62,10 @@ rebuilt check 13 of 13 items) but ended ``SIGNOFF FAIL``. Of the eight faults
 that it plants to see the project's checks fail, one (a hand-off SDC that
 counts the slow corner's budgets from the fast corner's reference register) was
 caught by the hand-off SDC check, but not with the message that the sign-off's
-fault list expects. Revision A of run r33 is therefore not signed off until a
-sign-off of it passes. Run r37's whole sign-off had not ended, so its power, IR
-and rebuilt figures are not given here, and revision B's column of the power
-table is run r15's, of the previous layout.
+fault list expects. Revision A of run r33 is therefore not signed off. The
+whole sign-off of run r37 did not run to its end. It passed its first checks,
+the rebuilt check among them (13 of 13 items), but gave no power or IR figures,
+so revision B's column of the power table is run r15's, of the previous layout.
 
 Speed grades
 ------------
@@ -96,7 +96,10 @@ the west edge (``snap_*``, up to 10.7 um away), all 67 of the east edge
 (``res_*``, up to 23.9 um), 21 register-port and reset pins of the north edge
 and four ``scan_out`` pins (up to 0.7 um). The 1 GHz views still carry release
 1.2's abstract, so the two grades no longer share one abstract, and a top laid
-out for release 1.2 must move its connections to the 850 MHz grade's new pins.
+out for release 1.2 must move its connections to take the 850 MHz views of run
+r33. The flow now places every signal pin of both grades as release 1.2's
+abstract has it, so the next layout of either grade will have those pins
+again.
 
 .. list-table::
    :header-rows: 1
@@ -611,7 +614,9 @@ its build has just made, in the sign-off's rebuilt check: the LEF, the SDC
 files and ``SHA256SUMS`` byte for byte, and the Liberty models entry by entry
 within 1% or 0.5 ps. Through the sums file, that check also holds the GDS, SPEF
 and netlist byte for byte. In run r33's whole sign-off the check passed 13 of
-13 items (the LEF, five Liberty models, six SDC files and ``SHA256SUMS``).
+13 items (the LEF, five Liberty models, six SDC files and ``SHA256SUMS``), and
+in the first checks of a whole sign-off of run r37, which did not run to its
+end, it passed 13 of 13 as well.
 
 .. list-table::
    :header-rows: 1
