@@ -127,9 +127,9 @@ eco: $(ROUTE_RESULTS)/5_2_route.def
 
 $(ROUTE_RESULTS)/5_2_route.def: $(STAMPS)/eco.sha $(ROUTE_RESULTS)/5_2_detail.odb
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_func \
-	  DOA_ECO_FROM=5_2_detail.odb DOA_ECO_SDC=$(abspath $(FLOW_SDC))
+	  DOA_ECO_FROM=5_2_detail.odb DOA_ECO_DRC=5_route_drc.rpt DOA_ECO_SDC=$(abspath $(FLOW_SDC))
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_shift \
-	  DOA_ECO_FROM=5_2_route.odb DOA_ECO_SDC=$(CURDIR)/constraints/doa_shift.sdc
+	  DOA_ECO_FROM=5_2_route.odb DOA_ECO_DRC=5_eco_drc.rpt DOA_ECO_SDC=$(CURDIR)/constraints/doa_shift.sdc
 	DB=$(ROUTE_RESULTS)/5_2_route.odb DEF=$@ $(LAYOUT_SCRIPT) flow/write_def.tcl
 
 # fill cells, final report with extraction, GDS

@@ -37,6 +37,32 @@ foreach port [$block getBTerms] {
   lappend bare_ports [$port getName]
 }
 
+# shorts left by detailed routing
+# The router can give up on a last short (run r38: one on M6 at the lane
+# channel's south mouth), and extraction refuses a layout that has one. The
+# nets of each short in the previous stage's report lose their wires and are
+# routed again.
+set drc_report $::env(REPORTS_DIR)/$::env(DOA_ECO_DRC)
+set shorted {}
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] { dict set shorted $name 1 }
+  }
+  close $channel
+}
+if {[dict size $shorted]} {
+  global_route -start_incremental
+  foreach name [dict keys $shorted] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  puts "routed again: [dict size $shorted] nets of the violations in $drc_report"
+}
+
 # Each round times the extracted wires, mends what misses, and routes the
 # changed nets again. The repair commands price wires by estimate, which read
 # about 16 ps more hold slack than extraction at the worst end, so hold misses
