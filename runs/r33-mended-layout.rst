@@ -36,7 +36,7 @@ and ended::
 The hand-off SDC check did fail on the damaged copy (``check_handoff_sdc:
 FAIL, 860 faults in 1 modes and corners``), but the entry quoted a message
 of a later version of the script. The four entries now quote the line that
-the script prints (commit after 82b4122).
+the script prints (commit 2d7d348).
 
 Two faults of the layout itself decided against this run. The pin placer
 follows the netlist, and it put 159 of the 234 signal pins at other places
