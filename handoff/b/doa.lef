@@ -31,7 +31,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  118.272 158.136 118.296 158.22 ;
+        RECT  118.176 158.136 118.2 158.22 ;
     END
   END reg_ack
   PIN reg_addr[0]
@@ -55,7 +55,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  115.872 158.136 115.896 158.22 ;
+        RECT  115.584 158.136 115.608 158.22 ;
     END
   END reg_addr[11]
   PIN reg_addr[1]
@@ -71,7 +71,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  118.368 158.136 118.392 158.22 ;
+        RECT  118.56 158.136 118.584 158.22 ;
     END
   END reg_addr[2]
   PIN reg_addr[3]
@@ -79,7 +79,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  118.176 158.136 118.2 158.22 ;
+        RECT  118.464 158.136 118.488 158.22 ;
     END
   END reg_addr[3]
   PIN reg_addr[4]
@@ -87,7 +87,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  118.08 158.136 118.104 158.22 ;
+        RECT  118.272 158.136 118.296 158.22 ;
     END
   END reg_addr[4]
   PIN reg_addr[5]
@@ -95,7 +95,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  117.792 158.136 117.816 158.22 ;
+        RECT  117.696 158.136 117.72 158.22 ;
     END
   END reg_addr[5]
   PIN reg_addr[6]
@@ -111,7 +111,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  117.696 158.136 117.72 158.22 ;
+        RECT  117.504 158.136 117.528 158.22 ;
     END
   END reg_addr[7]
   PIN reg_addr[8]
@@ -135,7 +135,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.232 158.136 119.256 158.22 ;
+        RECT  119.712 158.136 119.736 158.22 ;
     END
   END reg_rdata[0]
   PIN reg_rdata[10]
@@ -143,7 +143,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.328 158.136 119.352 158.22 ;
+        RECT  120 158.136 120.024 158.22 ;
     END
   END reg_rdata[10]
   PIN reg_rdata[11]
@@ -151,7 +151,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.808 158.136 119.832 158.22 ;
+        RECT  120.096 158.136 120.12 158.22 ;
     END
   END reg_rdata[11]
   PIN reg_rdata[12]
@@ -159,7 +159,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.096 158.136 120.12 158.22 ;
+        RECT  119.904 158.136 119.928 158.22 ;
     END
   END reg_rdata[12]
   PIN reg_rdata[13]
@@ -167,7 +167,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.712 158.136 119.736 158.22 ;
+        RECT  119.808 158.136 119.832 158.22 ;
     END
   END reg_rdata[13]
   PIN reg_rdata[14]
@@ -175,7 +175,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120 158.136 120.024 158.22 ;
+        RECT  119.616 158.136 119.64 158.22 ;
     END
   END reg_rdata[14]
   PIN reg_rdata[15]
@@ -183,7 +183,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.904 158.136 119.928 158.22 ;
+        RECT  119.52 158.136 119.544 158.22 ;
     END
   END reg_rdata[15]
   PIN reg_rdata[16]
@@ -191,7 +191,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.616 158.136 119.64 158.22 ;
+        RECT  119.424 158.136 119.448 158.22 ;
     END
   END reg_rdata[16]
   PIN reg_rdata[17]
@@ -199,7 +199,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.424 158.136 119.448 158.22 ;
+        RECT  119.328 158.136 119.352 158.22 ;
     END
   END reg_rdata[17]
   PIN reg_rdata[18]
@@ -207,7 +207,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.52 158.136 119.544 158.22 ;
+        RECT  119.232 158.136 119.256 158.22 ;
     END
   END reg_rdata[18]
   PIN reg_rdata[19]
@@ -263,7 +263,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  118.56 158.136 118.584 158.22 ;
+        RECT  118.368 158.136 118.392 158.22 ;
     END
   END reg_rdata[24]
   PIN reg_rdata[25]
@@ -271,7 +271,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  118.464 158.136 118.488 158.22 ;
+        RECT  118.08 158.136 118.104 158.22 ;
     END
   END reg_rdata[25]
   PIN reg_rdata[26]
@@ -295,7 +295,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  117.504 158.136 117.528 158.22 ;
+        RECT  117.792 158.136 117.816 158.22 ;
     END
   END reg_rdata[28]
   PIN reg_rdata[29]
@@ -663,7 +663,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 124.896 252.34 124.92 ;
+        RECT  252.256 122.592 252.34 122.616 ;
     END
   END res_data[0]
   PIN res_data[10]
@@ -671,7 +671,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 128.832 252.34 128.856 ;
+        RECT  252.256 123.264 252.34 123.288 ;
     END
   END res_data[10]
   PIN res_data[11]
@@ -679,7 +679,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 127.584 252.34 127.608 ;
+        RECT  252.256 123.168 252.34 123.192 ;
     END
   END res_data[11]
   PIN res_data[12]
@@ -687,7 +687,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 127.488 252.34 127.512 ;
+        RECT  252.256 123.36 252.34 123.384 ;
     END
   END res_data[12]
   PIN res_data[13]
@@ -695,7 +695,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 127.392 252.34 127.416 ;
+        RECT  252.256 122.016 252.34 122.04 ;
     END
   END res_data[13]
   PIN res_data[14]
@@ -703,7 +703,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 128.64 252.34 128.664 ;
+        RECT  252.256 121.824 252.34 121.848 ;
     END
   END res_data[14]
   PIN res_data[15]
@@ -711,7 +711,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 128.544 252.34 128.568 ;
+        RECT  252.256 122.496 252.34 122.52 ;
     END
   END res_data[15]
   PIN res_data[16]
@@ -719,7 +719,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 126.816 252.34 126.84 ;
+        RECT  252.256 113.664 252.34 113.688 ;
     END
   END res_data[16]
   PIN res_data[17]
@@ -727,7 +727,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 127.296 252.34 127.32 ;
+        RECT  252.256 113.76 252.34 113.784 ;
     END
   END res_data[17]
   PIN res_data[18]
@@ -735,7 +735,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 127.776 252.34 127.8 ;
+        RECT  252.256 113.568 252.34 113.592 ;
     END
   END res_data[18]
   PIN res_data[19]
@@ -743,7 +743,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 128.16 252.34 128.184 ;
+        RECT  252.256 114.816 252.34 114.84 ;
     END
   END res_data[19]
   PIN res_data[1]
@@ -751,7 +751,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 126.144 252.34 126.168 ;
+        RECT  252.256 121.44 252.34 121.464 ;
     END
   END res_data[1]
   PIN res_data[20]
@@ -759,7 +759,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 128.448 252.34 128.472 ;
+        RECT  252.256 114.912 252.34 114.936 ;
     END
   END res_data[20]
   PIN res_data[21]
@@ -767,7 +767,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 128.256 252.34 128.28 ;
+        RECT  252.256 114.72 252.34 114.744 ;
     END
   END res_data[21]
   PIN res_data[22]
@@ -775,7 +775,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 127.104 252.34 127.128 ;
+        RECT  252.256 114.048 252.34 114.072 ;
     END
   END res_data[22]
   PIN res_data[23]
@@ -783,7 +783,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 127.008 252.34 127.032 ;
+        RECT  252.256 114.336 252.34 114.36 ;
     END
   END res_data[23]
   PIN res_data[24]
@@ -791,7 +791,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 130.272 252.34 130.296 ;
+        RECT  252.256 122.4 252.34 122.424 ;
     END
   END res_data[24]
   PIN res_data[25]
@@ -799,7 +799,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 130.08 252.34 130.104 ;
+        RECT  252.256 122.304 252.34 122.328 ;
     END
   END res_data[25]
   PIN res_data[26]
@@ -807,7 +807,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 129.408 252.34 129.432 ;
+        RECT  252.256 123.648 252.34 123.672 ;
     END
   END res_data[26]
   PIN res_data[27]
@@ -815,7 +815,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 130.176 252.34 130.2 ;
+        RECT  252.256 122.784 252.34 122.808 ;
     END
   END res_data[27]
   PIN res_data[28]
@@ -823,7 +823,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 129.312 252.34 129.336 ;
+        RECT  252.256 123.744 252.34 123.768 ;
     END
   END res_data[28]
   PIN res_data[29]
@@ -831,7 +831,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 130.368 252.34 130.392 ;
+        RECT  252.256 123.456 252.34 123.48 ;
     END
   END res_data[29]
   PIN res_data[2]
@@ -839,7 +839,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 126.336 252.34 126.36 ;
+        RECT  252.256 121.632 252.34 121.656 ;
     END
   END res_data[2]
   PIN res_data[30]
@@ -847,7 +847,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 129.504 252.34 129.528 ;
+        RECT  252.256 123.552 252.34 123.576 ;
     END
   END res_data[30]
   PIN res_data[31]
@@ -855,7 +855,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 129.216 252.34 129.24 ;
+        RECT  252.256 123.84 252.34 123.864 ;
     END
   END res_data[31]
   PIN res_data[32]
@@ -863,7 +863,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 123.936 252.34 123.96 ;
+        RECT  252.256 117.888 252.34 117.912 ;
     END
   END res_data[32]
   PIN res_data[33]
@@ -871,7 +871,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 122.688 252.34 122.712 ;
+        RECT  252.256 117.6 252.34 117.624 ;
     END
   END res_data[33]
   PIN res_data[34]
@@ -879,7 +879,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 122.496 252.34 122.52 ;
+        RECT  252.256 117.792 252.34 117.816 ;
     END
   END res_data[34]
   PIN res_data[35]
@@ -887,7 +887,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 123.648 252.34 123.672 ;
+        RECT  252.256 115.968 252.34 115.992 ;
     END
   END res_data[35]
   PIN res_data[36]
@@ -895,7 +895,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 122.592 252.34 122.616 ;
+        RECT  252.256 116.448 252.34 116.472 ;
     END
   END res_data[36]
   PIN res_data[37]
@@ -903,7 +903,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 123.84 252.34 123.864 ;
+        RECT  252.256 116.256 252.34 116.28 ;
     END
   END res_data[37]
   PIN res_data[38]
@@ -911,7 +911,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 122.784 252.34 122.808 ;
+        RECT  252.256 117.12 252.34 117.144 ;
     END
   END res_data[38]
   PIN res_data[39]
@@ -919,7 +919,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 123.072 252.34 123.096 ;
+        RECT  252.256 116.064 252.34 116.088 ;
     END
   END res_data[39]
   PIN res_data[3]
@@ -927,7 +927,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 124.992 252.34 125.016 ;
+        RECT  252.256 122.208 252.34 122.232 ;
     END
   END res_data[3]
   PIN res_data[40]
@@ -935,7 +935,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 134.016 252.34 134.04 ;
+        RECT  252.256 112.8 252.34 112.824 ;
     END
   END res_data[40]
   PIN res_data[41]
@@ -943,7 +943,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 135.264 252.34 135.288 ;
+        RECT  252.256 112.704 252.34 112.728 ;
     END
   END res_data[41]
   PIN res_data[42]
@@ -951,7 +951,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 134.784 252.34 134.808 ;
+        RECT  252.256 112.608 252.34 112.632 ;
     END
   END res_data[42]
   PIN res_data[43]
@@ -959,7 +959,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 134.112 252.34 134.136 ;
+        RECT  252.256 112.128 252.34 112.152 ;
     END
   END res_data[43]
   PIN res_data[44]
@@ -967,7 +967,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 133.92 252.34 133.944 ;
+        RECT  252.256 111.648 252.34 111.672 ;
     END
   END res_data[44]
   PIN res_data[45]
@@ -975,7 +975,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 135.36 252.34 135.384 ;
+        RECT  252.256 111.456 252.34 111.48 ;
     END
   END res_data[45]
   PIN res_data[46]
@@ -983,7 +983,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 134.976 252.34 135 ;
+        RECT  252.256 111.744 252.34 111.768 ;
     END
   END res_data[46]
   PIN res_data[47]
@@ -991,7 +991,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 135.072 252.34 135.096 ;
+        RECT  252.256 111.552 252.34 111.576 ;
     END
   END res_data[47]
   PIN res_data[48]
@@ -999,7 +999,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 128.736 252.34 128.76 ;
+        RECT  252.256 117.408 252.34 117.432 ;
     END
   END res_data[48]
   PIN res_data[49]
@@ -1007,7 +1007,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 129.12 252.34 129.144 ;
+        RECT  252.256 116.64 252.34 116.664 ;
     END
   END res_data[49]
   PIN res_data[4]
@@ -1015,7 +1015,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 126.24 252.34 126.264 ;
+        RECT  252.256 121.344 252.34 121.368 ;
     END
   END res_data[4]
   PIN res_data[50]
@@ -1023,7 +1023,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 129.792 252.34 129.816 ;
+        RECT  252.256 117.696 252.34 117.72 ;
     END
   END res_data[50]
   PIN res_data[51]
@@ -1031,7 +1031,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 129.024 252.34 129.048 ;
+        RECT  252.256 116.544 252.34 116.568 ;
     END
   END res_data[51]
   PIN res_data[52]
@@ -1039,7 +1039,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 129.888 252.34 129.912 ;
+        RECT  252.256 116.352 252.34 116.376 ;
     END
   END res_data[52]
   PIN res_data[53]
@@ -1047,7 +1047,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 129.696 252.34 129.72 ;
+        RECT  252.256 117.312 252.34 117.336 ;
     END
   END res_data[53]
   PIN res_data[54]
@@ -1055,7 +1055,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 129.6 252.34 129.624 ;
+        RECT  252.256 117.504 252.34 117.528 ;
     END
   END res_data[54]
   PIN res_data[55]
@@ -1063,7 +1063,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 128.928 252.34 128.952 ;
+        RECT  252.256 116.16 252.34 116.184 ;
     END
   END res_data[55]
   PIN res_data[56]
@@ -1071,7 +1071,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 132.96 252.34 132.984 ;
+        RECT  252.256 119.232 252.34 119.256 ;
     END
   END res_data[56]
   PIN res_data[57]
@@ -1079,7 +1079,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 132.864 252.34 132.888 ;
+        RECT  252.256 119.328 252.34 119.352 ;
     END
   END res_data[57]
   PIN res_data[58]
@@ -1087,7 +1087,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 132.768 252.34 132.792 ;
+        RECT  252.256 119.52 252.34 119.544 ;
     END
   END res_data[58]
   PIN res_data[59]
@@ -1095,7 +1095,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 131.424 252.34 131.448 ;
+        RECT  252.256 120.672 252.34 120.696 ;
     END
   END res_data[59]
   PIN res_data[5]
@@ -1103,7 +1103,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 125.952 252.34 125.976 ;
+        RECT  252.256 122.112 252.34 122.136 ;
     END
   END res_data[5]
   PIN res_data[60]
@@ -1111,7 +1111,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 131.52 252.34 131.544 ;
+        RECT  252.256 120.576 252.34 120.6 ;
     END
   END res_data[60]
   PIN res_data[61]
@@ -1119,7 +1119,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 131.328 252.34 131.352 ;
+        RECT  252.256 120.48 252.34 120.504 ;
     END
   END res_data[61]
   PIN res_data[62]
@@ -1127,7 +1127,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 131.808 252.34 131.832 ;
+        RECT  252.256 120.288 252.34 120.312 ;
     END
   END res_data[62]
   PIN res_data[63]
@@ -1135,7 +1135,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 132.384 252.34 132.408 ;
+        RECT  252.256 119.424 252.34 119.448 ;
     END
   END res_data[63]
   PIN res_data[6]
@@ -1143,7 +1143,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 125.184 252.34 125.208 ;
+        RECT  252.256 121.92 252.34 121.944 ;
     END
   END res_data[6]
   PIN res_data[7]
@@ -1151,7 +1151,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 125.088 252.34 125.112 ;
+        RECT  252.256 121.536 252.34 121.56 ;
     END
   END res_data[7]
   PIN res_data[8]
@@ -1159,7 +1159,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 128.352 252.34 128.376 ;
+        RECT  252.256 122.688 252.34 122.712 ;
     END
   END res_data[8]
   PIN res_data[9]
@@ -1167,7 +1167,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 127.68 252.34 127.704 ;
+        RECT  252.256 121.728 252.34 121.752 ;
     END
   END res_data[9]
   PIN res_last
@@ -1175,7 +1175,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 134.496 252.34 134.52 ;
+        RECT  252.256 122.88 252.34 122.904 ;
     END
   END res_last
   PIN res_ready
@@ -1183,7 +1183,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 134.592 252.34 134.616 ;
+        RECT  252.256 123.072 252.34 123.096 ;
     END
   END res_ready
   PIN res_valid
@@ -1191,7 +1191,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  252.256 134.688 252.34 134.712 ;
+        RECT  252.256 122.976 252.34 123 ;
     END
   END res_valid
   PIN rst_core_n
@@ -1199,7 +1199,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  127.584 158.136 127.608 158.22 ;
+        RECT  127.104 158.136 127.128 158.22 ;
     END
   END rst_core_n
   PIN rst_reg_n
@@ -1311,7 +1311,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.568 0 137.592 0.084 ;
+        RECT  137.952 0 137.976 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1319,7 +1319,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.952 0 137.976 0.084 ;
+        RECT  137.568 0 137.592 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1335,7 +1335,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.472 0 137.496 0.084 ;
+        RECT  138.144 0 138.168 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1343,7 +1343,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.144 0 138.168 0.084 ;
+        RECT  137.472 0 137.496 0.084 ;
     END
   END scan_out[7]
   PIN snap_data[0]
@@ -1351,7 +1351,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 100.416 0.084 100.44 ;
+        RECT  0 107.232 0.084 107.256 ;
     END
   END snap_data[0]
   PIN snap_data[10]
@@ -1359,7 +1359,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 99.072 0.084 99.096 ;
+        RECT  0 105.504 0.084 105.528 ;
     END
   END snap_data[10]
   PIN snap_data[11]
@@ -1367,7 +1367,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 98.304 0.084 98.328 ;
+        RECT  0 106.656 0.084 106.68 ;
     END
   END snap_data[11]
   PIN snap_data[12]
@@ -1375,7 +1375,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 98.4 0.084 98.424 ;
+        RECT  0 105.6 0.084 105.624 ;
     END
   END snap_data[12]
   PIN snap_data[13]
@@ -1383,7 +1383,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 98.208 0.084 98.232 ;
+        RECT  0 106.368 0.084 106.392 ;
     END
   END snap_data[13]
   PIN snap_data[14]
@@ -1391,7 +1391,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 99.744 0.084 99.768 ;
+        RECT  0 106.464 0.084 106.488 ;
     END
   END snap_data[14]
   PIN snap_data[15]
@@ -1399,7 +1399,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 99.84 0.084 99.864 ;
+        RECT  0 105.696 0.084 105.72 ;
     END
   END snap_data[15]
   PIN snap_data[16]
@@ -1407,7 +1407,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 103.584 0.084 103.608 ;
+        RECT  0 109.344 0.084 109.368 ;
     END
   END snap_data[16]
   PIN snap_data[17]
@@ -1415,7 +1415,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 104.352 0.084 104.376 ;
+        RECT  0 109.056 0.084 109.08 ;
     END
   END snap_data[17]
   PIN snap_data[18]
@@ -1423,7 +1423,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 104.448 0.084 104.472 ;
+        RECT  0 110.112 0.084 110.136 ;
     END
   END snap_data[18]
   PIN snap_data[19]
@@ -1431,7 +1431,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 103.296 0.084 103.32 ;
+        RECT  0 109.248 0.084 109.272 ;
     END
   END snap_data[19]
   PIN snap_data[1]
@@ -1439,7 +1439,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 100.608 0.084 100.632 ;
+        RECT  0 107.136 0.084 107.16 ;
     END
   END snap_data[1]
   PIN snap_data[20]
@@ -1447,7 +1447,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 103.2 0.084 103.224 ;
+        RECT  0 110.208 0.084 110.232 ;
     END
   END snap_data[20]
   PIN snap_data[21]
@@ -1455,7 +1455,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 104.256 0.084 104.28 ;
+        RECT  0 108.96 0.084 108.984 ;
     END
   END snap_data[21]
   PIN snap_data[22]
@@ -1463,7 +1463,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 103.488 0.084 103.512 ;
+        RECT  0 110.304 0.084 110.328 ;
     END
   END snap_data[22]
   PIN snap_data[23]
@@ -1471,7 +1471,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 101.856 0.084 101.88 ;
+        RECT  0 110.784 0.084 110.808 ;
     END
   END snap_data[23]
   PIN snap_data[24]
@@ -1479,7 +1479,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 102.048 0.084 102.072 ;
+        RECT  0 111.648 0.084 111.672 ;
     END
   END snap_data[24]
   PIN snap_data[25]
@@ -1487,7 +1487,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 102.144 0.084 102.168 ;
+        RECT  0 110.688 0.084 110.712 ;
     END
   END snap_data[25]
   PIN snap_data[26]
@@ -1495,7 +1495,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 100.992 0.084 101.016 ;
+        RECT  0 111.552 0.084 111.576 ;
     END
   END snap_data[26]
   PIN snap_data[27]
@@ -1503,7 +1503,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 101.184 0.084 101.208 ;
+        RECT  0 110.592 0.084 110.616 ;
     END
   END snap_data[27]
   PIN snap_data[28]
@@ -1511,7 +1511,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 101.088 0.084 101.112 ;
+        RECT  0 111.744 0.084 111.768 ;
     END
   END snap_data[28]
   PIN snap_data[29]
@@ -1519,7 +1519,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 101.28 0.084 101.304 ;
+        RECT  0 110.496 0.084 110.52 ;
     END
   END snap_data[29]
   PIN snap_data[2]
@@ -1527,7 +1527,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 99.264 0.084 99.288 ;
+        RECT  0 108 0.084 108.024 ;
     END
   END snap_data[2]
   PIN snap_data[30]
@@ -1535,7 +1535,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 104.736 0.084 104.76 ;
+        RECT  0 108.192 0.084 108.216 ;
     END
   END snap_data[30]
   PIN snap_data[31]
@@ -1543,7 +1543,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 105.504 0.084 105.528 ;
+        RECT  0 109.44 0.084 109.464 ;
     END
   END snap_data[31]
   PIN snap_data[32]
@@ -1551,7 +1551,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 105.6 0.084 105.624 ;
+        RECT  0 109.536 0.084 109.56 ;
     END
   END snap_data[32]
   PIN snap_data[33]
@@ -1559,7 +1559,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 104.544 0.084 104.568 ;
+        RECT  0 108.288 0.084 108.312 ;
     END
   END snap_data[33]
   PIN snap_data[34]
@@ -1567,7 +1567,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 104.928 0.084 104.952 ;
+        RECT  0 109.152 0.084 109.176 ;
     END
   END snap_data[34]
   PIN snap_data[35]
@@ -1575,7 +1575,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 104.64 0.084 104.664 ;
+        RECT  0 107.904 0.084 107.928 ;
     END
   END snap_data[35]
   PIN snap_data[36]
@@ -1583,7 +1583,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 105.696 0.084 105.72 ;
+        RECT  0 108.864 0.084 108.888 ;
     END
   END snap_data[36]
   PIN snap_data[37]
@@ -1591,7 +1591,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 102.432 0.084 102.456 ;
+        RECT  0 103.488 0.084 103.512 ;
     END
   END snap_data[37]
   PIN snap_data[38]
@@ -1599,7 +1599,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 101.952 0.084 101.976 ;
+        RECT  0 104.352 0.084 104.376 ;
     END
   END snap_data[38]
   PIN snap_data[39]
@@ -1607,7 +1607,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 102.336 0.084 102.36 ;
+        RECT  0 103.392 0.084 103.416 ;
     END
   END snap_data[39]
   PIN snap_data[3]
@@ -1615,7 +1615,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 99.648 0.084 99.672 ;
+        RECT  0 108.096 0.084 108.12 ;
     END
   END snap_data[3]
   PIN snap_data[40]
@@ -1623,7 +1623,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 103.008 0.084 103.032 ;
+        RECT  0 104.544 0.084 104.568 ;
     END
   END snap_data[40]
   PIN snap_data[41]
@@ -1631,7 +1631,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 102.24 0.084 102.264 ;
+        RECT  0 103.296 0.084 103.32 ;
     END
   END snap_data[41]
   PIN snap_data[42]
@@ -1639,7 +1639,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 103.104 0.084 103.128 ;
+        RECT  0 104.448 0.084 104.472 ;
     END
   END snap_data[42]
   PIN snap_data[43]
@@ -1647,7 +1647,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 103.392 0.084 103.416 ;
+        RECT  0 103.584 0.084 103.608 ;
     END
   END snap_data[43]
   PIN snap_data[44]
@@ -1655,7 +1655,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 111.36 0.084 111.384 ;
+        RECT  0 110.976 0.084 111 ;
     END
   END snap_data[44]
   PIN snap_data[45]
@@ -1663,7 +1663,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 112.224 0.084 112.248 ;
+        RECT  0 110.016 0.084 110.04 ;
     END
   END snap_data[45]
   PIN snap_data[46]
@@ -1671,7 +1671,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 112.32 0.084 112.344 ;
+        RECT  0 110.88 0.084 110.904 ;
     END
   END snap_data[46]
   PIN snap_data[47]
@@ -1679,7 +1679,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 112.128 0.084 112.152 ;
+        RECT  0 109.92 0.084 109.944 ;
     END
   END snap_data[47]
   PIN snap_data[48]
@@ -1687,7 +1687,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 112.032 0.084 112.056 ;
+        RECT  0 109.824 0.084 109.848 ;
     END
   END snap_data[48]
   PIN snap_data[49]
@@ -1695,7 +1695,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 111.264 0.084 111.288 ;
+        RECT  0 110.4 0.084 110.424 ;
     END
   END snap_data[49]
   PIN snap_data[4]
@@ -1703,7 +1703,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 100.896 0.084 100.92 ;
+        RECT  0 107.04 0.084 107.064 ;
     END
   END snap_data[4]
   PIN snap_data[50]
@@ -1711,7 +1711,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 111.168 0.084 111.192 ;
+        RECT  0 109.728 0.084 109.752 ;
     END
   END snap_data[50]
   PIN snap_data[51]
@@ -1719,7 +1719,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 106.944 0.084 106.968 ;
+        RECT  0 111.264 0.084 111.288 ;
     END
   END snap_data[51]
   PIN snap_data[52]
@@ -1727,7 +1727,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 106.848 0.084 106.872 ;
+        RECT  0 112.224 0.084 112.248 ;
     END
   END snap_data[52]
   PIN snap_data[53]
@@ -1735,7 +1735,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 107.04 0.084 107.064 ;
+        RECT  0 111.168 0.084 111.192 ;
     END
   END snap_data[53]
   PIN snap_data[54]
@@ -1743,7 +1743,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 106.176 0.084 106.2 ;
+        RECT  0 111.072 0.084 111.096 ;
     END
   END snap_data[54]
   PIN snap_data[55]
@@ -1751,7 +1751,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 105.792 0.084 105.816 ;
+        RECT  0 112.128 0.084 112.152 ;
     END
   END snap_data[55]
   PIN snap_data[56]
@@ -1759,7 +1759,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 105.888 0.084 105.912 ;
+        RECT  0 111.456 0.084 111.48 ;
     END
   END snap_data[56]
   PIN snap_data[57]
@@ -1767,7 +1767,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 105.984 0.084 106.008 ;
+        RECT  0 112.32 0.084 112.344 ;
     END
   END snap_data[57]
   PIN snap_data[58]
@@ -1775,7 +1775,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 110.016 0.084 110.04 ;
+        RECT  0 111.84 0.084 111.864 ;
     END
   END snap_data[58]
   PIN snap_data[59]
@@ -1783,7 +1783,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 110.112 0.084 110.136 ;
+        RECT  0 111.936 0.084 111.96 ;
     END
   END snap_data[59]
   PIN snap_data[5]
@@ -1791,7 +1791,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 99.552 0.084 99.576 ;
+        RECT  0 106.944 0.084 106.968 ;
     END
   END snap_data[5]
   PIN snap_data[60]
@@ -1799,7 +1799,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 110.208 0.084 110.232 ;
+        RECT  0 112.032 0.084 112.056 ;
     END
   END snap_data[60]
   PIN snap_data[61]
@@ -1807,7 +1807,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 109.248 0.084 109.272 ;
+        RECT  0 111.36 0.084 111.384 ;
     END
   END snap_data[61]
   PIN snap_data[62]
@@ -1815,7 +1815,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 109.344 0.084 109.368 ;
+        RECT  0 112.416 0.084 112.44 ;
     END
   END snap_data[62]
   PIN snap_data[63]
@@ -1823,7 +1823,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 109.152 0.084 109.176 ;
+        RECT  0 112.512 0.084 112.536 ;
     END
   END snap_data[63]
   PIN snap_data[6]
@@ -1831,7 +1831,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 99.36 0.084 99.384 ;
+        RECT  0 108.384 0.084 108.408 ;
     END
   END snap_data[6]
   PIN snap_data[7]
@@ -1839,7 +1839,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 100.512 0.084 100.536 ;
+        RECT  0 108.48 0.084 108.504 ;
     END
   END snap_data[7]
   PIN snap_data[8]
@@ -1847,7 +1847,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 99.456 0.084 99.48 ;
+        RECT  0 106.272 0.084 106.296 ;
     END
   END snap_data[8]
   PIN snap_data[9]
@@ -1855,7 +1855,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 98.496 0.084 98.52 ;
+        RECT  0 105.408 0.084 105.432 ;
     END
   END snap_data[9]
   PIN snap_last
@@ -1863,7 +1863,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 110.496 0.084 110.52 ;
+        RECT  0 113.088 0.084 113.112 ;
     END
   END snap_last
   PIN snap_ready
@@ -1871,7 +1871,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 108.672 0.084 108.696 ;
+        RECT  0 112.992 0.084 113.016 ;
     END
   END snap_ready
   PIN snap_valid
@@ -1879,7 +1879,7 @@ MACRO doa
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 108.384 0.084 108.408 ;
+        RECT  0 112.896 0.084 112.92 ;
     END
   END snap_valid
   PIN VDD
