@@ -464,9 +464,9 @@ then within 1.031), and they are then at most 0.061 apart, within the merge
 distance. Note that the merge keeps the root of lower index, which is not
 always the one nearer the circle, and that the sine comes from that root's
 angle. A noise-free source gives an exact double root, and the fixed-point
-iteration can leave its two estimates split along the circle, up to about
-0.014 in sine either side of the source (a single source at -0.7435 sent with
-K = 2 gives -0.7299). One source can still take two places when a settled
+iteration can leave its two estimates split along the circle, so that the
+one kept lies up to about 0.03 in sine from the source (a single source at
+-0.7435 sent with K = 2 gives -0.7299). One source can still take two places when a settled
 noise root lies near a source but outside the merge distance. The model notes
 give how often both happen.
 
