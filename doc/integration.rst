@@ -25,17 +25,16 @@ Revisions
      - views
    * - A
      - six full cyclic Jacobi sweeps for every detection
-     - run r33, whole sign-off ``SIGNOFF FAIL`` on the faults check alone
-       (see below)
-     - ``make views`` on run r33's database, committed in ``handoff/a``
-       (commit 20473f3)
+     - run r38, whole sign-off ``SIGNOFF PASS``
+     - ``make views`` on run r38's database, committed in ``handoff/a``
+       (commit 880f643)
    * - B
      - threshold Jacobi: a rotation whose off-diagonal pivot is below 2^-k of
        the block scale is skipped
-     - ECO on run r33's routed database, run r37, slack-only sign-off passed,
-       no whole sign-off (see below)
-     - ``make views-revb`` on the ECO database of run r37, committed in
-       ``handoff/b`` (commit 3ddd682)
+     - ECO on run r38's routed database, run r39, slack-only sign-off passed,
+       whole sign-off not yet run (see below)
+     - ``make views-revb`` on the ECO database of run r39, committed in
+       ``handoff/b`` (commit a494c80)
 
 Revision B adds the 5-bit threshold k, the field THRESH in CTRL bits 12:8
 (address 0x004, read and write). Its reset value is 0, and with k = 0 no
@@ -48,24 +47,23 @@ detection from which a newly written k applies in the interface document
 
 The ECO keeps the macros, pins, power grid and clock tree of revision A. It
 adds at most 150 cells and moves at most 400, and its new flops join existing
-clock leaves and scan chains. On run r33's database it adds 126 cells, removes
-17, moves 3 and resizes none, and its 20 new flops sit on existing clock leaf
-nets, as the ECO's layout checks of run r37 count them. The top therefore sees
-the same LEF abstract, bump sites and clock ports in both revisions. What
-changes is timing at the ports, the scan chain lengths and polarities, and
-power. Revision A's figures below come from run r33 and revision B's from run
-r37, each from that run's sign-off and the project's own checks in the same
-build.
+clock leaves and scan chains. On run r38's database it adds 129 cells, removes
+17, moves 1 and resizes none, and it routes 435 nets again. Its 20 new flops
+sit on existing clock leaf nets, as the ECO's layout checks of run r39 count
+them. The top therefore sees the same LEF abstract, bump sites and clock ports
+in both revisions. What changes is timing at the ports, the scan chain lengths
+and polarities, and power. Revision A's figures below come from run r38 and
+revision B's from run r39, each from that run's sign-off and the project's own
+checks in the same build.
 
-Run r33's whole sign-off passed all 29 checks of the design and its views (the
-rebuilt check 13 of 13 items) but ended ``SIGNOFF FAIL``. Of the eight faults
-that it plants to see the project's checks fail, one (a hand-off SDC that
-counts the slow corner's budgets from the fast corner's reference register) was
-caught by the hand-off SDC check, but not with the message that the sign-off's
-fault list expects. Revision A of run r33 is therefore not signed off. The
-whole sign-off of run r37 did not run to its end. It passed its first checks,
-the rebuilt check among them (13 of 13 items), but gave no power or IR figures,
-so revision B's column of the power table is run r15's, of the previous layout.
+Run r38's whole sign-off ended ``SIGNOFF PASS``. It passed 30 checks, the
+planted faults among them (8 of 8), and four checks do not apply to this block
+(frozen, antenna, levels and record). The project's own checks in the same
+build (floorplan, SLVT share, reset, scan shift, port budgets and the hand-off
+SDC check) passed as well. Revision B's whole sign-off on run r39 has not yet
+run, so its power, IR drop and verdict are not yet measured and revision B is
+not signed off. Its figures below come from the ECO's checks, its views and
+its slack-only sign-off run, which passed 36 of 36 slack items.
 
 Speed grades
 ------------
@@ -77,7 +75,7 @@ reset branch to the port gates, its own clock tree and placement), so its
 timing models and netlists are its own. The bump sites and M7 reservation are
 the same in both grades.
 
-The 1 GHz grade has not been laid out again since the root finder was mended
+The 1 GHz grade has not been signed off since the root finder was mended
 (uneven starting estimates, angles only from estimates that settled). Its views
 in ``handoff/a_1g`` and ``handoff/b_1g`` are still those of release 1.2, from
 the layouts of runs r24 and r25 as release 1.2 built them again (runs r31 and
@@ -86,20 +84,15 @@ release 1.2's LEF abstract and its two SDC files, ``doa_func.sdc`` and
 ``doa_shift.sdc``, which source the sign-off's SDC procedures (see Views
 below). A new 1 GHz layout of the mended design (run r35) exists, but it is
 not signed off and its views are not committed. Both 1 GHz levels are to be
-laid out and signed off again.
+laid out again with the released pins and signed off.
 
-The LEF abstract of the 850 MHz grade, one file for both revisions, is not
-release 1.2's. It keeps that abstract's outline, pin names, layers and edges,
-supply pins and obstructions, but the pin placement of run r33 puts 159 of the
-234 signal pins at other places along their edges. These are all 67 pins of
-the west edge (``snap_*``, up to 10.7 um away), all 67 of the east edge
-(``res_*``, up to 23.9 um), 21 register-port and reset pins of the north edge
-and four ``scan_out`` pins (up to 0.7 um). The 1 GHz views still carry release
-1.2's abstract, so the two grades no longer share one abstract, and a top laid
-out for release 1.2 must move its connections to take the 850 MHz views of run
-r33. The flow now places every signal pin of both grades as release 1.2's
-abstract has it, so the next layout of either grade will have those pins
-again.
+The flow places every signal pin of both grades where release 1.2's abstract
+has it. The LEF abstract of the 850 MHz grade, one file for both revisions, is
+therefore release 1.2's byte for byte, obstructions included. These block
+every layer in use over the whole block and leave open only the reserved M7
+stripes (see Views below), so they do not change with the routing. All four
+hand-off folders hold this one abstract, and a top laid out for release 1.2
+keeps its connections.
 
 .. list-table::
    :header-rows: 1
@@ -185,9 +178,9 @@ period or 30 ps of that mean.
 
 The mean clock arrival is the block's own insertion delay, and the top needs it
 to turn a budget into a delay at the block's pin. The figures below are the
-sign-off's own, in runs r33 (revision A) and r37 (revision B). For example, at
+sign-off's own, in runs r38 (revision A) and r39 (revision B). For example, at
 the slow corner a snapshot bit of revision A may arrive at the ``snap_data``
-pin up to 310.8 + 470 = 780.8 ps after the ``clk_core`` edge at the block's
+pin up to 292.7 + 470 = 762.7 ps after the ``clk_core`` edge at the block's
 clock pin.
 
 .. list-table::
@@ -197,22 +190,22 @@ clock pin.
      - slow (SS)
      - typical (TT)
      - fast (FF)
-   * - ``clk_core``, revision A (r33)
-     - 310.8 ps
-     - 232.1 ps
-     - 188.0 ps
-   * - ``clk_reg``, revision A (r33)
-     - 102.9 ps
-     - 71.4 ps
-     - 54.5 ps
-   * - ``clk_core``, revision B (r37)
-     - 310.9 ps
-     - 232.2 ps
-     - 188.0 ps
-   * - ``clk_reg``, revision B (r37)
-     - 103.4 ps
-     - 71.8 ps
-     - 54.8 ps
+   * - ``clk_core``, revision A (r38)
+     - 292.7 ps
+     - 216.9 ps
+     - 174.7 ps
+   * - ``clk_reg``, revision A (r38)
+     - 101.7 ps
+     - 70.7 ps
+     - 54.0 ps
+   * - ``clk_core``, revision B (r39)
+     - 292.6 ps
+     - 216.8 ps
+     - 174.7 ps
+   * - ``clk_reg``, revision B (r39)
+     - 101.9 ps
+     - 70.8 ps
+     - 54.1 ps
 
 With the budgets counted from these arrivals, the sign-off leaves the slack
 below at the ports, worst port of each group, setup at the slow corner and hold
@@ -224,59 +217,60 @@ timing views.
    :header-rows: 1
 
    * - ports, mode
-     - setup, A (r33)
-     - hold, A (r33)
-     - setup, B (r37)
-     - hold, B (r37)
+     - setup, A (r38)
+     - hold, A (r38)
+     - setup, B (r39)
+     - hold, B (r39)
    * - ``snap_*`` inputs, ``func``
-     - 307.6 ps
-     - 17.8 ps
-     - 307.6 ps
-     - 16.8 ps
+     - 188.4 ps
+     - 57.3 ps
+     - 189.3 ps
+     - 56.6 ps
    * - ``res_ready``, ``func``
-     - 240.6 ps
-     - 24.9 ps
-     - 240.4 ps
-     - 24.0 ps
+     - 234.5 ps
+     - 25.2 ps
+     - 235.2 ps
+     - 24.4 ps
    * - ``res_*`` outputs, ``func``
-     - 165.9 ps
-     - 59.8 ps
-     - 142.4 ps
-     - 60.8 ps
+     - 224.5 ps
+     - 55.2 ps
+     - 205.3 ps
+     - 55.9 ps
    * - ``snap_ready``, ``func``
-     - 245.2 ps
-     - 73.0 ps
-     - 228.2 ps
-     - 74.0 ps
+     - 316.6 ps
+     - 74.5 ps
+     - 308.7 ps
+     - 75.3 ps
    * - ``reg_*`` inputs, ``func``
-     - 5,002.7 ps
-     - 11.1 ps
-     - 5,003.3 ps
-     - 11.0 ps
+     - 5,003.4 ps
+     - 10.8 ps
+     - 5,003.5 ps
+     - 10.7 ps
    * - ``reg_*`` outputs, ``func``
-     - 4,865.5 ps
-     - 54.4 ps
-     - 4,863.2 ps
-     - 54.3 ps
+     - 4,837.6 ps
+     - 53.7 ps
+     - 4,835.8 ps
+     - 53.7 ps
    * - ``scan_in``, ``shift``
-     - 4,920.3 ps
-     - 11.4 ps
-     - 4,919.4 ps
-     - 20.3 ps
+     - 4,916.0 ps
+     - 24.5 ps
+     - 4,917.3 ps
+     - 23.8 ps
    * - ``scan_out``, ``shift``
-     - 4,909.0 ps
-     - 129.4 ps
-     - 4,880.6 ps
-     - 131.7 ps
+     - 4,923.9 ps
+     - 118.2 ps
+     - 4,919.6 ps
+     - 119.0 ps
 
-The register port and the scan ports have their 4.5 ns budgets almost untouched
-on setup, so the small hold slack of the register port's inputs and of
-``scan_in`` is the figure to watch there. The ECO takes 23.5 ps from the setup
-slack of ``res_valid`` at the slow corner (142.4 against 165.9 ps), on the
-same path from the core reset synchroniser (``u_core_reset.stage2``). It also
-takes 17.0 ps from ``snap_ready`` and 28.4 ps from ``scan_out[7]``, whose
-chain now ends at the new flop ``u_reg_front.held_thresh[2]``. These losses
-were not taken apart on run r37's layout.
+The worst setup path of the ``snap_*`` inputs starts at ``snap_valid`` in both
+revisions. The register port and the scan ports have their 4.5 ns budgets
+almost untouched on setup, so the small hold slack of the register port's
+inputs and of ``scan_in`` is the figure to watch there. The ECO takes 19.2 ps
+from the setup slack of ``res_valid`` at the slow corner (205.3 against
+224.5 ps), on the same path from the core reset synchroniser
+(``u_core_reset.stage2``), and 7.9 ps from ``snap_ready``. No other group
+moves by more than 4.3 ps. These losses were not taken apart on run r39's
+layout.
 
 Clocks and resets
 -----------------
@@ -296,31 +290,31 @@ are disabled. ASAP7's scan flop has only an inverting output, so a chain
 delivers the complement of what was shifted in when its count of flops and
 inverters is odd. The lengths and polarities below are those that the scan
 shift check traced and then saw at ``scan_out``, on the placed netlist of run
-r33 for revision A and on the ECO netlist of run r37 for revision B. Revision
-B's 20 new flops join chains 1, 2, 3 and 7, five in each. That turns the
-polarity of those four chains, so the SoC's test patterns differ between the
-revisions.
+r38 for revision A and on the ECO netlist of run r39 for revision B. Revision
+B's 20 new flops join chains 0, 1, 2, 3 and 7 (four, one, five, five and five
+flops). That turns the polarity of chains 1, 2, 3 and 7, so the SoC's test
+patterns differ between the revisions.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - clock
-     - flops, A (r33)
-     - ``scan_out``, A (r33)
-     - flops, B (r37)
-     - ``scan_out``, B (r37)
+     - flops, A (r38)
+     - ``scan_out``, A (r38)
+     - flops, B (r39)
+     - ``scan_out``, B (r39)
    * - 0
      - ``clk_core``
      - 2,146
      - as shifted in
-     - 2,146
+     - 2,150
      - as shifted in
    * - 1
      - ``clk_core``
      - 2,147
      - inverted
-     - 2,152
+     - 2,148
      - as shifted in
    * - 2
      - ``clk_core``
@@ -393,52 +387,43 @@ and must stay within it together.
    :header-rows: 1
 
    * - figure
-     - revision A (run r33)
-     - revision B (run r15, previous layout)
+     - revision A (run r38)
    * - power of the ``workload`` run, typical corner
-     - 70.2 mW (estimate)
-     - 69.7 mW (estimate)
+     - 70.4 mW (estimate)
    * - of which in the ten macros, as the IR analysis takes it
      - 39.1 mW (estimate)
-     - 39.1 mW (estimate)
    * - of which in the clock network
-     - 7.3 mW
-     - 7.1 mW
+     - 7.4 mW
    * - of which in flops
      - 12.2 mW
-     - 12.2 mW
    * - of which in other logic
-     - 11.5 mW
-     - 11.3 mW
+     - 11.7 mW
    * - leakage, within the above
      - 1.3 mW (estimate), 1.29 mW of it in the macros
-     - 1.3 mW (estimate), 1.29 mW of it in the macros
    * - static drop on VDD
-     - 2.22% (15.6 mV) at ``u_root1``, an estimate
-     - 2.27% (15.9 mV) at ``u_root0``, an estimate
+     - 2.23% (15.6 mV) at ``u_root1``, an estimate
    * - static drop on VSS
-     - 1.97% (13.8 mV) at ``u_root0``, an estimate
-     - 1.98% (13.8 mV) at ``u_root0``, an estimate
+     - 1.96% (13.7 mV) at ``u_root0``, an estimate
    * - share of the 3% left to the SoC
-     - 0.78% of VDD
-     - 0.73% of VDD
+     - 0.77% of VDD
+
+Revision B's power and IR drop on this layout come from its whole sign-off,
+which has not yet run, so they are not yet measured.
 
 The power, macro, leakage and drop figures are estimates, because the SRAMs
 have typical-only Liberty views and no other power data. Note how the
-sign-off's power and IR checks take macro power: the specification's figures
+sign-off's power and IR checks take macro power. The specification's figures
 (2.0 mW for each 256x64 and 64x256 memory, 1.0 mW for each 128x64 and 0.4 mW
 for each 32x46, 14.8 mW together) are added to the power that the macros' own
-Liberty views give, not put in its place. In run r33 the Liberty views give the
+Liberty views give, not put in its place. In run r38 the Liberty views give the
 ten macros 24.3 mW (2.42 to 2.45 mW each, almost all internal power), so the
 analysis carries 24.3 + 14.8 = 39.1 mW of macro power. Without the views' own
-share the block would draw about 45.9 mW. Run r15 gave the same 24.3 mW of the
-views' own macro power on the previous layout. The worst point of each rail
-lies at a root memory (``u_root1`` for VDD and ``u_root0`` for VSS in revision
-A), which the analysis loads with about 2.8 mW against the specification's 0.4
-mW. The drops are therefore conservative, but by how much was not computed,
-since that needs an IR run with the views' macro power taken out. Until such a
-run exists, the SoC should plan with 2.22% and 0.78% for revision A and 2.27%
-and 0.73% for revision B.
+share the block would draw about 46.1 mW. The worst point of each rail lies at
+a root memory (``u_root1`` for VDD and ``u_root0`` for VSS), which the analysis
+loads with about 2.8 mW against the specification's 0.4 mW. The drops are
+therefore conservative, but by how much was not computed, since that needs an
+IR run with the views' macro power taken out. Until such a run exists, the SoC
+should plan with a drop of 2.23% and a share of 0.77% for revision A.
 
 Routing reservation
 -------------------
@@ -513,16 +498,16 @@ Revision A takes ``6_final.odb``, ``6_final.def``, ``6_final.gds`` and
 
 Every port budget counts from the clock's arrival at one register, the one
 nearest the mean arrival, and that register differs between corners. For
-``clk_core`` on revision A's layout (run r33) it is
-``u_front_end.window_q[14][13]`` at the slow corner,
-``u_root_finder.count[0]`` at the typical one and
-``u_front_end.window_q[5][12]`` at the fast one. Each mode therefore has one
-SDC for each corner, named like its timing model, and the top must read the
-file of the corner that it times. The files propagate the clocks, source
-nothing and read no environment variable. The 1 GHz views of release 1.2 still
-have one SDC per mode, which sources the sign-off's SDC procedures
-(``/opt/signoff/sdc.tcl``). A timer without them stops at that line and
-applies no budget, and a timer with them counts every budget from the clock
+``clk_core`` on revision A's layout (run r38) it is
+``u_root_finder.u_iteration.d_carry[2][1]`` at the slow corner,
+``u_packer.res_data[54]`` at the typical one and
+``u_root_finder.u_iteration.u_horner_mul.ii_low[33]`` at the fast one. Each
+mode therefore has one SDC for each corner, named like its timing model, and
+the top must read the file of the corner that it times. The files propagate the
+clocks, source nothing and read no environment variable. The 1 GHz views of
+release 1.2 still have one SDC per mode, which sources the sign-off's SDC
+procedures (``/opt/signoff/sdc.tcl``). A timer without them stops at that line
+and applies no budget, and a timer with them counts every budget from the clock
 port unless our own scripts have set ``::clock_tree_built``, so the budgets
 start early by the whole insertion delay.
 
@@ -535,7 +520,7 @@ constraints that the timer then holds, and each constrained port's setup and
 hold slack, with that sign-off reading. It fails on any warning or error while
 reading, and on any difference in a port's clock, reference pin, value or
 flags. In ``make signoff`` it also compares with the slack-only sign-off run
-that the port-budget comparison keeps. On runs r33 and r37 all six files of
+that the port-budget comparison keeps. On runs r38 and r39 all six files of
 each revision gave the sign-off's constraints line for line (229 constrained
 ports in the ``func`` mode and 17 in the ``shift`` mode, and 262 other
 constraints) and every port's slack to within 0.001 ps, against both the
@@ -548,7 +533,7 @@ revision A's layout of release 1.2 it chose other reference registers at every
 corner (for ``clk_core`` at the slow corner
 ``u_matrix_engine.u_angle_store.tag[17]`` in place of the sign-off's
 register), so the top's test timing should read those cells the same way. This
-was not tried again on run r33's layout.
+was not tried again on run r38's layout.
 
 Writing a model with both corners loaded gives the fast model the slow
 clock-to-output, and a driving cell on the clock port is counted into every arc
@@ -561,36 +546,36 @@ the block or at idle ports, so the model is tighter than the block there.
 Each output of a model has two arcs from its clock, one for the shortest path
 and one for the longest. For example, the rise delays from ``clk_core`` to
 ``res_valid`` at zero clock slew and the smallest load of the tables
-(0.81 fF) are these, in the models of ``handoff/a`` (commit 20473f3) and
-``handoff/b`` (commit 3ddd682):
+(1.01 fF) are these, in the models of ``handoff/a`` (commit 880f643) and
+``handoff/b`` (commit a494c80):
 
 .. list-table::
    :header-rows: 1
 
    * - model
-     - shortest, A (r33)
-     - longest, A (r33)
-     - shortest, B (r37)
-     - longest, B (r37)
+     - shortest, A (r38)
+     - longest, A (r38)
+     - shortest, B (r39)
+     - longest, B (r39)
    * - slow
-     - 432.8 ps
-     - 661.7 ps
-     - 512.9 ps
-     - 678.5 ps
+     - 433.6 ps
+     - 573.2 ps
+     - 499.7 ps
+     - 584.9 ps
    * - typical
-     - 317.9 ps
-     - 482.5 ps
-     - 370.6 ps
-     - 493.9 ps
+     - 312.4 ps
+     - 419.8 ps
+     - 356.4 ps
+     - 427.1 ps
    * - fast
-     - 252.5 ps
-     - 380.6 ps
-     - 288.2 ps
-     - 388.6 ps
+     - 244.5 ps
+     - 332.3 ps
+     - 274.4 ps
+     - 337.0 ps
 
 In both revisions the longest path to ``res_valid`` starts at the core reset
 synchroniser (``u_core_reset.stage2``), as the sign-off's timing tables of runs
-r33 and r37 show. The SRAMs have typical views only, so every arc that runs
+r38 and r39 show. The SRAMs have typical views only, so every arc that runs
 through an SRAM is an estimate. None of the port arcs does.
 
 Hand-off package
@@ -606,33 +591,34 @@ file can be checked against the one that was handed off. The three SPEF files
 of a revision are one extraction and share one sum.
 
 The committed views were written by ``make views`` and ``make views-revb`` from
-the routed database of run r33 (revision A, commit 20473f3) and the ECO
-database of run r37 (revision B, commit 3ddd682). The first line of each LEF
-and Liberty file says that ``make views`` wrote it. Each whole sign-off and
+the routed database of run r38 (revision A, commit 880f643) and the ECO
+database of run r39 (revision B, commit a494c80). The first line of each
+LEF and Liberty file says that ``make views`` wrote it. Each whole sign-off and
 each release run of a revision holds the committed files equal to the ones that
 its build has just made, in the sign-off's rebuilt check: the LEF, the SDC
 files and ``SHA256SUMS`` byte for byte, and the Liberty models entry by entry
 within 1% or 0.5 ps. Through the sums file, that check also holds the GDS, SPEF
-and netlist byte for byte. In run r33's whole sign-off the check passed 13 of
-13 items (the LEF, five Liberty models, six SDC files and ``SHA256SUMS``), and
-in the first checks of a whole sign-off of run r37, which did not run to its
-end, it passed 13 of 13 as well.
+and netlist byte for byte. In run r38's whole sign-off the check passed 13 of
+13 items (the LEF, five Liberty models, six SDC files and ``SHA256SUMS``).
+Revision B's committed views are the files that ``make views-revb`` wrote in
+the build of run r39, but they have not been through that check, because its
+whole sign-off has not yet run.
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - revision A (r33)
-     - revision B (r37)
+     - revision A (r38)
+     - revision B (r39)
    * - ``doa.gds``
-     - ``3b649392794456a1...``
-     - ``e39742575fe7ff1a...``
+     - ``026cd1141d5a088f...``
+     - ``e5c5e3256a86c3eb...``
    * - ``doa_slow.spef`` (also typical and fast)
-     - ``dd60b895181eba1d...``
-     - ``21bb053928585345...``
+     - ``17fe004e9a9f353f...``
+     - ``e689ac06a4297a20...``
    * - ``doa.v``
-     - ``193f62576351b034...``
-     - ``f7e577ca59b7ff1b...``
+     - ``dcb40558e5ae8639...``
+     - ``3c9e9ef12692166a...``
 
 The table gives the first 16 digits of each SHA-256 sum; ``SHA256SUMS`` holds
 them whole. Two builds of one layout made GDS files that differed in their
@@ -640,11 +626,11 @@ date records alone, because the GDS merge writes the time of the run into the
 library and every structure. The views recipe therefore copies the GDS with
 those dates cleared (``scripts/gds_dates.py``), and its sum follows the layout.
 The LEF abstracts of the two revisions are byte for byte the same, as the
-frozen outline, pins and grid require (see Speed grades above for how it
-differs from release 1.2's).
+frozen outline, pins and grid require, and equal to release 1.2's (see Speed
+grades above).
 
 The views' SPEF is OpenROAD's extraction of the routed DEF, the same as the
-sign-off's: on run r33's layout both hold 59.79 pF to ground and 71.15 pF of
+sign-off's: on run r38's layout both hold 58.92 pF to ground and 73.05 pF of
 coupling (see Extraction below for why the layout tool's extraction is not
 used).
 
@@ -670,7 +656,7 @@ stops if their mean differs from the table's by more than 0.1 ps. The late
 arrival is added to every ``-max`` budget and the early one to every ``-min``
 budget, because the model's arcs start at the clock pin. Each of these
 sessions reads the whole layout and takes about two and a half minutes, and the
-two corners of a mode run side by side. The sign-off runs r33 and r37 give
+two corners of a mode run side by side. The sign-off runs r38 and r39 give
 these arrivals:
 
 .. list-table::
@@ -680,41 +666,41 @@ these arrivals:
      - reference register
      - early
      - late
-   * - ``clk_core``, slow, r33
-     - ``u_front_end.window_q[14][13]``
-     - 286.6 ps
-     - 334.9 ps
-   * - ``clk_core``, fast, r33
-     - ``u_front_end.window_q[5][12]``
-     - 174.4 ps
-     - 201.6 ps
-   * - ``clk_reg``, slow, r33
-     - ``u_reg_front.rdata_q[10]``
-     - 91.3 ps
-     - 114.5 ps
-   * - ``clk_reg``, fast, r33
-     - ``u_reg_front.rdata_q[30]``
-     - 49.3 ps
-     - 59.7 ps
-   * - ``clk_core``, slow, r37
-     - ``u_front_end.window_i[16][1]``
-     - 286.7 ps
-     - 335.0 ps
-   * - ``clk_core``, fast, r37
-     - ``u_matrix_engine.g_lane[1].u_lane.rounded2_top[19]``
-     - 173.4 ps
-     - 202.6 ps
-   * - ``clk_reg``, slow, r37
-     - ``u_reg_reset.stage2``
-     - 92.9 ps
-     - 113.8 ps
-   * - ``clk_reg``, fast, r37
-     - ``u_reg_front.rdata_q[27]``
-     - 49.5 ps
-     - 60.1 ps
+   * - ``clk_core``, slow, r38
+     - ``u_root_finder.u_iteration.d_carry[2][1]``
+     - 267.5 ps
+     - 317.8 ps
+   * - ``clk_core``, fast, r38
+     - ``u_root_finder.u_iteration.u_horner_mul.ii_low[33]``
+     - 161.0 ps
+     - 188.4 ps
+   * - ``clk_reg``, slow, r38
+     - ``u_reg_front.rdata_q[2]``
+     - 90.3 ps
+     - 113.2 ps
+   * - ``clk_reg``, fast, r38
+     - ``u_reg_front.rdata_q[31]``
+     - 48.9 ps
+     - 59.1 ps
+   * - ``clk_core``, slow, r39
+     - ``u_matrix_engine.u_angle_store.sine[85]``
+     - 268.4 ps
+     - 316.8 ps
+   * - ``clk_core``, fast, r39
+     - ``u_matrix_engine.g_lane[0].u_lane.result1[14]``
+     - 160.2 ps
+     - 189.2 ps
+   * - ``clk_reg``, slow, r39
+     - ``u_reg_front.req_level``
+     - 92.3 ps
+     - 111.6 ps
+   * - ``clk_reg``, fast, r39
+     - ``u_reg_front.rdata_q[23]``
+     - 48.9 ps
+     - 59.3 ps
 
 Moving every budget by the mean of the two instead would give the model half
-the spread (24.2 ps for ``clk_core`` at the slow corner of r33) of extra slack
+the spread (25.2 ps for ``clk_core`` at the slow corner of r38) of extra slack
 on setup and hold at every input, and take as much from every output.
 
 The model's clock-to-output arcs carry no derate. The layout tool's
@@ -726,7 +712,7 @@ on the model's instance, as the top must (see the advice below)::
    set_timing_derate -cell_delay -early 0.95 [get_cells block]
 
 It reaches the clock-to-output arcs and nothing else. This was measured on the
-previous layout (run r14) and not again on run r33. On revision A's slow
+previous layout (run r14) and not again on run r38. On revision A's slow
 functional model the longest path to ``res_valid`` grew from 636.8 to
 668.4 ps, against 668.0 ps in a flat session, and the shortest shrank from
 460.8 to 437.9 ps. The setup and hold paths of ``snap_data[11]``, which end on
@@ -759,7 +745,7 @@ Results
 Both revisions pass in both modes. The table gives the model's slack minus the
 sign-off's, the most optimistic and the most pessimistic difference of each
 mode and corner, for the committed views (``handoff/a`` and ``handoff/b``)
-against the slack-only sign-off runs of r33 and r37.
+against the slack-only sign-off runs of r38 and r39.
 
 .. list-table::
    :header-rows: 1
@@ -767,39 +753,39 @@ against the slack-only sign-off runs of r33 and r37.
    * - revision, mode, corner
      - most optimistic
      - most pessimistic
-   * - A (r33), ``func``, slow
-     - +1.4 ps, ``reg_rdata[22]`` hold
-     - -33.1 ps, ``snap_valid`` setup
-   * - A (r33), ``func``, fast
-     - +1.1 ps, ``reg_ack`` hold
-     - -2.6 ps, ``res_ready`` hold
-   * - A (r33), ``shift``, slow
-     - +1.5 ps, ``scan_in[7]`` setup
-     - -0.9 ps, ``scan_out[2]`` setup
-   * - A (r33), ``shift``, fast
-     - +1.0 ps, ``scan_out[7]`` hold
-     - -0.5 ps, ``scan_out[1]`` setup
-   * - B (r37), ``func``, slow
-     - +1.6 ps, ``reg_wdata[9]`` hold
-     - -33.1 ps, ``snap_valid`` setup
-   * - B (r37), ``func``, fast
-     - +1.1 ps, ``reg_ack`` hold
-     - -2.6 ps, ``res_ready`` hold
-   * - B (r37), ``shift``, slow
-     - +1.6 ps, ``scan_in[7]`` setup
-     - -0.9 ps, ``scan_out[2]`` setup
-   * - B (r37), ``shift``, fast
-     - +1.1 ps, ``scan_out[7]`` hold
-     - -0.5 ps, ``scan_out[1]`` setup
+   * - A (r38), ``func``, slow
+     - +1.2 ps, ``reg_rdata[1]`` hold
+     - -11.6 ps, ``snap_valid`` hold
+   * - A (r38), ``func``, fast
+     - +1.0 ps, ``reg_ack`` hold
+     - -3.9 ps, ``snap_valid`` hold
+   * - A (r38), ``shift``, slow
+     - +1.3 ps, ``scan_in[7]`` setup
+     - -0.8 ps, ``scan_out[3]`` setup
+   * - A (r38), ``shift``, fast
+     - +0.9 ps, ``scan_out[7]`` hold
+     - -0.4 ps, ``scan_out[1]`` setup
+   * - B (r39), ``func``, slow
+     - +1.6 ps, ``reg_wdata[11]`` hold
+     - -11.6 ps, ``snap_valid`` hold
+   * - B (r39), ``func``, fast
+     - +1.0 ps, ``reg_ack`` hold
+     - -3.9 ps, ``snap_valid`` hold
+   * - B (r39), ``shift``, slow
+     - +1.3 ps, ``scan_in[7]`` setup
+     - -0.8 ps, ``scan_out[3]`` setup
+   * - B (r39), ``shift``, fast
+     - +0.9 ps, ``scan_out[7]`` hold
+     - -0.4 ps, ``scan_out[5]`` setup
 
 None of revision A's 784 comparisons and none of revision B's 804 is more than
 10 ps optimistic, and the largest optimistic difference is 1.6 ps. For example,
-at the slow corner of revision A the model gives ``snap_data[11]`` 449.1 ps
-setup and 64.2 ps hold and ``res_valid`` 165.8 ps setup, against the sign-off's
-448.7, 63.9 and 165.9 ps.
+at the slow corner of revision A the model gives ``snap_data[11]`` 339.7 ps
+setup and 154.4 ps hold and ``res_valid`` 224.6 ps setup, against the
+sign-off's 339.2, 154.0 and 224.5 ps.
 
 A flat session showed that the wrapper times the model as the layout would be
-timed. It was made on the previous layout (run r14) and not again on run r33.
+timed. It was made on the previous layout (run r14) and not again on run r38.
 It loaded run r14's database and Liberty as the sign-off's timing script does,
 with the functional constraints as the sign-off applied them (its
 ``effective.sdc``), at the slow corner. Moved to the sign-off's reference
@@ -808,14 +794,16 @@ wrapper's to 0.3 ps, and with the sign-off's own extraction it gave the
 sign-off's figures to 0.01 ps. What is left between the wrapper and the
 sign-off is the extraction of the views (below).
 
-The largest pessimistic differences belong to ``snap_valid`` at the slow
-corner (-33.1 ps in both revisions). The sign-off's table keeps the
+The largest pessimistic difference belongs to the hold check of ``snap_valid``
+at the slow corner (-11.6 ps in both revisions). The sign-off's table keeps the
 worst path of each endpoint only, so a path from an input that fans out can
-hide behind another start point at the same endpoint. On run r14's layout the
-flat session with the sign-off's extraction found 219.0 ps of setup slack from
-``snap_valid``, where the table gave the port 237.8 ps, so the sign-off's
-per-port figure was 18.8 ps optimistic there and the model on the safe side of
-both. The same comparison was not made on run r33.
+hide behind another start point at the same endpoint, and the sign-off's figure
+for that input is then optimistic. On run r14's layout this was seen on the
+setup side of ``snap_valid``. A flat session with the sign-off's extraction
+found 219.0 ps of setup slack from ``snap_valid``, where the table gave the
+port 237.8 ps, so the sign-off's per-port figure was 18.8 ps optimistic there
+and the model on the safe side of both. Whether the same holds for the hold
+figure of run r38 was not checked.
 
 Extraction
 ~~~~~~~~~~
@@ -864,8 +852,9 @@ wire lying over an M1 wire of the same track the layout tool also drops the
 to give wrong capacitance in the patterns that dense routing is made of, and
 OpenROAD's is the one to use for the views, as the sign-off does. The views
 recipe runs that step in OpenROAD from the routed DEF, with the technology,
-cell and SRAM LEFs, and on run r33's layout it writes the sign-off's
-extraction (59.79 pF to ground and 71.15 pF of coupling in both).
+cell and SRAM LEFs, and on run r38's layout it writes the sign-off's
+extraction (58.92 pF to ground and 73.05 pF of coupling in both, and 59.09
+and 73.22 pF on the ECO layout of run r39).
 
 Advice to the top
 ~~~~~~~~~~~~~~~~~
@@ -879,9 +868,8 @@ The top should time the block with its models, and:
   (``-cell_check``).
 * allow 2 ps on the block's port paths. With the derate set, the committed
   models are at most 1.6 ps more optimistic than the block's sign-off at
-  any budgeted port (revision B at the slow
-  corner, ``reg_wdata[9]`` hold in the ``func`` mode and ``scan_in[7]`` setup
-  in the ``shift`` mode).
+  any budgeted port (revision B, ``reg_wdata[11]`` hold at the slow corner of
+  the ``func`` mode).
 * take the models' figure for ``snap_valid``, not the sign-off's per-port
   slack, which was 18.8 ps optimistic there on the previous layout (run r14).
 
@@ -894,7 +882,8 @@ typical-corner model of the ``shift`` mode is written. The flat sessions that
 the comparison was checked against (the wrapper against flat timing, the
 instance derate, ``snap_valid``) and the comparison of the two extractions ran
 on the previous layout (run r14), on revision A at the slow corner only, and
-were not repeated on run r33. The typical models are not compared. The models'
+were not repeated on run r38. The typical models are not compared. The models'
 clock-to-output arcs still carry no derate, which the top's instance derate
-covers. The 1 GHz grade has not been laid out and signed off with the mended
-root finder (see Speed grades).
+covers. Revision B's whole sign-off on run r39 has not yet run, so its power,
+IR drop, rebuilt check and verdict are not measured. The 1 GHz grade has not
+been laid out and signed off with the mended root finder (see Speed grades).
