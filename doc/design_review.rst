@@ -273,8 +273,8 @@ failing case and what became of it.
      - documented
      - The specification (section "Floorplan") gives the 24 sites of each net
        with their coordinates as an assumption that the SoC confirms against
-       its bump map. The integration notes state the block's 2.27% and the
-       0.73% left to the SoC (run r14).
+       its bump map. The integration notes state the block's 2.23% and the
+       0.77% left to the SoC (run r38).
    * - identity flag
      - A zero pivot gives exactly c = 65536 and s = 0, and the rotation leaves
        x and y unchanged.

@@ -23,9 +23,9 @@ check-scan revb-sim revb-checks`` passed on this build, with revision B's
 ECO on this layout.
 
 Not done in this session: the views, the port budgets and the whole
-sign-off of ``doa_1g`` and ``doa_1g_revb``. This layout was made before
-revision A's hand-off LEF of run r33 was committed, and the 1 GHz flow reads
-its pins from that file, so ``make GRADE=1g`` lays the grade out again from
-the floorplan. The pins themselves are unchanged (the new abstract differs
-from release 1.2's in its obstructions only). The committed 1 GHz hand-off
-views are still release 1.2's.
+sign-off of ``doa_1g`` and ``doa_1g_revb``. The layout has the released
+pins, read from ``handoff/a/doa.lef`` before run r33 rewrote that file. The
+1 GHz flow now reads them from ``flow/released_pins.lef`` in the floorplan
+script that both grades share, so ``make GRADE=1g`` lays the grade out again
+from the floorplan. The committed 1 GHz hand-off views are still release
+1.2's.

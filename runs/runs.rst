@@ -24,14 +24,18 @@ RTL, r21 to r23 the layout fixes that it and they asked for, r24 revision A
 ``make signoff`` of all four levels from an empty build folder that a machine
 stop cut off in its third level, and runs r29 to r32 the release 1.2 build,
 the same command again from an empty build folder on the next machine, whose
-four sign-off runs were release runs.
+four sign-off runs were release runs. Runs r33 to r39 are the layouts of the
+mended root finder (commit 004ba73): r33 the first 850 MHz layout, whose pin
+placer moved 159 pins, and r37 revision B's ECO on it, r34 and r35 the 1 GHz
+layout, r36 the global route at the platform's layer adjustment on release
+1.2's layouts, and r38 and r39 the 850 MHz layout with the released pins and
+its ECO.
 
 ``signoff.csv`` holds the figures of the last whole sign-offs. It is generated:
 ``make signoff`` writes it (``signoff run --record``), and the committed copy is
-that of runs r16 and r18 (revision A, ``doa``) and r17 and r19 (revision B,
-``doa_revb``), which wrote the same figures, and of runs r24 (``doa_1g``) and
-r25 (``doa_1g_revb``) for the 1 GHz grade. The release runs r29 to r32 held
-their figures to it (record check) and did not write it.
+that of run r38 (revision A, ``doa``) and of runs r24 (``doa_1g``) and r25
+(``doa_1g_revb``) for the 1 GHz grade, with revision B's (``doa_revb``) rows
+from run r19 until run r39's whole sign-off writes them.
 
 .. list-table::
    :header-rows: 1
@@ -422,3 +426,73 @@ their figures to it (record check) and did not write it.
      - 0
      - 14,188 (sign-off, with taps); 134 cells added; netlist equal to r25's
      - ``r32-1g-revb-1.2.rst``
+   * - r33
+     - 850 MHz revision A of the mended root finder, commit 004ba73
+     - GDS and views; whole sign-off ``SIGNOFF FAIL`` (faults: one entry's message); 159 pins moved
+     - +33.1 (sign-off)
+     - 0
+     - +10.5 (sign-off, FF)
+     - 0 in the channels at 0.10; 106 at 0.25
+     - 0
+     - 14,136 (sign-off, with taps)
+     - ``r33-mended-layout.rst``
+   * - r34
+     - 1 GHz revision A of the mended root finder, commit 004ba73
+     - global route: lane channel over
+     - n/a
+     - n/a
+     - n/a
+     - 8 tracks in the lane channel
+     - n/a
+     - n/a
+     - ``r34-1g-channel.rst``
+   * - r35
+     - r34 with the lane channel capped at 60%, commit 75cd69d
+     - GDS, own checks, revision B's ECO and checks; not signed off
+     - +60.1 (flow)
+     - 0
+     - n/a
+     - 0 in the channels at 0.10; 82 at 0.25
+     - 0
+     - n/a
+     - ``r35-1g-layout.rst``
+   * - r36
+     - global route at 0.25 on release 1.2's layouts, commit 9494f3e
+     - global route only
+     - n/a
+     - n/a
+     - n/a
+     - 37 (850 MHz) and 44 (1 GHz) in the lane channel at 0.25
+     - n/a
+     - n/a
+     - ``r36-platform-grt.rst``
+   * - r37
+     - revision B ECO on run r33's database, commit 3ddd682
+     - ECO, views, slack-only run; whole sign-off stopped
+     - n/a
+     - n/a
+     - n/a
+     - incremental route
+     - 0
+     - n/a
+     - ``r37-revb-aborted.rst``
+   * - r38
+     - 850 MHz revision A with the released pins, commit 880f643
+     - GDS and committed views; whole sign-off ``SIGNOFF PASS``
+     - +31.5 (sign-off)
+     - 0
+     - +10.8 (sign-off, FF)
+     - 0 in the channels at 0.10; 160 at 0.25
+     - 0 (one short routed again by the ECO)
+     - 14,220 (sign-off, with taps)
+     - ``r38-released-pins.rst``
+   * - r39
+     - revision B ECO on run r38's database, commit a494c80
+     - ECO, GDS and committed views; slack-only run; whole sign-off not yet run
+     - n/a
+     - 0
+     - n/a
+     - incremental route
+     - 0
+     - n/a; 129 cells added
+     - ``r39-revb-released-pins.rst``

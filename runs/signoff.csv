@@ -2,19 +2,19 @@ name,figure,value
 doa,bench_cycles_per_detection,8437
 doa,bench_engine_cycles,8542
 doa,bench_root_cycles,8508
-doa,cell_area_um2,14135.8
+doa,cell_area_um2,14219.9
 doa,core_area_um2,39035
 doa,die_area_um2,39925.2
 doa,excepted_endpoints,612
 doa,exceptions,22
-doa,hold_slack_ns,0.010459
+doa,hold_slack_ns,0.010823
 doa,max_delays_ns,1.176
 doa,period_ns,1.176
-doa,power_mw,70.156
-doa,setup_slack_ns,0.033097
+doa,power_mw,70.3691
+doa,setup_slack_ns,0.031504
 doa,synth_cells,80547
 doa,timed_endpoints,64874
-doa,wire_length_um,750638
+doa,wire_length_um,746109
 doa_1g,bench_cycles_per_detection,8442
 doa_1g,bench_engine_cycles,8542
 doa_1g,bench_root_cycles,8508

@@ -17,42 +17,43 @@ CTRL skips rotations whose pivot is below 2^-k of the block scale, and k = 0
 ECO on revision A's routed database, with macros, pins, grid and clock tree
 unchanged.
 
-![Revision A and revision B after the ECO: the snapshot queue at the west edge, the two bank columns around the lane channel, the coefficient and root memories to the east (runs r14 and r15)](runs/r15-revb-layout.png)
+![Revision A of the mended root finder: the snapshot queue at the west edge, the two bank columns around the lane channel, the coefficient and root memories to the east (run r38)](runs/r38-layout.png)
 
 ## Targets and results
 
-Revision A is **signed off** by run r29, the release 1.2 build: `make
-signoff` rebuilt all four levels from an empty build folder at commit 763f7d2,
-and revision A's release run ended `SIGNOFF PASS doa: 31 passed`. Revision B
-is signed off by run r30, the ECO on r29's routed database, in the same
-command: `SIGNOFF PASS doa_revb: 32 passed`, with its frozen check against A.
-Their layouts and figures are those of runs r14 and r15 (release 1.0) byte
-for byte and digit for digit, as they were in release 1.1's runs r18 and r19,
-so the table below cites r14 and r15, where the records hold the full
-analysis; the accuracy work on the root finder that they build is in
-`runs/r11-accuracy.rst`. What the sign-off does not judge and is still open
+After release 1.2 the root finder was mended (commit 004ba73): its starting
+estimates are no longer evenly spaced, and an angle comes only from an
+estimate that settled in the last iteration. Revision A of the mended design
+is run r38, laid out with every signal pin where the released abstract has
+it, and its whole sign-off ended `SIGNOFF PASS doa: 30 passed`. Revision B is run r39,
+the ECO on r38's routed database. Its own checks, views, port budgets and
+slack-only sign-off passed, and its whole sign-off is still to be run. The 1 GHz grade's layout of the
+mended root finder (run r35) is not signed off, so its committed views and
+its columns below are still release 1.2's (runs r24 and r25, rebuilt as r31 and
+r32), of the root finder before the mend. Both 1 GHz levels are to be laid
+out and signed off again. What the sign-off does not judge and is still open
 stands in `signoff/pending` and in the open items below.
 
-| target | specification | revision A (r14) | revision B (r15) | 1 GHz A (r24) | 1 GHz B (r25) |
-|---|---|---|---| --- | --- |
-| angles bit-exact with the model | every result | 10 of 10 bench runs on the RTL, 20 of 20 gate-level runs | 12 of 12 bench runs on the patched RTL (k = 0, 8, 31 and a write during traffic), 24 of 24 gate-level runs | bench check 14 of 14 items (the 10 runs at 1.0 ns among them), 20 of 20 gate-level runs | bench check 16 of 16 items on the patched RTL, 24 of 24 gate-level runs |
-| angle accuracy against floating-point Root-MUSIC | (aim: every source within 0.01 in sine) | 15 of 983 sweep sources off or missing; every K = 1 and K = 2 group within 0.01 at the 95th percentile (model sweep) | the same at k = 0 | the same RTL and model as at 850 MHz | the same at k = 0 |
-| matrix-engine rate | at most 10,000 cycles a detection | 8,442 cycles a detection | 8,442 cycles a detection (8,441 at k = 8) | 8,442 cycles a detection (8.44 us at 1 GHz) | 8,442 cycles a detection (8,441 at k = 8) |
+| target | specification | revision A (r38) | revision B (r39) | 1 GHz A (r24, root finder before the mend) | 1 GHz B (r25, root finder before the mend) |
+| --- | --- | --- | --- | --- | --- |
+| angles bit-exact with the model | every result | bench check 14 of 14 items (10 of 10 runs), 20 of 20 gate-level runs | 12 of 12 bench runs on the patched RTL (k = 0, 8, 31 and a write during traffic) and the k = 31 workload; gate level not yet run | bench check 14 of 14 items (the 10 runs at 1.0 ns among them), 20 of 20 gate-level runs | bench check 16 of 16 items on the patched RTL, 24 of 24 gate-level runs |
+| angle accuracy against the true sines | (aim: every source within 0.01 in sine) | 283 of 14,299 sweep sources more than 0.01 off or missing (228 missing with FEW_ROOTS), one source twice in 1 of 6,745 scenes; truth bench 68 of 69 (model sweep, `make sim-truth`) | the same at k = 0 | 15 of 983 sweep sources off the floating-point reference or missing, with the earlier start and selection | the same at k = 0 |
+| matrix-engine rate | at most 10,000 cycles a detection | 8,437 cycles a detection | 8,437 cycles a detection (8,441 at k = 8) | 8,442 cycles a detection (8.44 us at 1 GHz) | 8,442 cycles a detection (8,441 at k = 8) |
 | root finder | under 9,000 cycles | 8,508 cycles | 8,508 cycles | 8,508 cycles | 8,508 cycles |
-| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | setup WNS +30.2 ps | setup WNS +26.7 ps | 1.0 ns: setup WNS +23.3 ps | setup WNS +21.0 ps |
-| hold, 8 ps uncertainty | no violation, both modes | +10.2 ps (FF) | +10.2 ps (FF) | +10.6 ps (FF) | +10.6 ps (FF) |
-| port budgets | 470 ps in, 590 ps out, 4.5 ns register port | met in both modes | met in both modes | met in both modes; models within 1.8 ps of the sign-off | met in both modes; models within 1.8 ps of the sign-off |
-| SLVT share | at most 28% of cells | 0.9% after synthesis, 0.2% after placement | unchanged cells, ECO cells without SLVT | 1.5% after synthesis, 6.5% after placement, 9.0% final | 9.0% final, with the ECO's cells |
-| outline and utilisation | 1.6:1, 52% at the start | core 250.18 x 156.06 um (1.603:1), 52.0% | the same outline (frozen check) | the released outline; LEF abstract equal to the released one | the same (frozen check) |
-| pin sides | snapshots west, results east, register port north | as required | unchanged (frozen check) | the released pin places (LEF abstract equal) | unchanged (frozen check) |
-| signal layers, M7 reservation | M1 to M7, a third of M7 free | 1,320 of 3,943 M7 tracks reserved, none of 8,741 M7 wire segments on them | none of 8,841 M7 wire segments in the reservation (M7 check) | none of 7,598 M7 wire segments in the reservation | M7 reservation unchanged (frozen check) |
-| static IR drop | 3% per rail, fed at the M9 bump sites | 2.27% VDD, 1.98% VSS | 2.27% VDD, 1.98% VSS | 2.60% (locked memory figures scaled by 1.176) | 2.60% |
-| macro-channel overflow | zero at global route | zero in all nine channels (1 gcell elsewhere) | ECO routed incrementally | zero in all nine channels | ECO routed incrementally |
-| ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree unchanged | | 126 cells added, 20 removed, 0 moved, 0 resized, 267 nets with changed wiring; macros, pins, grid and clock tree unchanged, 20 new flops on existing leaves (frozen check and own layout checks) |  | 134 cells added, 17 removed, 0 moved, 12 resized (VT swaps), 414 nets routed again; reset branch kept its 4 pins |
-| DRC and LVS | no class beyond a stock block's | pass | pass | pass | pass |
-| coverage | 90% lines and branches | 99.3% lines, 98.3% branches | 99.3% lines, 98.3% branches | 99.3% lines, 98.3% branches | 99.3% lines, 98.3% branches |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
-| cell count (estimate) | about 50,000 | 80,134 after synthesis | 80,514 after synthesis of the patched RTL; 126 added in layout | 82,146 after synthesis at 1.0 ns | 83,382 after synthesis of the patched RTL at 1.0 ns; 134 added in layout |
+| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | setup WNS +31.5 ps | slack-only run: 36 of 36 slack items pass | 1.0 ns: setup WNS +23.3 ps | setup WNS +21.0 ps |
+| hold, 8 ps uncertainty | no violation, both modes | +10.8 ps (FF) | slack-only run: pass | +10.6 ps (FF) | +10.6 ps (FF) |
+| port budgets | 470 ps in, 590 ps out, 4.5 ns register port | met in both modes; models within 1.3 ps of the sign-off; hand-off SDCs equal to the sign-off's reading | met in both modes; models within 1.6 ps; hand-off SDCs equal to the sign-off's reading | met in both modes; models within 1.8 ps of the sign-off | met in both modes; models within 1.8 ps of the sign-off |
+| SLVT share | at most 28% of cells | 0.0% after synthesis, 0.8% after placement | 0.0% in the ECO netlist | 1.5% after synthesis, 6.5% after placement, 9.0% final | 9.0% final, with the ECO's cells |
+| outline and utilisation | 1.6:1, 52% at the start | core 250.18 x 156.06 um (1.603:1), 52.1% | the same outline (ECO checks) | the released outline | the same (frozen check) |
+| pin sides | snapshots west, results east, register port north | every pin as in the released abstract | unchanged (236 of 236 pins, ECO checks) | the released pin places (LEF abstract equal) | unchanged (frozen check) |
+| signal layers, M7 reservation | M1 to M7, a third of M7 free | none of 8,907 M7 wire segments in the reservation | not yet measured | none of 7,598 M7 wire segments in the reservation | M7 reservation unchanged (frozen check) |
+| static IR drop | 3% per rail, fed at the M9 bump sites | 2.23% VDD, 1.96% VSS | not yet measured | 2.60% (locked memory figures scaled by 1.176) | 2.60% |
+| macro-channel overflow | zero at global route | zero in all nine channels at the flow's layer adjustment of 0.10; at the platform's 0.25, 160 tracks in the lane channel after repairs (`make grt-platform`, listed as a miss) | ECO routed incrementally | zero in all nine channels at 0.10; at 0.25, 44 tracks in the lane channel (run r36) | ECO routed incrementally |
+| ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree unchanged |  | 129 cells added, 17 removed, 1 moved, 0 resized, 435 nets routed again; macros, pins, grid and clock tree unchanged, 20 new flops on existing leaves (ECO layout checks) |  | 134 cells added, 17 removed, 0 moved, 12 resized (VT swaps), 414 nets routed again; reset branch kept its 4 pins |
+| DRC and LVS | no class beyond a stock block's | pass | not yet run | pass | pass |
+| coverage | 90% lines and branches | 99.3% lines, 98.2% branches | not yet run | 99.3% lines, 98.3% branches | 99.3% lines, 98.3% branches |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | not yet run | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
+| cell count (estimate) | about 50,000 | 80,557 after synthesis | 80,842 after synthesis of the patched RTL; 129 added in layout | 82,146 after synthesis at 1.0 ns | 83,382 after synthesis of the patched RTL at 1.0 ns; 134 added in layout |
 
 The 1 GHz grade (levels `doa_1g` and `doa_1g_revb`) builds the same RTL with
 `clk_core` at 1.0 ns; its limits are the locked 1 GHz limits, which keep the
@@ -67,7 +68,8 @@ routed database, is signed off: `SIGNOFF PASS doa_1g_revb: 31 passed`, with
 its frozen check against r24. Release 1.2's build rebuilt both from an empty
 build folder as runs r31 and r32, with r24's layout byte for byte and r25's
 netlist, and their release runs ended `SIGNOFF PASS doa_1g: 31 passed` and
-`SIGNOFF PASS doa_1g_revb: 32 passed`, with the figures of r24 and r25.
+`SIGNOFF PASS doa_1g_revb: 32 passed`, with the figures of r24 and r25. The
+mended root finder's 1 GHz layout (runs r34 and r35) is not signed off.
 
 Each figure comes from the whole sign-off of its run unless the table names
 another check; the run records are in `runs/`. The figures on paths and power
@@ -79,47 +81,98 @@ estimates.
 What the sign-off does not judge and is still open stands in `signoff/pending`
 and in the verification notes and integration notes (doc/):
 
+- The 1 GHz levels are not laid out and signed off on the mended root finder:
+  their committed views and sign-offs are release 1.2's (runs r24, r25, r31
+  and r32). Revision B of the 850 MHz grade (run r39) has passed its own
+  checks and a slack-only sign-off, but not yet a whole sign-off.
+- Accuracy: of the 14,299 sources of the model's sweep (4,000 random scenes,
+  K = 1 to 4, noise-free to 40 dB, and the root finder's hard cases), 283 are
+  more than 0.01 in sine from the true sine or missing. 228 are missing with
+  FEW_ROOTS, where no estimate settled near the source in sixteen iterations,
+  and 55 come out wrong, up to 1.08 in sine, where a settled noise root ranks
+  above the source's own estimates. One source took two places in 1 of 6,745
+  scenes. The double-precision iteration with the same rules misses 205 of
+  the 283 too (`signoff/pending`, row `dk_convergence`, and the model notes).
+- The truth bench (`make sim-truth`) passes 68 of its 69 noise-free scenes.
+  The miss is a single source at -0.7435 sent with K = 2, which comes out at
+  -0.7299: its exact double root splits along the circle in fixed point and
+  the merge keeps one half.
+- Global route at the platform's layer adjustment of 0.25 on M2 to M7
+  overflows the lane channel: 160 tracks after repairs in r38 (407 on the
+  die), against none in the channels at the flow's 0.10, which the flow uses
+  (`signoff/pending`, row `channel_overflow_platform`, and run r36). Zero at
+  0.25 would need a wider channel or fewer cells in it. Detailed routing has
+  completed every layout since r05, with one short left in r38 that the ECO
+  routed again.
+- The channel check passes when the router wrote no congestion report, as it
+  does when nothing overflows. `make grt-platform`, which `make signoff` runs,
+  fails where the router's own total shows overflow without a report.
+- The hand-off SDC check and recipe copy the sign-off's edit of the kit's
+  sequential Liberty (one condition off the clock gates' CLK to GCLK arc). An
+  integrator who times the shift mode in OpenSTA with the kit's Liberty as it
+  is gets other reference registers (integration notes, section Views).
+  `doa_shift_typical.sdc` has no timing model beside it, and the comment
+  above `set_case_analysis` in the hand-off SDCs still names the flow's
+  `DOA_SCAN_FREE`.
 - IR at 1 GHz: 2.60% in r24 leaves the SoC 0.40% of the 3%, with the same
   pessimism in the macro figures as at 850 MHz.
 - 1 GHz timing: the RTL comparison proves all but 1,203 of 46,904 points in
   r24 (1,221 of 46,964 in r25), which rest on 20,000 random cycles.
-
-- Accuracy: after the root finder change (the RTL freeze below), 15 of 983
-  sources of the model's sweep (45 of 2,733 with 1,000 random scenes) are still
-  more than 0.01 in sine from a floating-point Root-MUSIC or missing, mostly
-  with K = 3 or 4 and close pairs at 20 dB. Sixteen Durand-Kerner iterations
-  are the limit: the double-precision iteration misses 9 of the 983 too
-  (`signoff/pending`, row `dk_convergence`).
-- IR: the block's 2.27% on VDD leaves the SoC 0.73% of the 3% for its own grid.
+- IR: the block's 2.23% on VDD (run r38) leaves the SoC 0.77% of the 3% for its own grid.
   The analysis adds the specification's macro figures to the macros' Liberty
   power (39.1 mW of macro power in all), so the figure is pessimistic there.
   The bump sites are the block's own M9 straps; the specification lists them
   as an assumption that the SoC must confirm.
-- DRC: the deck runs on 84 of the 416 windows in each sign-off. Four draws on
-  r14's layout (the sign-off's and seeds 5 to 7) cover 207 windows, and five
-  on r10's layout covered 246; r16's layout is r14's byte for byte. The
+- DRC: the deck runs on 84 of the 416 windows in each sign-off, the draw of
+  run r38 among them. Four draws on r14's layout (the sign-off's and seeds 5
+  to 7) covered 207 windows; no extra draw was run on r38's layout. The
   remaining markers lie in the stock via-array and cell classes.
-- The RTL comparison proves all but 1,235 of its 46,904 points in r16 (1,233 of 46,964 in r17); those (multiplier and
-  accumulator registers) rest on 20,000 random cycles.
-- Mutants: of the five survivors of the sign-off's draw, 13 and 90 (each under
-  an argued rule on its unit's inputs) and 99 are proved equal to their units
-  (`make proofs`), 100 is proved for the lane controller and the lane's column
-  path with its last step argued, and 97 is argued, since its proofs did not
-  end (verification notes, section Mutants). The sign-off still counts all
-  five as survivors.
-- The timing models are at most 1.7 ps more optimistic than the sign-off at
-  any budgeted port, with the 5% cell derate that the top must set on the
-  block's instance, because the models' clock-to-output arcs carry no derate
-  (a limit of the model writer). `snap_valid` setup is 22.1 ps pessimistic,
-  where the sign-off's per-port figure is 18.8 ps optimistic. The typical
-  models are not compared.
+- The RTL comparison proves all but 1,250 of its 46,982 points in r38; those
+  (multiplier and accumulator registers) rest on 20,000 random cycles.
+- Mutants: the mended RTL gives the sign-off another draw. In run r38, 28 of
+  30 were caught and 15 of 20 in control logic, and the survivors are 13, 32,
+  90, 95, 98, 100 and 101. Survivor 95 holds the settled flag of root slot 20
+  at 0, so no test takes an angle from that slot's estimate, and 32 changes
+  the ranked list of the root selection. Neither has a better test yet, nor
+  have 98 and 101 in the lane controller. The proofs of `make proofs` and the
+  arguments of the verification notes (section Mutants) are for the earlier
+  draw's survivors 13, 90, 97, 99 and 100.
+- The timing models are at most 1.3 ps (revision A, r38) and 1.6 ps
+  (revision B, r39) more optimistic than the sign-off at any budgeted port,
+  with the 5% cell derate that the top must set on the block's instance,
+  because the models' clock-to-output arcs carry no derate (a limit of the
+  model writer). `snap_valid` hold is 11.6 ps pessimistic. The typical models
+  are not compared.
 - The register-port reset sweep runs in a zero-delay simulator, so a missing
   synchroniser stage does not show in it; the structure rests on the
   sign-off's crossing check.
-- Revision B's ECO changes the polarity of scan chains 2 and 7 and the
-  lengths of chains 1, 2 and 7, so test patterns differ between the revisions
-  (integration notes).
-- 80,134 cells against the estimate of 50,000; nothing was padded or cut.
+- Revision B's ECO (run r39) adds its 20 flops to chains 0, 1, 2, 3 and 7
+  and turns the polarity of chains 1, 2, 3 and 7, so test patterns differ
+  between the revisions (integration notes).
+- 80,557 cells against the estimate of 50,000; nothing was padded or cut.
+
+## Since release 1.2
+
+The root finder took angles from estimates that had not reached a root, and
+one source could take two places. The 22 starting estimates sat evenly on one
+circle, a mirror-symmetric set, and for a source on one of its mirror lines
+the estimates at the source's double root never separated. And a root was a
+candidate by its magnitude alone, so an estimate still moving near the circle
+after the last iteration could be chosen. The starting estimates now stand
+off even spacing by fixed offsets, and only estimates whose last step is
+within 1/64 in each part are candidates (specification, section "Root
+selection and angle sines"). Sixteen iterations, two complex multipliers and
+the cycle counts are unchanged. Both grades now place every signal pin where
+the released abstract has it, the hand-off SDCs are one file per mode and
+corner with the sign-off's reference registers written in, and `make
+signoff` also measures global route at the platform's layer adjustment.
+
+| level | run | commit | verdict |
+|---|---|---|---|
+| `doa` | whole sign-off on r33 (pins moved, since replaced) | 20473f3 | `SIGNOFF FAIL doa: 29 passed; failed: faults` (one planted fault's message) |
+| `doa` | whole sign-off on r38 | 880f643 | `SIGNOFF PASS doa: 30 passed` |
+| `doa_revb` | whole sign-off on r39 | a494c80 | not yet run |
+| `doa_1g`, `doa_1g_revb` | layout r35, not signed off | 75cd69d | none |
 
 ## Release 1.2
 
@@ -251,14 +304,17 @@ LEF outlines). At 52% utilisation and 1.6:1 that is a core of 250.18 x 156.06
 um and a die of 252.34 x 158.22 um; the flow configuration fixes that outline
 from this commit on.
 
-The freeze was broken once, at commit 2b002c9, for the root finder's accuracy.
+The freeze was broken twice for the root finder, first at commit 2b002c9 for
+its accuracy.
 The model's sweep showed 63 of 983 sources more than 0.01 in sine from a
 floating-point Root-MUSIC, strong single sources among them. The floor on the
 leading coefficient now drops as the iterations go on, and selection ranks the
 roots inside the unit circle or just outside it by their distance to it (the
 root finder in the specification, and `runs/r11-accuracy.rst`). Synthesis of the changed RTL gives
 80,121 cells, inside the frozen outline, and the whole layout was rebuilt from
-an empty build folder.
+an empty build folder. The second time, at commit 004ba73, the root finder
+took angles only from estimates that settled, from an uneven start (Since
+release 1.2, above). Synthesis gives 80,557 cells, inside the same outline.
 
 ## Building and testing
 
@@ -275,12 +331,12 @@ The test command is
 which runs the sign-off's lock, design, bench, mutant and coverage checks, then
 synthesis, floorplan, placement with scan stitched, the floorplan check, the
 early sign-off and the equivalence proof of the placed netlist. `.ci/run` installs
-what is missing and calls it. The landing CI of commit df663f2 passed in 14
-min 14 s (854 s); from a clean clone with an empty HOME it passed in 11 min
+what is missing and calls it. The landing CI of commit 9494f3e passed in 10
+min 19 s (619 s); from a clean clone with an empty HOME it passed in 11 min
 42 s at commit 5000b28 (4 min 41 s at commit
 cb99d5d, 11 min 52 s at commit 2f6b8c7 on the machine before), with the
-function checks and the flow side by side. CI builds the 850 MHz grade only; its synthesis at 5000b28 gave
-80,134 cells, as in release 1.1.
+function checks and the flow side by side. CI builds the 850 MHz grade only. Synthesis of the mended root finder
+gives 80,557 cells (run r33), against 80,134 before it.
 
 `make signoff` rebuilds both revisions of both speed grades from committed
 files and signs them off, the 850 MHz grade first and then, with `GRADE=1g`,
@@ -311,10 +367,17 @@ the placed netlist equal to the RTL, `make synth`, `make floorplan`,
 verification notes in doc/), `make revb-src` and `make revb-synth` build
 revision B's patched sources and netlist under `build/revb`,
 `make port-budgets` and `make port-budgets-revb` compare the timing models with
-the sign-off's port slacks, `make handoff` copies the views that are committed
+the sign-off's port slacks, `make check-handoff-sdc` and `make
+check-handoff-sdc-revb` read each hand-off SDC alone in OpenSTA and compare its
+constraints and port slacks with the project's SDC read the way the sign-off
+reads it (about 7 minutes), `make grt-platform` routes the tree database
+globally at the platform's layer adjustment of 0.25 and lists its overflow
+beside the flow's, `make sim-truth` runs the truth bench, which checks the
+angles of 69 noise-free scenes against their true sines, `make handoff` copies the views that are committed
 into `handoff/`, `make proofs` and `make proofs-fail` run the proofs of the
 surviving mutants and their failing inputs (4 and 3 minutes),
-and `python3 model/doa_model.py cases` regenerates the test vectors.
+`python3 model/doa_model.py cases` regenerates the test vectors and
+`python3 model/doa_truth_cases.py` the truth bench's scenes.
 
 ## Where things are
 
@@ -327,7 +390,7 @@ and `python3 model/doa_model.py cases` regenerates the test vectors.
 | `tests/cases/` | test vectors written by the model |
 | `tests/faults/` | faults that the sign-off plants to see the own checks fail |
 | `tests/proofs/` | proofs that the surviving mutants change no output |
-| `handoff/` | the committed hand-off views of each revision and grade (LEF, Liberty, SDC) and the sums of all views: `a` and `b` at 850 MHz, `a_1g` and `b_1g` at 1 GHz |
+| `handoff/` | the committed hand-off views of each revision and grade (LEF, Liberty, and at 850 MHz the SDC of each mode and corner) and the sums of all views: `a` and `b` at 850 MHz, `a_1g` and `b_1g` at 1 GHz (still release 1.2's, with one SDC for each mode) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, grid, scan, placement and later-stage scripts and settings |
 | `scripts/` | the project's own checks |
