@@ -747,7 +747,7 @@ and also the workload at k = 31, and fails if a workload run with a threshold
 takes more matrix-engine cycles than the one without, or more than 10,000
 cycles per detection. The rate itself is not compared between k values,
 because root selection takes longer the more settled roots lie near the
-circle, so it moves a few cycles with the data. In the build of run r37 the
+circle, so it moves a few cycles with the data. In the build of run r39 the
 figures (cycles per detection, root, engine) were 8,437, 8,508 and 8,542 at
 k = 0 and k = 31, and 8,441, 8,508 and 8,542 at k = 8. With the rate limit
 set to 8,440 the check failed on the k = 8 run, exit 1.
