@@ -31,8 +31,8 @@ Revisions
    * - B
      - threshold Jacobi: a rotation whose off-diagonal pivot is below 2^-k of
        the block scale is skipped
-     - ECO on run r38's routed database, run r39, slack-only sign-off passed,
-       whole sign-off not yet run (see below)
+     - ECO on run r38's routed database, run r39, signed off
+       (``SIGNOFF PASS``)
      - ``make views-revb`` on the ECO database of run r39, committed in
        ``handoff/b`` (commit a494c80)
 
@@ -60,10 +60,10 @@ Run r38's whole sign-off ended ``SIGNOFF PASS``. It passed 30 checks, the
 planted faults among them (8 of 8), and four checks do not apply to this block
 (frozen, antenna, levels and record). The project's own checks in the same
 build (floorplan, SLVT share, reset, scan shift, port budgets and the hand-off
-SDC check) passed as well. Revision B's whole sign-off on run r39 has not yet
-run, so its power, IR drop and verdict are not yet measured and revision B is
-not signed off. Its figures below come from the ECO's checks, its views and
-its slack-only sign-off run, which passed 36 of 36 slack items.
+SDC check) passed as well. Revision B's whole sign-off on run r39 ended
+``SIGNOFF PASS doa_revb: 31 passed``, its frozen check against r38 among them.
+Its port figures below come from the ECO's checks, its views and its
+slack-only sign-off run, which passed 36 of 36 slack items.
 
 Speed grades
 ------------
@@ -407,8 +407,8 @@ and must stay within it together.
    * - share of the 3% left to the SoC
      - 0.77% of VDD
 
-Revision B's power and IR drop on this layout come from its whole sign-off,
-which has not yet run, so they are not yet measured.
+Revision B's whole sign-off (run r39) gives 70.4 mW and the same drops,
+2.23% on VDD and 1.96% on VSS.
 
 The power, macro, leakage and drop figures are estimates, because the SRAMs
 have typical-only Liberty views and no other power data. Note how the
@@ -600,9 +600,7 @@ files and ``SHA256SUMS`` byte for byte, and the Liberty models entry by entry
 within 1% or 0.5 ps. Through the sums file, that check also holds the GDS, SPEF
 and netlist byte for byte. In run r38's whole sign-off the check passed 13 of
 13 items (the LEF, five Liberty models, six SDC files and ``SHA256SUMS``).
-Revision B's committed views are the files that ``make views-revb`` wrote in
-the build of run r39, but they have not been through that check, because its
-whole sign-off has not yet run.
+In run r39's whole sign-off it passed for revision B's views as well.
 
 .. list-table::
    :header-rows: 1
@@ -884,6 +882,5 @@ instance derate, ``snap_valid``) and the comparison of the two extractions ran
 on the previous layout (run r14), on revision A at the slow corner only, and
 were not repeated on run r38. The typical models are not compared. The models'
 clock-to-output arcs still carry no derate, which the top's instance derate
-covers. Revision B's whole sign-off on run r39 has not yet run, so its power,
-IR drop, rebuilt check and verdict are not measured. The 1 GHz grade has not
+covers. The 1 GHz grade has not
 been laid out and signed off with the mended root finder (see Speed grades).

@@ -28,5 +28,20 @@ slack-only run passed 36 of 36 slack items, and the port budgets::
 Sign-off
 --------
 
-The whole sign-off ``signoff run signoff/doa_revb.toml -j 12 --record`` has not
-ended; revision B of the mended root finder is not signed off.
+The whole sign-off ``signoff run signoff/doa_revb.toml -j 12 --record``, at
+commit 68e63e2 on the build of a494c80, took 35 min 6 s and ended::
+
+   PASS  bench        16 of 16 items passed, 162 s
+   PASS  equiv        6 of 6 items passed, 1699 s
+   PASS  mutants      2 of 2 items passed, 1728 s
+   PASS  faults       4 of 4 items passed, 363 s
+   SIGNOFF PASS doa_revb: 31 passed; not applicable: antenna, levels, record
+
+The frozen check found 0 changes to ports, pins, pin order, outline and
+clock tree, the rebuilt check held all of ``handoff/b`` equal to the views
+just built, and 24 of 24 gate-level runs passed. Figures
+(``runs/signoff.csv``): setup slack +31.5 ps, hold slack +10.1 ps (FF),
+70.4 mW, 14,236 um2 of cells, IR drop 2.23% on VDD and 1.96% on VSS, 99.3%
+of lines (1,919 of 1,932) and 98.2% of branches covered, mutants 28 of 30
+and 15 of 20 in control logic with revision A's survivors. The M7
+reservation check was not run on the ECO's routing.

@@ -33,9 +33,8 @@ its ECO.
 
 ``signoff.csv`` holds the figures of the last whole sign-offs. It is generated:
 ``make signoff`` writes it (``signoff run --record``), and the committed copy is
-that of run r38 (revision A, ``doa``) and of runs r24 (``doa_1g``) and r25
-(``doa_1g_revb``) for the 1 GHz grade, with revision B's (``doa_revb``) rows
-from run r19 until run r39's whole sign-off writes them.
+that of runs r38 (revision A, ``doa``) and r39 (revision B, ``doa_revb``)
+and of runs r24 (``doa_1g``) and r25 (``doa_1g_revb``) for the 1 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -488,11 +487,11 @@ from run r19 until run r39's whole sign-off writes them.
      - ``r38-released-pins.rst``
    * - r39
      - revision B ECO on run r38's database, commit a494c80
-     - ECO, GDS and committed views; slack-only run; whole sign-off not yet run
-     - n/a
+     - ECO, GDS and committed views; whole sign-off ``SIGNOFF PASS``
+     - +31.5 (sign-off)
      - 0
-     - n/a
+     - +10.1 (sign-off, FF)
      - incremental route
      - 0
-     - n/a; 129 cells added
+     - 14,236 (sign-off, with taps); 129 cells added
      - ``r39-revb-released-pins.rst``

@@ -47,19 +47,19 @@ doa_1g_revb,setup_slack_ns,0.020996
 doa_1g_revb,synth_cells,83382
 doa_1g_revb,timed_endpoints,64850
 doa_1g_revb,wire_length_um,746395
-doa_revb,bench_cycles_per_detection,8442
+doa_revb,bench_cycles_per_detection,8437
 doa_revb,bench_engine_cycles,8542
 doa_revb,bench_root_cycles,8508
-doa_revb,cell_area_um2,14087.4
+doa_revb,cell_area_um2,14235.8
 doa_revb,core_area_um2,39035
 doa_revb,die_area_um2,39925.2
 doa_revb,excepted_endpoints,642
 doa_revb,exceptions,22
-doa_revb,hold_slack_ns,0.010244
+doa_revb,hold_slack_ns,0.010111
 doa_revb,max_delays_ns,1.176
 doa_revb,period_ns,1.176
-doa_revb,power_mw,69.6653
-doa_revb,setup_slack_ns,0.02668
-doa_revb,synth_cells,80514
-doa_revb,timed_endpoints,64850
-doa_revb,wire_length_um,745290
+doa_revb,power_mw,70.3811
+doa_revb,setup_slack_ns,0.031505
+doa_revb,synth_cells,80832
+doa_revb,timed_endpoints,64954
+doa_revb,wire_length_um,748294

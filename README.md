@@ -26,8 +26,9 @@ estimates are no longer evenly spaced, and an angle comes only from an
 estimate that settled in the last iteration. Revision A of the mended design
 is run r38, laid out with every signal pin where the released abstract has
 it, and its whole sign-off ended `SIGNOFF PASS doa: 30 passed`. Revision B is run r39,
-the ECO on r38's routed database. Its own checks, views, port budgets and
-slack-only sign-off passed, and its whole sign-off is still to be run. The 1 GHz grade's layout of the
+the ECO on r38's routed database. Its own checks, views and port budgets passed, and its
+whole sign-off ended `SIGNOFF PASS doa_revb: 31 passed`, with its frozen
+check against r38. The 1 GHz grade's layout of the
 mended root finder (run r35) is not signed off, so its committed views and
 its columns below are still release 1.2's (runs r24 and r25, rebuilt as r31 and
 r32), of the root finder before the mend. Both 1 GHz levels are to be laid
@@ -36,23 +37,23 @@ stands in `signoff/pending` and in the open items below.
 
 | target | specification | revision A (r38) | revision B (r39) | 1 GHz A (r24, root finder before the mend) | 1 GHz B (r25, root finder before the mend) |
 | --- | --- | --- | --- | --- | --- |
-| angles bit-exact with the model | every result | bench check 14 of 14 items (10 of 10 runs), 20 of 20 gate-level runs | 12 of 12 bench runs on the patched RTL (k = 0, 8, 31 and a write during traffic) and the k = 31 workload; gate level not yet run | bench check 14 of 14 items (the 10 runs at 1.0 ns among them), 20 of 20 gate-level runs | bench check 16 of 16 items on the patched RTL, 24 of 24 gate-level runs |
+| angles bit-exact with the model | every result | bench check 14 of 14 items (10 of 10 runs), 20 of 20 gate-level runs | bench check 16 of 16 items on the patched RTL (k = 0, 8, 31 and a write during traffic), 24 of 24 gate-level runs | bench check 14 of 14 items (the 10 runs at 1.0 ns among them), 20 of 20 gate-level runs | bench check 16 of 16 items on the patched RTL, 24 of 24 gate-level runs |
 | angle accuracy against the true sines | (aim: every source within 0.01 in sine) | 283 of 14,299 sweep sources more than 0.01 off or missing (228 missing with FEW_ROOTS), one source twice in 1 of 6,745 scenes; truth bench 68 of 69 (model sweep, `make sim-truth`) | the same at k = 0 | 15 of 983 sweep sources off the floating-point reference or missing, with the earlier start and selection | the same at k = 0 |
 | matrix-engine rate | at most 10,000 cycles a detection | 8,437 cycles a detection | 8,437 cycles a detection (8,441 at k = 8) | 8,442 cycles a detection (8.44 us at 1 GHz) | 8,442 cycles a detection (8,441 at k = 8) |
 | root finder | under 9,000 cycles | 8,508 cycles | 8,508 cycles | 8,508 cycles | 8,508 cycles |
-| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | setup WNS +31.5 ps | slack-only run: 36 of 36 slack items pass | 1.0 ns: setup WNS +23.3 ps | setup WNS +21.0 ps |
-| hold, 8 ps uncertainty | no violation, both modes | +10.8 ps (FF) | slack-only run: pass | +10.6 ps (FF) | +10.6 ps (FF) |
+| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | setup WNS +31.5 ps | setup WNS +31.5 ps | 1.0 ns: setup WNS +23.3 ps | setup WNS +21.0 ps |
+| hold, 8 ps uncertainty | no violation, both modes | +10.8 ps (FF) | +10.1 ps (FF) | +10.6 ps (FF) | +10.6 ps (FF) |
 | port budgets | 470 ps in, 590 ps out, 4.5 ns register port | met in both modes; models within 1.3 ps of the sign-off; hand-off SDCs equal to the sign-off's reading | met in both modes; models within 1.6 ps; hand-off SDCs equal to the sign-off's reading | met in both modes; models within 1.8 ps of the sign-off | met in both modes; models within 1.8 ps of the sign-off |
 | SLVT share | at most 28% of cells | 0.0% after synthesis, 0.8% after placement | 0.0% in the ECO netlist | 1.5% after synthesis, 6.5% after placement, 9.0% final | 9.0% final, with the ECO's cells |
-| outline and utilisation | 1.6:1, 52% at the start | core 250.18 x 156.06 um (1.603:1), 52.1% | the same outline (ECO checks) | the released outline | the same (frozen check) |
+| outline and utilisation | 1.6:1, 52% at the start | core 250.18 x 156.06 um (1.603:1), 52.1% | the same outline (frozen check) | the released outline | the same (frozen check) |
 | pin sides | snapshots west, results east, register port north | every pin as in the released abstract | unchanged (236 of 236 pins, ECO checks) | the released pin places (LEF abstract equal) | unchanged (frozen check) |
-| signal layers, M7 reservation | M1 to M7, a third of M7 free | none of 8,907 M7 wire segments in the reservation | not yet measured | none of 7,598 M7 wire segments in the reservation | M7 reservation unchanged (frozen check) |
-| static IR drop | 3% per rail, fed at the M9 bump sites | 2.23% VDD, 1.96% VSS | not yet measured | 2.60% (locked memory figures scaled by 1.176) | 2.60% |
+| signal layers, M7 reservation | M1 to M7, a third of M7 free | none of 8,907 M7 wire segments in the reservation | not measured on the ECO's routing | none of 7,598 M7 wire segments in the reservation | M7 reservation unchanged (frozen check) |
+| static IR drop | 3% per rail, fed at the M9 bump sites | 2.23% VDD, 1.96% VSS | 2.23% VDD, 1.96% VSS | 2.60% (locked memory figures scaled by 1.176) | 2.60% |
 | macro-channel overflow | zero at global route | zero in all nine channels at the flow's layer adjustment of 0.10; at the platform's 0.25, 160 tracks in the lane channel after repairs (`make grt-platform`, listed as a miss) | ECO routed incrementally | zero in all nine channels at 0.10; at 0.25, 44 tracks in the lane channel (run r36) | ECO routed incrementally |
 | ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree unchanged |  | 129 cells added, 17 removed, 1 moved, 0 resized, 435 nets routed again; macros, pins, grid and clock tree unchanged, 20 new flops on existing leaves (ECO layout checks) |  | 134 cells added, 17 removed, 0 moved, 12 resized (VT swaps), 414 nets routed again; reset branch kept its 4 pins |
-| DRC and LVS | no class beyond a stock block's | pass | not yet run | pass | pass |
-| coverage | 90% lines and branches | 99.3% lines, 98.2% branches | not yet run | 99.3% lines, 98.3% branches | 99.3% lines, 98.3% branches |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | not yet run | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
+| DRC and LVS | no class beyond a stock block's | pass | pass | pass | pass |
+| coverage | 90% lines and branches | 99.3% lines, 98.2% branches | 99.3% lines, 98.2% branches | 99.3% lines, 98.3% branches | 99.3% lines, 98.3% branches |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 (the same survivors) | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
 | cell count (estimate) | about 50,000 | 80,557 after synthesis | 80,842 after synthesis of the patched RTL; 129 added in layout | 82,146 after synthesis at 1.0 ns | 83,382 after synthesis of the patched RTL at 1.0 ns; 134 added in layout |
 
 The 1 GHz grade (levels `doa_1g` and `doa_1g_revb`) builds the same RTL with
@@ -83,8 +84,7 @@ and in the verification notes and integration notes (doc/):
 
 - The 1 GHz levels are not laid out and signed off on the mended root finder:
   their committed views and sign-offs are release 1.2's (runs r24, r25, r31
-  and r32). Revision B of the 850 MHz grade (run r39) has passed its own
-  checks and a slack-only sign-off, but not yet a whole sign-off.
+  and r32).
 - Accuracy: of the 14,299 sources of the model's sweep (4,000 random scenes,
   K = 1 to 4, noise-free to 40 dB, and the root finder's hard cases), 283 are
   more than 0.01 in sine from the true sine or missing. 228 are missing with
@@ -171,7 +171,7 @@ signoff` also measures global route at the platform's layer adjustment.
 |---|---|---|---|
 | `doa` | whole sign-off on r33 (pins moved, since replaced) | 20473f3 | `SIGNOFF FAIL doa: 29 passed; failed: faults` (one planted fault's message) |
 | `doa` | whole sign-off on r38 | 880f643 | `SIGNOFF PASS doa: 30 passed` |
-| `doa_revb` | whole sign-off on r39 | a494c80 | not yet run |
+| `doa_revb` | whole sign-off on r39 | a494c80 | `SIGNOFF PASS doa_revb: 31 passed` |
 | `doa_1g`, `doa_1g_revb` | layout r35, not signed off | 75cd69d | none |
 
 ## Release 1.2
