@@ -344,6 +344,21 @@ def to_fixed(value):
     return parts
 
 
+def correction(zr, zi, h, D, detail):
+    """New estimate z - h / D, through N = h conj(D), Q = |D|^2 and R = 1/Q."""
+    N = cf_mul(h, cf_conj(D))
+    Q = cf_norm(D[0] * D[0] + D[1] * D[1], 0, 2 * D[2])
+    detail.update({"h": h, "D": D, "N": N, "Q": Q})
+    if cf_is_zero(Q):
+        return (zr, zi), detail
+    q = (1 << 44) // Q[0]
+    R = ((q + 1) >> 1, 0, -43 - Q[2])
+    delta = cf_mul(N, R)
+    dr, di = to_fixed(delta)
+    detail.update({"R": R, "delta": delta, "step": (dr, di)})
+    return (sat(zr - dr, 23), sat(zi - di, 23)), detail
+
+
 def dk_step(i, z, bf, B, floored):
     zr, zi = z[i]
     zf = cf_norm(zr, zi, -16)
@@ -359,38 +374,49 @@ def dk_step(i, z, bf, B, floored):
         if j != i:
             D = cf_mul(D, cf_norm(zr - z[j][0], zi - z[j][1], -16))
 
-    # correction
-    N = cf_mul(h, cf_conj(D))
-    Q = cf_norm(D[0] * D[0] + D[1] * D[1], 0, 2 * D[2])
-    detail = {"h": h, "D": D, "N": N, "Q": Q}
-    if cf_is_zero(Q):
-        return (zr, zi), detail
-    q = (1 << 44) // Q[0]
-    R = ((q + 1) >> 1, 0, -43 - Q[2])
-    delta = cf_mul(N, R)
-    dr, di = to_fixed(delta)
-    detail.update({"R": R, "delta": delta, "step": (dr, di)})
-    return (sat(zr - dr, 23), sat(zi - di, 23)), detail
+    return correction(zr, zi, h, D, {})
 
 
-def settled(step):
-    return all(abs(part) <= TOL_STEP for part in step)
+def newton_step(i, z, bf, B):
+    """The last iteration: a Newton step z - p(z) / p'(z) of the true polynomial."""
+    zr, zi = z[i]
+    zf = cf_norm(zr, zi, -16)
+
+    # Horner for p and, one step behind it, for p': the derivative's partial
+    # value starts at B and then takes d = d z + h with Horner's partial value h
+    h = B
+    d = B
+    for n in range(DEGREE - 1, -1, -1):
+        if n < DEGREE - 1:
+            d = cf_add(cf_mul(d, zf), h)
+        h = cf_add(cf_mul(h, zf), bf[n])
+
+    return correction(zr, zi, h, d, {})
+
+
+def settled(detail):
+    """A root of the polynomial lies within DEGREE + 1 Newton steps of the new estimate."""
+    if "step" not in detail:
+        return False
+    return all(abs(part) <= TOL_STEP for part in detail["step"])
 
 
 def roots(b, trace=None):
-    """Final estimates, whether each one settled in the last pass, and the floor flag."""
+    """Final estimates, whether each one reached a root, and the floor flag."""
     bf = [cf_norm(re, im, -26) for re, im in b]
     z = list(START)
     for iteration in range(ITERATIONS):
         # the floor damps the early steps and is lowered every FLOOR_STEP iterations
         B, floored, _, floor_flag = leading(bf, iteration)
-        steps = [dk_step(i, z, bf, B, floored) for i in range(DEGREE)]
+        if iteration < ITERATIONS - 1:
+            steps = [dk_step(i, z, bf, B, floored) for i in range(DEGREE)]
+        else:
+            steps = [newton_step(i, z, bf, B) for i in range(DEGREE)]
         z = [new for new, _ in steps]
         if trace is not None:
             trace(iteration, {"z": z, "floor": floored,
                               "details": [detail for _, detail in steps]})
-    # a skipped correction (Q zero) counts as a zero step
-    settle = [settled(detail.get("step", (0, 0))) for _, detail in steps]
+    settle = [settled(detail) for _, detail in steps]
     return z, settle, floor_flag
 
 

@@ -1,6 +1,7 @@
 // Root finder: takes a full coefficient page, roots the degree-22 polynomial
-// with 16 Durand-Kerner iterations, selects up to K of the roots that settled
-// in the last iteration and hands their angle sines to the packer. The load
+// with 15 Durand-Kerner iterations and a last Newton iteration, selects up to
+// K of the roots whose Newton step was small and hands their angle sines to
+// the packer. The load
 // reads the descriptor and the coefficients for the leading-coefficient floor
 // while a preload pass writes the starting circle. Each iteration then takes
 // 518 cycles, 23 rounds of 22 roots and 12 cycles for the last updates to
@@ -320,6 +321,7 @@ module doa_root_finder (
     .issue_active  (sequencing && round <= 5'd22),
     .issue_preload (preloading),
     .issue_parity  (preloading || pass[0]),
+    .issue_newton  (!preloading && pass == 4'(PASSES - 1)),
     .issue_round   (round),
     .issue_slot    (slot),
     .lead_re       (lead_re),

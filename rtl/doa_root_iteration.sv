@@ -1,9 +1,13 @@
 // Durand-Kerner datapath. An iteration is 23 rounds of 22 slots, and slot s of
 // every round serves root s. The Horner multiplier and adder take the 22 Horner
 // steps and then N = h conj(D); the product multiplier takes the 21 product
-// steps, then Q = D conj(D) and delta = N R. The loops hold one value per root,
-// so their depth is padded to exactly 22 cycles. Old estimates stream from one
-// root memory while the new ones are written to the other.
+// steps, then Q = D conj(D) and delta = N R. In the last iteration (newton) the
+// product side instead takes the derivative: it starts from the true leading
+// coefficient, multiplies by z and adds Horner's partial value in each of the
+// 21 steps, so that D is p'(z) and the step is the Newton step p(z) / p'(z).
+// The loops hold one value per root, so their depth is padded to exactly 22
+// cycles. Old estimates stream from one root memory while the new ones are
+// written to the other.
 module doa_root_iteration #(
   parameter logic [505:0] START_RE = '0,
   parameter logic [505:0] START_IM = '0,
@@ -15,6 +19,7 @@ module doa_root_iteration #(
   input  logic               issue_active,
   input  logic               issue_preload,
   input  logic               issue_parity,
+  input  logic               issue_newton,
   input  logic [4:0]         issue_round,
   input  logic [4:0]         issue_slot,
 
@@ -58,6 +63,7 @@ module doa_root_iteration #(
   logic [DEPTH-1:1] active;
   logic             preload [1:DEPTH-1];
   logic             parity [1:DEPTH-1];
+  logic             newton [1:DEPTH-1];
   logic [4:0]       round [1:DEPTH-1];
   logic [4:0]       slot [1:DEPTH-1];
 
@@ -72,6 +78,7 @@ module doa_root_iteration #(
   always_ff @(posedge clk) begin
     preload[1] <= issue_preload;
     parity[1] <= issue_parity;
+    newton[1] <= issue_newton;
     round[1] <= issue_round;
     slot[1] <= issue_slot;
   end
@@ -80,6 +87,7 @@ module doa_root_iteration #(
     always_ff @(posedge clk) begin
       preload[k] <= preload[k-1];
       parity[k] <= parity[k-1];
+      newton[k] <= newton[k-1];
       round[k] <= round[k-1];
       slot[k] <= slot[k-1];
     end
@@ -160,7 +168,7 @@ module doa_root_iteration #(
 
   always_ff @(posedge clk) begin
     if (round[2] == 5'd0) begin
-      if (near_padded[slot[2]]) begin
+      if (near_padded[slot[2]] || newton[2]) begin
         horner_a_re <= lead_re;
         horner_a_im <= lead_im;
         horner_a_exp <= lead_exp;
@@ -300,7 +308,11 @@ module doa_root_iteration #(
     own_1_im <= old_im;
     own_2_re <= own_1_re;
     own_2_im <= own_1_im;
-    if (slot[4] > round[4]) begin
+    if (newton[4]) begin
+      // the derivative multiplies by z itself
+      diff_re <= 24'(own_2_re);
+      diff_im <= 24'(own_2_im);
+    end else if (slot[4] > round[4]) begin
       diff_re <= 24'(own_2_re) - 24'(cur_low_re);
       diff_im <= 24'(own_2_im) - 24'(cur_low_im);
     end else begin
@@ -347,7 +359,11 @@ module doa_root_iteration #(
   logic signed [11:0] product_b_exp;
 
   always_ff @(posedge clk) begin
-    if (round[6] == 5'd0) begin
+    if (round[6] == 5'd0 && newton[6]) begin
+      product_a_re <= lead_re;
+      product_a_im <= lead_im;
+      product_a_exp <= lead_exp;
+    end else if (round[6] == 5'd0) begin
       product_a_re <= floor_re;
       product_a_im <= floor_im;
       product_a_exp <= floor_exp;
@@ -404,18 +420,56 @@ module doa_root_iteration #(
     d_carry[2] <= d_carry[1];
   end
 
-  // product loop, 18 cycles of padding, with a tap for N
-  localparam int D_PAD = 18;
-  localparam int D_TAP = 13;
+  // Derivative adder. In rounds 0 to 20 of the last iteration it adds Horner's
+  // partial value of the same round and root, which leaves the Horner adder
+  // as the product leaves its multiplier; otherwise it adds zero, which passes
+  // the product through unchanged. In round 21 it passes the carried D.
+  logic signed [23:0] loop_a_re;
+  logic signed [23:0] loop_a_im;
+  logic signed [9:0]  loop_a_exp;
+  logic signed [23:0] loop_b_re;
+  logic signed [23:0] loop_b_im;
+  logic signed [9:0]  loop_b_exp;
+  logic signed [23:0] loop_s_re;
+  logic signed [23:0] loop_s_im;
+  logic signed [9:0]  loop_s_exp;
+
+  always_comb begin
+    if (round[10] == 5'd21) begin
+      {loop_a_re, loop_a_im, loop_a_exp} = d_carry[2];
+    end else begin
+      {loop_a_re, loop_a_im, loop_a_exp} = {product_p_re, product_p_im, product_p_exp};
+    end
+    if (newton[10] && round[10] <= 5'd20) begin
+      {loop_b_re, loop_b_im, loop_b_exp} = h_delay[0];
+    end else begin
+      loop_b_re = 24'sd0;
+      loop_b_im = 24'sd0;
+      loop_b_exp = -10'sd512;
+    end
+  end
+
+  doa_cfloat_add u_derivative_add (
+    .clk   (clk),
+    .a_re  (loop_a_re),
+    .a_im  (loop_a_im),
+    .a_exp (loop_a_exp),
+    .b_re  (loop_b_re),
+    .b_im  (loop_b_im),
+    .b_exp (loop_b_exp),
+    .s_re  (loop_s_re),
+    .s_im  (loop_s_im),
+    .s_exp (loop_s_exp)
+  );
+
+  // product loop, 15 cycles of padding after the adder, with a tap for N
+  localparam int D_PAD = 15;
+  localparam int D_TAP = 10;
 
   logic [57:0] d_delay [D_PAD];
 
   always_ff @(posedge clk) begin
-    if (round[10] == 5'd21) begin
-      d_delay[0] <= d_carry[2];
-    end else begin
-      d_delay[0] <= {product_p_re, product_p_im, product_p_exp};
-    end
+    d_delay[0] <= {loop_s_re, loop_s_im, loop_s_exp};
     for (int k = 1; k < D_PAD; k++) begin
       d_delay[k] <= d_delay[k-1];
     end
@@ -500,13 +554,21 @@ module doa_root_iteration #(
     end
   end
 
-  // settled: both parts of the step within TOL_STEP
+  // A zero Q gives a zero reciprocal, and the estimate is kept without a step.
+  // The flag follows the reciprocal from the product operands to the step.
+  logic [11:7] skipped;
+
+  always_ff @(posedge clk) begin
+    skipped <= {skipped[10:7], recip_re == 24'sd0};
+  end
+
+  // settled: a step was taken and both its parts lie within TOL_STEP
   localparam logic signed [29:0] STEP_LIMIT = TOL_STEP;
 
   logic new_z_settled;
 
   always_ff @(posedge clk) begin
-    new_z_settled <= !preload[11] &&
+    new_z_settled <= !preload[11] && !skipped[11] &&
                      (step_re >= -STEP_LIMIT) && (step_re <= STEP_LIMIT) &&
                      (step_im >= -STEP_LIMIT) && (step_im <= STEP_LIMIT);
   end

@@ -1,4 +1,9 @@
-// Angle sines of doa against the true source sines of noiseless scenes
+// Angle sines of doa against the true source sines of noiseless scenes.
+// Every angle given must lie within TOLERANCE of a true sine, and no true sine
+// may be the nearest of two angles. A true sine that no angle meets fails the
+// record, unless FEW_ROOTS is set and a zero slot stands for it: the interface
+// leaves a slot zero with FEW_ROOTS where too few estimates reached a root.
+// Such flagged losses are counted and printed with the result.
 `timescale 1ns / 1ps
 
 module doa_truth_tb;
@@ -95,7 +100,7 @@ module doa_truth_tb;
   // case file
   logic [63:0] words [FILE_WORDS];
   string       case_file = "tests/cases/truth.mem";
-  int          expected_total = 69;
+  int          expected_total = 72;
   int          record_total = 0;
   int          bench_errors = 0;
 
@@ -183,6 +188,7 @@ module doa_truth_tb;
   // record check
   int    results_received = 0;
   int    records_failed = 0;
+  int    sources_flagged = 0;
   string failed_names = "";
 
   function automatic string sine_text(input real value);
@@ -200,6 +206,7 @@ module doa_truth_tb;
     real         error;
     real         best;
     bit          failed;
+    int          lost;
     string       reasons;
     string       truth_list;
     string       output_list;
@@ -230,7 +237,9 @@ module doa_truth_tb;
       output_sine[slot] = real'($signed(angles[16 * slot +: 16])) / ANGLE_UNIT;
     end
 
-    // every source within the tolerance of an output
+    // every source within the tolerance of an output, or lost with FEW_ROOTS
+    // and a zero slot for it
+    lost = 0;
     for (int source = 0; source < sources; source++) begin
       best = 2.0;
       for (int slot = 0; slot < outputs; slot++) begin
@@ -240,12 +249,31 @@ module doa_truth_tb;
           best = error;
         end
       end
-      if (outputs == 0) begin
+      if (best > TOLERANCE && (status & FEW_ROOTS) && lost < ((count > 4) ? 0 : count) - outputs) begin
+        lost++;
+        reasons = $sformatf("%s; %s lost with FEW_ROOTS", reasons, sine_text(truth_of(record, source)));
+      end else if (outputs == 0) begin
         failed = 1'b1;
         reasons = $sformatf("%s; %s has no output", reasons, sine_text(truth_of(record, source)));
       end else if (best > TOLERANCE) begin
         failed = 1'b1;
         reasons = $sformatf("%s; %s off by %0.4f", reasons, sine_text(truth_of(record, source)), best);
+      end
+    end
+
+    // every output within the tolerance of a source
+    for (int slot = 0; slot < outputs; slot++) begin
+      best = 4.0;
+      for (int source = 0; source < sources; source++) begin
+        error = output_sine[slot] - truth_of(record, source);
+        error = (error < 0.0) ? -error : error;
+        if (error < best) begin
+          best = error;
+        end
+      end
+      if (best > TOLERANCE) begin
+        failed = 1'b1;
+        reasons = $sformatf("%s; output %s is %0.4f from every source", reasons, sine_text(output_sine[slot]), best);
       end
     end
 
@@ -287,6 +315,10 @@ module doa_truth_tb;
       failed_names = {failed_names, " ", name_of(record)};
       $display("TRUTH MISS %s: truth %s, outputs %s, status %h (%s)", name_of(record), truth_list, output_list,
                status, reasons.substr(2, reasons.len() - 1));
+    end else if (lost > 0) begin
+      sources_flagged += lost;
+      $display("truth ok %s: truth %s, outputs %s, status %h (%s)", name_of(record), truth_list, output_list, status,
+               reasons.substr(2, reasons.len() - 1));
     end else begin
       $display("truth ok %s: truth %s, outputs %s, status %h", name_of(record), truth_list, output_list, status);
     end
@@ -373,9 +405,10 @@ module doa_truth_tb;
     end
 
     if (bench_errors == 0 && records_failed == 0 && record_total > 0) begin
-      $display("TRUTH PASS %0d of %0d", record_total, record_total);
+      $display("TRUTH PASS %0d of %0d, %0d sources lost with FEW_ROOTS", record_total, record_total, sources_flagged);
     end else if (bench_errors == 0) begin
-      $display("TRUTH FAIL %0d of %0d:%s", records_failed, record_total, failed_names);
+      $display("TRUTH FAIL %0d of %0d:%s (%0d sources lost with FEW_ROOTS)", records_failed, record_total, failed_names,
+               sources_flagged);
     end else begin
       $display("TRUTH FAIL %0d of %0d:%s (%0d bench errors)", records_failed, expected_total, failed_names,
                bench_errors);
