@@ -264,8 +264,8 @@ no root was found.
        largest coefficient's)
    * - 3
      - FEW_ROOTS
-     - fewer than K distinct roots were found inside or just outside the unit
-       circle; the missing angles are zero
+     - fewer than K estimates reached distinct roots inside or just outside the
+       unit circle; the missing angles are zero
    * - 7:4
      - reserved
      - zero

@@ -5,7 +5,8 @@ Vicenza-DOA is the Root-MUSIC angle estimator of the imaging-radar SoC. For each
 radar detection it takes one 24-channel complex snapshot, builds a forward-backward
 smoothed covariance over 13 subarrays of 12 elements, makes it real with the
 unitary transform, diagonalises it with a parallel cyclic Jacobi method, forms the
-Root-MUSIC polynomial from the noise subspace and roots it with Durand-Kerner. The
+Root-MUSIC polynomial from the noise subspace and roots it with Durand-Kerner and
+a last Newton step. The
 roots inside and nearest the unit circle give up to four angle sines. The block
 runs on one 850 MHz core clock in ASAP7 (slow corner, 0.63 V, 100 C), with a
 100 MHz register port, and is implemented flat as one level with ten SRAM
@@ -48,7 +49,8 @@ finder and one in the result buffer.
        into the polynomial coefficients, written into a coefficient page
    * - 4
      - root finder
-     - 16 Durand-Kerner iterations on the degree-22 polynomial, root selection,
+     - 15 Durand-Kerner iterations and a Newton iteration on the degree-22
+       polynomial, root selection,
        angle sines, and the result packer
 
 Each stage takes the next detection as soon as it has finished the last one and
@@ -397,8 +399,9 @@ Let B be b_22 in floating form and ``E_max`` the largest exponent among the
 non-zero coefficients. In iteration k (0 to 15) the floor exponent is
 ``F_k = E_max - FLOOR_SHIFT - floor(k / FLOOR_STEP)``, and the floored leading
 coefficient B'_k is B with its exponent raised to F_k if it is lower, keeping the
-mantissas and so the phase, or ``(2^21, 0, F_k)`` if B is zero. Status FLOOR is
-set when B'_15, the floor of the last iteration, differs from B.
+mantissas and so the phase, or ``(2^21, 0, F_k)`` if B is zero. The floor serves
+iterations 0 to 14; the last iteration uses B itself. Status FLOOR is set when
+B'_14, the floor of the last Durand-Kerner iteration, differs from B.
 
 The 22 starting estimates are fixed points on a circle,
 ``z_i = (floor(START_RADIUS cos(phi_i) 2^16 + 1/2), floor(START_RADIUS
@@ -406,8 +409,9 @@ sin(phi_i) 2^16 + 1/2))`` with ``phi_i = 2 pi (i + u_i) / 22 + START_PHASE``,
 given as a table. The offsets u_i (START_OFFSETS) are fixed, irregular and
 under a tenth of a step. An evenly spaced circle would be mirror-symmetric about
 44 radial lines, and for a source on one of them the iteration keeps that
-symmetry, so the two estimates at its near-double root never separate. Each of the 16 iterations computes all 22 new
-estimates from the old ones. For root i with old estimate z_i:
+symmetry, so the two estimates at its near-double root never separate. Each of
+the 16 iterations computes all 22 new estimates from the old ones. Iterations 0
+to 14 are Durand-Kerner steps. For root i with old estimate z_i:
 
 1. Horner: ``h = B`` if ``zr^2 + zi^2 < 4 * 2^32`` (the estimate is within radius
    2), else ``h = B'_k``. For n = 21 down to 0, ``h = cadd(cmul(h, z_i), b_n)``.
@@ -421,12 +425,34 @@ estimates from the old ones. For root i with old estimate z_i:
 4. Update: delta is turned to Q6.16 by ``t = delta.e + 16``: each part is
    ``sat(delta.m << t, 30)`` for t >= 0 or ``rnd(delta.m, -t)``
    for t < 0 (0 where -t > 40). The new estimate is ``sat(z_i - delta, 23)`` for
-   each part. The estimate has settled when both parts of this step lie within
-   +/-TOL_STEP (a kept estimate has a zero step). Only the flag of the last
-   iteration is used.
+   each part.
+
+Iteration 15 is a Newton step of the true polynomial, on the same datapath. For
+root i:
+
+1. Horner: ``h = B`` for every estimate, then the 22 steps of step 1 above.
+   Alongside, the derivative: ``d = B`` before the first Horner step, and before
+   each later one (n = 20 down to 0) ``d = cadd(cmul(d, z_i), h)`` with h the
+   Horner value before that step. After the last step h is p(z_i) and d is
+   p'(z_i).
+2. Correction and update: steps 3 and 4 above with ``D = d``, so that delta is
+   the Newton step p(z_i) / p'(z_i).
+
+Estimate i has reached a root when its correction in iteration 15 was taken (Q
+not zero) and both parts of that step, in Q6.16, lie within +/-TOL_STEP. For
+any polynomial of degree 22, a root lies within 22 |p(z)/p'(z)| of z, because
+p'/p is the sum of 1/(z - r) over the roots r. Near a root that is simple or
+one of a close pair, and apart from the others, the distance is about one
+step, at most 0.022 for a step within TOL_STEP; an estimate far from every root
+takes a step about as long as that distance. That the Newton step, and not the
+Durand-Kerner step, is tested matters: a Durand-Kerner step is also small where
+the floor damps it, or where far estimates make the product of differences
+large, which leaves estimates 0.3 to 0.4 from every root with steps under 1/64.
+The model notes give how far the estimates taken lie from their roots in the
+accuracy sweep.
 
 The near-root rule uses the true leading coefficient in Horner, so estimates near
-the circle settle on the roots of the true polynomial. Because the product starts
+the circle converge to the roots of the true polynomial. Because the product starts
 from B'_k, every step of an estimate within radius 2 is the Durand-Kerner step
 scaled by B / B'_k (beyond it, the full step of the floored polynomial). The leading
 coefficient of the noise projector is small (about 2^-7 of the largest one in an
@@ -435,8 +461,7 @@ about 2 and throw estimates far out. We damp the first passes with a floor three
 octaves below the largest coefficient and lower it by one octave every two
 passes. By the last passes the floor is below B in ordinary scenes and the
 estimates take the full step, which converges quadratically. A floor that stayed
-fixed would scale the last steps too, so convergence would stay linear, which is
-what left near-double roots unsettled before. For a near-cancelled B the floor
+fixed would scale the last steps too, so convergence would stay linear. For a near-cancelled B the floor
 still keeps the far root inside the root format and the product away from zero.
 
 Root selection and angle sines
@@ -444,11 +469,11 @@ Root selection and angle sines
 
 After the last iteration, for each root ``m_i = zr^2 + zi^2`` (units of 2^-32)
 and its distance from the circle ``c_i = |m_i - 2^32|``. A root is a candidate
-when it settled in the last iteration and
+when its estimate reached a root (Newton step within TOL_STEP) and
 ``2^32 - TOL_CIRCLE <= m_i <= 2^32 + TOL_INSIDE``, that is inside the circle or
-at most about 3% outside it. An estimate that is still moving can lie near the
-circle after the last pass by chance, and its angle says nothing about a
-source, so it is never taken. The candidates are taken in index order,
+at most about 3% outside it. An estimate that has not reached a root can lie
+near the circle after the last pass by chance, and its angle says nothing about
+a source; its Newton step is then long, so it is not taken. The candidates are taken in index order,
 and one is dropped when an earlier kept root lies within
 ``(zr_a - zr_b)^2 + (zi_a - zi_b)^2 <= TOL_MERGE``. Of the kept roots, the K with
 the smallest c are chosen, smallest first and equal values by lower index. Fewer
@@ -463,12 +488,14 @@ be candidates when the inner one lies at radius 0.970 or more (its mirror is
 then within 1.031), and they are then at most 0.061 apart, within the merge
 distance. Note that the merge keeps the root of lower index, which is not
 always the one nearer the circle, and that the sine comes from that root's
-angle. A noise-free source gives an exact double root, and the fixed-point
-iteration can leave its two estimates split along the circle, so that the
-one kept lies up to about 0.03 in sine from the source (a single source at
--0.7435 sent with K = 2 gives -0.7299). One source can still take two places when a settled
-noise root lies near a source but outside the merge distance. The model notes
-give how often both happen.
+angle. A noise-free source gives an exact double root. Durand-Kerner steps
+approach it only linearly, and the Newton step of an estimate near it is about
+half its distance, so its estimates are taken only once within about 0.02 of
+it (a single source at -0.7435 sent with K = 2 gives -0.7440, and FEW_ROOTS
+because no other estimate reached a root). One source can still take two places
+where another root of the polynomial lies at its angle but farther than the
+merge distance from its pair, inside the circle. The model notes give how often
+sources are lost and how often an angle comes from no source.
 
 The angle sine is arg(z)/pi, from a vectoring CORDIC in units of pi 2^-20: with
 ``X = zr << 6``, ``Y = zi << 6``, ``Z = 0``; if zr < 0 then X and Y are
@@ -508,7 +535,8 @@ Constants
      - merge distance, 0.125
    * - TOL_STEP
      - 2^10
-     - settled estimate, last step within 1/64 in each part
+     - reached a root: Newton step of the last iteration within 1/64 in each
+       part
    * - START_OFFSETS
      - -0.035, -0.070, 0.030, -0.086, 0.007, -0.027, -0.088, 0.001, -0.093,
        -0.013, -0.086, -0.082, -0.015, 0.065, -0.075, -0.055, 0.025, 0.090,
@@ -516,7 +544,7 @@ Constants
      - offsets u_0 to u_21 of the starting estimates, in steps of 2 pi / 22
 
 The model's accuracy sweep chose these values (its notes give the figures). In
-the last pass the floor exponent is ``E_max - 10``, so status FLOOR is set when
+the last Durand-Kerner pass the floor exponent is ``E_max - 10``, so status FLOOR is set when
 the exponent of B is below that. Because the exponent follows the larger of the
 two mantissas, that is roughly ten octaves below the largest coefficient, with
 up to one octave of spread from the phase of B. FLOOR marks a scene whose

@@ -17,25 +17,32 @@ PAIR_RADIUS = 0.1
 # the same iteration in double precision: same start, floor schedule and rules
 
 def float_roots(b):
-    """Final estimates and whether each settled in the last pass."""
+    """Final estimates and whether each took a small Newton step in the last pass."""
     bf = [model.cf_norm(re, im, -26) for re, im in b]
     c = np.array([complex(re, im) for re, im in b]) / 2**26
     z = np.array([complex(zr, zi) / 65536 for zr, zi in model.START])
     step = np.zeros_like(z)
+    derivative = np.polyder(c[::-1])
     for iteration in range(model.ITERATIONS):
         B, floored, _, _ = model.leading(bf, iteration)
         floor = complex(floored[0], floored[1]) * 2.0 ** floored[2]
-        far = np.concatenate([c[:-1], [floor]])
-        h = np.array([np.polyval(c[::-1] if abs(x) < 2 else far[::-1], x) for x in z])
-        gaps = z[:, None] - z[None, :]
-        np.fill_diagonal(gaps, 1)
+        if iteration == model.ITERATIONS - 1:
+            # the last iteration is a Newton step of the true polynomial
+            h = np.array([np.polyval(c[::-1], x) for x in z])
+            product = np.array([np.polyval(derivative, x) for x in z])
+        else:
+            far = np.concatenate([c[:-1], [floor]])
+            h = np.array([np.polyval(c[::-1] if abs(x) < 2 else far[::-1], x) for x in z])
+            gaps = z[:, None] - z[None, :]
+            np.fill_diagonal(gaps, 1)
+            product = floor * np.prod(gaps, axis=1)
         # a zero product keeps the estimate, as Q = 0 does in fixed point
-        product = floor * np.prod(gaps, axis=1)
         step = np.divide(h, product, out=np.zeros_like(z), where=product != 0)
         z = z - step
         z = np.clip(z.real, -64, 64) + 1j * np.clip(z.imag, -64, 64)
     roots = [(round(x.real * 65536), round(x.imag * 65536)) for x in z]
-    settle = [max(abs(s.real), abs(s.imag)) * 65536 <= model.TOL_STEP for s in step]
+    settle = [bool(p != 0) and max(abs(s.real), abs(s.imag)) * 65536 <= model.TOL_STEP
+              for s, p in zip(step, product)]
     return roots, settle
 
 
@@ -65,9 +72,9 @@ def classify(scene):
         if float_errors[k] is not None and float_errors[k] <= LIMIT:
             cause = "fixed-point arithmetic"
         elif any(settle[i] and model.candidate(z[i]) for i in near):
-            cause = "settled near the source, outranked or merged"
+            cause = "reached a root near the source, outranked or merged"
         elif near:
-            cause = "near the source, not settled"
+            cause = "near the source, Newton step not within TOL_STEP"
         elif abs(closest[0] - target) <= PAIR_RADIUS and abs(closest[1] - target) <= PAIR_RADIUS:
             cause = "near-double root, estimates not separated"
         else:

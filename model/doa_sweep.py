@@ -191,8 +191,14 @@ def run_roots(job):
         ranked = sorted(z, key=lambda r: (r[0] - target[0]) ** 2 + (r[1] - target[1]) ** 2)
         nearest = 0 if chosen[0] == ranked[0] else 1 if chosen[0] == ranked[1] else 2
     float_result = scene["float"]
+    # distance of each chosen estimate from the nearest root of the record's own
+    # polynomial, found in double precision from the coefficients
+    poly_roots = np.roots([complex(re, im) for re, im in scene["coefs"]][::-1])
+    root_gaps = [float(min(abs(complex(zr, zi) / 65536 - r) for r in poly_roots))
+                 for zr, zi in chosen]
     return {"sines": sines, "floor": floor_flag, "few": few, "far": largest_root,
-            "saturated": saturated, "nearest": nearest, "float": float_result}
+            "saturated": saturated, "nearest": nearest, "float": float_result,
+            "root_gaps": root_gaps}
 
 
 # error measures
@@ -322,6 +328,23 @@ def report(prepared, results):
     sources = sum(len(scene["truth"]) for scene in prepared)
     print(f"sources more than 0.01 from the true sine or missing: {off_truth} of {sources} "
           f"({missing} missing), scenes with one source twice: {doubled} of {len(prepared)}")
+
+    # angles given that no source explains, and how far their estimates lie from a root
+    angles = sum(len(result["sines"]) for result in results)
+    stray = [(scene["group"], result["few"]) for scene, result in zip(prepared, results)
+             for value in result["sines"]
+             if min(abs(value - source) for source in scene["truth"]) > LIMIT]
+    stray_clean = sum(not few for _, few in stray)
+    groups = sorted({group for group, _ in stray}, key=group_order)
+    spread = ", ".join(f"{g} {sum(1 for h, _ in stray if h == g)}" for g in groups)
+    print(f"angles more than 0.01 from every true sine: {len(stray)} of {angles} "
+          f"({stray_clean} with status 0){': ' + spread if spread else ''}")
+    gaps = [gap for result in results for gap in result["root_gaps"]]
+    print(f"estimates taken, distance from the nearest root of their polynomial: "
+          f"largest {max(gaps):.4f}, more than 0.01 in {sum(g > 0.01 for g in gaps)}, "
+          f"more than 0.03 in {sum(g > 0.03 for g in gaps)} of {len(gaps)}")
+    few_scenes = sum(result["few"] for result in results)
+    print(f"scenes with FEW_ROOTS: {few_scenes} of {len(prepared)}")
 
     # single noiseless sources
     singles = [(s, r) for s, r in zip(prepared, results) if s["group"] == "single k/64"]
