@@ -4,8 +4,9 @@
 # whose net also feeds the synchronous reset of every core flop. Buffered as
 # one net, the port path runs from the synchroniser through the reset tree to
 # the east and west pins, which the 375 ps share of a res_* path cannot carry
-# at 1 GHz. Before any buffering, the synchroniser's last stage is given a net
-# of its own, core_reset_port_branch, that loads only the two port gates and
+# at 1 GHz. Before any placement buffering, the synchroniser's last stage is
+# given a net of its own, core_reset_port_branch, that loads only the two port gates
+# (a gate that reads the reset through synthesis buffers leaves them on the tree) and
 # one buffer, core_reset_tree_root, which drives the old net and so the tree.
 # Branch and tree root are dont_touch from here on: global placement first
 # removes every buffer that it may (so the tree root would go and the branch
@@ -22,6 +23,24 @@ if {$flop eq "NULL"} {
 set output [$flop findITerm QN]
 set tree_net [$output getNet]
 
+# Synthesis may buffer the reset net, so a gate reads the synchroniser's net
+# either directly or through a chain of buffers from it.
+proc reads_reset {net tree_net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {$net eq $tree_net} { return 1 }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {![string match BUFx* [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
 # the gate that drives each port must read the synchroniser's net
 set gate_pins {}
 foreach port {res_valid snap_ready} {
@@ -36,7 +55,9 @@ foreach port {res_valid snap_ready} {
   set gate [lindex $drivers 0]
   set found {}
   foreach iterm [$gate getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] eq $tree_net} { lappend found $iterm }
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [reads_reset [$iterm getNet] $tree_net]} {
+      lappend found $iterm
+    }
   }
   if {[llength $found] != 1} {
     utl::error FLW 972 "reset branch: the gate [$gate getName] of $port reads the reset on [llength $found] pins"
