@@ -24,7 +24,9 @@ else ifeq ($(GRADE),1g)
 BUILD := build/1g
 CORE_PERIOD := 1000
 LEVEL := doa_1g
-GRADE_FILES := flow/grade_1g.mk flow/floorplan_1g.tcl flow/reset_branch.tcl flow/global_place_1g.tcl flow/seam_density_1g.tcl
+GRADE_FILES := flow/grade_1g.mk flow/floorplan_1g.tcl flow/reset_branch.tcl flow/global_place_1g.tcl
+# the lane channel's global-route overflow that the grade lists as a miss, in tracks
+CHANNEL_OVERFLOW_MISS := $(shell sed -n 's/^CHANNEL_OVERFLOW_MISS := //p' flow/grade_1g.mk)
 DESIGN := $(BUILD)/design.json
 else
 $(error GRADE is 850 or 1g, not $(GRADE))

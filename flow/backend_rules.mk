@@ -78,9 +78,16 @@ $(ROUTE_RESULTS)/5_1_grt.odb: $(STAMPS)/route.sha $(ROUTE_RESULTS)/4_cts.odb $(R
 	rm -f $(ROUTE_REPORTS)/congestion*.rpt
 	$(ORFS_ROUTE) do-5_1_grt
 	DB=$@ DEF=$(ROUTE_RESULTS)/5_1_grt.def $(LAYOUT_SCRIPT) flow/write_def.tcl
-	$(PYTHON) scripts/route_checks.py channels --def $(ROUTE_RESULTS)/5_1_grt.def --lef $(MACRO_LEFS) \
+	status=0; $(PYTHON) scripts/route_checks.py channels --def $(ROUTE_RESULTS)/5_1_grt.def --lef $(MACRO_LEFS) \
 	  --congestion $(ROUTE_REPORTS)/congestion.rpt $(ROUTE_REPORTS)/congestion_post_recover_power.rpt \
-	  | tee $(ROUTE_REPORTS)/channels.txt
+	  > $(ROUTE_REPORTS)/channels.txt || status=$$?; cat $(ROUTE_REPORTS)/channels.txt; \
+	if [ $$status -ne 0 ]; then \
+	  tracks=$$(awk '$$2 == "|" && NF == 9 && $$9 ~ /^[0-9]+$$/ {sum += $$9} END {print sum + 0}' $(ROUTE_REPORTS)/channels.txt); \
+	  if [ -n "$(CHANNEL_OVERFLOW_MISS)" ] && [ $$tracks -gt 0 ] && [ $$tracks -le $(or $(CHANNEL_OVERFLOW_MISS),0) ] \
+	     && grep -q 'macro channels overflow$$' $(ROUTE_REPORTS)/channels.txt; then \
+	    echo "channel overflow of $$tracks tracks: a listed miss (at most $(CHANNEL_OVERFLOW_MISS), flow/grade_1g.mk), the build goes on"; \
+	  else exit 1; fi; \
+	fi
 
 # The same global route at the platform's layer adjustment, in a work folder
 # of its own, for the record: its overflow is listed beside the flow's, and

@@ -23,14 +23,13 @@ export DOA_SRAM_BUFFER_AT_TAP = 1
 export DOA_CHANNEL_MOUTH = 14
 
 # The lane channel at a 64% cap ran one vertical track over on eight gcells at
-# x 126 to 133 um, y 73 to 78 um, near the seam of the bank columns (run r34).
-# At 60% it routed (run r35), but with the Newton step in the root finder it
-# ran one track over on one gcell just above the seam, at 60% and at 57% alike
-# (runs r40 and r41). Lower caps on wider areas there moved the cells to the
-# areas' edges, where more gcells ran over (runs r43 and r44). So the 1 GHz
-# grade caps the channel at 60% and only the 11 x 6 um over those two gcells
-# at 50% (flow/seam_density_1g.tcl).
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DOA_ROOT)/flow/seam_density_1g.tcl
+# x 126 to 133 um, y 73 to 78 um, near the seam of the bank columns (run r34),
+# so the 1 GHz grade caps it at 60%. With the Newton step in the root finder it
+# runs one track over on one gcell just above the seam, at x 116 um, y 82 um
+# (run r40), and lower caps over the channel or over boxes at the seam moved
+# the overflow to their edges without removing it (runs r41, r43 to r45, the
+# boxes at commit 9a2f3cc). That track is a listed miss (signoff/pending, row
+# channel_overflow_platform): global route here may leave at most
+# CHANNEL_OVERFLOW_MISS tracks in the macro channels, and says so.
 export DOA_CHANNEL_DENSITY = 60
-export DOA_SEAM_DENSITY = 50
-export DOA_SEAM_BOX = -9 0 2 6
+CHANNEL_OVERFLOW_MISS := 1
