@@ -51,8 +51,8 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 # The clock tree is built. Each budget counts from the clock's arrival at the
 # register nearest its mean arrival, as the sign-off chose it at this corner.
 set_propagated_clock [all_clocks]
-set core_clock [list -clock clk_core -reference_pin [get_pins {u_root_finder.u_iteration.u_horner_mul.ii_low[0]$_DFF_P_/CLK}]]
-set reg_clock [list -clock clk_reg -reference_pin [get_pins {u_reg_front.rdata_q[25]$_DFFE_PP_/CLK}]]
+set core_clock [list -clock clk_core -reference_pin [get_pins {u_front_end.window_i[22][2]$_DFF_P_/CLK}]]
+set reg_clock [list -clock clk_reg -reference_pin [get_pins {u_reg_front.held_thresh[4]$_DFFE_PP_/CLK}]]
 
 # snapshot stream on clk_core, from the adjacent range-Doppler processor
 set snap_inputs [get_ports {snap_valid snap_last snap_data[*]}]

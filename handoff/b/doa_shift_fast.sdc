@@ -42,8 +42,8 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 # The clock tree is built. Each budget counts from the clock's arrival at the
 # register nearest its mean arrival, as the sign-off chose it at this corner.
 set_propagated_clock [all_clocks]
-set core_clock [list -clock clk_core -reference_pin [get_pins {u_matrix_engine.g_lane[0].u_lane.result1[14]$_DFFE_PP_/CLK}]]
-set reg_clock [list -clock clk_reg -reference_pin [get_pins {u_reg_front.rdata_q[23]$_DFFE_PP_/CLK}]]
+set core_clock [list -clock clk_core -reference_pin [get_pins {u_reg_file.roots_time[13]$_DFFE_PP_/CLK}]]
+set reg_clock [list -clock clk_reg -reference_pin [get_pins {u_reg_front.rdata_q[1]$_DFFE_PP_/CLK}]]
 
 # crossings, each bounded by one core period
 # The request level enters clk_core through a two-flop synchroniser.
