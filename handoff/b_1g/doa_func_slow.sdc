@@ -1,3 +1,6 @@
+# Hand-off constraints of the doa block: func mode, slow corner, revision B, 1 GHz grade.
+# Written by make views with the core period and this layout's reference registers
+# of this mode and corner, which differ between corners.
 # Vicenza-DOA constraints, functional mode (scan_en low)
 # Times are in ps and capacitances in fF, the units of the kit's standard-cell Liberty.
 
@@ -13,9 +16,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk_reg]
 # test mode
 # scan_en is held low in functional operation. The layout flow sets DOA_SCAN_FREE
 # and leaves it free, so that the stitched shift paths also get hold repair.
-if {![info exists ::env(DOA_SCAN_FREE)]} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+set_case_analysis 0 [get_ports scan_en]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in[*]}]
 set_load 3 [get_ports {scan_out[*]}]
@@ -47,9 +48,11 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # port budgets, from the mean clock arrival at the registers
-source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk_core]
-set reg_clock [at_mean_arrival clk_reg]
+# The clock tree is built. Each budget counts from the clock's arrival at the
+# register nearest its mean arrival, as the sign-off chose it at this corner.
+set_propagated_clock [all_clocks]
+set core_clock [list -clock clk_core -reference_pin [get_pins {u_matrix_engine.u_angle_unit.vector_y[7][18]$_DFFE_PP_/CLK}]]
+set reg_clock [list -clock clk_reg -reference_pin [get_pins {u_reg_front.held_thresh[2]$_DFFE_PP_/CLK}]]
 
 # snapshot stream on clk_core, from the adjacent range-Doppler processor
 set snap_inputs [get_ports {snap_valid snap_last snap_data[*]}]
@@ -109,15 +112,7 @@ set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$reg_clock -max 4500 [get_ports {scan_out[7]}]
 set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[7]}]
 
-if {[info exists ::env(DOA_SCAN_FREE)]} {
-  # Layout keeps only the hold side of the scan ports, so that repair pads the
-  # shift paths from scan_in; their setup belongs to the shift mode's 10 ns clocks.
-  set_false_path -setup -from [get_ports {scan_in[*]}]
-  # scan_out setup belongs to the shift mode, as above
-  set_false_path -setup -to [get_ports {scan_out[*]}]
-} else {
-  # scan chain ports are idle while scan_en is held low
-  set_false_path -from [get_ports {scan_in[*]}]
-  # scan chain ports are idle while scan_en is held low
-  set_false_path -to [get_ports {scan_out[*]}]
-}
+# scan chain ports are idle while scan_en is held low
+set_false_path -from [get_ports {scan_in[*]}]
+# scan chain ports are idle while scan_en is held low
+set_false_path -to [get_ports {scan_out[*]}]

@@ -1,3 +1,6 @@
+# Hand-off constraints of the doa block: shift mode, slow corner, revision B, 1 GHz grade.
+# Written by make views with the core period and this layout's reference registers
+# of this mode and corner, which differ between corners.
 # Vicenza-DOA constraints, scan shift mode (scan_en high, both clocks at 100 MHz)
 # Times are in ps and capacitances in fF, the units of the kit's standard-cell Liberty.
 
@@ -36,9 +39,11 @@ set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256 */fakeram7_128
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
-source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk_core]
-set reg_clock [at_mean_arrival clk_reg]
+# The clock tree is built. Each budget counts from the clock's arrival at the
+# register nearest its mean arrival, as the sign-off chose it at this corner.
+set_propagated_clock [all_clocks]
+set core_clock [list -clock clk_core -reference_pin [get_pins {u_matrix_engine.u_angle_unit.vector_y[7][18]$_DFFE_PP_/CLK}]]
+set reg_clock [list -clock clk_reg -reference_pin [get_pins {u_reg_front.held_thresh[2]$_DFFE_PP_/CLK}]]
 
 # crossings, each bounded by one core period
 # The request level enters clk_core through a two-flop synchroniser.
