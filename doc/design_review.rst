@@ -209,16 +209,20 @@ faults in the changed parts; the next section gives what that review found.
    * - The root finder computes in a complex block floating point with 24-bit
        mantissas, and the start, floor and tolerances are constants of the
        model's sweep.
-     - Far roots up to \|z\| = 33.4 in the sweep (59.0 with 1,000 random
-       scenes) and coefficient exponents from -47 to -16, inside the 10-bit
-       exponent and the +/-64 root range.
+     - Far roots up to \|z\| = 86.4 after the last iteration in the sweep of
+       6,745 scenes (each part inside +/-64; no part saturated), and
+       coefficient exponents from -47 to -16, inside the 10-bit exponent. The
+       last iteration's Newton step uses the true leading coefficient, so a
+       far estimate can jump there; a part held at +/-64 only keeps such an
+       estimate far from the circle, where it is never a candidate.
      - the model's ``sweep``, bit-exact bench runs
    * - The floor on the leading coefficient drops one octave every two
        Durand-Kerner iterations, and selection ranks the roots inside or just
        outside the circle by their distance to it (case 16).
      - The floor is recomputed from registered values at the end of every
        second pass, inside the gap round, so no root of a pass sees two floors.
-       Status FLOOR now means a floor still applied in the last iteration.
+       Status FLOOR now means a floor still applied in the last Durand-Kerner
+       iteration.
      - ``+test=scenes``, the model's ``sweep``; RTL freeze is broken for this
        change, which the sweep's misses called for
    * - The grid above M6 is denser than planned: M8 straps on every M6 pair,
@@ -361,8 +365,12 @@ failing case and what became of it.
        inside the root format in 80,000 random scenes with a near-cancelled
        leading coefficient (largest 59.3 of 64).
      - held, thin margin
-     - The model's ``sweep`` (largest 59.0 with 1,000 random scenes); the
-       margin to 64 is a weakness.
+     - The model's ``sweep`` (largest 59.0 with 1,000 random scenes), before
+       the Newton step of commit 6bd9206. Its last iteration uses B for every
+       estimate, and far estimates then reach \|z\| = 86.4 in the sweep of
+       6,745 scenes with no part saturated; a saturated part would keep a far
+       estimate off the circle, where it is never a candidate. Not probed
+       again with near-cancelled leading coefficients.
    * - accuracy fix
      - Selection from both sides with a merge distance of 0.0625 kept both
        roots of a source's pair at radius 0.93 and 1.07 and reported that

@@ -213,15 +213,18 @@ Truth run
 ---------
 
 The testbench ``tb/doa_truth_tb.sv`` checks the angles against the true sines
-of 69 noise-free scenes rather than against the model. It requires every true
-source to have an output within 0.01 in sine and no two outputs to have the
-same nearest source, and it is run with ``make sim-truth``, outside CI and the
-sign-off. At commit fe665b9 (the root finder of 004ba73) it gives ``TRUTH FAIL
-1 of 69: C``, a single source at -0.7435 with K = 2 that is reported at -0.7299
-with FEW_ROOTS. The other 68 are within 0.0036, and the four-state simulator
-gives the same lines. On the root finder before 004ba73 (commit 9494f3e) it
-gives ``TRUTH FAIL 11 of 69``, with +0.8601 for a source at -0.8454 and the
-source of scene C reported twice (-0.6934 and -0.7446).
+of 72 noise-free scenes rather than against the model. It requires every angle
+given to lie within 0.01 in sine of a true source, no two angles to have the
+same nearest source, and every true source to have an angle within 0.01,
+unless FEW_ROOTS is set and a zero slot stands for it (the interface leaves a
+slot zero with FEW_ROOTS where too few estimates reached a root); such flagged
+losses are counted in its last line. It is run with ``make sim-truth``,
+outside CI and the sign-off. On the root finder of commit 6bd9206 it gives
+``TRUTH PASS 72 of 72, 3 sources lost with FEW_ROOTS`` (+0.84 of scene E and
+both sources of scene G). The same bench and case file on the root finder
+before that commit (edd02bf) give ``TRUTH FAIL 4 of 72: C E F G``: scene C
+comes out at -0.7299, 0.0136 from its source, and E, F and G each give an
+angle 0.09 to 0.70 from every source with status 0.
 
 SLVT share
 ----------
@@ -583,6 +586,29 @@ flow stand in for these proofs.
        other but not equal. The lowest D exponent in the 108 records of the
        case files and in 520 searched scenes was -34.
 
+The sign-off draws its mutants from the RTL, so each RTL change renumbers
+them. In the draw of the root finder with the Newton step (commit 6bd9206,
+runs r42 onward), 27 of 30 are caught and 16 of 20 in control logic. Five of
+its survivors are the changes in the table under other numbers, word for word
+as ``mutants.csv`` gives them: 15 is 13 above, 90 is 90, 98 is 97, 100 is 99
+and 101 is 100, so the same proofs and arguments apply. Two are new, and no
+test catches them:
+
+* 4, ``rtl/doa_lane_control.sv:575``, lane 1: ``result_lag`` is no longer
+  cleared by reset or at the start of a detection. The lane reads it only
+  while ``result_pending`` is set, and the one branch that sets
+  ``result_pending`` loads ``result_lag`` in the same edge, so no output can
+  change. This is read from the RTL; no proof was run.
+* 14, ``rtl/doa_cfloat_norm.sv:29``, the derivative adder of the root finder:
+  bit 4 of one constant of the bit-length chain is inverted, so one bit length
+  from 16 up comes out 16 short. The report does not say which. In the Newton
+  steps of the four case files, ``python3 model/doa_sum_lengths.py`` counts
+  sums of 16 to 23 bits (4, 3, 16, 56, 259, 4,188, 35,867 and 10,889 of them)
+  and none of 24. So the mutated constant is either the one for 24 bits, which
+  needs both addends at the largest mantissa, 2^22, with equal exponents and
+  signs in one part, or one for 16 to 19 bits whose few sums fell on estimates
+  that are not taken. No scene was sought that catches it.
+
 Mutant 108 survived in the draws of runs r08 and r09. After the reciprocal's
 zero flags became one packed register (commit 0e5f2c1) the r10 draw no longer
 holds it, and its analysis is kept, since no test was found that catches it.
@@ -746,11 +772,12 @@ at k = 0. ``make revb-sim`` builds the bench on the patched RTL, runs the twelve
 and also the workload at k = 31, and fails if a workload run with a threshold
 takes more matrix-engine cycles than the one without, or more than 10,000
 cycles per detection. The rate itself is not compared between k values,
-because root selection takes longer the more settled roots lie near the
-circle, so it moves a few cycles with the data. In the build of run r39 the
-figures (cycles per detection, root, engine) were 8,437, 8,508 and 8,542 at
-k = 0 and k = 31, and 8,441, 8,508 and 8,542 at k = 8. With the rate limit
-set to 8,440 the check failed on the k = 8 run, exit 1.
+because root selection takes longer the more roots that were reached lie near
+the circle, so it moves a few cycles with the data. In the build of run r47
+(the root finder with the Newton step) the figures (cycles per detection,
+root, engine) were 8,437, 8,508 and 8,542 at k = 0 and k = 31, and 8,441,
+8,508 and 8,542 at k = 8, as in run r39 before it. With the rate limit set to
+8,440 the check failed on the k = 8 run of r39's build, exit 1.
 
 A copy whose angle unit read k from CTRL for every pivot, instead of the copy
 taken with the detection, failed the threshold run at record 1, the detection
