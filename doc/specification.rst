@@ -442,9 +442,11 @@ Estimate i has reached a root when its correction in iteration 15 was taken (Q
 not zero) and both parts of that step, in Q6.16, lie within +/-TOL_STEP. For
 any polynomial of degree 22, a root lies within 22 |p(z)/p'(z)| of z, because
 p'/p is the sum of 1/(z - r) over the roots r. Near a root that is simple or
-one of a close pair, and apart from the others, the distance is about one
-step, at most 0.022 for a step within TOL_STEP; an estimate far from every root
-takes a step about as long as that distance. That the Newton step, and not the
+one of a close pair, and apart from the others, the new estimate lies about
+one step from it at most (0.022 for a step of 1/64 in both parts; the
+accuracy sweep's largest distance was 0.0246). An estimate at a distance d
+from every root takes a step of at least d/22, and where the roots lie apart
+about d. That the Newton step, and not the
 Durand-Kerner step, is tested matters: a Durand-Kerner step is also small where
 the floor damps it, or where far estimates make the product of differences
 large, which leaves estimates 0.3 to 0.4 from every root with steps under 1/64.
