@@ -25,16 +25,16 @@ Revisions
      - views
    * - A
      - six full cyclic Jacobi sweeps for every detection
-     - run r38, whole sign-off ``SIGNOFF PASS``
-     - ``make views`` on run r38's database, committed in ``handoff/a``
-       (commit 880f643)
+     - run r42, whole sign-off ``SIGNOFF PASS``
+     - ``make views`` on run r42's database, committed in ``handoff/a``
+       (commit c30bf4c)
    * - B
      - threshold Jacobi: a rotation whose off-diagonal pivot is below 2^-k of
        the block scale is skipped
-     - ECO on run r38's routed database, run r39, signed off
+     - ECO on run r42's routed database, run r47, signed off
        (``SIGNOFF PASS``)
-     - ``make views-revb`` on the ECO database of run r39, committed in
-       ``handoff/b`` (commit a494c80)
+     - ``make views-revb`` on the ECO database of run r47, committed in
+       ``handoff/b`` (commit 3de3528)
 
 Revision B adds the 5-bit threshold k, the field THRESH in CTRL bits 12:8
 (address 0x004, read and write). Its reset value is 0, and with k = 0 no
@@ -47,21 +47,22 @@ detection from which a newly written k applies in the interface document
 
 The ECO keeps the macros, pins, power grid and clock tree of revision A. It
 adds at most 150 cells and moves at most 400, and its new flops join existing
-clock leaves and scan chains. On run r38's database it adds 129 cells, removes
-17, moves 1 and resizes none, and it routes 435 nets again. Its 20 new flops
-sit on existing clock leaf nets, as the ECO's layout checks of run r39 count
+clock leaves and scan chains. On run r42's database it adds 126 cells, removes
+19, moves 4 and resizes 8, and it routes 825 nets again. Its 20 new flops
+sit on existing clock leaf nets, as the ECO's layout checks of run r47 count
 them. The top therefore sees the same LEF abstract, bump sites and clock ports
 in both revisions. What changes is timing at the ports, the scan chain lengths
-and polarities, and power. Revision A's figures below come from run r38 and
-revision B's from run r39, each from that run's sign-off and the project's own
-checks in the same build.
+and polarities, and power. Figures below that name runs r38 and r39 come from
+the previous layouts of the two revisions, of the root finder before its
+Newton step, and were not measured again on runs r42 and r47 unless the text
+says so.
 
-Run r38's whole sign-off ended ``SIGNOFF PASS``. It passed 30 checks, the
-planted faults among them (8 of 8), and four checks do not apply to this block
+Run r42's whole sign-off ended ``SIGNOFF PASS doa: 30 passed``, the planted
+faults among them (8 of 8), and four checks do not apply to this block
 (frozen, antenna, levels and record). The project's own checks in the same
 build (floorplan, SLVT share, reset, scan shift, port budgets and the hand-off
-SDC check) passed as well. Revision B's whole sign-off on run r39 ended
-``SIGNOFF PASS doa_revb: 31 passed``, its frozen check against r38 among them.
+SDC check) passed as well. Revision B's whole sign-off on run r47 ended
+``SIGNOFF PASS doa_revb: 31 passed``, its frozen check against r42 among them.
 Its port figures below come from the ECO's checks, its views and its
 slack-only sign-off run, which passed 36 of 36 slack items.
 
@@ -75,16 +76,19 @@ reset branch to the port gates, its own clock tree and placement), so its
 timing models and netlists are its own. The bump sites and M7 reservation are
 the same in both grades.
 
-The 1 GHz grade has not been signed off since the root finder was mended
-(uneven starting estimates, angles only from estimates that settled). Its views
-in ``handoff/a_1g`` and ``handoff/b_1g`` are still those of release 1.2, from
-the layouts of runs r24 and r25 as release 1.2 built them again (runs r31 and
-r32). They therefore model the root finder before the mend, and they carry
-release 1.2's LEF abstract and its two SDC files, ``doa_func.sdc`` and
-``doa_shift.sdc``, which source the sign-off's SDC procedures (see Views
-below). A new 1 GHz layout of the mended design (run r35) exists, but it is
-not signed off and its views are not committed. Both 1 GHz levels are to be
-laid out again with the released pins and signed off.
+The 1 GHz grade's views in ``handoff/a_1g`` and ``handoff/b_1g`` come from
+run r46 (revision A, commit 380608c) and from the ECO on it, run r48
+(revision B, commit c501ba2). Neither level is signed off: their whole
+sign-offs ended ``SIGNOFF FAIL doa_1g (not signed off): 28 passed; failed: ir,
+faults`` and ``SIGNOFF FAIL doa_1g_revb (not signed off): 30 passed; failed:
+ir``. The static IR drop on VDD is 3.89% and 3.90% against the 3% limit, on
+one row in the channel between the coefficient memories that carries two
+clock buffers at its far end from the channel's feed (run record r46), and one
+planted fault of revision A could not be judged while the floorplan check
+fails on utilisation: the grade's synthesis fills 53.2% of the shared core at
+the floorplan against the 52% start. Global route also leaves one track of
+overflow in the lane channel at the flow's layer adjustment. All four stand in
+``signoff/pending``. Use the 1 GHz views for planning, not for tape-out.
 
 The flow places every signal pin of both grades where release 1.2's abstract
 has it. The LEF abstract of the 850 MHz grade, one file for both revisions, is
@@ -113,17 +117,14 @@ keeps its connections.
      - ``doa_1g_revb``
      - ``handoff/b_1g``
 
-Each folder holds the LEF abstract, the Liberty models, the SDC and
-``SHA256SUMS``. The 850 MHz folders have one SDC for each mode and corner, the
-1 GHz folders release 1.2's one SDC for each mode. The SDC of a grade has its
+Each folder holds the LEF abstract, the Liberty models, one SDC for each mode
+and corner, and ``SHA256SUMS``. The SDC of a grade has its
 core period written in (1176 or 1000 ps in ``create_clock`` and in every
 ``set_max_delay`` of a crossing). The project's constraint files read it from
 ``DOA_CORE_PERIOD``, and ``scripts/grade_sdc.py`` writes each grade's copy
 (see Views below). The port budgets are the same in absolute time in both
 grades. ``make GRADE=1g views`` and ``make GRADE=1g views-revb`` write the
-1 GHz grade's netlist, GDS and parasitics. The sums in the 1 GHz folders are
-release 1.2's, so these files built from the present design will not match
-them.
+1 GHz grade's netlist, GDS and parasitics, whose sums the 1 GHz folders hold.
 
 Parasitics. ASAP7's extraction rules hold one process corner, and the
 sign-off extracts once and times its slow corner (maximum RC) and its fast
@@ -498,18 +499,13 @@ Revision A takes ``6_final.odb``, ``6_final.def``, ``6_final.gds`` and
 
 Every port budget counts from the clock's arrival at one register, the one
 nearest the mean arrival, and that register differs between corners. For
-``clk_core`` on revision A's layout (run r38) it is
-``u_root_finder.u_iteration.d_carry[2][1]`` at the slow corner,
-``u_packer.res_data[54]`` at the typical one and
-``u_root_finder.u_iteration.u_horner_mul.ii_low[33]`` at the fast one. Each
+``clk_core`` on revision A's layout (run r42) it is
+``u_matrix_engine.u_angle_store.cosine[25]`` at the slow corner,
+``u_front_end.window_i[17][9]`` at the typical one and
+``u_matrix_engine.g_lane[0].u_lane.buffer1[134]`` at the fast one. Each
 mode therefore has one SDC for each corner, named like its timing model, and
 the top must read the file of the corner that it times. The files propagate the
-clocks, source nothing and read no environment variable. The 1 GHz views of
-release 1.2 still have one SDC per mode, which sources the sign-off's SDC
-procedures (``/opt/signoff/sdc.tcl``). A timer without them stops at that line
-and applies no budget, and a timer with them counts every budget from the clock
-port unless our own scripts have set ``::clock_tree_built``, so the budgets
-start early by the whole insertion delay.
+clocks, source nothing and read no environment variable.
 
 The recipe finds the registers by reading the project's SDC as the sign-off's
 timing does, in one OpenROAD session for each mode and corner on the routed DEF
@@ -520,7 +516,7 @@ constraints that the timer then holds, and each constrained port's setup and
 hold slack, with that sign-off reading. It fails on any warning or error while
 reading, and on any difference in a port's clock, reference pin, value or
 flags. In ``make signoff`` it also compares with the slack-only sign-off run
-that the port-budget comparison keeps. On runs r38 and r39 all six files of
+that the port-budget comparison keeps. On runs r42 and r47 all six files of
 each revision gave the sign-off's constraints line for line (229 constrained
 ports in the ``func`` mode and 17 in the ``shift`` mode, and 262 other
 constraints) and every port's slack to within 0.001 ps, against both the
@@ -533,7 +529,7 @@ revision A's layout of release 1.2 it chose other reference registers at every
 corner (for ``clk_core`` at the slow corner
 ``u_matrix_engine.u_angle_store.tag[17]`` in place of the sign-off's
 register), so the top's test timing should read those cells the same way. This
-was not tried again on run r38's layout.
+was not tried again on the later layouts.
 
 Writing a model with both corners loaded gives the fast model the slow
 clock-to-output, and a driving cell on the clock port is counted into every arc
@@ -591,32 +587,32 @@ file can be checked against the one that was handed off. The three SPEF files
 of a revision are one extraction and share one sum.
 
 The committed views were written by ``make views`` and ``make views-revb`` from
-the routed database of run r38 (revision A, commit 880f643) and the ECO
-database of run r39 (revision B, commit a494c80). The first line of each
+the routed database of run r42 (revision A, commit c30bf4c) and the ECO
+database of run r47 (revision B, commit 3de3528). The first line of each
 LEF and Liberty file says that ``make views`` wrote it. Each whole sign-off and
 each release run of a revision holds the committed files equal to the ones that
 its build has just made, in the sign-off's rebuilt check: the LEF, the SDC
 files and ``SHA256SUMS`` byte for byte, and the Liberty models entry by entry
 within 1% or 0.5 ps. Through the sums file, that check also holds the GDS, SPEF
-and netlist byte for byte. In run r38's whole sign-off the check passed 13 of
+and netlist byte for byte. In run r42's whole sign-off the check passed 13 of
 13 items (the LEF, five Liberty models, six SDC files and ``SHA256SUMS``).
-In run r39's whole sign-off it passed for revision B's views as well.
+In run r47's whole sign-off it passed for revision B's views as well.
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - revision A (r38)
-     - revision B (r39)
+     - revision A (r42)
+     - revision B (r47)
    * - ``doa.gds``
-     - ``026cd1141d5a088f...``
-     - ``e5c5e3256a86c3eb...``
+     - ``624f83a7c20f10b8...``
+     - ``c080a3c5da8063d1...``
    * - ``doa_slow.spef`` (also typical and fast)
-     - ``17fe004e9a9f353f...``
-     - ``e689ac06a4297a20...``
+     - ``cd0d04ea8f66734c...``
+     - ``40bc3054aec4bdf4...``
    * - ``doa.v``
-     - ``dcb40558e5ae8639...``
-     - ``3c9e9ef12692166a...``
+     - ``e0643c00d9b0efb8...``
+     - ``2fbd19883c69b264...``
 
 The table gives the first 16 digits of each SHA-256 sum; ``SHA256SUMS`` holds
 them whole. Two builds of one layout made GDS files that differed in their
@@ -743,7 +739,7 @@ Results
 Both revisions pass in both modes. The table gives the model's slack minus the
 sign-off's, the most optimistic and the most pessimistic difference of each
 mode and corner, for the committed views (``handoff/a`` and ``handoff/b``)
-against the slack-only sign-off runs of r38 and r39.
+against the slack-only sign-off runs of r42 and r47.
 
 .. list-table::
    :header-rows: 1
@@ -751,39 +747,39 @@ against the slack-only sign-off runs of r38 and r39.
    * - revision, mode, corner
      - most optimistic
      - most pessimistic
-   * - A (r38), ``func``, slow
-     - +1.2 ps, ``reg_rdata[1]`` hold
-     - -11.6 ps, ``snap_valid`` hold
-   * - A (r38), ``func``, fast
-     - +1.0 ps, ``reg_ack`` hold
-     - -3.9 ps, ``snap_valid`` hold
-   * - A (r38), ``shift``, slow
-     - +1.3 ps, ``scan_in[7]`` setup
-     - -0.8 ps, ``scan_out[3]`` setup
-   * - A (r38), ``shift``, fast
-     - +0.9 ps, ``scan_out[7]`` hold
-     - -0.4 ps, ``scan_out[1]`` setup
-   * - B (r39), ``func``, slow
-     - +1.6 ps, ``reg_wdata[11]`` hold
-     - -11.6 ps, ``snap_valid`` hold
-   * - B (r39), ``func``, fast
-     - +1.0 ps, ``reg_ack`` hold
-     - -3.9 ps, ``snap_valid`` hold
-   * - B (r39), ``shift``, slow
-     - +1.3 ps, ``scan_in[7]`` setup
-     - -0.8 ps, ``scan_out[3]`` setup
-   * - B (r39), ``shift``, fast
-     - +0.9 ps, ``scan_out[7]`` hold
-     - -0.4 ps, ``scan_out[5]`` setup
+   * - A (r42), ``func``, slow
+     - +1.5 ps, ``reg_addr[3]`` hold
+     - -0.4 ps, ``res_last`` setup
+   * - A (r42), ``func``, fast
+     - +1.0 ps, ``reg_addr[10]`` setup
+     - -0.4 ps, ``res_valid`` setup
+   * - A (r42), ``shift``, slow
+     - +1.5 ps, ``scan_out[7]`` hold
+     - -0.9 ps, ``scan_out[0]`` setup
+   * - A (r42), ``shift``, fast
+     - +1.0 ps, ``scan_out[7]`` hold
+     - -0.5 ps, ``scan_out[1]`` setup
+   * - B (r47), ``func``, slow
+     - +1.9 ps, ``reg_wdata[8]`` hold
+     - -0.5 ps, ``res_valid`` setup
+   * - B (r47), ``func``, fast
+     - +1.0 ps, ``reg_we`` setup
+     - -0.4 ps, ``res_valid`` setup
+   * - B (r47), ``shift``, slow
+     - +1.6 ps, ``scan_out[7]`` hold
+     - -0.9 ps, ``scan_out[0]`` setup
+   * - B (r47), ``shift``, fast
+     - +1.0 ps, ``scan_out[7]`` hold
+     - -0.5 ps, ``scan_out[1]`` setup
 
 None of revision A's 784 comparisons and none of revision B's 804 is more than
-10 ps optimistic, and the largest optimistic difference is 1.6 ps. For example,
-at the slow corner of revision A the model gives ``snap_data[11]`` 339.7 ps
-setup and 154.4 ps hold and ``res_valid`` 224.6 ps setup, against the
-sign-off's 339.2, 154.0 and 224.5 ps.
+10 ps optimistic, and the largest optimistic difference is 1.9 ps. For example,
+at the slow corner of revision A the model gives ``snap_data[11]`` 427.1 ps
+setup and 80.8 ps hold and ``res_valid`` 142.3 ps setup, against the
+sign-off's 426.7, 80.3 and 142.1 ps.
 
 A flat session showed that the wrapper times the model as the layout would be
-timed. It was made on the previous layout (run r14) and not again on run r38.
+timed. It was made on the previous layout (run r14) and not again on runs r38 or r42.
 It loaded run r14's database and Liberty as the sign-off's timing script does,
 with the functional constraints as the sign-off applied them (its
 ``effective.sdc``), at the slow corner. Moved to the sign-off's reference
@@ -792,8 +788,9 @@ wrapper's to 0.3 ps, and with the sign-off's own extraction it gave the
 sign-off's figures to 0.01 ps. What is left between the wrapper and the
 sign-off is the extraction of the views (below).
 
-The largest pessimistic difference belongs to the hold check of ``snap_valid``
-at the slow corner (-11.6 ps in both revisions). The sign-off's table keeps the
+In runs r38 and r39 the largest pessimistic difference belonged to the hold
+check of ``snap_valid`` at the slow corner (-11.6 ps in both revisions); in
+runs r42 and r47 no difference is larger than 0.9 ps. The sign-off's table keeps the
 worst path of each endpoint only, so a path from an input that fans out can
 hide behind another start point at the same endpoint, and the sign-off's figure
 for that input is then optimistic. On run r14's layout this was seen on the

@@ -53,3 +53,52 @@ At the platform's layer adjustment (``make GRADE=1g grt-platform``)::
          0.25        206     6    65    20    35     7    73            170     153    2 of 9           168
 
 (42 tracks in the lane channel's south half, 126 in its north half.)
+
+Sign-off
+--------
+
+The hand-off SDC check passed on all six files (``check_handoff_sdc: pass, 6
+hand-off SDCs ... read alone and equal to the sign-off's way``). The whole
+sign-off ``signoff run signoff/doa_1g.toml -j 10 --record``, on the views
+committed at 380608c, whose last check ended at 2,182 s and whose planted
+faults took 439 s after it, ended::
+
+   PASS  rebuilt      13 of 13 items passed, 2 s
+   PASS  bench        14 of 14 items passed, 151 s
+   PASS  coverage     3 of 3 items passed, 228 s
+   PASS  slack        36 of 36 items passed, 440 s
+   PASS  rtl          7 of 7 items passed, 1701 s
+   PASS  drc          3 of 3 items passed, 1941 s
+   PASS  gatesim      20 of 20 items passed, 2049 s
+   PASS  mutants      2 of 2 items passed, 2085 s
+   FAIL  ir           1 of 2 items passed, 2182 s
+           fail drop/VDD: 3.8946 % (at most 3), 27.3 mV at clkbuf_leaf_3_clk_core_root13680 (185.004, 102.33)
+   ERROR faults       7 of 8 items passed, 439 s
+           error snapshot_pin_on_east_edge: the command fails without the fault: make: *** [Makefile:122: check-floorplan] Error 1; ...
+   SIGNOFF FAIL doa_1g (not signed off): 28 passed; failed: ir, faults; not applicable: frozen, antenna, levels, record
+
+Both failures stand as listed misses (``signoff/pending``):
+
+- IR drop on VDD, 3.89% against 3%. The lowest voltages of the run's
+  ``VDD.voltage.csv`` lie on one row at y = 102.33 um, from its west end at
+  x = 184.46 um (0.6727 V under ``clkbuf_leaf_3_clk_core_root13680``, a leaf
+  buffer of the core clock tree, and 0.6740 V under
+  ``u_coef1.u_macro_clkbuf``, the buffer that the 1 GHz grade puts beside
+  the SRAM's tap) and rising steadily to the east (0.6817 V at x = 193.4 um).
+  The row lies in the channel between the two coefficient memories, so its
+  rail is fed from the east end of the channel, and two clock buffers that
+  switch in every cycle sit at its far end. In r42, at 850 MHz and without
+  the buffer beside the tap, the worst VDD drop was 2.19%, at a root memory.
+  Keeping clock buffers out of that channel, or feeding the channel's rails
+  within it, is the fix to try; it needs the clock tree and routing again,
+  and was not tried.
+- The planted fault ``snapshot_pin_on_east_edge`` could not be judged: the
+  faults check first runs ``make GRADE=1g check-floorplan`` without the
+  fault, and that fails on the grade's utilisation (above). Its other seven
+  faults were caught.
+
+Figures: setup +29.5 ps, hold +9.6 ps, IR drop 3.89% on VDD and 2.43% on VSS,
+coverage 99.33% of lines and 98.22% of branches, mutants 27 of 30 and 16 of 20
+(the survivors of r42), 14,006 of 15,217 registers' next states proved equal
+to the RTL (the rest on 20,000 random cycles), power 85.2 mW, cell area
+14,807 um2.

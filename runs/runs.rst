@@ -29,12 +29,15 @@ mended root finder (commit 004ba73): r33 the first 850 MHz layout, whose pin
 placer moved 159 pins, and r37 revision B's ECO on it, r34 and r35 the 1 GHz
 layout, r36 the global route at the platform's layer adjustment on release
 1.2's layouts, and r38 and r39 the 850 MHz layout with the released pins and
-its ECO.
+its ECO. Runs r40 to r48 are the layouts of the root finder with the Newton
+step (commit 6bd9206): r40, r41 and r43 to r45 1 GHz layouts that stopped at
+global route, r42 and r47 the 850 MHz grade's revisions A and B, and r46 and
+r48 the 1 GHz grade's.
 
 ``signoff.csv`` holds the figures of the last whole sign-offs. It is generated:
 ``make signoff`` writes it (``signoff run --record``), and the committed copy is
-that of runs r38 (revision A, ``doa``) and r39 (revision B, ``doa_revb``)
-and of runs r24 (``doa_1g``) and r25 (``doa_1g_revb``) for the 1 GHz grade.
+that of runs r42 (revision A, ``doa``) and r47 (revision B, ``doa_revb``)
+and of runs r46 (``doa_1g``) and r48 (``doa_1g_revb``) for the 1 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -495,3 +498,93 @@ and of runs r24 (``doa_1g``) and r25 (``doa_1g_revb``) for the 1 GHz grade.
      - 0
      - 14,236 (sign-off, with taps); 129 cells added
      - ``r39-revb-released-pins.rst``
+   * - r40
+     - 1 GHz revision A of the Newton step, commit 6bd9206, channel cap 60%
+     - global route; one track over in the lane channel
+     - -
+     - -
+     - -
+     - 1 in the lane channel at 0.10
+     - -
+     - -
+     - ``r40-1g-newton.rst``
+   * - r41
+     - r40 with the channel capped at 57%
+     - global route; one track over, 4 um away
+     - -
+     - -
+     - -
+     - 1 in the lane channel at 0.10
+     - -
+     - -
+     - ``r40-1g-newton.rst``
+   * - r42
+     - 850 MHz revision A of the Newton step, commit 6bd9206 (views c30bf4c)
+     - GDS and committed views; whole sign-off ``SIGNOFF PASS``
+     - +56.8 (sign-off)
+     - 0
+     - +11.2 (sign-off, FF)
+     - 0 in the channels at 0.10; 272 at 0.25
+     - 0 (two violations routed again by the ECO)
+     - 14,453 (sign-off)
+     - ``r42-newton.rst``
+   * - r43
+     - r40 with a band of 8 um each side of the seam at 45%
+     - global route; 17 tracks over at the band's edges
+     - -
+     - -
+     - -
+     - 17 in two channels at 0.10
+     - -
+     - -
+     - ``r40-1g-newton.rst``
+   * - r44
+     - r40 with a box of 25 x 12 um at the seam at 40%
+     - global route; 10 tracks over at the box's edges
+     - -
+     - -
+     - -
+     - 10 in two channels at 0.10
+     - -
+     - -
+     - ``r40-1g-newton.rst``
+   * - r45
+     - r40 with a box of 11 x 6 um over r40's gcells at 50%
+     - global route; 2 tracks over at the box's corner
+     - -
+     - -
+     - -
+     - 2 in the lane channel at 0.10
+     - -
+     - -
+     - ``r40-1g-newton.rst``
+   * - r46
+     - 1 GHz revision A: r40's settings, one track listed, commit 366cca2 (views 380608c)
+     - GDS and committed views; whole sign-off ``SIGNOFF FAIL``
+     - +29.5 ps (sign-off)
+     - 0
+     - +9.6 ps (sign-off, FF)
+     - 1 in the lane channel at 0.10 (a listed miss); 168 at 0.25
+     - 0
+     - 14,807 (sign-off)
+     - ``r46-1g-newton.rst``
+   * - r47
+     - revision B ECO on run r42's database, commit 3de3528
+     - ECO, GDS and committed views; whole sign-off ``SIGNOFF PASS``
+     - +33.9 (sign-off)
+     - 0
+     - +11.2 (sign-off, FF)
+     - incremental route
+     - 0
+     - 14,469 (sign-off); 126 cells added
+     - ``r47-revb-newton.rst``
+   * - r48
+     - 1 GHz revision B ECO on run r46's database, commit c501ba2
+     - ECO, GDS and committed views; whole sign-off ``SIGNOFF FAIL``
+     - +23.8 ps (sign-off)
+     - 0
+     - +7.4 ps (sign-off, FF)
+     - incremental route
+     - 0
+     - 14,823 (sign-off); 133 cells added
+     - ``r48-1g-revb-newton.rst``

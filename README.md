@@ -4,8 +4,8 @@ Vicenza-DOA is the Root-MUSIC angle estimator of our automotive imaging-radar
 SoC. For each radar detection it takes a 24-channel complex snapshot from the
 range-Doppler processor, builds a forward-backward smoothed covariance over
 12-element subarrays, diagonalises it with six parallel Jacobi sweeps, forms the
-Root-MUSIC polynomial from the noise subspace and roots it with sixteen
-Durand-Kerner iterations. Up to four angle sines go to the tracker. The block is
+Root-MUSIC polynomial from the noise subspace and roots it with fifteen
+Durand-Kerner iterations and a Newton iteration. Up to four angle sines go to the tracker. The block is
 flat, runs at 850 MHz in ASAP7 with ten SRAM macros, and has a 100 MHz register
 port. A second speed grade runs the same RTL at 1 GHz in the same outline and
 pins (levels `doa_1g` and `doa_1g_revb`, built by `make GRADE=1g`).
@@ -17,60 +17,52 @@ CTRL skips rotations whose pivot is below 2^-k of the block scale, and k = 0
 ECO on revision A's routed database, with macros, pins, grid and clock tree
 unchanged.
 
-![Revision A of the mended root finder: the snapshot queue at the west edge, the two bank columns around the lane channel, the coefficient and root memories to the east (run r38)](runs/r38-layout.png)
+![Revision A of the root finder with the Newton step: the snapshot queue at the west edge, the two bank columns around the lane channel, the coefficient and root memories to the east (run r42)](runs/r42-layout.png)
 
 ## Targets and results
 
-After release 1.2 the root finder was mended (commit 004ba73): its starting
-estimates are no longer evenly spaced, and an angle comes only from an
-estimate that settled in the last iteration. Revision A of the mended design
-is run r38, laid out with every signal pin where the released abstract has
-it, and its whole sign-off ended `SIGNOFF PASS doa: 30 passed`. Revision B is run r39,
-the ECO on r38's routed database. Its own checks, views and port budgets passed, and its
-whole sign-off ended `SIGNOFF PASS doa_revb: 31 passed`, with its frozen
-check against r38. The 1 GHz grade's layout of the
-mended root finder (run r35) is not signed off, so its committed views and
-its columns below are still release 1.2's (runs r24 and r25, rebuilt as r31 and
-r32), of the root finder before the mend. Both 1 GHz levels are to be laid
-out and signed off again. What the sign-off does not judge and is still open
-stands in `signoff/pending` and in the open items below.
+After release 1.2 the root finder was mended twice (commits 004ba73 and
+6bd9206): its starting estimates are no longer evenly spaced, its last
+iteration is a Newton step of the true polynomial, and an angle comes only
+from an estimate whose Newton step is within 1/64 in each part. All four
+levels were laid out again with every signal pin where the released abstract
+has it. Revision A is run r42, whose whole sign-off ended `SIGNOFF PASS doa:
+30 passed`, and revision B is run r47, the ECO on r42's routed database,
+`SIGNOFF PASS doa_revb: 31 passed` with its frozen check against r42. The
+1 GHz grade's revision A is run r46, whose whole sign-off ended `SIGNOFF FAIL doa_1g: 28 passed; failed: ir, faults` (3.89% of IR drop on VDD, and a planted fault that could not be judged while the floorplan check fails on utilisation), and its
+revision B is run r48, the ECO on r46, whose whole sign-off ended `SIGNOFF FAIL doa_1g_revb: 30 passed; failed: ir` (the same IR drop). The 1 GHz grade is
+therefore not signed off, and three of its targets are missed and listed:
+static IR drop on VDD, 53.2% utilisation at the floorplan against 52%, and
+one track of global-route overflow in the lane channel. What the sign-off does not judge and is still open stands in
+`signoff/pending` and in the open items below.
 
-| target | specification | revision A (r38) | revision B (r39) | 1 GHz A (r24, root finder before the mend) | 1 GHz B (r25, root finder before the mend) |
+| target | specification | revision A (r42) | revision B (r47) | 1 GHz A (r46) | 1 GHz B (r48) |
 | --- | --- | --- | --- | --- | --- |
 | angles bit-exact with the model | every result | bench check 14 of 14 items (10 of 10 runs), 20 of 20 gate-level runs | bench check 16 of 16 items on the patched RTL (k = 0, 8, 31 and a write during traffic), 24 of 24 gate-level runs | bench check 14 of 14 items (the 10 runs at 1.0 ns among them), 20 of 20 gate-level runs | bench check 16 of 16 items on the patched RTL, 24 of 24 gate-level runs |
-| angle accuracy against the true sines | (aim: every source within 0.01 in sine) | 283 of 14,299 sweep sources more than 0.01 off or missing (228 missing with FEW_ROOTS), one source twice in 1 of 6,745 scenes; truth bench 68 of 69 (model sweep, `make sim-truth`) | the same at k = 0 | 15 of 983 sweep sources off the floating-point reference or missing, with the earlier start and selection | the same at k = 0 |
-| matrix-engine rate | at most 10,000 cycles a detection | 8,437 cycles a detection | 8,437 cycles a detection (8,441 at k = 8) | 8,442 cycles a detection (8.44 us at 1 GHz) | 8,442 cycles a detection (8,441 at k = 8) |
+| angle accuracy against the true sines | (aim: every source within 0.01 in sine) | 241 of 14,299 sweep sources more than 0.01 off or missing (240 missing with FEW_ROOTS), none twice; 8 of 14,066 angles more than 0.01 from every source; truth bench 72 of 72, 3 sources lost with FEW_ROOTS (model sweep, `make sim-truth`) | the same at k = 0 | the same RTL | the same at k = 0 |
+| matrix-engine rate | at most 10,000 cycles a detection | 8,437 cycles a detection | 8,437 cycles a detection (8,441 at k = 8) | 8,437 cycles a detection (8.44 us at 1 GHz) | 8,437 cycles a detection (8,441 at k = 8) |
 | root finder | under 9,000 cycles | 8,508 cycles | 8,508 cycles | 8,508 cycles | 8,508 cycles |
-| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | setup WNS +31.5 ps | setup WNS +31.5 ps | 1.0 ns: setup WNS +23.3 ps | setup WNS +21.0 ps |
-| hold, 8 ps uncertainty | no violation, both modes | +10.8 ps (FF) | +10.1 ps (FF) | +10.6 ps (FF) | +10.6 ps (FF) |
-| port budgets | 470 ps in, 590 ps out, 4.5 ns register port | met in both modes; models within 1.3 ps of the sign-off; hand-off SDCs equal to the sign-off's reading | met in both modes; models within 1.6 ps; hand-off SDCs equal to the sign-off's reading | met in both modes; models within 1.8 ps of the sign-off | met in both modes; models within 1.8 ps of the sign-off |
-| SLVT share | at most 28% of cells | 0.0% after synthesis, 0.8% after placement | 0.0% in the ECO netlist | 1.5% after synthesis, 6.5% after placement, 9.0% final | 9.0% final, with the ECO's cells |
-| outline and utilisation | 1.6:1, 52% at the start | core 250.18 x 156.06 um (1.603:1), 52.1% | the same outline (frozen check) | the released outline | the same (frozen check) |
-| pin sides | snapshots west, results east, register port north | every pin as in the released abstract | unchanged (236 of 236 pins, ECO checks) | the released pin places (LEF abstract equal) | unchanged (frozen check) |
-| signal layers, M7 reservation | M1 to M7, a third of M7 free | none of 8,907 M7 wire segments in the reservation | not measured on the ECO's routing | none of 7,598 M7 wire segments in the reservation | M7 reservation unchanged (frozen check) |
-| static IR drop | 3% per rail, fed at the M9 bump sites | 2.23% VDD, 1.96% VSS | 2.23% VDD, 1.96% VSS | 2.60% (locked memory figures scaled by 1.176) | 2.60% |
-| macro-channel overflow | zero at global route | zero in all nine channels at the flow's layer adjustment of 0.10; at the platform's 0.25, 160 tracks in the lane channel after repairs (`make grt-platform`, listed as a miss) | ECO routed incrementally | zero in all nine channels at 0.10; at 0.25, 44 tracks in the lane channel (run r36) | ECO routed incrementally |
-| ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree unchanged |  | 129 cells added, 17 removed, 1 moved, 0 resized, 435 nets routed again; macros, pins, grid and clock tree unchanged, 20 new flops on existing leaves (ECO layout checks) |  | 134 cells added, 17 removed, 0 moved, 12 resized (VT swaps), 414 nets routed again; reset branch kept its 4 pins |
+| core clock at SS, 0.63 V, 100 C | 1.176 ns, 35 ps uncertainty, 5% OCV | setup WNS +56.8 ps | setup WNS +33.9 ps | 1.0 ns: setup WNS +29.5 ps | setup WNS +23.8 ps |
+| hold, 8 ps uncertainty | no violation, both modes | +11.2 ps (FF) | +11.2 ps (FF) | +9.6 ps (FF) | +7.4 ps (FF) |
+| port budgets | 470 ps in, 590 ps out, 4.5 ns register port | met in both modes; models within 1.5 ps of the sign-off; hand-off SDCs equal to the sign-off's reading | met in both modes; models within 1.9 ps; hand-off SDCs equal to the sign-off's reading | met in both modes; models within 1.2 ps; hand-off SDCs equal to the sign-off's reading | met in both modes; models within 1.5 ps; hand-off SDCs equal to the sign-off's reading |
+| SLVT share | at most 28% of cells | 0.9% after synthesis, 0.2% after placement, 0.1% final | 1.1% in the patched synthesis, 0.1% in the ECO netlist | 1.3% after synthesis, 5.1% after placement, 7.2% final | 7.2% in the ECO netlist |
+| outline and utilisation | 1.6:1, 52% at the start | core 250.18 x 156.06 um (1.603:1), 52.5% at the floorplan | the same outline (frozen check) | the same outline, 53.2% at the floorplan: a listed miss | the same (frozen check) |
+| pin sides | snapshots west, results east, register port north | every pin as in the released abstract (LEF abstract equal) | unchanged (236 of 236 pins, ECO checks) | the released pin places (LEF abstract equal) | unchanged (236 of 236 pins, ECO checks) |
+| signal layers, M7 reservation | M1 to M7, a third of M7 free | none of 9,961 M7 wire segments in the reservation | not measured on the ECO's routing | none of 9,880 M7 wire segments in the reservation | not measured on the ECO's routing |
+| static IR drop | 3% per rail, fed at the M9 bump sites | 2.19% VDD, 1.96% VSS | 2.19% VDD, 1.96% VSS | **3.89% VDD (a listed miss)**, 2.43% VSS | **3.90% VDD (a listed miss)**, 2.43% VSS |
+| macro-channel overflow | zero at global route | zero in all nine channels at the flow's layer adjustment of 0.10; at the platform's 0.25, 272 tracks in three channels after repairs (`make grt-platform`, a listed miss) | ECO routed incrementally | one track on one gcell of the lane channel at 0.10, and 168 tracks in two channels at 0.25: both listed misses | ECO routed incrementally |
+| ECO disturbance | at most 150 cells added, 400 moved; macros, pins, grid and clock tree unchanged |  | 126 cells added, 19 removed, 4 moved, 8 resized, 825 nets routed again; macros, pins, grid and clock tree unchanged, 20 new flops on existing leaves (ECO layout checks) |  | 133 cells added, 20 removed, 0 moved, 21 resized, 392 nets routed again; reset branch kept its 4 pins |
 | DRC and LVS | no class beyond a stock block's | pass | pass | pass | pass |
-| coverage | 90% lines and branches | 99.3% lines, 98.2% branches | 99.3% lines, 98.2% branches | 99.3% lines, 98.3% branches | 99.3% lines, 98.3% branches |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 (the same survivors) | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
-| cell count (estimate) | about 50,000 | 80,557 after synthesis | 80,842 after synthesis of the patched RTL; 129 added in layout | 82,146 after synthesis at 1.0 ns | 83,382 after synthesis of the patched RTL at 1.0 ns; 134 added in layout |
+| coverage | 90% lines and branches | 99.3% lines, 98.2% branches | 99.3% lines, 98.2% branches | 99.3% lines, 98.2% branches | 99.3% lines, 98.2% branches |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 (the same survivors) | 27 of 30, 16 of 20 (the same survivors) | 27 of 30, 16 of 20 (the same survivors) |
+| cell count (estimate) | about 50,000 | 81,675 after synthesis | 84,722 after synthesis of the patched RTL; 126 added in layout | 84,734 after synthesis at 1.0 ns | 84,730 after synthesis of the patched RTL at 1.0 ns; 133 added in layout |
 
 The 1 GHz grade (levels `doa_1g` and `doa_1g_revb`) builds the same RTL with
 `clk_core` at 1.0 ns; its limits are the locked 1 GHz limits, which keep the
-port budgets in absolute time and scale the memories' power by 1.176. Run r24
-is its revision A and r25 its revision B, an ECO on r24's routed database.
-r24's first whole sign-off passed every check but the planted faults, where
-two of its seven faults could not be planted (the port-budget fault read a
-sign-off run folder that the faults check leaves out of its copy, and the pin
-fault looked for placed, not fixed, pins); after the fix the whole run on the
-same build ended `SIGNOFF PASS doa_1g: 30 passed`. Run r25, the ECO on r24's
-routed database, is signed off: `SIGNOFF PASS doa_1g_revb: 31 passed`, with
-its frozen check against r24. Release 1.2's build rebuilt both from an empty
-build folder as runs r31 and r32, with r24's layout byte for byte and r25's
-netlist, and their release runs ended `SIGNOFF PASS doa_1g: 31 passed` and
-`SIGNOFF PASS doa_1g_revb: 32 passed`, with the figures of r24 and r25. The
-mended root finder's 1 GHz layout (runs r34 and r35) is not signed off.
+port budgets in absolute time and scale the memories' power by 1.176. Run r46
+is its revision A, laid out with r40's settings after five layouts that
+stopped at global route (runs r40, r41 and r43 to r45), and r48 its revision
+B. Release 1.2's 1 GHz build (runs r24, r25, r31 and r32) is described below.
 
 Each figure comes from the whole sign-off of its run unless the table names
 another check; the run records are in `runs/`. The figures on paths and power
@@ -82,28 +74,40 @@ estimates.
 What the sign-off does not judge and is still open stands in `signoff/pending`
 and in the verification notes and integration notes (doc/):
 
-- The 1 GHz levels are not laid out and signed off on the mended root finder:
-  their committed views and sign-offs are release 1.2's (runs r24, r25, r31
-  and r32).
+- The 1 GHz grade's synthesis of the Newton-step root finder fills 53.2% of
+  the shared core at the floorplan, against the 52% start, so `make GRADE=1g
+  check-floorplan` fails on that item (run r46; `signoff/pending`, row
+  `utilisation_1g`). The outline is the 850 MHz grade's, fixed by the
+  released abstract; the 850 MHz grade is at 52.5%. While that check fails,
+  the sign-off cannot judge its planted fault `snapshot_pin_on_east_edge` in
+  `doa_1g` (row `doa_1g:faults:snapshot_pin_on_east_edge`).
 - Accuracy: of the 14,299 sources of the model's sweep (4,000 random scenes,
-  K = 1 to 4, noise-free to 40 dB, and the root finder's hard cases), 283 are
-  more than 0.01 in sine from the true sine or missing. 228 are missing with
-  FEW_ROOTS, where no estimate settled near the source in sixteen iterations,
-  and 55 come out wrong, up to 1.08 in sine, where a settled noise root ranks
-  above the source's own estimates. One source took two places in 1 of 6,745
-  scenes. The double-precision iteration with the same rules misses 205 of
-  the 283 too (`signoff/pending`, row `dk_convergence`, and the model notes).
-- The truth bench (`make sim-truth`) passes 68 of its 69 noise-free scenes.
-  The miss is a single source at -0.7435 sent with K = 2, which comes out at
-  -0.7299: its exact double root splits along the circle in fixed point and
-  the merge keeps one half.
+  K = 1 to 4, noise-free to 40 dB, and the root finder's hard cases), 241 are
+  more than 0.01 in sine from the true sine or missing. 240 are missing with
+  FEW_ROOTS, where no estimate near the source took a Newton step within
+  1/64 in sixteen iterations, and one comes out 0.0100 off. Of the 14,066
+  angles given, 8 lie more than 0.01 from every true sine, all with status 0:
+  7 are the second angle of a noise-free single source sent with K = 2, from
+  another root of its polynomial, and 1 is that 0.0100 source. No source took
+  two places. The double-precision iteration with the same rules misses 186
+  of the 241 too (`signoff/pending`, row `dk_convergence`, and the model
+  notes).
+- That an estimate taken has reached a root rests on its Newton step and on
+  the sweep: every estimate taken lay within 0.0246 of a root of its own
+  polynomial there, but the step alone bounds the distance to a root only by
+  22 steps (0.49), so it is not a proof for every record.
+- The truth bench (`make sim-truth`) passes all 72 noise-free scenes, with 3
+  sources lost with FEW_ROOTS (+0.84 of scene E, both sources of scene G);
+  a flagged loss is allowed by the interface, a wrong angle is not.
 - Global route at the platform's layer adjustment of 0.25 on M2 to M7
-  overflows the lane channel: 160 tracks after repairs in r38 (407 on the
-  die), against none in the channels at the flow's 0.10, which the flow uses
-  (`signoff/pending`, row `channel_overflow_platform`, and run r36). Zero at
-  0.25 would need a wider channel or fewer cells in it. Detailed routing has
-  completed every layout since r05, with one short left in r38 that the ECO
-  routed again.
+  overflows the lane channel: 272 tracks after repairs in r42 and 168 in r46,
+  against none in the channels at the flow's 0.10 in r42 and one track on one
+  gcell in r46 (`signoff/pending`, row `channel_overflow_platform`, and runs
+  r36 and r40). The 1 GHz grade's global-route stage goes on with that one
+  track (`CHANNEL_OVERFLOW_MISS` in `flow/grade_1g.mk`) and stops at more.
+  Zero at 0.25 would need a wider channel or fewer cells in it. Detailed
+  routing has completed every layout since r05; the ECO routes again the nets
+  of any short that it leaves.
 - The channel check passes when the router wrote no congestion report, as it
   does when nothing overflows. `make grt-platform`, which `make signoff` runs,
   fails where the router's own total shows overflow without a report.
@@ -114,58 +118,65 @@ and in the verification notes and integration notes (doc/):
   `doa_shift_typical.sdc` has no timing model beside it, and the comment
   above `set_case_analysis` in the hand-off SDCs still names the flow's
   `DOA_SCAN_FREE`.
-- IR at 1 GHz: 2.60% in r24 leaves the SoC 0.40% of the 3%, with the same
-  pessimism in the macro figures as at 850 MHz.
-- 1 GHz timing: the RTL comparison proves all but 1,203 of 46,904 points in
-  r24 (1,221 of 46,964 in r25), which rest on 20,000 random cycles.
-- IR: the block's 2.23% on VDD (run r38) leaves the SoC 0.77% of the 3% for its own grid.
+- IR at 1 GHz: 3.89% on VDD in r46, over the 3% limit: a row of the channel between the coefficient memories, fed from its east end, carries two clock buffers at its west end (`signoff/pending`, row `doa_1g:ir:drop/VDD`, and run record r46); not fixed, with the same pessimism in the macro
+  figures as at 850 MHz.
+- 1 GHz: the RTL comparison proves all but 1,211 of its 47,189 points in r46 (1,223 of 47,249 in r48), which rest on
+  20,000 random cycles.
+- IR: the block's 2.19% on VDD (run r42) leaves the SoC 0.81% of the 3% for its own grid.
   The analysis adds the specification's macro figures to the macros' Liberty
   power (39.1 mW of macro power in all), so the figure is pessimistic there.
   The bump sites are the block's own M9 straps; the specification lists them
   as an assumption that the SoC must confirm.
 - DRC: the deck runs on 84 of the 416 windows in each sign-off, the draw of
-  run r38 among them. Four draws on r14's layout (the sign-off's and seeds 5
-  to 7) covered 207 windows; no extra draw was run on r38's layout. The
+  run r42 among them. Four draws on r14's layout (the sign-off's and seeds 5
+  to 7) covered 207 windows; no extra draw was run on the later layouts. The
   remaining markers lie in the stock via-array and cell classes.
-- The RTL comparison proves all but 1,250 of its 46,982 points in r38; those
-  (multiplier and accumulator registers) rest on 20,000 random cycles.
-- Mutants: the mended RTL gives the sign-off another draw. In run r38, 28 of
-  30 were caught and 15 of 20 in control logic, and the survivors are 13, 32,
-  90, 95, 98, 100 and 101. Survivor 95 holds the settled flag of root slot 20
-  at 0, so no test takes an angle from that slot's estimate, and 32 changes
-  the ranked list of the root selection. Neither has a better test yet, nor
-  have 98 and 101 in the lane controller. The proofs of `make proofs` and the
-  arguments of the verification notes (section Mutants) are for the earlier
-  draw's survivors 13, 90, 97, 99 and 100.
-- The timing models are at most 1.3 ps (revision A, r38) and 1.6 ps
-  (revision B, r39) more optimistic than the sign-off at any budgeted port,
+- The RTL comparison proves all but 1,246 of its 47,189 points in r42 (1,252
+  of 47,249 in r47); those (multiplier and accumulator registers) rest on
+  20,000 random cycles.
+- Mutants: the draw of the Newton-step RTL catches 27 of 30 and 16 of 20 in
+  control logic (runs r42 and r47). Survivors 15, 90, 98, 100 and 101 are the
+  earlier draw's 13, 90, 97, 99 and 100 under new numbers, so the proofs of
+  `make proofs` and the arguments of the verification notes (section Mutants)
+  stand for them. Survivors 4 (a reset of a register that is read only after
+  it is loaded) and 14 (a constant of the derivative adder's bit-length
+  chain) have no test that catches them; the verification notes give what
+  was read and counted for each, and neither is proved.
+- The timing models are at most 1.5 ps (revision A, r42) and 1.9 ps
+  (revision B, r47) more optimistic than the sign-off at any budgeted port,
   with the 5% cell derate that the top must set on the block's instance,
   because the models' clock-to-output arcs carry no derate (a limit of the
-  model writer). `snap_valid` hold is 11.6 ps pessimistic. The typical models
-  are not compared.
+  model writer). The typical models are not compared.
 - The register-port reset sweep runs in a zero-delay simulator, so a missing
   synchroniser stage does not show in it; the structure rests on the
   sign-off's crossing check.
-- Revision B's ECO (run r39) adds its 20 flops to chains 0, 1, 2, 3 and 7
-  and turns the polarity of chains 1, 2, 3 and 7, so test patterns differ
-  between the revisions (integration notes).
-- 80,557 cells against the estimate of 50,000; nothing was padded or cut.
+- Revision B's ECO (run r47) adds its 20 flops to chains 0, 3, 5 and 7, five
+  each, and turns the polarity of those four chains, so test patterns differ
+  between the revisions (run record r47; the integration notes give r39's
+  chains).
+- 81,675 cells against the estimate of 50,000; nothing was padded or cut.
 
 ## Since release 1.2
 
 The root finder took angles from estimates that had not reached a root, and
 one source could take two places. The 22 starting estimates sat evenly on one
 circle, a mirror-symmetric set, and for a source on one of its mirror lines
-the estimates at the source's double root never separated. And a root was a
-candidate by its magnitude alone, so an estimate still moving near the circle
-after the last iteration could be chosen. The starting estimates now stand
-off even spacing by fixed offsets, and only estimates whose last step is
-within 1/64 in each part are candidates (specification, section "Root
-selection and angle sines"). Sixteen iterations, two complex multipliers and
-the cycle counts are unchanged. Both grades now place every signal pin where
+the estimates at the source's double root never separated. A root was a
+candidate by its magnitude alone, and then by a small last Durand-Kerner step,
+which is also small where the floor damps it or where far estimates make the
+product of differences large. The starting estimates now stand off even
+spacing by fixed offsets, the last of the sixteen iterations is a Newton step
+of the true polynomial (the product side of the datapath takes p'(z) instead
+of the product of differences, with one more adder), and only estimates whose
+Newton step is within 1/64 in each part are candidates (specification,
+sections "Durand-Kerner iteration" and "Root selection and angle sines").
+Sixteen iterations, two complex multipliers and the cycle counts are
+unchanged. Both grades now place every signal pin where
 the released abstract has it, the hand-off SDCs are one file per mode and
 corner with the sign-off's reference registers written in, and `make
-signoff` also measures global route at the platform's layer adjustment.
+signoff` also measures global route at the platform's layer adjustment. The
+earlier mend's layouts (runs r33 to r39) and their sign-offs are of the root
+finder before the Newton step.
 
 | level | run | commit | verdict |
 |---|---|---|---|
@@ -173,6 +184,10 @@ signoff` also measures global route at the platform's layer adjustment.
 | `doa` | whole sign-off on r38 | 880f643 | `SIGNOFF PASS doa: 30 passed` |
 | `doa_revb` | whole sign-off on r39 | a494c80 | `SIGNOFF PASS doa_revb: 31 passed` |
 | `doa_1g`, `doa_1g_revb` | layout r35, not signed off | 75cd69d | none |
+| `doa` | whole sign-off on r42 (Newton step) | c30bf4c | `SIGNOFF PASS doa: 30 passed` |
+| `doa_revb` | whole sign-off on r47 | 3de3528 | `SIGNOFF PASS doa_revb: 31 passed` |
+| `doa_1g` | whole sign-off on r46 | 380608c | `SIGNOFF FAIL doa_1g (not signed off): 28 passed; failed: ir, faults` |
+| `doa_1g_revb` | whole sign-off on r48 | c501ba2 | `SIGNOFF FAIL doa_1g_revb (not signed off): 30 passed; failed: ir` |
 
 ## Release 1.2
 
@@ -312,9 +327,10 @@ leading coefficient now drops as the iterations go on, and selection ranks the
 roots inside the unit circle or just outside it by their distance to it (the
 root finder in the specification, and `runs/r11-accuracy.rst`). Synthesis of the changed RTL gives
 80,121 cells, inside the frozen outline, and the whole layout was rebuilt from
-an empty build folder. The second time, at commit 004ba73, the root finder
-took angles only from estimates that settled, from an uneven start (Since
-release 1.2, above). Synthesis gives 80,557 cells, inside the same outline.
+an empty build folder. The second time, at commits 004ba73 and 6bd9206, the
+root finder took angles only from estimates that reached a root, from an
+uneven start (Since release 1.2, above). Synthesis gives 81,675 cells, inside
+the same outline.
 
 ## Building and testing
 
@@ -373,7 +389,7 @@ constraints and port slacks with the project's SDC read the way the sign-off
 reads it (about 7 minutes), `make grt-platform` routes the tree database
 globally at the platform's layer adjustment of 0.25 and lists its overflow
 beside the flow's, `make sim-truth` runs the truth bench, which checks the
-angles of 69 noise-free scenes against their true sines, `make handoff` copies the views that are committed
+angles of 72 noise-free scenes against their true sines, `make handoff` copies the views that are committed
 into `handoff/`, `make proofs` and `make proofs-fail` run the proofs of the
 surviving mutants and their failing inputs (4 and 3 minutes),
 `python3 model/doa_model.py cases` regenerates the test vectors and
