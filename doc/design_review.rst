@@ -277,8 +277,8 @@ failing case and what became of it.
      - documented
      - The specification (section "Floorplan") gives the 24 sites of each net
        with their coordinates as an assumption that the SoC confirms against
-       its bump map. The integration notes state the block's 2.23% and the
-       0.77% left to the SoC (run r38).
+       its bump map. The integration notes state the block's 2.19% and the
+       0.81% left to the SoC (runs r42 and r47).
    * - identity flag
      - A zero pivot gives exactly c = 65536 and s = 0, and the rotation leaves
        x and y unchanged.

@@ -52,10 +52,8 @@ clock leaves and scan chains. On run r42's database it adds 126 cells, removes
 sit on existing clock leaf nets, as the ECO's layout checks of run r47 count
 them. The top therefore sees the same LEF abstract, bump sites and clock ports
 in both revisions. What changes is timing at the ports, the scan chain lengths
-and polarities, and power. Figures below that name runs r38 and r39 come from
-the previous layouts of the two revisions, of the root finder before its
-Newton step, and were not measured again on runs r42 and r47 unless the text
-says so.
+and polarities, and power. The figures below are those of run r42 for
+revision A and run r47 for revision B, unless the text names another run.
 
 Run r42's whole sign-off ended ``SIGNOFF PASS doa: 30 passed``, the planted
 faults among them (8 of 8), and four checks do not apply to this block
@@ -63,8 +61,10 @@ faults among them (8 of 8), and four checks do not apply to this block
 build (floorplan, SLVT share, reset, scan shift, port budgets and the hand-off
 SDC check) passed as well. Revision B's whole sign-off on run r47 ended
 ``SIGNOFF PASS doa_revb: 31 passed``, its frozen check against r42 among them.
-Its port figures below come from the ECO's checks, its views and its
-slack-only sign-off run, which passed 36 of 36 slack items.
+The clock arrivals, port slacks, power and IR drops below are those of these
+two whole sign-offs. The slack-only sign-off runs of the same builds, which
+the port-budget comparison reads, give the same port slacks to the 0.1 ps
+shown.
 
 Speed grades
 ------------
@@ -179,9 +179,9 @@ period or 30 ps of that mean.
 
 The mean clock arrival is the block's own insertion delay, and the top needs it
 to turn a budget into a delay at the block's pin. The figures below are the
-sign-off's own, in runs r38 (revision A) and r39 (revision B). For example, at
+sign-off's own, in runs r42 (revision A) and r47 (revision B). For example, at
 the slow corner a snapshot bit of revision A may arrive at the ``snap_data``
-pin up to 292.7 + 470 = 762.7 ps after the ``clk_core`` edge at the block's
+pin up to 332.1 + 470 = 802.1 ps after the ``clk_core`` edge at the block's
 clock pin.
 
 .. list-table::
@@ -191,22 +191,22 @@ clock pin.
      - slow (SS)
      - typical (TT)
      - fast (FF)
-   * - ``clk_core``, revision A (r38)
-     - 292.7 ps
-     - 216.9 ps
-     - 174.7 ps
-   * - ``clk_reg``, revision A (r38)
-     - 101.7 ps
-     - 70.7 ps
-     - 54.0 ps
-   * - ``clk_core``, revision B (r39)
-     - 292.6 ps
-     - 216.8 ps
-     - 174.7 ps
-   * - ``clk_reg``, revision B (r39)
-     - 101.9 ps
-     - 70.8 ps
-     - 54.1 ps
+   * - ``clk_core``, revision A (r42)
+     - 332.1 ps
+     - 246.9 ps
+     - 199.0 ps
+   * - ``clk_reg``, revision A (r42)
+     - 105.6 ps
+     - 73.2 ps
+     - 55.8 ps
+   * - ``clk_core``, revision B (r47)
+     - 332.2 ps
+     - 246.9 ps
+     - 199.0 ps
+   * - ``clk_reg``, revision B (r47)
+     - 105.8 ps
+     - 73.4 ps
+     - 55.9 ps
 
 With the budgets counted from these arrivals, the sign-off leaves the slack
 below at the ports, worst port of each group, setup at the slow corner and hold
@@ -218,59 +218,65 @@ timing views.
    :header-rows: 1
 
    * - ports, mode
-     - setup, A (r38)
-     - hold, A (r38)
-     - setup, B (r39)
-     - hold, B (r39)
+     - setup, A (r42)
+     - hold, A (r42)
+     - setup, B (r47)
+     - hold, B (r47)
    * - ``snap_*`` inputs, ``func``
-     - 188.4 ps
-     - 57.3 ps
-     - 189.3 ps
-     - 56.6 ps
+     - 233.3 ps
+     - 15.3 ps
+     - 233.0 ps
+     - 16.7 ps
    * - ``res_ready``, ``func``
-     - 234.5 ps
-     - 25.2 ps
-     - 235.2 ps
-     - 24.4 ps
+     - 237.4 ps
+     - 23.5 ps
+     - 237.1 ps
+     - 24.8 ps
    * - ``res_*`` outputs, ``func``
-     - 224.5 ps
-     - 55.2 ps
-     - 205.3 ps
-     - 55.9 ps
+     - 142.1 ps
+     - 63.6 ps
+     - 112.1 ps
+     - 62.2 ps
    * - ``snap_ready``, ``func``
-     - 316.6 ps
-     - 74.5 ps
-     - 308.7 ps
-     - 75.3 ps
+     - 277.2 ps
+     - 79.1 ps
+     - 253.7 ps
+     - 77.7 ps
    * - ``reg_*`` inputs, ``func``
-     - 5,003.4 ps
-     - 10.8 ps
-     - 5,003.5 ps
-     - 10.7 ps
+     - 4,999.3 ps
+     - 15.9 ps
+     - 4,999.1 ps
+     - 12.5 ps
    * - ``reg_*`` outputs, ``func``
-     - 4,837.6 ps
-     - 53.7 ps
-     - 4,835.8 ps
-     - 53.7 ps
+     - 4,823.2 ps
+     - 53.2 ps
+     - 4,823.3 ps
+     - 53.0 ps
    * - ``scan_in``, ``shift``
-     - 4,916.0 ps
-     - 24.5 ps
-     - 4,917.3 ps
-     - 23.8 ps
+     - 4,867.9 ps
+     - 18.0 ps
+     - 4,867.5 ps
+     - 19.4 ps
    * - ``scan_out``, ``shift``
-     - 4,923.9 ps
-     - 118.2 ps
-     - 4,919.6 ps
-     - 119.0 ps
+     - 4,886.9 ps
+     - 144.4 ps
+     - 4,833.5 ps
+     - 159.6 ps
 
 The worst setup path of the ``snap_*`` inputs starts at ``snap_valid`` in both
-revisions. The register port and the scan ports have their 4.5 ns budgets
-almost untouched on setup, so the small hold slack of the register port's
-inputs and of ``scan_in`` is the figure to watch there. The ECO takes 19.2 ps
-from the setup slack of ``res_valid`` at the slow corner (205.3 against
-224.5 ps), on the same path from the core reset synchroniser
-(``u_core_reset.stage2``), and 7.9 ps from ``snap_ready``. No other group
-moves by more than 4.3 ps. These losses were not taken apart on run r39's
+revisions, and the worst hold path at ``snap_data[40]``. The register port and
+the scan ports have their 4.5 ns budgets almost untouched on setup, so the
+small hold slack of the register port's inputs and of ``scan_in`` is the
+figure to watch there, as is the hold slack of the ``snap_*`` inputs. The ECO
+takes 30.0 ps from the setup slack of ``res_valid`` at the slow corner (112.1
+against 142.1 ps), on the same path from the core reset synchroniser
+(``u_core_reset.stage2``), and 23.5 ps from ``snap_ready``, whose worst setup
+path starts there too. In the ``shift`` mode it takes 53.4 ps from the setup
+slack of ``scan_out[7]``, whose worst path now starts at revision B's new flop
+``u_reg_front.held_thresh[4]``, and 3.4 ps from the hold slack of the register
+port's inputs, whose worst path (``reg_wdata[8]``) now ends at the new flop
+``u_reg_front.held_thresh[0]``. No other group moves by more than 1.4 ps. The
+losses on the reset synchroniser's paths were not taken apart on run r47's
 layout.
 
 Clocks and resets
@@ -291,61 +297,61 @@ are disabled. ASAP7's scan flop has only an inverting output, so a chain
 delivers the complement of what was shifted in when its count of flops and
 inverters is odd. The lengths and polarities below are those that the scan
 shift check traced and then saw at ``scan_out``, on the placed netlist of run
-r38 for revision A and on the ECO netlist of run r39 for revision B. Revision
-B's 20 new flops join chains 0, 1, 2, 3 and 7 (four, one, five, five and five
-flops). That turns the polarity of chains 1, 2, 3 and 7, so the SoC's test
-patterns differ between the revisions.
+r42 for revision A and on the ECO netlist of run r47 for revision B. Revision
+B's 20 new flops join chains 0, 3, 5 and 7, five each, which turns the
+polarity of those four chains. The SoC's test patterns therefore differ
+between the revisions.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - clock
-     - flops, A (r38)
-     - ``scan_out``, A (r38)
-     - flops, B (r39)
-     - ``scan_out``, B (r39)
+     - flops, A (r42)
+     - ``scan_out``, A (r42)
+     - flops, B (r47)
+     - ``scan_out``, B (r47)
    * - 0
      - ``clk_core``
-     - 2,146
+     - 2,156
      - as shifted in
-     - 2,150
-     - as shifted in
+     - 2,161
+     - inverted
    * - 1
      - ``clk_core``
-     - 2,147
+     - 2,157
      - inverted
-     - 2,148
-     - as shifted in
+     - 2,157
+     - inverted
    * - 2
      - ``clk_core``
-     - 2,149
+     - 2,157
      - inverted
-     - 2,154
-     - as shifted in
+     - 2,157
+     - inverted
    * - 3
      - ``clk_core``
-     - 2,148
-     - as shifted in
-     - 2,153
+     - 2,159
      - inverted
+     - 2,164
+     - as shifted in
    * - 4
      - ``clk_core``
-     - 2,147
+     - 2,157
      - inverted
-     - 2,147
+     - 2,157
      - inverted
    * - 5
      - ``clk_core``
-     - 2,147
+     - 2,157
      - inverted
-     - 2,147
-     - inverted
+     - 2,162
+     - as shifted in
    * - 6
      - ``clk_core``
-     - 2,147
+     - 2,157
      - inverted
-     - 2,147
+     - 2,157
      - inverted
    * - 7
      - ``clk_reg``
@@ -354,8 +360,8 @@ patterns differ between the revisions.
      - 55
      - inverted
 
-A full load takes 2,149 shift cycles in revision A (21.49 us at 100 MHz) and
-2,154 in revision B (21.54 us). For the SoC's test timing we hand over the
+A full load takes 2,159 shift cycles in revision A (21.59 us at 100 MHz) and
+2,164 in revision B (21.64 us), the length of chain 3, the longest. For the SoC's test timing we hand over the
 ``shift`` mode's own SDC and timing models at the slow and fast corners, in
 which ``scan_in`` and ``scan_out`` carry the 4.5 ns budget against the clock of
 their chain. ``scan_en`` is held by case analysis in both signed-off modes, so
@@ -388,43 +394,50 @@ and must stay within it together.
    :header-rows: 1
 
    * - figure
-     - revision A (run r38)
+     - revision A (run r42)
+     - revision B (run r47)
    * - power of the ``workload`` run, typical corner
-     - 70.4 mW (estimate)
+     - 71.5 mW (estimate)
+     - 71.6 mW (estimate)
    * - of which in the ten macros, as the IR analysis takes it
      - 39.1 mW (estimate)
+     - 39.1 mW (estimate)
    * - of which in the clock network
-     - 7.4 mW
+     - 8.2 mW
+     - 8.2 mW
    * - of which in flops
-     - 12.2 mW
+     - 12.4 mW
+     - 12.4 mW
    * - of which in other logic
-     - 11.7 mW
+     - 11.8 mW
+     - 11.9 mW
    * - leakage, within the above
      - 1.3 mW (estimate), 1.29 mW of it in the macros
+     - 1.3 mW (estimate), 1.29 mW of it in the macros
    * - static drop on VDD
-     - 2.23% (15.6 mV) at ``u_root1``, an estimate
+     - 2.19% (15.3 mV) at ``u_root1``, an estimate
+     - 2.19% (15.3 mV) at ``u_root1``, an estimate
    * - static drop on VSS
      - 1.96% (13.7 mV) at ``u_root0``, an estimate
+     - 1.96% (13.7 mV) at ``u_root0``, an estimate
    * - share of the 3% left to the SoC
-     - 0.77% of VDD
-
-Revision B's whole sign-off (run r39) gives 70.4 mW and the same drops,
-2.23% on VDD and 1.96% on VSS.
+     - 0.81% of VDD
+     - 0.81% of VDD
 
 The power, macro, leakage and drop figures are estimates, because the SRAMs
 have typical-only Liberty views and no other power data. Note how the
 sign-off's power and IR checks take macro power. The specification's figures
 (2.0 mW for each 256x64 and 64x256 memory, 1.0 mW for each 128x64 and 0.4 mW
 for each 32x46, 14.8 mW together) are added to the power that the macros' own
-Liberty views give, not put in its place. In run r38 the Liberty views give the
-ten macros 24.3 mW (2.42 to 2.45 mW each, almost all internal power), so the
-analysis carries 24.3 + 14.8 = 39.1 mW of macro power. Without the views' own
-share the block would draw about 46.1 mW. The worst point of each rail lies at
+Liberty views give, not put in its place. In runs r42 and r47 the Liberty
+views give the ten macros 24.3 mW (2.42 to 2.44 mW each, almost all internal
+power), so the analysis carries 24.3 + 14.8 = 39.1 mW of macro power. Without
+the views' own share the block would draw about 47.3 mW. The worst point of each rail lies at
 a root memory (``u_root1`` for VDD and ``u_root0`` for VSS), which the analysis
 loads with about 2.8 mW against the specification's 0.4 mW. The drops are
 therefore conservative, but by how much was not computed, since that needs an
 IR run with the views' macro power taken out. Until such a run exists, the SoC
-should plan with a drop of 2.23% and a share of 0.77% for revision A.
+should plan with a drop of 2.19% and a share of 0.81% for either revision.
 
 Routing reservation
 -------------------
@@ -542,36 +555,36 @@ the block or at idle ports, so the model is tighter than the block there.
 Each output of a model has two arcs from its clock, one for the shortest path
 and one for the longest. For example, the rise delays from ``clk_core`` to
 ``res_valid`` at zero clock slew and the smallest load of the tables
-(1.01 fF) are these, in the models of ``handoff/a`` (commit 880f643) and
-``handoff/b`` (commit a494c80):
+(0.86 fF) are these, in the models of ``handoff/a`` (commit c30bf4c) and
+``handoff/b`` (commit 3de3528):
 
 .. list-table::
    :header-rows: 1
 
    * - model
-     - shortest, A (r38)
-     - longest, A (r38)
-     - shortest, B (r39)
-     - longest, B (r39)
+     - shortest, A (r42)
+     - longest, A (r42)
+     - shortest, B (r47)
+     - longest, B (r47)
    * - slow
-     - 433.6 ps
-     - 573.2 ps
-     - 499.7 ps
-     - 584.9 ps
+     - 460.4 ps
+     - 705.9 ps
+     - 523.2 ps
+     - 731.7 ps
    * - typical
-     - 312.4 ps
-     - 419.8 ps
-     - 356.4 ps
-     - 427.1 ps
+     - 336.7 ps
+     - 509.6 ps
+     - 378.5 ps
+     - 527.1 ps
    * - fast
-     - 244.5 ps
-     - 332.3 ps
-     - 274.4 ps
-     - 337.0 ps
+     - 265.5 ps
+     - 398.2 ps
+     - 295.2 ps
+     - 410.5 ps
 
 In both revisions the longest path to ``res_valid`` starts at the core reset
 synchroniser (``u_core_reset.stage2``), as the sign-off's timing tables of runs
-r38 and r39 show. The SRAMs have typical views only, so every arc that runs
+r42 and r47 show. The SRAMs have typical views only, so every arc that runs
 through an SRAM is an estimate. None of the port arcs does.
 
 Hand-off package
@@ -624,7 +637,7 @@ frozen outline, pins and grid require, and equal to release 1.2's (see Speed
 grades above).
 
 The views' SPEF is OpenROAD's extraction of the routed DEF, the same as the
-sign-off's: on run r38's layout both hold 58.92 pF to ground and 73.05 pF of
+sign-off's: on run r42's layout both hold 61.52 pF to ground and 77.25 pF of
 coupling (see Extraction below for why the layout tool's extraction is not
 used).
 
@@ -650,8 +663,8 @@ stops if their mean differs from the table's by more than 0.1 ps. The late
 arrival is added to every ``-max`` budget and the early one to every ``-min``
 budget, because the model's arcs start at the clock pin. Each of these
 sessions reads the whole layout and takes about two and a half minutes, and the
-two corners of a mode run side by side. The sign-off runs r38 and r39 give
-these arrivals:
+two corners of a mode run side by side. The sign-off runs r42 and r47 give
+these arrivals, the same in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -660,41 +673,41 @@ these arrivals:
      - reference register
      - early
      - late
-   * - ``clk_core``, slow, r38
-     - ``u_root_finder.u_iteration.d_carry[2][1]``
-     - 267.5 ps
-     - 317.8 ps
-   * - ``clk_core``, fast, r38
-     - ``u_root_finder.u_iteration.u_horner_mul.ii_low[33]``
-     - 161.0 ps
-     - 188.4 ps
-   * - ``clk_reg``, slow, r38
-     - ``u_reg_front.rdata_q[2]``
-     - 90.3 ps
-     - 113.2 ps
-   * - ``clk_reg``, fast, r38
-     - ``u_reg_front.rdata_q[31]``
-     - 48.9 ps
-     - 59.1 ps
-   * - ``clk_core``, slow, r39
-     - ``u_matrix_engine.u_angle_store.sine[85]``
-     - 268.4 ps
-     - 316.8 ps
-   * - ``clk_core``, fast, r39
-     - ``u_matrix_engine.g_lane[0].u_lane.result1[14]``
-     - 160.2 ps
-     - 189.2 ps
-   * - ``clk_reg``, slow, r39
-     - ``u_reg_front.req_level``
-     - 92.3 ps
-     - 111.6 ps
-   * - ``clk_reg``, fast, r39
-     - ``u_reg_front.rdata_q[23]``
-     - 48.9 ps
-     - 59.3 ps
+   * - ``clk_core``, slow, r42
+     - ``u_matrix_engine.u_angle_store.cosine[25]``
+     - 306.2 ps
+     - 358.0 ps
+   * - ``clk_core``, fast, r42
+     - ``u_matrix_engine.g_lane[0].u_lane.buffer1[134]``
+     - 183.0 ps
+     - 214.9 ps
+   * - ``clk_reg``, slow, r42
+     - ``u_reg_front.held_we``
+     - 93.8 ps
+     - 117.6 ps
+   * - ``clk_reg``, fast, r42
+     - ``u_reg_front.rdata_q[15]``
+     - 50.4 ps
+     - 61.1 ps
+   * - ``clk_core``, slow, r47
+     - ``u_front_end.window_q[23][0]``
+     - 306.1 ps
+     - 358.3 ps
+   * - ``clk_core``, fast, r47
+     - ``u_reg_file.roots_time[13]``
+     - 184.5 ps
+     - 213.6 ps
+   * - ``clk_reg``, slow, r47
+     - ``u_reg_front.rdata_q[8]``
+     - 93.8 ps
+     - 117.9 ps
+   * - ``clk_reg``, fast, r47
+     - ``u_reg_front.rdata_q[1]``
+     - 50.6 ps
+     - 61.2 ps
 
 Moving every budget by the mean of the two instead would give the model half
-the spread (25.2 ps for ``clk_core`` at the slow corner of r38) of extra slack
+the spread (25.9 ps for ``clk_core`` at the slow corner of r42) of extra slack
 on setup and hold at every input, and take as much from every output.
 
 The model's clock-to-output arcs carry no derate. The layout tool's
@@ -705,8 +718,8 @@ on the model's instance, as the top must (see the advice below)::
    set_timing_derate -cell_delay -late 1.05 [get_cells block]
    set_timing_derate -cell_delay -early 0.95 [get_cells block]
 
-It reaches the clock-to-output arcs and nothing else. This was measured on the
-previous layout (run r14) and not again on run r38. On revision A's slow
+It reaches the clock-to-output arcs and nothing else. This was measured on an
+earlier layout (run r14) and not again on runs r42 and r47. On revision A's slow
 functional model the longest path to ``res_valid`` grew from 636.8 to
 668.4 ps, against 668.0 ps in a flat session, and the shortest shrank from
 460.8 to 437.9 ps. The setup and hold paths of ``snap_data[11]``, which end on
@@ -779,7 +792,7 @@ setup and 80.8 ps hold and ``res_valid`` 142.3 ps setup, against the
 sign-off's 426.7, 80.3 and 142.1 ps.
 
 A flat session showed that the wrapper times the model as the layout would be
-timed. It was made on the previous layout (run r14) and not again on runs r38 or r42.
+timed. It was made on an earlier layout (run r14) and not again on runs r42 or r47.
 It loaded run r14's database and Liberty as the sign-off's timing script does,
 with the functional constraints as the sign-off applied them (its
 ``effective.sdc``), at the slow corner. Moved to the sign-off's reference
@@ -788,17 +801,16 @@ wrapper's to 0.3 ps, and with the sign-off's own extraction it gave the
 sign-off's figures to 0.01 ps. What is left between the wrapper and the
 sign-off is the extraction of the views (below).
 
-In runs r38 and r39 the largest pessimistic difference belonged to the hold
-check of ``snap_valid`` at the slow corner (-11.6 ps in both revisions); in
-runs r42 and r47 no difference is larger than 0.9 ps. The sign-off's table keeps the
+In runs r42 and r47 no pessimistic difference is larger than 0.9 ps. The
+sign-off's table keeps the
 worst path of each endpoint only, so a path from an input that fans out can
 hide behind another start point at the same endpoint, and the sign-off's figure
 for that input is then optimistic. On run r14's layout this was seen on the
 setup side of ``snap_valid``. A flat session with the sign-off's extraction
 found 219.0 ps of setup slack from ``snap_valid``, where the table gave the
 port 237.8 ps, so the sign-off's per-port figure was 18.8 ps optimistic there
-and the model on the safe side of both. Whether the same holds for the hold
-figure of run r38 was not checked.
+and the model on the safe side of both. Whether any per-port figure of runs
+r42 and r47 hides a path in this way was not checked.
 
 Extraction
 ~~~~~~~~~~
@@ -806,7 +818,7 @@ Extraction
 The sign-off extracts with OpenROAD's ``extract_parasitics``, and the views
 recipe does the same. The layout tool has an extraction of its own, with the
 platform's rules file and the same via resistances, which we do not use. On
-the previous layout (run r14) the two differed as follows:
+an earlier layout (run r14) the two differed as follows:
 
 .. list-table::
    :header-rows: 1
@@ -847,9 +859,9 @@ wire lying over an M1 wire of the same track the layout tool also drops the
 to give wrong capacitance in the patterns that dense routing is made of, and
 OpenROAD's is the one to use for the views, as the sign-off does. The views
 recipe runs that step in OpenROAD from the routed DEF, with the technology,
-cell and SRAM LEFs, and on run r38's layout it writes the sign-off's
-extraction (58.92 pF to ground and 73.05 pF of coupling in both, and 59.09
-and 73.22 pF on the ECO layout of run r39).
+cell and SRAM LEFs, and on run r42's layout it writes the sign-off's
+extraction (61.52 pF to ground and 77.25 pF of coupling in both, and 61.92
+and 77.63 pF on the ECO layout of run r47).
 
 Advice to the top
 ~~~~~~~~~~~~~~~~~
@@ -862,11 +874,11 @@ The top should time the block with its models, and:
   carry the block's derates, so they must not be derated again
   (``-cell_check``).
 * allow 2 ps on the block's port paths. With the derate set, the committed
-  models are at most 1.6 ps more optimistic than the block's sign-off at
-  any budgeted port (revision B, ``reg_wdata[11]`` hold at the slow corner of
+  models are at most 1.9 ps more optimistic than the block's sign-off at
+  any budgeted port (revision B, ``reg_wdata[8]`` hold at the slow corner of
   the ``func`` mode).
 * take the models' figure for ``snap_valid``, not the sign-off's per-port
-  slack, which was 18.8 ps optimistic there on the previous layout (run r14).
+  slack, which was 18.8 ps optimistic there on an earlier layout (run r14).
 
 What was not done
 -----------------
@@ -876,8 +888,7 @@ checked by DRC or LVS outside the sign-off's own runs on the layout, and no
 typical-corner model of the ``shift`` mode is written. The flat sessions that
 the comparison was checked against (the wrapper against flat timing, the
 instance derate, ``snap_valid``) and the comparison of the two extractions ran
-on the previous layout (run r14), on revision A at the slow corner only, and
-were not repeated on run r38. The typical models are not compared. The models'
-clock-to-output arcs still carry no derate, which the top's instance derate
-covers. The 1 GHz grade has not
-been laid out and signed off with the mended root finder (see Speed grades).
+on an earlier layout (run r14), on revision A at the slow corner only, and
+were not repeated on runs r42 and r47. The typical models are not compared.
+The models' clock-to-output arcs still carry no derate, which the top's
+instance derate covers. The 1 GHz grade is not signed off (see Speed grades).

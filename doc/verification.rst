@@ -776,8 +776,9 @@ because root selection takes longer the more roots that were reached lie near
 the circle, so it moves a few cycles with the data. In the build of run r47
 (the root finder with the Newton step) the figures (cycles per detection,
 root, engine) were 8,437, 8,508 and 8,542 at k = 0 and k = 31, and 8,441,
-8,508 and 8,542 at k = 8, as in run r39 before it. With the rate limit set to
-8,440 the check failed on the k = 8 run of r39's build, exit 1.
+8,508 and 8,542 at k = 8. With the rate limit set to 8,440 the check failed
+on the k = 8 run, exit 1 (seen on the build of run r39, whose k = 8 run took
+8,441 cycles as well).
 
 A copy whose angle unit read k from CTRL for every pivot, instead of the copy
 taken with the detection, failed the threshold run at record 1, the detection

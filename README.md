@@ -152,8 +152,8 @@ and in the verification notes and integration notes (doc/):
   sign-off's crossing check.
 - Revision B's ECO (run r47) adds its 20 flops to chains 0, 3, 5 and 7, five
   each, and turns the polarity of those four chains, so test patterns differ
-  between the revisions (run record r47; the integration notes give r39's
-  chains).
+  between the revisions (integration notes, section "Scan and the shift
+  mode", with each chain's length and polarity in both revisions).
 - 81,675 cells against the estimate of 50,000; nothing was padded or cut.
 
 ## Since release 1.2
@@ -351,8 +351,7 @@ what is missing and calls it. The landing CI of commit 9494f3e passed in 10
 min 19 s (619 s); from a clean clone with an empty HOME it passed in 11 min
 42 s at commit 5000b28 (4 min 41 s at commit
 cb99d5d, 11 min 52 s at commit 2f6b8c7 on the machine before), with the
-function checks and the flow side by side. CI builds the 850 MHz grade only. Synthesis of the mended root finder
-gives 80,557 cells (run r33), against 80,134 before it.
+function checks and the flow side by side. CI builds the 850 MHz grade only.
 
 `make signoff` rebuilds both revisions of both speed grades from committed
 files and signs them off, the 850 MHz grade first and then, with `GRADE=1g`,
@@ -406,7 +405,7 @@ surviving mutants and their failing inputs (4 and 3 minutes),
 | `tests/cases/` | test vectors written by the model |
 | `tests/faults/` | faults that the sign-off plants to see the own checks fail |
 | `tests/proofs/` | proofs that the surviving mutants change no output |
-| `handoff/` | the committed hand-off views of each revision and grade (LEF, Liberty, and at 850 MHz the SDC of each mode and corner) and the sums of all views: `a` and `b` at 850 MHz, `a_1g` and `b_1g` at 1 GHz (still release 1.2's, with one SDC for each mode) |
+| `handoff/` | the committed hand-off views of each revision and grade (LEF, Liberty and the SDC of each mode and corner) and the sums of all views: `a` and `b` at 850 MHz, `a_1g` and `b_1g` at 1 GHz (not signed off) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, grid, scan, placement and later-stage scripts and settings |
 | `scripts/` | the project's own checks |
