@@ -361,7 +361,8 @@ between the revisions.
      - inverted
 
 A full load takes 2,159 shift cycles in revision A (21.59 us at 100 MHz) and
-2,164 in revision B (21.64 us), the length of chain 3, the longest. For the SoC's test timing we hand over the
+2,164 in revision B (21.64 us), the length of chain 3, the longest. For the
+SoC's test timing we hand over the
 ``shift`` mode's own SDC and timing models at the slow and fast corners, in
 which ``scan_in`` and ``scan_out`` carry the 4.5 ns budget against the clock of
 their chain. ``scan_en`` is held by case analysis in both signed-off modes, so
@@ -432,7 +433,8 @@ for each 32x46, 14.8 mW together) are added to the power that the macros' own
 Liberty views give, not put in its place. In runs r42 and r47 the Liberty
 views give the ten macros 24.3 mW (2.42 to 2.44 mW each, almost all internal
 power), so the analysis carries 24.3 + 14.8 = 39.1 mW of macro power. Without
-the views' own share the block would draw about 47.3 mW. The worst point of each rail lies at
+the views' own share the block would draw about 47.3 mW. The worst point of
+each rail lies at
 a root memory (``u_root1`` for VDD and ``u_root0`` for VSS), which the analysis
 loads with about 2.8 mW against the specification's 0.4 mW. The drops are
 therefore conservative, but by how much was not computed, since that needs an
