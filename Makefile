@@ -7,7 +7,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place equivalence early check-floorplan bumps ci-flow sim sim-truth sim-four-state clean FORCE
+.PHONY: all synth floorplan place equivalence early check-floorplan bumps ci-flow sim sim-extra sim-truth sim-four-state clean FORCE
 
 # Speed grade: the released 850 MHz grade builds in build/, the 1 GHz grade
 # (make GRADE=1g ...) in build/1g. The grades share every source; they differ
@@ -175,7 +175,7 @@ ci:
 	wait $$checks || { cat build/signoff/ci.log; exit 1; }; \
 	cat build/signoff/ci.log
 
-# simulation of the bench, file list from design.json
+# simulation of the bench, file list from design.json, then of the extra bench
 sim:
 	@mkdir -p $(BUILD)/sim
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) -Irtl \
@@ -185,6 +185,24 @@ sim:
 	  grep -E '^(BENCH|FIGURE)' $(BUILD)/sim/$${run//[^a-z_=]/}.log | tail -3; \
 	  grep -q '^BENCH PASS' $(BUILD)/sim/$${run//[^a-z_=]/}.log; \
 	done
+	$(MAKE) --no-print-directory sim-extra
+
+# The extra bench of the sign-off configurations ([[extra_bench]]): a core reset
+# while the matrix engine holds a detection. It prints every BENCH line, and
+# passes only when the last of them is BENCH PASS.
+EXTRA_BENCH_TOP := doa_engine_reset_tb
+EXTRA_BENCH_FILES := tests/benches/doa_engine_reset_tb.sv
+EXTRA_BENCH_RUN := +test=engine_reset
+
+sim-extra:
+	@mkdir -p $(BUILD)/sim
+	rm -rf $(BUILD)/sim/extra $(BUILD)/sim/extra_engine_reset.log
+	$(BENCH_SIM_BUILD) --top-module $(EXTRA_BENCH_TOP) -Irtl --Mdir $(BUILD)/sim/extra \
+	  -v $(SIM_CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(EXTRA_BENCH_FILES) > $(BUILD)/sim/extra_build.log 2>&1 \
+	  || (tail -20 $(BUILD)/sim/extra_build.log; exit 1)
+	$(BUILD)/sim/extra/V$(EXTRA_BENCH_TOP) $(EXTRA_BENCH_RUN) +period_ns=$(CORE_PERIOD_NS) > $(BUILD)/sim/extra_engine_reset.log 2>&1
+	grep -E '^BENCH' $(BUILD)/sim/extra_engine_reset.log
+	grep -E '^BENCH' $(BUILD)/sim/extra_engine_reset.log | tail -1 | grep -qx 'BENCH PASS'
 
 # angle sines against the true sines of noiseless scenes, outside CI
 TRUTH_BENCH := tb/doa_truth_tb.sv

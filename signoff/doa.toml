@@ -63,6 +63,13 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "address bits 1:0 select a byte within a word and are ignored; write data bits 31:1 belong to no register field, since the only writable field is ENABLE and the counters clear on any write"
 
+# A bench beside the released one, for a core reset taken while the matrix
+# engine holds a detection: STATUS and ENGINE_MAX after it
+[[extra_bench]]
+top = "doa_engine_reset_tb"
+files = ["tests/benches/doa_engine_reset_tb.sv"]
+plusargs = ["+test=engine_reset"]
+
 [power]
 mode = "func"
 
@@ -81,6 +88,12 @@ name = "packer_full_without_reset"
 patch = "tests/faults/packer_full_no_reset.patch"
 command = "make check-reset-rtl"
 says = "RESET CHECK FAIL"
+
+[[fault]]
+name = "engine_busy_without_reset"
+patch = "tests/faults/engine_busy_no_reset.patch"
+command = "make sim-extra"
+says = "register 008 reads 00000100 after a core reset in the middle of a detection"
 
 [[fault]]
 name = "netlist_full_without_reset"

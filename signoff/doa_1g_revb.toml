@@ -72,6 +72,13 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "address bits 1:0 select a byte within a word and are ignored; write data bits 31:13 and 7:1 belong to no register field, since the writable fields are ENABLE (bit 0) and THRESH (bits 12:8) and the counters clear on any write"
 
+# A bench beside the released one, for a core reset taken while the matrix
+# engine holds a detection: STATUS and ENGINE_MAX after it
+[[extra_bench]]
+top = "doa_engine_reset_tb"
+files = ["tests/benches/doa_engine_reset_tb.sv"]
+plusargs = ["+test=engine_reset"]
+
 # The bench's runs named *workload* are test=workload (k = 0, revision A's
 # run, first) and test=workload +thresh_k=8; the first gives the activity, as
 # for revision A.
