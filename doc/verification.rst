@@ -741,6 +741,68 @@ passed: bench 10 runs in 73 s (RTL simulation 16.0 s), lines 99.3% (1,904 of
 1,917), branches 98.3% (826 of 840), with the same uncovered list as the
 last whole sign-off of revision A.
 
+Core reset during a detection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset of the engine sequencer's ``busy`` level
+(``rtl/doa_engine_sequencer.sv``, the ``busy <= 1'b0`` of its reset branch) is
+not in the sign-off's draw, and without it every run of the released bench
+passes. Those runs start from a zero state, in which ``busy`` is low before
+any reset, and none of their core resets falls while the matrix engine holds a
+detection. Without that reset, a core reset taken during a detection's
+rotations leaves ``busy`` high until the next detection ends, and two registers
+show it at the register port: STATUS bit 8 reads 1 with nothing queued or in progress, where the
+register map gives STATUS a reset value of 0 and the interface document
+(section "Resets") says that register reads after a core reset give the reset
+values, and the next detection's ENGINE_MAX time counts from the reset
+instead of from its take.
+
+The released testbench is held to its released form, so the test is a bench
+of its own beside it, ``tests/benches/doa_engine_reset_tb.sv`` (top
+``doa_engine_reset_tb``, one run ``+test=engine_reset``, ``make sim-extra``,
+which ``make sim`` runs after the bench). It sends record 16 of
+``workload.hex`` alone and takes its ENGINE_MAX time, sends it again and reads
+STATUS as 0x100 2,000 core cycles after its last beat, resets the core, reads
+every register that the core reset clears as its reset value, and sends the
+record a third time: its result must match the case file, STATUS must read 0,
+RESULTS 1, LAST the record's tag and status, and ENGINE_MAX the first time
+exactly (7,778 cycles). A failed check prints its BENCH FAIL line and the run
+goes on, so one run shows every check that a fault breaks.
+
+All four sign-off configurations list it under ``[[extra_bench]]``, so the
+sign-off's mutants and coverage checks run it beside the bench. They do not
+count it at a release, where only the design's own bench binds, and the
+sign-off's bench and gate-level checks do not run it. The fault is planted
+in the whole sign-offs of ``doa`` and ``doa_1g`` (``engine_busy_without_reset``,
+``tests/faults/engine_busy_no_reset.patch``; section "Planted faults").
+
+On a copy of the RTL with that one line removed, the run printed, at
+1.176 ns::
+
+   BENCH FAIL at 23173.301 ns: register 008 reads 00000100 after a core reset in the middle of a detection, expected 00000000
+   BENCH FAIL at 43283.301 ns: register 018 reads 0000218a after the detection that follows the reset, expected 00001e62
+   BENCH FAIL: 2 errors
+
+and at 1.0 ns the same two, with ENGINE_MAX at 0x220B. On the RTL as it is, the
+run passed in Verilator at 1.176 and 1.0 ns, in the four-state simulator at
+1.176 ns, and on revision B's patched sources (``build/revb/src``) at
+1.176 ns. It also passed at 1.176 ns on the synthesis netlist and the final
+netlist of the 850 MHz revision A, each from three random starts and from all
+ones, in the sign-off's own build of those netlists (its gate-level step's
+command, with this bench as the top) in the build of run r49, whose final
+netlist is run r42's byte for byte. In r49's whole sign-off the faults check
+passed the entry: ``the command exited with 2 and printed 'register 008 reads
+00000100 after a core reset in the middle of a detection'``. On the 1 GHz
+grade the entry's command, ``make GRADE=1g sim-extra``, was run outside the
+sign-off on a copy of the project with the patch, and printed the same two
+failures. ``signoff run signoff/doa.toml
+--only lock,design,bench,mutants,coverage`` with the extra bench passed, with
+27 of 30 mutants caught over all modules and 16 of 20 in control logic, the
+same survivors as in run r42, and lines at 99.3% (1,928 of 1,941) and branches
+at 98.2% (829 of 844). The same checks of ``doa_revb``, ``doa_1g`` and
+``doa_1g_revb`` passed too, each with 27 of 30 and 16 of 20 caught and the
+survivors 4, 14, 15, 90, 98, 100 and 101.
+
 Revision B
 ----------
 
@@ -878,6 +940,11 @@ tree that they run in, so they must not be run by hand in a working tree.
    * - ``make check-reset-rtl``
      - reset of the packer's ``full`` flag removed from the RTL (patch)
      - ``RESET CHECK FAIL`` (2549 unknown samples)
+   * - ``make sim-extra`` (both grades)
+     - reset of the engine sequencer's ``busy`` level removed from the RTL
+       (patch)
+     - ``register 008 reads 00000100 after a core reset in the middle of a
+       detection``
    * - ``make check-reset-netlist``
      - the same flop in the synthesis netlist fed from its own output, so it
        keeps its unknown start value

@@ -32,12 +32,14 @@ layout, r36 the global route at the platform's layer adjustment on release
 its ECO. Runs r40 to r48 are the layouts of the root finder with the Newton
 step (commit 6bd9206): r40, r41 and r43 to r45 1 GHz layouts that stopped at
 global route, r42 and r47 the 850 MHz grade's revisions A and B, and r46 and
-r48 the 1 GHz grade's.
+r48 the 1 GHz grade's. Run r49 rebuilt r42 byte for byte on a new machine and
+signed it off again with the extra bench.
 
 ``signoff.csv`` holds the figures of the last whole sign-offs. It is generated:
 ``make signoff`` writes it (``signoff run --record``), and the committed copy is
 that of runs r42 (revision A, ``doa``) and r47 (revision B, ``doa_revb``)
 and of runs r46 (``doa_1g``) and r48 (``doa_1g_revb``) for the 1 GHz grade.
+Run r49 wrote the same ``doa`` figures again, and the file did not change.
 
 .. list-table::
    :header-rows: 1
@@ -588,3 +590,13 @@ and of runs r46 (``doa_1g``) and r48 (``doa_1g_revb``) for the 1 GHz grade.
      - 0
      - 14,823 (sign-off); 133 cells added
      - ``r48-1g-revb-newton.rst``
+   * - r49
+     - r42 rebuilt from committed files on a new machine, commit 913aa1a; sign-off at dfc45c7 with the extra bench
+     - GDS equal to r42 (DEF, netlist and views); whole sign-off ``SIGNOFF PASS``
+     - +56.8 (sign-off)
+     - 0
+     - +11.2 (sign-off, FF)
+     - 0 in the channels at 0.10; 272 at 0.25
+     - 0 (the final DEF is r42's)
+     - 14,453 (sign-off)
+     - ``r49-rebuild-extra-bench.rst``

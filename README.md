@@ -28,7 +28,10 @@ from an estimate whose Newton step is within 1/64 in each part. All four
 levels were laid out again with every signal pin where the released abstract
 has it. Revision A is run r42, whose whole sign-off ended `SIGNOFF PASS doa:
 30 passed`, and revision B is run r47, the ECO on r42's routed database,
-`SIGNOFF PASS doa_revb: 31 passed` with its frozen check against r42. The
+`SIGNOFF PASS doa_revb: 31 passed` with its frozen check against r42. Run
+r49 rebuilt r42 byte for byte from committed files on a new machine, and its
+whole sign-off, with the extra bench of a core reset during a detection and
+that bench's planted fault, ended `SIGNOFF PASS doa: 30 passed`. The
 1 GHz grade's revision A is run r46, whose whole sign-off ended `SIGNOFF FAIL doa_1g: 28 passed; failed: ir, faults` (3.89% of IR drop on VDD, and a planted fault that could not be judged while the floorplan check fails on utilisation), and its
 revision B is run r48, the ECO on r46, whose whole sign-off ended `SIGNOFF FAIL doa_1g_revb: 30 passed; failed: ir` (the same IR drop). The 1 GHz grade is
 therefore not signed off, and three of its targets are missed and listed:
@@ -142,6 +145,16 @@ and in the verification notes and integration notes (doc/):
   it is loaded) and 14 (a constant of the derivative adder's bit-length
   chain) have no test that catches them; the verification notes give what
   was read and counted for each, and neither is proved.
+- The released testbench is held to its released form, so the test of a core
+  reset taken while the matrix engine holds a detection (STATUS and
+  ENGINE_MAX after it) is an extra bench, `tests/benches/doa_engine_reset_tb.sv`
+  (verification notes, section "Core reset during a detection"). The
+  sign-off's mutants and coverage checks run it, but do not count it at a
+  release, and the sign-off's bench and gate-level checks do not run it; the
+  fault that it catches, the lost reset of the engine sequencer's `busy`, is
+  planted in the sign-offs of `doa` and `doa_1g`. Outside the sign-off, with
+  its gate-level build command, it passed on run r49's synthesis and final
+  netlists from three random starts and from all ones.
 - The timing models are at most 1.5 ps (revision A, r42) and 1.9 ps
   (revision B, r47) more optimistic than the sign-off at any budgeted port,
   with the 5% cell derate that the top must set on the block's instance,
@@ -188,6 +201,7 @@ finder before the Newton step.
 | `doa_revb` | whole sign-off on r47 | 3de3528 | `SIGNOFF PASS doa_revb: 31 passed` |
 | `doa_1g` | whole sign-off on r46 | 380608c | `SIGNOFF FAIL doa_1g (not signed off): 28 passed; failed: ir, faults` |
 | `doa_1g_revb` | whole sign-off on r48 | c501ba2 | `SIGNOFF FAIL doa_1g_revb (not signed off): 30 passed; failed: ir` |
+| `doa` | whole sign-off on r49 (r42 rebuilt byte for byte, with the extra bench) | dfc45c7 | `SIGNOFF PASS doa: 30 passed` (faults 9 of 9) |
 
 ## Release 1.2
 
@@ -374,8 +388,9 @@ ten jobs. `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12` of all four
 levels from an empty build folder took 6 h 4 min (runs r29 to r32). In
 release 1.1, for the 850 MHz grade alone, it took 1 h 16 min on another
 machine. `make bumps` rewrites the IR analysis's bump sites from
-the floorplan. Other targets: `make sim` and `make sim-four-state` run the
-bench in Verilator and in the four-state simulator, `make equivalence` proves
+the floorplan. Other targets: `make sim` runs the bench in Verilator and then
+the extra bench (`make sim-extra`), `make sim-four-state` runs the bench in the
+four-state simulator, `make equivalence` proves
 the placed netlist equal to the RTL, `make synth`, `make floorplan`,
 `make place`, `make check-floorplan`, `make check-vt`, `make check-reset` and
 `make check-scan` run single stages and the project's own checks (see the
@@ -403,7 +418,8 @@ surviving mutants and their failing inputs (4 and 3 minutes),
 | `tb/` | the self-checking testbench and the benches of the own checks |
 | `model/` | the bit-exact reference model, its accuracy sweep and the vector generator |
 | `tests/cases/` | test vectors written by the model |
-| `tests/faults/` | faults that the sign-off plants to see the own checks fail |
+| `tests/benches/` | an extra bench beside the released testbench: a core reset while the matrix engine holds a detection |
+| `tests/faults/` | faults that the sign-off plants to see the own checks and the extra bench fail |
 | `tests/proofs/` | proofs that the surviving mutants change no output |
 | `handoff/` | the committed hand-off views of each revision and grade (LEF, Liberty and the SDC of each mode and corner) and the sums of all views: `a` and `b` at 850 MHz, `a_1g` and `b_1g` at 1 GHz (not signed off) |
 | `constraints/` | SDC for the `func` and `shift` modes |
