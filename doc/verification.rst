@@ -746,15 +746,17 @@ Core reset during a detection
 
 The reset of the engine sequencer's ``busy`` level
 (``rtl/doa_engine_sequencer.sv``, the ``busy <= 1'b0`` of its reset branch) is
-not in the sign-off's draw, and without it every run of the released bench
-passes. Those runs start from a zero state, in which ``busy`` is low before
-any reset, and none of their core resets falls while the matrix engine holds a
-detection. Without that reset, a core reset taken during a detection's
-rotations leaves ``busy`` high until the next detection ends, and two registers
-show it at the register port: STATUS bit 8 reads 1 with nothing queued or in progress, where the
-register map gives STATUS a reset value of 0 and the interface document
-(section "Resets") says that register reads after a core reset give the reset
-values, and the next detection's ENGINE_MAX time counts from the reset
+not in the sign-off's draw, and without it the released bench still passes
+(seen here on its core_reset, registers and reset_beats runs; its other runs
+were not tried with it). Its runs start from a zero state, in which ``busy`` is low
+before any reset, and, from reading the bench, none of its checks reads STATUS
+bit 8 or ENGINE_MAX after a core reset taken while the matrix engine holds a
+detection. Without that reset, such a reset leaves ``busy`` high until the
+next detection ends, and two registers show it at the register port: STATUS
+bit 8 reads 1 with nothing queued or in progress, where the interface
+document gives STATUS a reset value of 0 (section "Register port") and says
+that register reads after a core reset give the reset values (section
+"Resets"), and the next detection's ENGINE_MAX time counts from the reset
 instead of from its take.
 
 The released testbench is held to its released form, so the test is a bench

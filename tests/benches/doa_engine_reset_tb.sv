@@ -1,11 +1,12 @@
 // Extra bench of doa: a core reset while the matrix engine holds a detection.
 //
-// The reset rules of the interface document (section "Resets") say that
+// The Vicenza-DOA interface document says in its section "Resets" that
 // rst_core_n resets all records and results in progress and that register reads
-// after the reset give the reset values; the register map gives STATUS a reset
-// value of 0 and says that ENGINE_MAX times a detection from its take until its
-// coefficients are written. This bench checks both across a reset taken in the
-// middle of a detection's rotations:
+// after the reset give the reset values, and its register table (section
+// "Register port") gives STATUS a reset value of 0 and says that ENGINE_MAX
+// times a detection from its take until its coefficients are written. This
+// bench checks both across a reset taken in the middle of a detection's
+// rotations:
 //
 //   1. Record 16 of tests/cases/workload.hex is sent alone. Its result must
 //      match the vector file, and ENGINE_MAX then holds the time of a lone
