@@ -32,14 +32,15 @@ layout, r36 the global route at the platform's layer adjustment on release
 its ECO. Runs r40 to r48 are the layouts of the root finder with the Newton
 step (commit 6bd9206): r40, r41 and r43 to r45 1 GHz layouts that stopped at
 global route, r42 and r47 the 850 MHz grade's revisions A and B, and r46 and
-r48 the 1 GHz grade's. Run r49 rebuilt r42 byte for byte on a new machine and
-signed it off again with the extra bench.
+r48 the 1 GHz grade's. Runs r49 and r50 rebuilt r42 and r47 byte for byte on
+a new machine and signed them off again with the extra bench.
 
 ``signoff.csv`` holds the figures of the last whole sign-offs. It is generated:
 ``make signoff`` writes it (``signoff run --record``), and the committed copy is
 that of runs r42 (revision A, ``doa``) and r47 (revision B, ``doa_revb``)
 and of runs r46 (``doa_1g``) and r48 (``doa_1g_revb``) for the 1 GHz grade.
-Run r49 wrote the same ``doa`` figures again, and the file did not change.
+Runs r49 and r50 wrote the same ``doa`` and ``doa_revb`` figures again, and
+the file did not change.
 
 .. list-table::
    :header-rows: 1
@@ -600,3 +601,13 @@ Run r49 wrote the same ``doa`` figures again, and the file did not change.
      - 0 (the final DEF is r42's)
      - 14,453 (sign-off)
      - ``r49-rebuild-extra-bench.rst``
+   * - r50
+     - revision B ECO rebuilt on run r49's database, commit 95e56f7
+     - ECO netlist and views equal to r47; whole sign-off ``SIGNOFF PASS``
+     - +33.9 (sign-off)
+     - 0
+     - +11.2 (sign-off, FF)
+     - incremental route
+     - 0
+     - 14,469 (sign-off); 126 cells added
+     - ``r50-revb-rebuild-extra-bench.rst``
