@@ -32,15 +32,15 @@ layout, r36 the global route at the platform's layer adjustment on release
 its ECO. Runs r40 to r48 are the layouts of the root finder with the Newton
 step (commit 6bd9206): r40, r41 and r43 to r45 1 GHz layouts that stopped at
 global route, r42 and r47 the 850 MHz grade's revisions A and B, and r46 and
-r48 the 1 GHz grade's. Runs r49 and r50 rebuilt r42 and r47 byte for byte on
-a new machine and signed them off again with the extra bench.
+r48 the 1 GHz grade's. Runs r49, r50 and r51 rebuilt r42, r47 and r46 byte
+for byte on a new machine and signed them off again with the extra bench.
 
 ``signoff.csv`` holds the figures of the last whole sign-offs. It is generated:
 ``make signoff`` writes it (``signoff run --record``), and the committed copy is
 that of runs r42 (revision A, ``doa``) and r47 (revision B, ``doa_revb``)
 and of runs r46 (``doa_1g``) and r48 (``doa_1g_revb``) for the 1 GHz grade.
-Runs r49 and r50 wrote the same ``doa`` and ``doa_revb`` figures again, and
-the file did not change.
+Runs r49, r50 and r51 wrote the same ``doa``, ``doa_revb`` and ``doa_1g``
+figures again, and the file did not change.
 
 .. list-table::
    :header-rows: 1
@@ -611,3 +611,13 @@ the file did not change.
      - 0
      - 14,469 (sign-off); 126 cells added
      - ``r50-revb-rebuild-extra-bench.rst``
+   * - r51
+     - 1 GHz revision A rebuilt from committed files, commit d5486b3
+     - GDS equal to r46 (netlist and views); whole sign-off ``SIGNOFF OPEN`` (ir, faults pending)
+     - +29.5 ps (sign-off)
+     - 0
+     - +9.6 ps (sign-off, FF)
+     - 1 in the lane channel at 0.10 (a listed miss); 168 at 0.25
+     - 0
+     - 14,807 (sign-off)
+     - ``r51-1g-rebuild-extra-bench.rst``

@@ -35,7 +35,10 @@ that bench's planted fault, ended `SIGNOFF PASS doa: 30 passed`; run r50,
 r47's ECO rebuilt on it byte for byte, ended `SIGNOFF PASS doa_revb: 31
 passed` with the extra bench. The
 1 GHz grade's revision A is run r46, whose whole sign-off ended `SIGNOFF FAIL doa_1g: 28 passed; failed: ir, faults` (3.89% of IR drop on VDD, and a planted fault that could not be judged while the floorplan check fails on utilisation), and its
-revision B is run r48, the ECO on r46, whose whole sign-off ended `SIGNOFF FAIL doa_1g_revb: 30 passed; failed: ir` (the same IR drop). The 1 GHz grade is
+revision B is run r48, the ECO on r46, whose whole sign-off ended `SIGNOFF FAIL doa_1g_revb: 30 passed; failed: ir` (the same IR drop). Run r51 rebuilt r46 byte
+for byte, and its whole sign-off with the extra bench ended `SIGNOFF OPEN
+doa_1g: 28 passed; open: ir, faults`, the same two misses, now on the pending
+list. The 1 GHz grade is
 therefore not signed off, and three of its targets are missed and listed:
 static IR drop on VDD, 53.2% utilisation at the floorplan against 52%, and
 one track of global-route overflow in the lane channel. What the sign-off does not judge and is still open stands in
@@ -205,6 +208,7 @@ finder before the Newton step.
 | `doa_1g_revb` | whole sign-off on r48 | c501ba2 | `SIGNOFF FAIL doa_1g_revb (not signed off): 30 passed; failed: ir` |
 | `doa` | whole sign-off on r49 (r42 rebuilt byte for byte, with the extra bench) | dfc45c7 | `SIGNOFF PASS doa: 30 passed` (faults 9 of 9) |
 | `doa_revb` | whole sign-off on r50 (r47 rebuilt byte for byte, with the extra bench) | 95e56f7 | `SIGNOFF PASS doa_revb: 31 passed` |
+| `doa_1g` | whole sign-off on r51 (r46 rebuilt byte for byte, with the extra bench) | d5486b3 | `SIGNOFF OPEN doa_1g (not signed off): 28 passed; open: ir, faults` (both pending rows) |
 
 ## Release 1.2
 
