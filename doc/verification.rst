@@ -792,12 +792,10 @@ run passed in Verilator at 1.176 and 1.0 ns, in the four-state simulator at
 netlist of the 850 MHz revision A, each from three random starts and from all
 ones, in the sign-off's own build of those netlists (its gate-level step's
 command, with this bench as the top) in the build of run r49, whose final
-netlist is run r42's byte for byte. In r49's whole sign-off the faults check
-passed the entry: ``the command exited with 2 and printed 'register 008 reads
-00000100 after a core reset in the middle of a detection'``. On the 1 GHz
-grade the entry's command, ``make GRADE=1g sim-extra``, was run outside the
-sign-off on a copy of the project with the patch, and printed the same two
-failures. ``signoff run signoff/doa.toml
+netlist is run r42's byte for byte. In the whole sign-offs of runs r49
+(``doa``) and r51 (``doa_1g``) the faults check passed the entry: ``the
+command exited with 2 and printed 'register 008 reads 00000100 after a core
+reset in the middle of a detection'``. ``signoff run signoff/doa.toml
 --only lock,design,bench,mutants,coverage`` with the extra bench passed, with
 27 of 30 mutants caught over all modules and 16 of 20 in control logic, the
 same survivors as in run r42, and lines at 99.3% (1,928 of 1,941) and branches
